@@ -1,0 +1,19 @@
+// ------------------------------------------------------------------
+// clock_gate.sv  integrated clock gate with scan enable
+// ------------------------------------------------------------------
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ------------------------------------------------------------------
+// sky130_fd_sc_hd__sdlclkp_4.v  behavioural model of the clock gate
+// ------------------------------------------------------------------
+
+// The enable latch is open while CLK is low, so GCLK only passes a
+// whole high phase.
+`timescale 1ns/1ps
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
