@@ -104,3 +104,143 @@ def burst_positions(k, coded_bits):
 def burst_coded_bits(coded, k):
     """The 44 data bits x_36 .. x_79 of burst k."""
     return [coded[n] for n in burst_positions(k, len(coded))]
+
+
+# ------------------------------------------------------------------
+# Combiner
+# ------------------------------------------------------------------
+
+def saturate(value):
+    return max(-LLR_LIMIT, min(LLR_LIMIT, value))
+
+
+def combine(length, bursts):
+    """LLR store contents after a reception.
+
+    bursts is a list of (erased, llrs) in burst order, llrs holding the
+    44 LLRs of a burst that was not erased. Returns the C combined LLRs.
+    """
+    coded_bits = coded_length(length)
+    store = [0] * coded_bits
+    for k, (erased, llrs) in enumerate(bursts):
+        if erased:
+            continue
+        for j, position in enumerate(burst_positions(k, coded_bits)):
+            store[position] = saturate(store[position] + llrs[j])
+    return store
+
+
+def store_words(store):
+    """The combined LLRs as 32-bit store words, byte lane idx & 3."""
+    words = []
+    for base in range(0, len(store), 4):
+        word = 0
+        for lane, llr in enumerate(store[base:base + 4]):
+            word |= (llr & 0xFF) << (8 * lane)
+        words.append(word)
+    return words
+
+
+# ------------------------------------------------------------------
+# Viterbi decoder
+# ------------------------------------------------------------------
+
+def _branch_patterns():
+    """Expected-bit pattern e0 (for d = 0) of every successor state."""
+    patterns = []
+    for successor in range(STATES):
+        bits = expected_bits(successor << 1)
+        patterns.append(bits[0] | (bits[1] << 1) | (bits[2] << 2))
+    return patterns
+
+
+BRANCH_PATTERNS = _branch_patterns()
+
+
+def branch_metrics(llrs):
+    """Metric of each expected-bit pattern e (bit i = e_i) for 3 LLRs."""
+    metrics = []
+    for pattern in range(8):
+        total = 0
+        for i in range(3):
+            if (pattern >> i) & 1:
+                total += LLR_LIMIT - llrs[i]
+            else:
+                total += LLR_LIMIT + llrs[i]
+        metrics.append(total)
+    return metrics
+
+
+def acs_step(metrics, branch):
+    """One trellis step: new path metrics and the 64 decision bits."""
+    new = [0] * STATES
+    decisions = 0
+    for successor in range(STATES):
+        pattern = BRANCH_PATTERNS[successor]
+        predecessor = (successor & 31) << 1
+        sum0 = (metrics[predecessor] + branch[pattern]) & METRIC_MASK
+        sum1 = (metrics[predecessor | 1] + branch[pattern ^ 7]) & METRIC_MASK
+        difference = (sum1 - sum0) & METRIC_MASK
+        if difference >> (METRIC_BITS - 1):
+            new[successor] = sum1
+            decisions |= 1 << successor
+        else:
+            new[successor] = sum0
+    return new, decisions
+
+
+def traceback(decisions, top, bottom):
+    """Info bits u_bottom .. u_top traced from state 0 after step top."""
+    state = 0
+    bits = []
+    for t in range(top, bottom - 1, -1):
+        bits.append(state >> 5)
+        decision = (decisions[t] >> state) & 1
+        state = ((state << 1) & 63) | decision
+    bits.reverse()
+    return bits
+
+
+def traceback_passes(length):
+    """(top, bottom, first, last) of every traceback, in order.
+
+    Each pass traces from state 0 after step top down to step bottom
+    and gives the info bits first .. last.
+    """
+    steps = trellis_steps(length)
+    passes = []
+    k = 0
+    while WINDOW * k + WINDOW + WINDOW_DEPTH < steps:
+        bottom = WINDOW * k
+        passes.append((bottom + WINDOW + WINDOW_DEPTH - 1, bottom,
+                       bottom, bottom + WINDOW - 1))
+        k += 1
+    passes.append((steps - 1, WINDOW * k, WINDOW * k, 8 * length - 1))
+    return passes
+
+
+def viterbi_decode(length, store):
+    """Decoded telegram bytes from the C combined LLRs."""
+    steps = trellis_steps(length)
+    metrics = [0] + [METRIC_START] * (STATES - 1)
+    decisions = []
+    for t in range(steps):
+        branch = branch_metrics(store[3 * t:3 * t + 3])
+        metrics, word = acs_step(metrics, branch)
+        decisions.append(word)
+    bits = []
+    for top, bottom, first, last in traceback_passes(length):
+        traced = traceback(decisions, top, bottom)
+        bits += traced[first - bottom:last - bottom + 1]
+    return bits_to_bytes(bits)
+
+
+def survivor_words(length, store):
+    """Decision words of every step, as written to survivors 0 and 1."""
+    steps = trellis_steps(length)
+    metrics = [0] + [METRIC_START] * (STATES - 1)
+    words = []
+    for t in range(steps):
+        metrics, word = acs_step(metrics, branch_metrics(store[3 * t:3 * t + 3]))
+        words.append((word & 0xFFFFFFFF, word >> 32))
+    return words
