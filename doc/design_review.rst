@@ -1,0 +1,70 @@
+#############################
+Fellhorn-MDM Design Review
+#############################
+
+The plan of the block was checked, before design work, against concrete
+cases worked through it step by step. The table below lists every fault
+that was shown, with its failing case, its severity, the fix that the
+design takes and the test or run that covers it. Rows R1 to R7 come from
+the first check of the plan, rows C1 to C6 from a second check of the
+fixed plan.
+
+===  ======================================  ======  ========================================  ====================
+ID   Failing case                            Sev.    Fix                                       Covered by
+===  ======================================  ======  ========================================  ====================
+R1   A capture buffer read on port 1 and     high    Every macro is used through port 0        floorplan check in
+     written on port 0, flush in a corner,           alone, port 1 tied off, and oriented      CI, global routing
+     has one used port against the die               with port 0 towards its logic (R180,      of the first placed
+     edge, where no wire reaches it. The             MY, MX, R0, MX). The southwest buffer     run with no overflow
+     survivors had the same fault, and the           stands on a 100 um channel for the        at macro pins
+     southwest buffer hid the clock pin.             clock pin and the trunk.
+R2   After a window fills, capture idles     high    A region's clock is on whenever any unit  workload run,
+     and gate_capture turns off, so the              uses its registers or memories.           assertion that no
+     search reads one repeated word and              gate_capture covers capture, search and   macro is selected
+     reports a tie. Uploads while transmit           detection, gate_transmit covers pending   with its region's
+     is idle are lost the same way.                  store writes.                             clock off
+R3   At d = 2 a buffer fills in 16,384       high    Capture never fills a held buffer, and    overrun run,
+     cycles against a 55,296-cycle search,           that burst is reported with overrun and   workload run
+     so capture overwrites the buffer being          erased. The symbol is 2^(d+5) clk_core
+     searched. Symbol timing ignored d.              cycles, the gap stays 80,000 cycles.
+R4   The macros have a typical timing view   medium  Macro arcs are derated by 2.0 late at     sign-off timing and
+     only, so a read path that passes with           ss, read data is registered beside the    electrical checks,
+     the 10% minimum derate can fail at ss.          macro. The slow pins are named as macro   macro read paths in
+     The address and mask pins have a                pins, with a maximum transition and a     the run record
+     0.04 ns slew limit that no cell meets.          repair copy of the view without it.
+R5   While the MCU sleeps with tready low,   medium  The receive path never waits for the      backpressure run
+     reports fill the egress FIFO, and the           host. A packet that does not fit whole
+     receive path must stall, so capture             is dropped and counted in the next
+     overruns, or drop a report.                     report.
+R6   A burst lost to a fade still yields     medium  The sorter declares a burst not found     missing_jammed run,
+     four noise peaks that are demodulated,          below a threshold scaled from the mean    lanes run
+     combined and tracked. With LANES = 3,           metric, and the burst is erased while
+     5 or 6 the last pass searched bins              the tracker coasts. Lanes whose bin
+     above 63, which wrapped to bins 0, 1.           would pass 63 are idle.
+R7   The decimator delays its output by      medium  The window closes at its 512th sample,    search_cycles goal
+     about 16,400 cycles at d = 10. With             delay included, and only then is the      of every sign-off
+     the retune at the burst's end, a                radio retuned. Each pass may add at most  run
+     LANES = 3 search (76,032 cycles) would          180 cycles at LANES = 3. LANES stays the
+     run past the next hop.                          sizing parameter within 3 to 6.
+C1   Unread burst reports fill the egress    high    A report is written only if room for the  backpressure run
+     FIFO and the decoded telegram is                running reception's whole telegram
+     dropped.                                        remains after it. The egress FIFO holds
+                                                     64 words.
+C2   A second uplink telegram overwrites     high    An upload while transmit needs the store  uplink_reject run
+     the one being sent through the single           is discarded whole with UPLOAD_REJECTED.
+     store port.                                     Configuration packets still pass, and
+                                                     sending starts only after TX_START.
+C3   What a reset of one domain alone does   medium  Both FIFOs are reset by the OR of the     reset_core,
+     to the stream FIFOs was undefined.              core and host resets, cut packets are     reset_host and
+                                                     closed at the host side, and no port      reset_fe runs
+                                                     accepts a transfer while in reset.
+C4   A jammed burst is detected only after   high    The jam verdict is taken in a first pass  missing_jammed run
+     its LLRs were combined.                         over the held buffer, and the combiner
+                                                     receives it before any LLR.
+C5   d = 10 is never simulated, so an error  medium  A long self-checking run at d = 10 with   make d10
+     in the 52-bit decimator or the gap of           full-scale input over two bursts and
+     9.77 sample periods would pass.                 their gap, outside CI.
+C6   An ungated egress FIFO uses up the      high    The FIFO's storage is clocked by          gated share in the
+     whole 15% allowance for ungated flops.          gclk_decoder, turned on for each write.   clock report
+                                                     Pointers and control stay ungated.
+===  ======================================  ======  ========================================  ====================

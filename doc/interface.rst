@@ -1,0 +1,463 @@
+########################
+Fellhorn-MDM Interface
+########################
+
+This document specifies what is seen at the ports of ``fellhorn_mdm``: the
+signals, the packets on the two host streams, the registers, the order of
+events on the radio control outputs, and the outcome wherever two requests
+meet on one resource. The design behind the ports is described in the
+Fellhorn-MDM Specification.
+
+
+=============
+1. Ports
+=============
+
+Every port belongs to one interface and its name starts with that
+interface's prefix. The table below lists the ports. The edge is the side
+of the block on which the pin is placed. Every output is driven by a
+register in the domain of its clock.
+
+==================  ====  =====  ==========  =====  ==========================================
+Port                Dir   Width  Clock       Edge   Function
+==================  ====  =====  ==========  =====  ==========================================
+clk_core            in    1                  south  78.0 MHz core clock, scan_clk in shift mode
+rst_core_n          in    1      async       south  core reset, active low
+test_mode           in    1      static      south  1 in test, 0 in service
+scan_en             in    1      scan_clk    south  scan shift enable
+scan_in             in    8      per chain   south  scan chain inputs
+scan_out            out   8      per chain   south  scan chain outputs (low until stitched)
+clk_fe              in    1                  west   9.75 MHz front-end clock
+rst_fe_n            in    1      async       west   front-end reset, active low
+fe_rx_i             in    12     clk_fe      west   received I, two's complement
+fe_rx_q             in    12     clk_fe      west   received Q, two's complement
+fe_rx_valid         in    1      clk_fe      west   fe_rx_i and fe_rx_q valid
+fe_tx_i             out   10     clk_fe      west   transmit I, two's complement
+fe_tx_q             out   10     clk_fe      west   transmit Q, two's complement
+fe_tx_valid         out   1      clk_fe      west   fe_tx_i and fe_tx_q valid
+fe_rx_on            out   1      clk_fe      west   receiver on
+fe_tx_on            out   1      clk_fe      west   transmitter on
+fe_channel          out   8      clk_fe      west   channel of the next hop
+fe_retune           out   1      clk_fe      west   one-cycle request to tune to fe_channel
+clk_host            in    1                  east   32 MHz host clock
+rst_host_n          in    1      async       east   host reset, active low
+host_s_axis_tdata   in    32     clk_host    east   ingress stream data
+host_s_axis_tvalid  in    1      clk_host    east   ingress stream valid
+host_s_axis_tlast   in    1      clk_host    east   last word of an ingress packet
+host_s_axis_tready  out   1      clk_host    east   ingress stream ready
+host_m_axis_tdata   out   32     clk_host    east   egress stream data
+host_m_axis_tvalid  out   1      clk_host    east   egress stream valid
+host_m_axis_tlast   out   1      clk_host    east   last word of an egress packet
+host_m_axis_tready  in    1      clk_host    east   egress stream ready
+mcu_wake            out   1      clk_core    north  wake request to the MCU subsystem
+mcu_irq             out   1      clk_core    north  interrupt to the MCU subsystem
+==================  ====  =====  ==========  =====  ==========================================
+
+The ports are timed against the budgets below, counted from the mean
+clock arrival at the port registers.
+
+==========================  ========  ==============  ===============
+Interface                   Clock     Input delay     Output delay
+==========================  ========  ==============  ===============
+fe_*                        clk_fe    46 ns           46 ns
+host_*                      clk_host  15 ns           15 ns
+mcu_wake, mcu_irq           clk_core                  6.4 ns
+==========================  ========  ==============  ===============
+
+
+=================================
+2. Front-End Interface
+=================================
+
+2.1 Receive samples
+===================
+
+A sample pair is taken on each rising edge of clk_fe with fe_rx_valid
+high. The decimator advances on valid inputs only and delivers one sample
+every 2^d valid inputs, where d is the DECIM register. The scheduler counts
+time in clk_core cycles, so the transceiver must assert fe_rx_valid in
+every clk_fe cycle while fe_rx_on is high. Samples are ignored while the
+front end or the core is in reset.
+
+2.2 Transmit samples
+====================
+
+While a burst is sent, the front end drives one 10-bit I/Q pair in every
+clk_fe cycle with fe_tx_valid high. fe_tx_valid is high only while fe_tx_on
+is high. The burst's symbol and sample sequence, including its ramps, is
+given in the Front End and Transmit sections.
+
+2.3 Radio control
+=================
+
+fe_channel, fe_rx_on and fe_tx_on change only together with a one-cycle
+pulse of fe_retune or at the end of a schedule. fe_channel is valid in the
+cycle of the fe_retune pulse and holds until the next pulse. The sequence
+of a reception and a transmission is given in section 5. After any reset
+the outputs are fe_channel = 0, fe_rx_on = 0, fe_tx_on = 0 and
+fe_retune = 0.
+
+
+============================
+3. Host Streams
+============================
+
+3.1 Framing
+===========
+
+Both streams are 32-bit AXI4-Stream. A word moves on a rising edge of
+clk_host with tvalid and tready high, and tlast marks the last word of a
+packet. Every packet starts with a header word, shown below.
+
+=========  ======  ==============================================================
+Bits       Field   Meaning
+=========  ======  ==============================================================
+31:24      type    packet type
+23:16      arg     argument of the type
+15:8       seq     egress: running count of packets written to the egress FIFO,
+                   0 after core reset, dropped packets take no number.
+                   ingress: ignored
+7:0        count   egress: number of payload words that follow.
+                   ingress: ignored, tlast delimits the packet
+=========  ======  ==============================================================
+
+3.2 Packet types
+================
+
+The packet types are listed below. L is the telegram length in bytes
+(1 to 84) and N the number of bursts (1 to 255).
+
+======  ====  ================  ==========  ================================================
+Type    Dir   Name              arg         Payload
+======  ====  ================  ==========  ================================================
+0x01    in    CONFIG_WRITE      0           any number of {reg[7:0], value[23:0]}, applied
+                                            in order
+0x02    in    CONFIG_READ       0           any number of {reg[7:0], 24'b0}, answered by
+                                            one CONFIG_DATA packet
+0x03    in    TELEGRAM_UPLOAD   L           ceil(L/4) words of telegram bytes
+0x04    in    RX_START          0           {N[7:0], L[7:0], channel_base[7:0],
+                                            hop_step[7:0]}
+0x05    in    TX_START          0           {N[7:0], 8'b0, channel_base[7:0],
+                                            hop_step[7:0]}, sends the uploaded telegram
+0x82    out   CONFIG_DATA       0           one {reg[7:0], value[23:0]} per register asked,
+                                            in the order asked
+0x83    out   BURST_REPORT      k           seven words, section 3.3
+0x84    out   TELEGRAM          L           {bursts_received[7:0], bursts_erased[7:0],
+                                            16'b0}, then ceil(L/4) words of bytes
+0x85    out   EVENT             code        none
+======  ====  ================  ==========  ================================================
+
+Telegram bytes are packed four to a word in both directions. Byte i sits
+in bits 8 (i mod 4) + 7 down to 8 (i mod 4) of payload word i / 4, and the
+unused bytes of the last word are zero. Within a byte the first bit on air
+is bit 7.
+
+3.3 Burst report
+================
+
+Every burst k of a reception yields one BURST_REPORT with arg = k, unless
+it is dropped for lack of room. Its payload words are given below.
+
+====  =======  ======================================================================
+Word  Bits     Field
+====  =======  ======================================================================
+P0    31       found, the sorter's best metric passed the detection threshold
+P0    30       jammed, the detector's jam test failed
+P0    29       erased, the burst added nothing to the LLR store
+P0    28       overrun, no buffer was free when the window opened
+P0    27:24    zero
+P0    23:16    channel of the burst
+P0    15:0     dropped, packets dropped for lack of room since the previous report
+               was written (saturating at 65,535)
+P1-4  31:14    candidate metric, 18 bits unsigned, saturating
+P1-4  13:7     candidate offset o (0 to 95), pilot start at window sample 2 o
+P1-4  6:1      candidate bin b (0 to 63), frequency (b - 32) x 512 phase units per
+               symbol
+P1-4  0        zero
+P5    31:16    phase of the burst, unsigned, full circle = 2^16
+P5    15:0     frequency, signed, phase units per symbol
+P6    31:14    search_cycles, clk_core cycles from the window's 512th sample to the
+               sorter's result, saturating, zero for an overrun
+P6    13:8     zero
+P6    7:0      combine_word_cycles, largest cycles spent on one LLR word since
+               RX_START
+====  =======  ======================================================================
+
+P1 to P4 hold the four best candidates in rank order and are zero where
+the search found fewer. Candidates are ranked by the key {metric,
+63 - bin, 95 - offset}, larger first, so no two rank equal. P5 is zero when
+the burst was not found or overran. For an overrun burst found, jammed and
+every candidate are zero and erased is 1. A burst that is not found or
+jammed is erased.
+
+3.4 Telegram
+============
+
+After the last burst of a reception has been combined, the decoder runs
+and one TELEGRAM packet carries the decoded bytes with arg = L. Its first
+payload word holds bursts_received, the number of bursts combined that were
+not erased, and bursts_erased, the number of bursts erased. A reception
+aborted by a reset sends no telegram.
+
+3.5 Events
+==========
+
+An EVENT carries its code in arg and has no payload. The codes are listed
+below.
+
+======  ==================  ============================================================
+Code    Name                Cause
+======  ==================  ============================================================
+0x01    TX_DONE             the last burst of a transmission has been sent
+0x02    UPLOAD_REJECTED     a TELEGRAM_UPLOAD arrived while a transmission was running
+0x03    START_REJECTED      an RX_START or TX_START while a reception or transmission
+                            was running, or a TX_START with no valid telegram
+0x04    BAD_PACKET          unknown type, wrong length, or a bad register or value
+0x05    FE_RESET_ABORT      a front-end reset aborted a reception or transmission
+======  ==================  ============================================================
+
+3.6 Ingress errors
+==================
+
+An ingress packet is checked as it arrives and yields at most one
+BAD_PACKET event. The cases are:
+
+* An unknown type. The packet is discarded up to its tlast.
+* A RX_START or TX_START whose payload is not one word, or a
+  TELEGRAM_UPLOAD whose payload is not ceil(L/4) words or whose L is 0 or
+  above 84. Nothing of the packet is applied, and a wrong-length upload
+  writes nothing.
+* A CONFIG_WRITE word with an unknown register, a read-only register or a
+  value outside the register's range. That word is not applied, the other
+  words of the packet are.
+* A RX_START with N or L of 0, or L above 84, and a TX_START with N of 0.
+  The start is not taken.
+
+* A CONFIG_READ that asks for more than 16 registers. It is not answered.
+
+A CONFIG_READ of an unknown register is not an error and returns 0 for
+that register. A CONFIG_WRITE or CONFIG_READ whose header is its only word
+is legal and does nothing, except that the CONFIG_READ is answered by a
+CONFIG_DATA packet with count 0. A TELEGRAM_UPLOAD whose header is its
+only word is BAD_PACKET and leaves the stored telegram as it was.
+
+
+==================
+4. Registers
+==================
+
+Registers are 24 bits wide as seen in CONFIG_WRITE and CONFIG_READ, and
+unused upper bits read as zero. The table below lists them.
+
+======  ================  ==========  ====  ========  =============================================
+Addr    Name              Region      Bits  Reset     Meaning
+======  ================  ==========  ====  ========  =============================================
+0x00    ID                control     24    0x4D444D  read only, "MDM"
+0x01    DECIM             control     4     10        decimation exponent d, 2 to 10
+0x02    RX_GAP            control     17    80000     retune gap before each receive window,
+                                                      clk_core cycles, at least 64
+0x03    TX_GAP            control     17    80000     retune gap before each transmit burst,
+                                                      clk_core cycles, at least 64
+0x04    IRQ_ENABLE        control     3     0         [0] telegram, [1] event, [2] report
+0x05    IRQ_STATUS        control     3     0         same bits, set when such a packet is
+                                                      written to the egress FIFO, write 1 to clear
+0x10    SEARCH_FIRST      correlator  6     0         first bin searched
+0x11    SEARCH_COUNT      correlator  7     64        bins searched, 1 to 64, bins above 63 idle
+0x12    DETECT_THRESHOLD  correlator  8     12        found if 4 best count >= threshold sum
+0x20    JAM_THRESHOLD     detector    8     32        jam test threshold, Detector section
+0x21    LLR_SHIFT         detector    4     13        LLR scaling shift, Detector section
+0x22    TRACK_GAIN        detector    3     1         phase tracker gain, Detector section
+======  ================  ==========  ====  ========  =============================================
+
+In DETECT_THRESHOLD, best is the largest metric of the search, count the
+number of metrics in the search and sum their sum. A write with a value
+outside the range given (for example DECIM = 11 or RX_GAP = 63), or with
+bits set above the register's width, is not applied and raises
+BAD_PACKET. A write to IRQ_STATUS clears the bits written as 1.
+
+
+=================
+5. Scheduling
+=================
+
+5.1 Reception
+=============
+
+An RX_START with N bursts, length L, channel base and hop step starts a
+reception. Burst k uses channel (base + k step) mod 256. The events at the
+ports are:
+
+#. fe_channel is set to the channel of burst 0, fe_rx_on rises and
+   fe_retune pulses. The LLR store is cleared for L.
+#. After RX_GAP clk_core cycles window k opens and the next 512 decimated
+   samples are captured.
+#. When window k closes at its 512th sample and k < N - 1, fe_channel is
+   set to the channel of burst k + 1, fe_retune pulses, and window k + 1
+   opens RX_GAP cycles later. After the last window fe_rx_on falls.
+#. The BURST_REPORT of each burst follows its search, detection and
+   combining, in burst order.
+#. After the report of the last burst, the TELEGRAM packet follows.
+
+5.2 Transmission
+================
+
+A TX_START with N bursts, channel base and hop step sends the telegram
+last uploaded. The telegram is encoded first. Then for each burst k,
+fe_channel is set to the channel of burst k and fe_retune pulses, and
+after TX_GAP clk_core cycles fe_tx_on rises, the burst's samples are sent
+with fe_tx_valid, and fe_tx_on falls. After the last burst an EVENT
+TX_DONE is sent. The burst bits follow the coding and interleaving rules
+of the Transmit section.
+
+5.3 Start rules
+===============
+
+A reception and a transmission never overlap. A reception runs from its
+accepted RX_START until its TELEGRAM packet has been written or dropped.
+A transmission runs from its accepted TX_START until TX_DONE. An RX_START
+or TX_START that arrives while either runs is not taken and yields
+START_REJECTED, and the running schedule goes on unchanged. A TX_START
+with no valid uploaded telegram also yields START_REJECTED. The stored
+telegram becomes invalid when the payload of a new upload starts and valid
+again when that upload ends whole, so a cut or wrong-length upload leaves
+no telegram to send. A valid telegram can be sent more than once.
+
+
+===================================
+6. Interrupt and Wake
+===================================
+
+IRQ_STATUS bit 0 is set when a TELEGRAM packet, bit 1 when an EVENT and
+bit 2 when a BURST_REPORT is written to the egress FIFO. A dropped packet
+sets no bit. A bit set in the same cycle as a write that clears it stays
+set. Both outputs are registered on clk_core:
+
+* mcu_irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in
+  both.
+* mcu_wake is high while the egress FIFO holds a word, as seen from the
+  core side, or while mcu_irq would be high.
+
+Because the core side sees the FIFO's read pointer through a
+synchronizer, mcu_wake can stay high for a few cycles after the host has
+read the last word.
+
+
+======================================
+7. Egress FIFO and Packet Order
+======================================
+
+The egress FIFO holds 64 words of data and tlast. A packet is written
+whole or not at all, with the free space checked before its first word. A
+BURST_REPORT (8 words with its header) is written only if the space left
+after it still holds the TELEGRAM packet of the running reception,
+2 + ceil(L/4) words. Every other packet needs only its own length. A
+packet that does not fit is dropped and counted, and the count is carried
+in the dropped field of the next report that is written. The receive path
+never waits for the host.
+
+When several packets are ready in the same cycle they are written in the
+order CONFIG_DATA, TELEGRAM, BURST_REPORT, EVENT. Packets are never
+interleaved on the egress stream.
+
+
+=============================
+8. Reset Behaviour
+=============================
+
+Each reset pin is asserted asynchronously and released through two flops
+of its own clock, so the logic leaves reset on the second rising edge after
+the pin rises. No port accepts a transfer while the logic behind it is in
+reset. The table below gives what each reset alone shows at the ports.
+
+==============  ================================================================
+Reset           Seen at the ports
+==============  ================================================================
+rst_core_n      host_s_axis_tready and host_m_axis_tvalid are low from the
+                assertion until the core and host sides are both out of reset.
+                fe_rx_on, fe_tx_on and fe_tx_valid fall within three clk_fe
+                cycles. mcu_irq and mcu_wake are low. Registers return to their
+                reset values, an uploaded telegram is lost, and egress seq
+                restarts at 0. Both FIFOs are emptied.
+rst_host_n      host_s_axis_tready and host_m_axis_tvalid are low until the host
+                side is out of reset. Both FIFOs are emptied, a packet the core
+                was reading or writing is abandoned, and the receive and
+                transmit schedules go on. Reports and telegrams that complete
+                while the FIFO is in reset are dropped and counted.
+rst_fe_n        fe_* outputs are low and fe_channel is 0. Received samples are
+                ignored. A running reception or transmission is aborted and
+                EVENT FE_RESET_ABORT is sent. No telegram of the aborted
+                reception is sent. The host streams are not affected.
+==============  ================================================================
+
+A packet that a core reset cuts is completed at the host side once the
+bridge is out of reset. The rest of a cut ingress packet is accepted and
+discarded up to and including its tlast word. A cut egress packet is
+closed with one all-zero word with tlast high, so its header count does
+not match and the host can discard it. After a host reset the host side
+starts with no packet open in either direction.
+
+A transfer offered in the first cycle in which tready is high again is
+accepted and handled as the first word of a packet, unless it is the rest
+of a packet cut by a core reset.
+
+
+==========================================
+9. Requests that Meet on One Resource
+==========================================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+=================================  =============================================================
+Case                               Outcome
+=================================  =============================================================
+two LLR updates to one store word  Strictly sequential read, add and write, one LLR after the
+                                   other, so back-to-back updates to one word both count.
+upload against transmit reads of   An upload that arrives while a transmission is running is
+the telegram store                 discarded whole and reported with UPLOAD_REJECTED, and the
+                                   telegram being sent is unchanged. Configuration packets
+                                   still pass. Encoding and sending start only after TX_START,
+                                   and an upload during a reception is accepted.
+configuration write against a      The register takes the new value at once and reads it back
+running region                     at once. A search, a detection or a schedule that is running
+                                   keeps the values that it took at its start, and the new
+                                   value takes effect at the region's next use (the next
+                                   search for registers 0x10 to 0x12, the next burst for 0x20
+                                   to 0x22, the next gap for RX_GAP and TX_GAP, the next
+                                   reception or transmission for DECIM).
+reports against telegrams in the   Room rule and priority of section 7. A report that would
+egress FIFO                        leave too little room for the running telegram is dropped
+                                   and counted, the telegram is written ahead of a report in
+                                   the same cycle.
+capture against a held buffer      Capture never writes a held buffer. A window that opens with
+                                   no free buffer stores nothing, and its burst is reported
+                                   with overrun, erased and zero candidates.
+CONFIG_READ of an unknown          Returns the register address with value 0, no event.
+register
+two START packets                  The second is rejected with START_REJECTED while the first
+                                   runs, whatever the two types.
+IRQ_STATUS clear against a set     The bit stays set.
+in one cycle
+=================================  =============================================================
+
+
+========================================
+10. Air Interface Conventions
+========================================
+
+The conventions below fix the samples and bits at the front-end ports. The
+unit sections give the same rules in the detail that the units need.
+
+========================================  ==================================================
+Item                                      Rule
+========================================  ==================================================
+burst                                     80 symbols, pilot x_0 to x_35, then 44 data bits
+pilot                                     x_0 to x_35 are bits 35 down to 0 of 36'hE4B1D287A
+precoding                                 a_n = 1 - 2 (x_n xor x_(n-1)), x_(-1) = 0,
+                                          a_n = +1 advances the phase by +pi/2
+telegram bits                             u_(8i+k) = bit 7 - k of byte i, six zero tail bits
+encoder                                   K = 7, rate 1/3, generators 0o133, 0o171, 0o165
+interleaver                               pi(n) = ((n mod C) x 2053) mod C
+data bit j of burst k                     coded bit c[pi(44 k + j)], j = 0 to 43
+decimated sample                          signed 16-bit I and Q
+========================================  ==================================================

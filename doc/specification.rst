@@ -1,0 +1,713 @@
+###########################
+Fellhorn-MDM Specification
+###########################
+
+Fellhorn-MDM is the telegram-splitting baseband modem of the sub-GHz LPWAN
+node chip. It sits between the RF transceiver on the west edge and the MCU
+subsystem on the east edge. In the downlink it finds and demodulates the
+bursts of a telegram on hopped carriers, combines their soft bits and
+decodes the telegram. In the uplink it encodes, interleaves and
+GMSK-modulates a telegram into bursts on hopped carriers.
+
+The block is built in sky130 with the sky130_fd_sc_hd library at 78.0 MHz,
+as one flat level named ``fellhorn_mdm`` of about 36,000 standard cells and
+six SRAM macros. The ports, packets and registers are specified in the
+Fellhorn-MDM Interface document. The bit-exact behaviour of each unit is
+given in the unit sections (Front End, Capture, Correlator, Detector,
+Decoder, Transmit and Control).
+
+
+====================
+1. Design
+====================
+
+1.1 Air interface
+=================
+
+A telegram of L bytes (1 to 84) is coded with a rate-1/3, K = 7
+convolutional code, interleaved and spread over N bursts (1 to 255) on
+carriers that hop from burst to burst. Each burst carries 80 symbols: a
+pilot of 36 symbols followed by 44 coded bits. When 44 N exceeds the number
+of coded bits, bits repeat across bursts and the receiver adds their soft
+values. The main coding sizes follow from the largest telegram.
+
+=========================  ===================  ================
+Quantity                   Rule                 L = 84
+=========================  ===================  ================
+trellis steps T            8 L + 6              678
+coded bits C               3 T                  2,034
+LLR store words            ceil(C / 4)          509 of 512
+coded bytes in the store   ceil(C / 8)          255
+TELEGRAM packet words      2 + ceil(L / 4)      23
+=========================  ===================  ================
+
+1.2 Data flow
+=============
+
+Data flows from west to east. The front end decimates the transceiver's
+12-bit I/Q on clk_fe to four samples per symbol and passes each sample to
+capture, which fills one of two 512-word buffers. When a window is full,
+the correlator bank searches it for the pilot over 64 frequency bins and 96
+half-symbol offsets, and the peak sorter keeps the best four candidates.
+The detector estimates phase and frequency from the pilot, decides whether
+the burst was jammed, and turns the 44 data symbols into 8-bit LLRs. The
+combiner adds them into the LLR store at their de-interleaved positions.
+After the last burst the Viterbi decoder decodes the store, and control
+sends the telegram to the host. Every burst also yields a report packet.
+
+Uplink telegrams arrive from the host into the telegram store. Transmit
+encodes and interleaves them into the store and frames each burst with its
+pilot. The front end GMSK-modulates the bits into 10-bit I/Q on clk_fe.
+Control parses and builds the host packets, holds the registers, schedules
+bursts, drives the radio control outputs and runs the five regional clock
+gates.
+
+The units are listed below in data-flow order with their clock and clock
+region.
+
+=================  =====================  ============  ==========================================
+Unit               Clock                  Region        Function
+=================  =====================  ============  ==========================================
+front end          clk_fe                 none          input registers, CIC decimator, sample
+                                                        handshake, GMSK modulator, radio outputs
+capture            clk_core               capture       two 512 x 32 buffers used ping-pong
+correlator bank    clk_core               correlator    LANES lanes, sequencer, peak sorter
+detector           clk_core               detector      pilot estimate, tracking, jam test, LLRs
+combiner           clk_core               decoder       de-interleaved saturating LLR addition
+Viterbi decoder    clk_core               decoder       64-state ACS array, windowed traceback
+transmit           clk_core               transmit      telegram store, encoder, interleaver,
+                                                        burst framing
+control            clk_core               ungated       parser, builder, registers, scheduler,
+                                                        clock controller, interrupt and wake
+host bridge        clk_host, clk_core     ungated       ingress and egress asynchronous FIFOs
+=================  =====================  ============  ==========================================
+
+
+=================================
+2. Clocks, Resets and Modes
+=================================
+
+2.1 Clocks
+==========
+
+The three functional clocks are asynchronous to each other. The table
+below gives the clocks as the constraints name them. Setup uncertainty is
+3% of the period, and hold uncertainty is 0.050 ns on every clock.
+
+==========  ========  ===========  ===================  ============
+Clock       Pin       Period (ns)  Setup uncert. (ns)   Modes
+==========  ========  ===========  ===================  ============
+clk_core    clk_core  12.820       0.385                func
+scan_clk    clk_core  40.000       1.200                shift
+clk_fe      clk_fe    102.56       3.077                func, shift
+clk_host    clk_host  31.25        0.938                func, shift
+==========  ========  ===========  ===================  ============
+
+Symbol, window and hop timing are counts of clk_core cycles kept by the
+scheduler, not derived clocks, so every port runs on one of the three
+input clocks.
+
+Every crossing and asynchronous input is constrained with a maximum delay
+of 12.0 ns and no hold check. The bound is below the shortest period of a
+receiving clock (12.82 ns), so a Gray-coded FIFO pointer moves by at most
+one step per capture and data held beside a toggle is stable before the
+toggle has passed its two synchronizing flops. The crossings are listed
+below.
+
+======================  =================  ==========================================
+Crossing                Direction          Method
+======================  =================  ==========================================
+decimated sample        clk_fe to core     held data word and toggle
+radio control           core to clk_fe     held fields, change toggle, retune toggle
+transmit symbols        core to clk_fe     handshake of the Transmit section
+host ingress stream     clk_host to core   asynchronous FIFO, 16 x 33
+host egress stream      core to clk_host   asynchronous FIFO, 64 x 33
+core reset              core to clk_fe     two-flop synchronizer
+front-end reset         clk_fe to core     two-flop synchronizer
+======================  =================  ==========================================
+
+2.2 Modes
+=========
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, test_mode and
+scan_en are held at 1 and the clock on the clk_core pin is scan_clk at
+25 MHz. There are eight scan chains. Chains 0 to 5 shift on clk_core, chain
+6 on clk_fe and chain 7 on clk_host, so no chain mixes clocks and none needs
+a lockup latch. The scan_en pin is also the test enable of the five clock
+gates, so every gated flop shifts. In test_mode the reset synchronizers are
+bypassed and the reset pins reach the flops directly, which gives scan
+control of every reset.
+
+2.3 Resets
+==========
+
+Each clock domain has its own reset pin (rst_core_n, rst_fe_n, rst_host_n).
+A reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. A reset of one domain alone has the effects
+listed in the next table. The stream FIFOs of the host bridge are reset by
+the OR of the core and host resets, asserted at once in both domains and
+released through each domain's synchronizer, so either reset empties both
+FIFOs.
+
+=============  ==========================  ==========================  ==========================
+Reset          Its own domain              Other domains               FIFOs and handshakes
+=============  ==========================  ==========================  ==========================
+rst_core_n     all clk_core logic and      host side closes a cut      both FIFOs emptied,
+               registers to reset values,  packet (see the Interface   host_s_axis_tready and
+               schedules aborted           document), front end drops  host_m_axis_tvalid low,
+                                           fe_rx_on, fe_tx_on and      sample and symbol
+                                           fe_tx_valid, stops the      handshakes restart from
+                                           modulator                   idle
+rst_host_n     host side of the bridge     core parser abandons the    both FIFOs emptied,
+                                           packet it was reading,      receive and transmit go
+                                           builder abandons the        on
+                                           packet it was writing
+rst_fe_n       CIC cleared, radio outputs  core aborts a running RX    sample and symbol
+               off, channel 0, modulator   or TX schedule, sends       handshakes restart from
+               idle                        EVENT FE_RESET_ABORT,       idle, FIFOs untouched
+                                           buffers and units return
+                                           to idle
+=============  ==========================  ==========================  ==========================
+
+No port accepts a transfer while the logic behind it is in reset. The host
+ingress port holds host_s_axis_tready low and the egress port holds
+host_m_axis_tvalid low while either the core or the host reset is active.
+Received samples are ignored while the front end or the core is in reset,
+and fe_tx_valid stays low. The behaviour at the ports in the first cycles
+after each reset is given in the Interface document.
+
+
+=====================
+3. Burst Timing
+=====================
+
+3.1 Symbol and sample
+=====================
+
+The decimation ratio is 2^d with d in the DECIM register (2 to 10, 10 in
+service). The decimator delivers one sample every 2^d clk_fe cycles and
+four samples per symbol. Because clk_core runs at eight times clk_fe, one
+symbol lasts 2^(d+5) clk_core cycles. The retune gap is a count of
+clk_core cycles (80,000 at reset) at every d. The table below gives the
+timing at the test ratios d = 2 and d = 4 and in service.
+
+===================================  ==========  ==========  ============================
+Quantity (clk_core cycles)           d = 2       d = 4       d = 10
+===================================  ==========  ==========  ============================
+sample period 2^(d+3)                32          128         8,192 (105.0 us)
+symbol 2^(d+5)                       128         512         32,768 (2,380.4 symbols/s)
+burst on air, 80 symbols             10,240      40,960      2,621,440 (33.6 ms)
+capture window, 512 samples          16,384      65,536      4,194,304 (53.8 ms)
+retune gap                           80,000      80,000      80,000 (1.03 ms)
+retune gap in sample periods         2,500       625         9.77
+decimator delay, 4 (2^d - 1) / 2     48          240         16,368
+===================================  ==========  ==========  ============================
+
+At d = 10 the gap is not a whole number of sample periods, so a window
+opens between two samples and its first sample is the next one that the
+decimator delivers. The decimator keeps running through the gap.
+
+3.2 Capture window
+==================
+
+A window holds 512 samples, 128 symbols. The search places the start of
+the pilot at sample 2 o for offsets o = 0 to 95, and data symbol n is
+centred at sample 2 o + 4 n. At the last offset the centre of the last
+data symbol is sample 190 + 316 = 506, so a burst whose pilot starts in
+the first 190 samples of the window lies wholly inside it.
+
+The window closes when its 512th sample is written to the buffer. That
+sample already includes the decimator's delay (16,368 clk_core cycles at
+d = 10). The scheduler retunes the radio only after the window has closed,
+so the burst's last samples are never lost to the retune and the whole gap
+is left for the search. The gap is longer than the decimator's impulse
+response (4 (2^10 - 1) + 1 = 4,093 clk_fe cycles, 32,744 clk_core cycles),
+so the first sample of the next window holds no input from the previous
+carrier.
+
+3.3 Receive schedule
+====================
+
+The receive schedule of one telegram is given below. Burst k uses channel
+(base + k step) mod 256.
+
+#. RX_START clears the LLR store (ceil(C/4) writes, at most 509 cycles),
+   sets the channel of burst 0, turns the receiver on and pulses the
+   retune output.
+#. After RX_GAP cycles window k opens and capture stores the next 512
+   samples into a free buffer.
+#. At the window's 512th sample the scheduler sets the next channel, pulses
+   the retune output and waits RX_GAP cycles before window k + 1. After the
+   last window the receiver is turned off.
+#. Each stored burst is searched, detected if found, combined and then
+   reported, in burst order.
+#. After the last burst has been combined the Viterbi decoder runs and the
+   telegram is sent.
+
+The search of each burst must end within the retune gap that follows its
+window, 80,000 cycles counted from the window's 512th sample to the
+sorter's result, so its result is ready before the next window opens. This
+is the throughput target of section 10. A buffer is held from its window's
+first sample until the detector releases it. If no buffer is free when a
+window opens, the window still runs its 512 samples but stores nothing,
+and the burst is reported with the overrun flag and erased. The buffer of
+burst k is needed again when window k + 2 opens, two gaps and one window
+after window k closed (at least 176,384 cycles at d = 2). With the reset
+gap this is longer than the search and detection of a burst together, so
+overruns occur only with a shortened gap.
+
+
+==========================
+4. Units and Pipeline
+==========================
+
+4.1 Receive pipeline
+====================
+
+The receive path handles one burst at a time in capture, search, detection,
+combining and decoding, while the next burst is captured into the other
+buffer. The receive path never waits for the host. Each stage hands over
+with a valid and ready pair, and a transfer between two regions takes
+place only in a cycle where both regions' clocks are enabled.
+
+4.2 Correlator bank and search budget
+=====================================
+
+The bank has LANES lanes (4 planned, 3 to 6 accepted) that share one sample
+per cycle from the full buffer, each lane with its own frequency bin. The
+sample is registered at the buffer's read port and again in a broadcast
+stage before it fans out to the lanes. A pass covers LANES bins at all 96
+offsets by 36 pilot taps, 3,456 cycles. Passes repeat until the 64 bins are
+covered, and lanes whose bin would be above 63 are idle in the last pass.
+Each lane accumulates in non-coherent segments and registers its result
+before the peak sorter, which takes the lanes' results one at a time in
+the 36 cycles between results. The sorter keeps the best four candidates
+and declares the burst not found when the best metric is under the
+threshold scaled from the mean metric. The Correlator section gives the
+derotation, the segments and the metric.
+
+The search budget follows from the number of passes. The table below gives
+the cost at each accepted lane count, the margin to the 80,000-cycle gap,
+and the largest overhead that each pass may add (the margin divided by the
+passes, including the sorter's final step).
+
+=======  ======  ===================  ==============  ===================
+LANES    Passes  Pass cycles          Margin          Overhead per pass
+=======  ======  ===================  ==============  ===================
+3        22      76,032               3,968           at most 180
+4        16      55,296               24,704          at most 1,544
+5        13      44,928               35,072          at most 2,697
+6        11      38,016               41,984          at most 3,816
+=======  ======  ===================  ==============  ===================
+
+Without idle lanes the cost would be 221,184 / LANES cycles (73,728 to
+36,864). LANES = 3 is the binding case.
+
+4.3 Detector
+============
+
+The detector takes the sorter's result and reads the held buffer. It first
+passes over the buffer to estimate the pilot's phase and frequency and to
+decide whether the burst is jammed. The verdict goes to the combiner before
+any LLR leaves the detector, so a jammed burst is erased in whole. For a
+burst that is kept, the detector derotates the data samples, applies the
+Laurent (C0) matched filter and produces 44 signed 8-bit LLRs. The phase is
+tracked from burst to burst within one reception and coasts over erased
+bursts. The Detector section gives the estimator, the tracker, the jam
+test and the LLR scaling.
+
+4.4 Combiner
+============
+
+The combiner adds each LLR of a kept burst to its de-interleaved position
+in the LLR store, with saturation to the range -127 to +127. Each LLR is a
+read of its word, then a write of the same word, and the next LLR starts
+only after that write, so two updates to one word cannot collide. The
+update of one word takes at most 4 clk_core cycles (the read's two-cycle
+latency, the addition and the write), so a burst of 44 LLRs is combined in
+at most 176 cycles. The store is cleared at RX_START in at most 509 cycles,
+well inside the gap before the first window.
+
+4.5 Viterbi decoder
+===================
+
+The decoder runs one trellis step per cycle on an array of 64 add, compare
+and select units, with the branch metrics computed a stage earlier. Path
+metrics are 14 bits wide and wrap. The spread between any two path metrics
+is at most (K - 1) times the largest branch metric, 6 x 762 = 4,572, which
+is below 2^13, so a modulo-2^14 comparison always gives the right order.
+Decisions are written to the survivor macros at address t mod 256. The
+traceback runs in windows of 192 steps that output 128 steps each, and the
+array waits during each traceback, so the 256-word survivor depth holds a
+whole window.
+
+A telegram takes T cycles of trellis steps, 192 steps per taken window and
+T - 128 m steps for the final traceback, where m is the number of windows
+taken. For L = 84 this gives 678 + 4 x 192 + 166 = 1,612 steps, about
+21 us, plus the pipeline latency given in the Decoder section.
+
+4.6 Transmit
+============
+
+TX_START encodes the uploaded telegram, interleaves the coded bits and
+writes them into the coded area of the telegram store. For each burst the
+scheduler retunes the radio, waits TX_GAP cycles and turns the transmitter
+on. Transmit then reads the burst's pilot and coded bits and passes them to
+the front end one symbol at a time, and the front end modulates them into
+one 10-bit I/Q pair per clk_fe cycle. The Transmit and Front End sections
+give the framing, the ramps and the modulator tables.
+
+4.7 Front end
+=============
+
+The CIC decimator has four integrators and four combs of 52 bits. The
+width is the 12-bit input plus the growth of 4 x 10 bits at d = 10, so no
+stage overflows at any ratio. The output is the comb result shifted right
+by 4d - 4 bits and truncated to 16 bits, which gives the 12-bit input a
+headroom of four bits. The Front End section gives the modulator.
+
+4.8 Control and host bridge
+===========================
+
+Control parses ingress packets, applies configuration writes, answers
+configuration reads, schedules receive and transmit, builds the egress
+packets, and drives mcu_irq and mcu_wake. The host bridge holds two
+asynchronous FIFOs of 33 bits (data and tlast), 16 words for ingress and
+64 words for egress. A packet enters the egress FIFO whole or not at all.
+A burst report is accepted only if room for the running reception's whole
+telegram packet remains after it, so unread reports never cost the
+telegram. With a stalled host, five reports (40 words) can wait while the
+23 words of an 84-byte telegram still fit. The Control section gives the
+parser, the builder and the scheduler.
+
+
+=================
+5. Memories
+=================
+
+The six macros are the PDK's OpenRAM macros, each behind a wrapper module.
+The table below lists them with their instance, size and user.
+
+======================  ========  ==================================  =================  ====================
+Instance                Wrapper   Macro                               Size (um)          Unit
+======================  ========  ==================================  =================  ====================
+u_capture_buffer0, 1    32 x 512  sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.5      capture
+u_llr_store             32 x 512  sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.5      combiner, Viterbi
+u_survivor0, 1          32 x 256  sky130_sram_1kbyte_1rw1r_32x256_8   479.8 x 397.5      Viterbi
+u_telegram_store        8 x 1024  sky130_sram_1kbyte_1rw1r_8x1024_8   455.3 x 446.5      transmit
+======================  ========  ==================================  =================  ====================
+
+The capacities follow from section 1.1. A capture buffer holds one window
+of 512 samples as {Q, I} words. The LLR store holds four LLRs per word,
+2,048 coded bits against at most 2,034. The survivor macros hold 32
+decision bits each (states 0 to 31 and 32 to 63) for 256 steps against a
+192-step window. The telegram store holds the telegram bytes at addresses
+0 to 83 and the coded bits from address 256, at most 255 bytes.
+
+Every macro is used through port 0 (read and write) alone, and port 1 is
+tied off. This is possible because no macro is read and written in the same
+cycle:
+
+* A capture buffer is either being filled or being read by search or
+  detection, never both, because a held buffer is not filled.
+* The combiner reads a word and writes it back in separate cycles, one LLR
+  after the other, and the Viterbi decoder reads the store only after the
+  last burst has been combined.
+* The survivor macros are written at each trellis step and read only while
+  the array waits for a traceback.
+* The telegram store is written by an upload, then read and written by the
+  encoder, then read by burst framing. An upload is rejected while a
+  transmission is running, and encoding starts only at TX_START, so the
+  three uses never overlap.
+
+Read data of port 0 is valid after the falling clock edge, so the wrapper
+registers it beside the macro, on the macro's own gated clock, and data is
+valid to the logic after the second rising edge that follows the access.
+The macros have only a typical timing view. The constraints derate their
+arcs by 2.0 late at the slow corner, the PDK's slow-to-typical ratio for
+standard cells, and every figure that rests on the macros is an estimate.
+The address and mask pins carry a 0.04 ns slew limit that no cell meets.
+They are named as macro pins in the sign-off configuration, with a maximum
+transition in the constraints and a run-time copy of the timing view
+without that limit for repair.
+
+
+========================
+6. Clock Structure
+========================
+
+6.1 Trunk and gates
+===================
+
+clk_core enters on the south edge within 150 um of the southwest corner,
+far from most loads, because the chip's PLL sits off that corner. A
+planned, buffered trunk runs from the pin along the channel below the
+southwest capture buffer to a hub near the centre of the core. The five
+regional clock gates and the clock controller are placed at the hub, and
+each gate drives the tree of its own region. The gates are integrated
+clock gates (sky130_fd_sc_hd__sdlclkp) whose test enable is scan_en. The
+table below lists the regions.
+
+================  ============  ==============================================
+Gate              Region        Contents
+================  ============  ==============================================
+gate_capture      capture       capture logic, sample receiver, both capture
+                                buffers and their read registers
+gate_correlator   correlator    sequencer, lanes, peak sorter, registers
+                                0x10 to 0x12
+gate_detector     detector      detector, tracker, registers 0x20 to 0x22
+gate_decoder      decoder       combiner, Viterbi decoder, LLR store,
+                                survivors, egress FIFO storage
+gate_transmit     transmit      telegram store, encoder, interleaver, framing
+================  ============  ==============================================
+
+The ungated part of clk_core clocks control and the core side of the host
+bridge. It is balanced with the regional trees to the same insertion delay.
+
+6.2 Region enables
+==================
+
+A region's clock is on whenever any unit uses its registers or memories:
+while the region reports busy, while an upstream valid towards it is high,
+and for a pending configuration write or telegram-store write. The capture
+region stays on while a window is open, while a buffer is held and while
+search or detection reads a buffer, because the buffers' read registers are
+clocked by gate_capture. The decoder region is turned on for every write
+into the egress FIFO.
+
+Each enable comes from one register in the clock controller, computed a
+cycle ahead and wired to the gate with no logic between. The region's clock
+ticks on edge t + 1 if the enable register holds 1 after edge t. No timing
+exception is placed on an enable, so the path must close as it is. The
+budget of the enable path at the slow corner is derived below.
+
+===========================================  ===========
+Term                                         Time (ns)
+===========================================  ===========
+capture edge, gate arrival plus one period   1.4 + 12.82
+setup uncertainty                            -0.385
+gate setup                                   about -0.5
+launch, full insertion                       -3.2
+enable register clock to output              about -0.7
+available for the enable wire and buffers    about 9.4
+===========================================  ===========
+
+With OCV on both clock paths the wire is held under about 8 ns, buffers
+included, which is why the controller sits beside the gates at the hub.
+
+6.3 Gated share
+===============
+
+At least 85% of clk_core flops must sit behind a regional gate, so the
+ungated flops may be at most 0.15 / 0.85, about 17.6%, of the gated ones.
+Configuration registers are placed in the region that they configure.
+Only control stays on the ungated clock, with its own registers (DECIM,
+RX_GAP, TX_GAP, IRQ_ENABLE and IRQ_STATUS), the parser, the builder, the
+scheduler and the clock controller. The egress FIFO holds 64 x 33 = 2,112 storage
+flops, more than the whole allowance at the few thousand gated flops
+expected, so its storage is clocked by gclk_decoder and only its pointers,
+synchronizers and control stay ungated. The gated share is reported by
+the clock report of the layout flow.
+
+
+==================
+7. Floorplan
+==================
+
+7.1 Outline
+===========
+
+The outline is a 1.6:1 rectangle with the long side east-west, at a
+starting utilization of 45%. Utilization counts the area of standard
+cells, taps and macros over the core area. The table below derives the
+core size from the synthesized cell area and the macros.
+
+==========================================  ==================
+Item                                        Area (mm2)
+==========================================  ==================
+standard cells, about 36,000                about 0.42
+capture buffers and LLR store, 3 x 0.2845   0.854
+survivors, 2 x 0.1907                       0.381
+telegram store                              0.203
+total                                       about 1.86
+core at 45% utilization                     about 4.13
+==========================================  ==================
+
+A 1.6:1 core of that area measures about 2,570 um by 1,610 um. The outline
+is fixed at RTL freeze from the synthesized area.
+
+7.2 Macro placement
+===================
+
+The receive data flows from west to east, and each macro is placed near
+its logic with port 0 facing that logic. Port 0 has its pins on the south
+and west sides of the macro in R0, port 1 on the north and east sides. A
+macro touches the die edge only with sides that carry no port 0 pins,
+because the signal layers (met1 to met4) cannot pass over a macro and a
+pin against the edge cannot be reached. The table below gives the
+placement.
+
+=====================  ============================  ======  ======================
+Instance               Location                      Orient  Port 0 faces
+=====================  ============================  ======  ======================
+u_capture_buffer0      west edge, southwest corner,  R180    north and east
+                       on a 100 um channel
+u_capture_buffer1      west edge, northwest corner   MY      south and east
+u_llr_store            south edge, east of centre    MX      north and west
+u_survivor0, 1         north edge, east of centre    R0      south and west
+u_telegram_store       southeast corner              MX      north and west
+=====================  ============================  ======  ======================
+
+The two capture buffers face the front-end logic between them and the
+correlator bank to their east. The southwest buffer stands on a channel of
+about 100 um above the south edge that carries the clk_core pin and the
+start of the trunk. The detector is placed in the centre. The Viterbi array
+sits between the LLR store and the survivor macros, which leaves about
+800 um between them. Transmit, the host bridge and control are placed by
+the east edge, with the clock controller at the hub. Macros stand at least
+60 um apart, and a row beside a macro is at least 14 um wide or blocked.
+
+7.3 Pins
+========
+
+The pins are placed on the edges given by the data flow. The next table
+lists them.
+
+=======  ==============================================  ======  ==========================
+Edge     Ports                                           Pins    Span
+=======  ==============================================  ======  ==========================
+south    clk_core (within 150 um of the southwest        20      channel below the
+         corner), rst_core_n, test_mode, scan_en,                southwest buffer and
+         scan_in, scan_out                                       free south edge
+west     clk_fe, rst_fe_n, fe_*                          59      677 um between the
+                                                                 capture buffers
+east     clk_host, rst_host_n, host_*                    72      about 1,160 um north of
+                                                                 the telegram store
+north    mcu_wake, mcu_irq                               2       above control
+=======  ==============================================  ======  ==========================
+
+7.4 Power grid
+==============
+
+The grid has met1 rails along the rows, vertical met4 straps and
+horizontal met5 straps, with a ring on each SRAM joined to both strap
+layers. Signals route on met1 to met4. The grid is fed at the block's met5
+pins on the east and west edges, so no point is more than half the width,
+about 1,285 um, from a feed. Static IR drop is limited to 3% of the supply
+on each rail, 48 mV at 1.60 V, with 5 mW assumed for each SRAM. The limit
+applies from the block's power pins, and the chip grid's own drop to those
+pins is budgeted at the chip level.
+
+
+================
+8. Budgets
+================
+
+8.1 Logic depth
+===============
+
+At the slow corner a full adder or a 4-input mux takes about 1.2 ns. The
+period of 12.82 ns, less 0.385 ns of uncertainty, the register's clock to
+output and setup, skew and the 5% OCV derate, leaves room for about eight
+such levels per stage. The RTL aims at six levels to leave margin for
+wires and scan muxes, and every multiplier wider than 8 x 8 is pipelined.
+
+8.2 Size
+========
+
+The planned size by unit is given below in thousands of cells at
+LANES = 4.
+
+====================  ===============
+Unit                  Cells (k)
+====================  ===============
+correlator bank       15.5 (3.5 per lane)
+decoder               9.1
+detector              6.3
+front end             5.0
+control, host bridge  3.0
+transmit              1.0
+capture               0.4
+total                 about 40
+====================  ===============
+
+LANES is set after the first synthesis, within 3 to 6, to come nearest
+36,000 placed cells, and the search must still fit the gap at that value.
+The synthesized count is capped at 72,000 cells.
+
+
+=======================
+9. Verification
+=======================
+
+The Python reference model in ``model/fellhorn`` is bit-exact to the RTL
+for every unit. It generates the stimulus and the expected output words
+into ``tests/cases``. The self-checking SystemVerilog testbench drives the
+ports of ``fellhorn_mdm``, checks every output word against the model, and
+runs at a low decimation ratio so that bursts arrive quickly. The runs in
+CI take under 40 s together. The table below lists them.
+
+================  ==========================================================
+Run               Case and checks
+================  ==========================================================
+workload          sustained reception of several telegrams, bit-exact reports
+                  and telegrams, the figures search_cycles and
+                  combine_word_cycles, activity for power
+overrun           low ratio and short gap, overrun flag and erasure, later
+                  bursts still decode
+backpressure      long random backpressure on the egress stream, drop counts,
+                  every delivered packet whole, telegram kept
+missing_jammed    a missing and a jammed burst, erasure and tracker coasting
+uplink            upload, TX_START, bit-exact transmit samples, TX_DONE
+uplink_reject     upload during transmission, UPLOAD_REJECTED, configuration
+                  packets pass, START_REJECTED without a telegram
+config            register writes and reads, unknown registers, bad packets,
+                  mcu_irq and mcu_wake
+reset_core        core reset in mid-traffic, host packet closing, access in
+                  the first cycle after release
+reset_host        host reset in mid-traffic, receive path goes on, access in
+                  the first cycle after release
+reset_fe          front-end reset in mid-reception, FE_RESET_ABORT, access
+                  in the first cycle after release
+lanes             LANES = 3 and LANES = 6 build and a short search
+================  ==========================================================
+
+The workload run prints ``FIGURE search_cycles N``, the largest number of
+clk_core cycles from a window's 512th sample to the sorter's result, and
+``FIGURE combine_word_cycles N``, the largest number of cycles that the
+combiner spends on one word. Both are also carried in every burst report.
+
+A self-checking run at the service ratio d = 10 with full-scale input over
+two bursts and the gap between them covers the 52-bit decimator and the
+gap of 9.77 sample periods. It takes too long for CI and is run by
+``make d10``.
+
+The testbench also asserts that no macro is selected while its region's
+clock is off. Short scripts of the project cover a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, and the clock report of gate arrivals and gated
+share.
+
+
+=========================
+10. Sign-off Targets
+=========================
+
+The design is signed off at the slow corner (ss, 1.60 V, 100 C with OCV),
+with hold also checked at the fast corner, against the targets below.
+
+==========================================  ===================================
+Target                                      Limit
+==========================================  ===================================
+setup and hold                              closed in func and shift, gate
+                                            enables included, no exceptions
+                                            on the enables
+clk_core insertion delay                    at most 3.5 ns to every flop and
+                                            SRAM
+clk_core skew                               at most 0.6 ns
+clock arrival at each regional gate         1.2 to 1.6 ns
+clk_core flops behind a regional gate       at least 85%
+static IR drop                              at most 3% per rail
+search, window's 512th sample to result     at most 80,000 cycles
+combiner                                    at most 4 cycles per word
+==========================================  ===================================
