@@ -1,0 +1,99 @@
+// ------------------------------------------------------------------
+// clock_controller.sv  enable registers of the five regional gates
+// ------------------------------------------------------------------
+
+module clock_controller (
+  input  logic clk,
+  input  logic rst_n,
+
+  // Work inside the regions
+  input  logic capture_busy,
+  input  logic correlator_busy,
+  input  logic detector_busy,
+  input  logic decoder_busy,
+  input  logic transmit_busy,
+
+  // Valids between regions
+  input  logic cap_job_valid,
+  input  logic job_valid,
+  input  logic burst_valid,
+  input  logic llr_valid,
+
+  // Requests from control
+  input  logic window_request,
+  input  logic cfg_request_correlator,
+  input  logic cfg_request_detector,
+  input  logic rx_start_request,
+  input  logic decode_request,
+  input  logic egress_request,
+  input  logic store_request,
+  input  logic transmit_request,
+
+  // Gate enables
+  output logic capture_enable,
+  output logic correlator_enable,
+  output logic detector_enable,
+  output logic decoder_enable,
+  output logic transmit_enable,
+
+  // Regions that took a clock edge at the last rising edge
+  output logic capture_ticked,
+  output logic decoder_ticked,
+  output logic transmit_ticked
+);
+
+  logic capture_next;
+  logic correlator_next;
+  logic detector_next;
+  logic decoder_next;
+  logic transmit_next;
+
+  // ----------------------------------------------------------------
+  // Next enables
+  // ----------------------------------------------------------------
+
+  // Search and detection read the capture buffers, so their work
+  // keeps the capture clock on as well.
+  assign capture_next    = capture_busy | correlator_busy | detector_busy | window_request;
+  assign correlator_next = correlator_busy | cap_job_valid | cfg_request_correlator;
+  assign detector_next   = detector_busy | job_valid | cfg_request_detector | rx_start_request;
+  assign decoder_next    = decoder_busy | burst_valid | llr_valid | rx_start_request
+                         | decode_request | egress_request;
+  assign transmit_next   = transmit_busy | store_request | transmit_request;
+
+  // ----------------------------------------------------------------
+  // Enable registers
+  // ----------------------------------------------------------------
+
+  // Each register drives its gate's GATE pin with no logic between
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_enable    <= 1'b0;
+      correlator_enable <= 1'b0;
+      detector_enable   <= 1'b0;
+      decoder_enable    <= 1'b0;
+      transmit_enable   <= 1'b0;
+    end else begin
+      capture_enable    <= capture_next;
+      correlator_enable <= correlator_next;
+      detector_enable   <= detector_next;
+      decoder_enable    <= decoder_next;
+      transmit_enable   <= transmit_next;
+    end
+  end
+
+  // A pulse from a region lasts until that region's next edge, so
+  // control counts it only in the cycle after an edge of the region.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_ticked  <= 1'b0;
+      decoder_ticked  <= 1'b0;
+      transmit_ticked <= 1'b0;
+    end else begin
+      capture_ticked  <= capture_enable;
+      decoder_ticked  <= decoder_enable;
+      transmit_ticked <= transmit_enable;
+    end
+  end
+
+endmodule

@@ -1,0 +1,409 @@
+// ------------------------------------------------------------------
+// packet_builder.sv  egress packets, room rules and drop counting
+// ------------------------------------------------------------------
+
+module packet_builder (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+
+  // Region enables
+  input  logic        decoder_enable,
+  input  logic        detector_enable,
+
+  // Egress FIFO
+  input  logic [6:0]  egress_free,
+  output logic        egress_request,
+  output logic        egress_write,
+  output logic [31:0] egress_data,
+  output logic        egress_last,
+
+  // CONFIG_READ answer
+  input  logic        read_pending,
+  input  logic [4:0]  read_count,
+  output logic [3:0]  read_index,
+  input  logic [7:0]  read_register,
+  input  logic [23:0] read_value,
+  output logic        read_done,
+
+  // Running reception
+  input  logic        rx_start,
+  input  logic [6:0]  rx_length,
+  input  logic [7:0]  rx_base,
+  input  logic [7:0]  rx_step,
+  input  logic [7:0]  bursts_combined,
+  input  logic [7:0]  combine_word_cycles,
+  output logic [7:0]  reports_done,
+
+  // Detector results
+  input  logic        result_valid,
+  input  logic        result_found,
+  input  logic        result_jammed,
+  input  logic        result_erased,
+  input  logic        result_overrun,
+  input  logic [15:0] result_phase,
+  input  logic [15:0] result_frequency,
+  input  logic [31:0] result_cand0,
+  input  logic [31:0] result_cand1,
+  input  logic [31:0] result_cand2,
+  input  logic [31:0] result_cand3,
+  input  logic [17:0] result_search_cycles,
+  output logic        result_ready,
+
+  // Decoded bytes
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  output logic        byte_ready,
+
+  // Events, code n at bit n-1
+  input  logic [4:0]  event_set,
+
+  // Interrupt status: telegram, event, report
+  output logic [2:0]  irq_set
+);
+
+  localparam logic [7:0] TYPE_CONFIG_DATA  = 8'h82;
+  localparam logic [7:0] TYPE_BURST_REPORT = 8'h83;
+  localparam logic [7:0] TYPE_TELEGRAM     = 8'h84;
+  localparam logic [7:0] TYPE_EVENT        = 8'h85;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CONFIG,
+    REPORT,
+    REPORT_DROP,
+    TELEGRAM,
+    TELEGRAM_DROP
+  } builder_state_t;
+
+  builder_state_t state;
+
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic        out_last;
+  logic        out_free;
+
+  logic [4:0]  word_index;
+  logic [7:0]  sequence_number;
+  logic [15:0] dropped;
+  logic [7:0]  report_channel;
+  logic [7:0]  bursts_received;
+  logic [7:0]  bursts_erased;
+  logic [4:0]  event_pending;
+  logic [4:0]  event_lowest;
+  logic [7:0]  event_code;
+
+  logic [6:0]  byte_count;
+  logic [1:0]  byte_lane;
+  logic [23:0] byte_pack;
+  logic [31:0] byte_word;
+  logic        byte_take;
+  logic        byte_final;
+
+  logic [5:0]  telegram_words;
+  logic [6:0]  report_words;
+  logic [5:0]  config_words;
+  logic        select;
+  logic        pick_config;
+  logic        pick_telegram;
+  logic        pick_report;
+  logic        pick_event;
+  logic        fits;
+
+  logic        report_pop;
+  logic        packet_drop;
+  logic [31:0] report_word;
+
+  // ----------------------------------------------------------------
+  // Output register
+  // ----------------------------------------------------------------
+
+  // Words reach the FIFO storage only on an edge of the decoder clock
+  assign egress_write   = out_valid & decoder_enable;
+  assign egress_data    = out_data;
+  assign egress_last    = out_last;
+  assign out_free       = ~out_valid | decoder_enable;
+  assign egress_request = state != IDLE || out_valid;
+
+  // ----------------------------------------------------------------
+  // Packet choice and room
+  // ----------------------------------------------------------------
+
+  assign telegram_words = 6'd2 + 6'((rx_length + 7'd3) >> 2);
+  assign report_words   = 7'd8 + 7'(telegram_words);
+  assign config_words   = 6'd1 + 6'(read_count);
+
+  assign select        = state == IDLE && !out_valid && !flush;
+  assign pick_config   = select && read_pending;
+  assign pick_telegram = select && !read_pending && byte_valid;
+  assign pick_report   = select && !read_pending && !byte_valid
+                         && result_valid && bursts_combined > reports_done;
+  assign pick_event    = select && !read_pending && !byte_valid
+                         && !(result_valid && bursts_combined > reports_done) && event_pending != 5'd0;
+
+  always_comb begin
+    fits = 1'b1;
+    if (read_pending) begin
+      fits = egress_free >= 7'(config_words);
+    end else if (byte_valid) begin
+      fits = egress_free >= 7'(telegram_words);
+    end else if (result_valid && bursts_combined > reports_done) begin
+      fits = egress_free >= report_words;
+    end else begin
+      fits = egress_free != 7'd0;
+    end
+  end
+
+  assign packet_drop = (pick_config | pick_telegram | pick_report | pick_event) & ~fits;
+
+  assign event_lowest = event_pending & (~event_pending + 5'd1);
+
+  always_comb begin
+    case (event_lowest)
+      5'b00001: event_code = 8'h01;
+      5'b00010: event_code = 8'h02;
+      5'b00100: event_code = 8'h03;
+      5'b01000: event_code = 8'h04;
+      default:  event_code = 8'h05;
+    endcase
+  end
+
+  // ----------------------------------------------------------------
+  // Burst report words
+  // ----------------------------------------------------------------
+
+  always_comb begin
+    case (word_index[2:0])
+      3'd1:    report_word = {result_found, result_jammed, result_erased, result_overrun, 4'd0,
+                              report_channel, dropped};
+      3'd2:    report_word = result_cand0;
+      3'd3:    report_word = result_cand1;
+      3'd4:    report_word = result_cand2;
+      3'd5:    report_word = result_cand3;
+      3'd6:    report_word = {result_phase, result_frequency};
+      default: report_word = {result_search_cycles, 6'd0, combine_word_cycles};
+    endcase
+  end
+
+  assign report_pop   = ((state == REPORT && word_index == 5'd7 && out_free && detector_enable)
+                         | (state == REPORT_DROP && detector_enable)) && !flush;
+  assign result_ready = report_pop;
+
+  // ----------------------------------------------------------------
+  // Telegram bytes
+  // ----------------------------------------------------------------
+
+  // The status word goes out before the first byte is taken
+  assign byte_take  = (state == TELEGRAM && word_index == 5'd2 && out_free && decoder_enable)
+                    | (state == TELEGRAM_DROP && decoder_enable);
+  assign byte_ready = byte_take;
+  assign byte_final = byte_count == rx_length - 7'd1;
+  assign byte_word  = {byte_lane == 2'd3 ? byte_data : 8'd0,
+                       byte_lane == 2'd2 ? byte_data : byte_pack[23:16],
+                       byte_lane == 2'd1 ? byte_data : byte_pack[15:8],
+                       byte_lane == 2'd0 ? byte_data : byte_pack[7:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= 7'd0;
+      byte_lane  <= 2'd0;
+      byte_pack  <= 24'd0;
+    end else if (pick_telegram) begin
+      byte_count <= 7'd0;
+      byte_lane  <= 2'd0;
+      byte_pack  <= 24'd0;
+    end else if (byte_take && byte_valid) begin
+      byte_count <= byte_count + 7'd1;
+      byte_lane  <= byte_lane + 2'd1;
+      if (byte_lane == 2'd3 || byte_final) begin
+        byte_pack <= 24'd0;
+      end else begin
+        byte_pack <= byte_word[23:0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Packet state and words
+  // ----------------------------------------------------------------
+
+  assign read_index   = 4'(word_index - 5'd1);
+  assign read_done    = (state == CONFIG && out_free && word_index == read_count)
+                      | (pick_config && (!fits || read_count == 5'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      out_valid  <= 1'b0;
+      out_data   <= 32'd0;
+      out_last   <= 1'b0;
+      word_index <= 5'd0;
+    end else if (flush) begin
+      // Telegram bytes cannot be asked again, so the rest is taken and dropped
+      if ((state == TELEGRAM || state == TELEGRAM_DROP) && !(byte_take && byte_valid && byte_final)) begin
+        state <= TELEGRAM_DROP;
+      end else begin
+        state <= IDLE;
+      end
+      out_valid  <= 1'b0;
+      word_index <= 5'd0;
+    end else begin
+      if (egress_write) begin
+        out_valid <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          word_index <= 5'd1;
+          if (pick_config && fits) begin
+            out_valid <= 1'b1;
+            out_data  <= {TYPE_CONFIG_DATA, 8'd0, sequence_number, 3'd0, read_count};
+            out_last  <= read_count == 5'd0;
+            state     <= read_count == 5'd0 ? IDLE : CONFIG;
+          end else if (pick_telegram) begin
+            out_valid <= fits;
+            out_data  <= {TYPE_TELEGRAM, 1'b0, rx_length, sequence_number, 2'd0, telegram_words - 6'd1};
+            out_last  <= 1'b0;
+            state     <= fits ? TELEGRAM : TELEGRAM_DROP;
+          end else if (pick_report) begin
+            out_valid <= fits;
+            out_data  <= {TYPE_BURST_REPORT, reports_done, sequence_number, 8'd7};
+            out_last  <= 1'b0;
+            state     <= fits ? REPORT : REPORT_DROP;
+          end else if (pick_event && fits) begin
+            out_valid <= 1'b1;
+            out_data  <= {TYPE_EVENT, event_code, sequence_number, 8'd0};
+            out_last  <= 1'b1;
+          end
+        end
+
+        CONFIG: begin
+          if (out_free) begin
+            out_valid  <= 1'b1;
+            out_data   <= {read_register, read_value};
+            out_last   <= word_index == read_count;
+            word_index <= word_index + 5'd1;
+            if (word_index == read_count) begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        REPORT: begin
+          if (out_free && (word_index != 5'd7 || detector_enable)) begin
+            out_valid  <= 1'b1;
+            out_data   <= report_word;
+            out_last   <= word_index == 5'd7;
+            word_index <= word_index + 5'd1;
+            if (word_index == 5'd7) begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        REPORT_DROP: begin
+          if (report_pop) begin
+            state <= IDLE;
+          end
+        end
+
+        TELEGRAM: begin
+          if (word_index == 5'd1) begin
+            if (out_free) begin
+              out_valid  <= 1'b1;
+              out_data   <= {bursts_received, bursts_erased, 16'd0};
+              out_last   <= 1'b0;
+              word_index <= 5'd2;
+            end
+          end else if (byte_take && byte_valid) begin
+            if (byte_lane == 2'd3 || byte_final) begin
+              out_valid <= 1'b1;
+              out_data  <= byte_word;
+              out_last  <= byte_final;
+            end
+            if (byte_final) begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        TELEGRAM_DROP: begin
+          if (byte_take && byte_valid && byte_final) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Sequence, drops, interrupts
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_number <= 8'd0;
+    end else if (select && fits && (pick_config | pick_telegram | pick_report | pick_event)) begin
+      sequence_number <= sequence_number + 8'd1;
+    end
+  end
+
+  // The count goes out in a report's first payload word and restarts there
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 16'd0;
+    end else if (packet_drop) begin
+      if (dropped != 16'hFFFF) begin
+        dropped <= dropped + 16'd1;
+      end
+    end else if (state == REPORT && word_index == 5'd1 && out_free && !flush) begin
+      dropped <= 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_pending <= 5'd0;
+    end else begin
+      event_pending <= (event_pending & ~(pick_event ? event_lowest : 5'd0)) | event_set;
+    end
+  end
+
+  always_comb begin
+    irq_set    = 3'b000;
+    irq_set[0] = state == TELEGRAM && byte_take && byte_valid && byte_final && !flush;
+    irq_set[1] = pick_event && fits;
+    irq_set[2] = state == REPORT && word_index == 5'd7 && out_free && detector_enable && !flush;
+  end
+
+  // ----------------------------------------------------------------
+  // Reception counters
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reports_done    <= 8'd0;
+      report_channel  <= 8'd0;
+      bursts_received <= 8'd0;
+      bursts_erased   <= 8'd0;
+    end else if (rx_start) begin
+      reports_done    <= 8'd0;
+      report_channel  <= rx_base;
+      bursts_received <= 8'd0;
+      bursts_erased   <= 8'd0;
+    end else if (report_pop) begin
+      reports_done   <= reports_done + 8'd1;
+      report_channel <= report_channel + rx_step;
+      if (result_erased) begin
+        bursts_erased <= bursts_erased + 8'd1;
+      end else begin
+        bursts_received <= bursts_received + 8'd1;
+      end
+    end
+  end
+
+endmodule
