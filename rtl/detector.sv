@@ -70,7 +70,7 @@ module detector (
   output logic        busy
 );
 
-  localparam logic [35:0] PILOT         = 36'hE4B1D287A;
+  localparam logic [63:0] PILOT_BITS    = {36'hE4B1D287A, 28'd0};
   localparam logic [6:0]  LAST_SAMPLE   = 7'd79;
   localparam logic [6:0]  PILOT_SYMBOLS = 7'd36;
   localparam logic [8:0]  DATA_START    = 9'd141;
@@ -343,7 +343,7 @@ module detector (
 
   assign bin_offset = bin - 6'd32;
   assign pilot_step = {bin_offset[5], bin_offset, 9'd0} + 16'h4000;
-  assign pilot_bit  = PILOT[6'd35 - sample_count[5:0]];
+  assign pilot_bit  = PILOT_BITS[~sample_count[5:0]];
 
   always_ff @(posedge clk) begin
     case (state)

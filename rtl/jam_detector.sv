@@ -71,50 +71,56 @@ module jam_detector (
   // ------------------------------------------------------------------
 
   logic [2:0]  start_delay;
+  logic        scaling;
   logic        comparing;
   logic [3:0]  step;
-  logic [7:0]  threshold_bits;
-  logic [33:0] pilot_scaled;
+  logic [11:0] threshold_scaled;
+  logic [33:0] pilot_shifted;
   logic [33:0] pilot_weighted;
   logic [29:0] data_weighted;
 
+  // Scale the threshold by 11 first so that every wide sum has two inputs
   always_ff @(posedge clk) begin
     if (start_delay[2]) begin
-      pilot_scaled   <= 34'({pilot_sum, 3'b000}) + 34'({pilot_sum, 1'b0}) + 34'(pilot_sum);
-      data_weighted  <= 30'({data_sum, 7'b0000000}) + 30'({data_sum, 4'b0000});
-      pilot_weighted <= 34'd0;
-      threshold_bits <= threshold;
+      threshold_scaled <= {threshold, 3'b000} + {3'b000, threshold, 1'b0};
+      data_weighted    <= {1'b0, data_sum, 7'b0000000} + {4'b0000, data_sum, 4'b0000};
+    end else if (scaling) begin
+      threshold_scaled <= threshold_scaled + {4'b0000, threshold};
+      pilot_shifted    <= {12'd0, pilot_sum};
+      pilot_weighted   <= 34'd0;
     end else if (comparing) begin
-      if (threshold_bits[0]) begin
-        pilot_weighted <= pilot_weighted + pilot_scaled;
+      if (threshold_scaled[0]) begin
+        pilot_weighted <= pilot_weighted + pilot_shifted;
       end
-      pilot_scaled   <= pilot_scaled << 1;
-      threshold_bits <= threshold_bits >> 1;
+      pilot_shifted    <= pilot_shifted << 1;
+      threshold_scaled <= threshold_scaled >> 1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay <= 3'b000;
+      scaling     <= 1'b0;
       comparing   <= 1'b0;
       step        <= 4'd0;
       jammed      <= 1'b0;
       done        <= 1'b0;
     end else begin
       start_delay <= {start_delay[1:0], start};
+      scaling     <= start_delay[2];
       done        <= 1'b0;
       if (clear) begin
         jammed <= 1'b0;
       end
-      if (start_delay[2]) begin
+      if (scaling) begin
         comparing <= 1'b1;
         step      <= 4'd0;
       end else if (comparing) begin
         step <= step + 4'd1;
-        if (step == 4'd8) begin
+        if (step == 4'd12) begin
           comparing <= 1'b0;
           done      <= 1'b1;
-          jammed    <= (threshold != 8'd0) && (34'(data_weighted) > pilot_weighted);
+          jammed    <= (threshold != 8'd0) && ({4'b0000, data_weighted} > pilot_weighted);
         end
       end
     end
