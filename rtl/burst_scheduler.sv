@@ -99,6 +99,7 @@ module burst_scheduler (
   logic [7:0]  burst_count;
   logic [7:0]  channel;
   logic [7:0]  channel_step;
+  logic [3:0]  schedule_decim;
   logic [16:0] gap_count;
   logic        rx_on;
   logic        tx_on;
@@ -295,9 +296,11 @@ module burst_scheduler (
       burst_total  <= 8'd0;
       burst_count  <= 8'd0;
       channel      <= 8'd0;
-      channel_step <= 8'd0;
-      rx_length    <= 7'd0;
+      channel_step   <= 8'd0;
+      schedule_decim <= 4'd10;
+      rx_length      <= 7'd0;
     end else if (rx_command || tx_command) begin
+      schedule_decim <= decim;
       burst_total  <= command_count;
       burst_count  <= 8'd0;
       channel      <= command_base;
@@ -358,7 +361,7 @@ module burst_scheduler (
   assign publish = holdoff == 6'd0 && !fe_reset
                    && (retune_pending || republish_pending
                        || channel != ctl_channel || rx_on != ctl_rx_on
-                       || tx_on != ctl_tx_on || decim != ctl_decim);
+                       || tx_on != ctl_tx_on || schedule_decim != ctl_decim);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,7 +393,7 @@ module burst_scheduler (
         ctl_channel <= channel;
         ctl_rx_on   <= rx_on;
         ctl_tx_on   <= tx_on;
-        ctl_decim   <= decim;
+        ctl_decim   <= schedule_decim;
         ctl_toggle  <= ~ctl_toggle;
         holdoff     <= HOLDOFF;
         if (retune_pending) begin

@@ -109,6 +109,7 @@ module packet_builder (
   logic        pick_report;
   logic        pick_event;
   logic        fits;
+  logic        accept;
 
   logic        report_pop;
   logic        packet_drop;
@@ -133,7 +134,7 @@ module packet_builder (
   assign report_words   = 7'd8 + 7'(telegram_words);
   assign config_words   = 6'd1 + 6'(read_count);
 
-  assign select        = state == IDLE && !out_valid && !flush;
+  assign select        = state == IDLE && !out_valid;
   assign pick_config   = select && read_pending;
   assign pick_telegram = select && !read_pending && byte_valid;
   assign pick_report   = select && !read_pending && !byte_valid
@@ -154,7 +155,10 @@ module packet_builder (
     end
   end
 
-  assign packet_drop = (pick_config | pick_telegram | pick_report | pick_event) & ~fits;
+  // Whatever is ready while the host side is in reset is dropped, so
+  // that the receive path never waits for the host
+  assign accept      = fits & ~flush;
+  assign packet_drop = (pick_config | pick_telegram | pick_report | pick_event) & ~accept;
 
   assign event_lowest = event_pending & (~event_pending + 5'd1);
 
@@ -185,8 +189,8 @@ module packet_builder (
     endcase
   end
 
-  assign report_pop   = ((state == REPORT && word_index == 5'd7 && out_free && detector_enable)
-                         | (state == REPORT_DROP && detector_enable)) && !flush;
+  assign report_pop   = (state == REPORT && word_index == 5'd7 && out_free && detector_enable && !flush)
+                      | (state == REPORT_DROP && detector_enable);
   assign result_ready = report_pop;
 
   // ----------------------------------------------------------------
@@ -194,7 +198,7 @@ module packet_builder (
   // ----------------------------------------------------------------
 
   // The status word goes out before the first byte is taken
-  assign byte_take  = (state == TELEGRAM && word_index == 5'd2 && out_free && decoder_enable)
+  assign byte_take  = (state == TELEGRAM && word_index == 5'd2 && out_free && decoder_enable && !flush)
                     | (state == TELEGRAM_DROP && decoder_enable);
   assign byte_ready = byte_take;
   assign byte_final = byte_count == rx_length - 7'd1;
@@ -229,7 +233,7 @@ module packet_builder (
 
   assign read_index   = 4'(word_index - 5'd1);
   assign read_done    = (state == CONFIG && out_free && word_index == read_count)
-                      | (pick_config && (!fits || read_count == 5'd0));
+                      | (pick_config && (!accept || read_count == 5'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,47 +242,42 @@ module packet_builder (
       out_data   <= 32'd0;
       out_last   <= 1'b0;
       word_index <= 5'd0;
-    end else if (flush) begin
-      // Telegram bytes cannot be asked again, so the rest is taken and dropped
-      if ((state == TELEGRAM || state == TELEGRAM_DROP) && !(byte_take && byte_valid && byte_final)) begin
-        state <= TELEGRAM_DROP;
-      end else begin
-        state <= IDLE;
-      end
-      out_valid  <= 1'b0;
-      word_index <= 5'd0;
     end else begin
-      if (egress_write) begin
+      if (egress_write || flush) begin
         out_valid <= 1'b0;
       end
 
       case (state)
         IDLE: begin
           word_index <= 5'd1;
-          if (pick_config && fits) begin
+          if (pick_config && accept) begin
             out_valid <= 1'b1;
             out_data  <= {TYPE_CONFIG_DATA, 8'd0, sequence_number, 3'd0, read_count};
             out_last  <= read_count == 5'd0;
             state     <= read_count == 5'd0 ? IDLE : CONFIG;
           end else if (pick_telegram) begin
-            out_valid <= fits;
+            out_valid <= accept;
             out_data  <= {TYPE_TELEGRAM, 1'b0, rx_length, sequence_number, 2'd0, telegram_words - 6'd1};
             out_last  <= 1'b0;
-            state     <= fits ? TELEGRAM : TELEGRAM_DROP;
+            state     <= accept ? TELEGRAM : TELEGRAM_DROP;
           end else if (pick_report) begin
-            out_valid <= fits;
+            out_valid <= accept;
             out_data  <= {TYPE_BURST_REPORT, reports_done, sequence_number, 8'd7};
             out_last  <= 1'b0;
-            state     <= fits ? REPORT : REPORT_DROP;
-          end else if (pick_event && fits) begin
+            state     <= accept ? REPORT : REPORT_DROP;
+          end else if (pick_event && accept) begin
             out_valid <= 1'b1;
             out_data  <= {TYPE_EVENT, event_code, sequence_number, 8'd0};
             out_last  <= 1'b1;
           end
         end
 
+        // A packet cut by a host reset is abandoned; its report is
+        // picked again and dropped
         CONFIG: begin
-          if (out_free) begin
+          if (flush) begin
+            state <= IDLE;
+          end else if (out_free) begin
             out_valid  <= 1'b1;
             out_data   <= {read_register, read_value};
             out_last   <= word_index == read_count;
@@ -290,7 +289,9 @@ module packet_builder (
         end
 
         REPORT: begin
-          if (out_free && (word_index != 5'd7 || detector_enable)) begin
+          if (flush) begin
+            state <= IDLE;
+          end else if (out_free && (word_index != 5'd7 || detector_enable)) begin
             out_valid  <= 1'b1;
             out_data   <= report_word;
             out_last   <= word_index == 5'd7;
@@ -307,8 +308,12 @@ module packet_builder (
           end
         end
 
+        // Telegram bytes cannot be asked for again, so after a cut the
+        // rest is taken and dropped
         TELEGRAM: begin
-          if (word_index == 5'd1) begin
+          if (flush) begin
+            state <= TELEGRAM_DROP;
+          end else if (word_index == 5'd1) begin
             if (out_free) begin
               out_valid  <= 1'b1;
               out_data   <= {bursts_received, bursts_erased, 16'd0};
@@ -347,7 +352,7 @@ module packet_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_number <= 8'd0;
-    end else if (select && fits && (pick_config | pick_telegram | pick_report | pick_event)) begin
+    end else if (accept && (pick_config | pick_telegram | pick_report | pick_event)) begin
       sequence_number <= sequence_number + 8'd1;
     end
   end
@@ -356,7 +361,7 @@ module packet_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 16'd0;
-    end else if (packet_drop) begin
+    end else if (packet_drop || (state == TELEGRAM && flush)) begin
       if (dropped != 16'hFFFF) begin
         dropped <= dropped + 16'd1;
       end
@@ -375,9 +380,9 @@ module packet_builder (
 
   always_comb begin
     irq_set    = 3'b000;
-    irq_set[0] = state == TELEGRAM && byte_take && byte_valid && byte_final && !flush;
-    irq_set[1] = pick_event && fits;
-    irq_set[2] = state == REPORT && word_index == 5'd7 && out_free && detector_enable && !flush;
+    irq_set[0] = state == TELEGRAM && byte_take && byte_valid && byte_final;
+    irq_set[1] = pick_event && accept;
+    irq_set[2] = state == REPORT && report_pop;
   end
 
   // ----------------------------------------------------------------
