@@ -357,7 +357,10 @@ never waits for the host.
 
 When several packets are ready in the same cycle they are written in the
 order CONFIG_DATA, TELEGRAM, BURST_REPORT, EVENT. Packets are never
-interleaved on the egress stream.
+interleaved on the egress stream. Pending events are written in the order
+of their codes, lowest first, and an event that is raised again before its
+first instance has been written yields one EVENT packet only. A packet
+whose header has been written is completed before the next one starts.
 
 
 =============================
@@ -379,10 +382,12 @@ rst_core_n      host_s_axis_tready and host_m_axis_tvalid are low from the
                 reset values, an uploaded telegram is lost, and egress seq
                 restarts at 0. Both FIFOs are emptied.
 rst_host_n      host_s_axis_tready and host_m_axis_tvalid are low until the host
-                side is out of reset. Both FIFOs are emptied, a packet the core
-                was reading or writing is abandoned, and the receive and
-                transmit schedules go on. Reports and telegrams that complete
-                while the FIFO is in reset are dropped and counted.
+                side is out of reset. Both FIFOs are emptied, the packet that the
+                core was reading or writing is abandoned, and the receive and
+                transmit schedules go on without waiting. Every report,
+                telegram or event that is ready while the host side is in reset
+                is dropped and counted, and so is a report or telegram that the
+                reset cut. A cut CONFIG_DATA answer is lost with its request.
 rst_fe_n        fe_* outputs are low and fe_channel is 0. Received samples are
                 ignored. A running reception or transmission is aborted and
                 EVENT FE_RESET_ABORT is sent. No telegram of the aborted

@@ -103,16 +103,16 @@ clk_fe      clk_fe    102.56       3.077                func, shift
 clk_host    clk_host  31.25        0.938                func, shift
 ==========  ========  ===========  ===================  ============
 
-Symbol, window and hop timing are counts of clk_core cycles kept by the
-scheduler, not derived clocks, so every port runs on one of the three
-input clocks.
+Symbol, window and gap timing are counts of samples and clock cycles,
+not derived clocks, so every port runs on one of the three input clocks.
 
 Every crossing and asynchronous input is constrained with a maximum delay
-of 12.0 ns and no hold check. The bound is below the shortest period of a
-receiving clock (12.82 ns), so a Gray-coded FIFO pointer moves by at most
-one step per capture and data held beside a toggle is stable before the
-toggle has passed its two synchronizing flops. The crossings are listed
-below.
+of 12.0 ns and no hold check. The bound is below the period of the
+fastest clock (12.82 ns), so the bits of a Gray-coded FIFO pointer arrive
+within one period of the clock that launches them and a receiver never
+sees two pointer steps in flight. Data held beside a toggle is stable
+before the toggle has passed its two synchronizing flops. The crossings
+are listed below.
 
 ======================  =================  ==========================================
 Crossing                Direction          Method
@@ -172,8 +172,8 @@ rst_fe_n       CIC cleared, radio outputs  core aborts a running RX    sample an
 No port accepts a transfer while the logic behind it is in reset. The host
 ingress port holds host_s_axis_tready low and the egress port holds
 host_m_axis_tvalid low while either the core or the host reset is active.
-Received samples are ignored while the front end or the core is in reset,
-and fe_tx_valid stays low. The behaviour at the ports in the first cycles
+Received samples are not stored while the front end or the core is in
+reset, and fe_tx_valid stays low. The behaviour at the ports in the first cycles
 after each reset is given in the Interface document.
 
 
@@ -501,13 +501,14 @@ included, which is why the controller sits beside the gates at the hub.
 At least 85% of clk_core flops must sit behind a regional gate, so the
 ungated flops may be at most 0.15 / 0.85, about 17.6%, of the gated ones.
 Configuration registers are placed in the region that they configure.
-Only control stays on the ungated clock, with its own registers (DECIM,
-RX_GAP, TX_GAP, IRQ_ENABLE and IRQ_STATUS), the parser, the builder, the
-scheduler and the clock controller. The egress FIFO holds 64 x 33 = 2,112 storage
-flops, more than the whole allowance at the few thousand gated flops
-expected, so its storage is clocked by gclk_decoder and only its pointers,
-synchronizers and control stay ungated. The gated share is reported by
-the clock report of the layout flow.
+Only control and the core side of the host bridge stay on the ungated
+clock: the control registers (DECIM, RX_GAP, TX_GAP, IRQ_ENABLE and
+IRQ_STATUS), the parser, the builder, the scheduler, the clock controller
+and the FIFO pointers and synchronizers. The egress FIFO holds
+64 x 33 = 2,112 storage flops, more than the whole allowance at the few
+thousand gated flops expected, so its storage is clocked by gclk_decoder
+and only its pointers and control stay ungated. The gated share is
+reported by the clock report of the layout flow.
 
 
 ==================
