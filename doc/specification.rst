@@ -562,42 +562,51 @@ u_telegram_store       southeast corner              MX      north and west
 The two capture buffers face the front-end logic between them and the
 correlator bank to their east. The southwest buffer stands on a channel of
 about 100 um above the south edge that carries the clk_core pin and the
-start of the trunk. The detector is placed in the centre. The Viterbi array
-sits between the LLR store and the survivor macros, which leaves about
-800 um between them. Transmit, the host bridge and control are placed by
-the east edge, with the clock controller at the hub. Macros stand at least
-60 um apart, and a row beside a macro is at least 14 um wide or blocked.
+start of the trunk. The detector is placed in the centre. Survivor 1
+stands 100 um from the east edge, which leaves a strip for control and the
+north pins, and survivor 0 stands 200 um west of it, east of the centre.
+The Viterbi array sits between and below them, above the LLR store. The
+LLR store stands 60 um west of the telegram store. Transmit, the host
+bridge and control are placed by the east edge, with the clock controller
+at the hub. Macros stand at least 60 um apart. Rows keep a halo of 10 um
+from every macro for its supply ring and pin access, and a row piece
+narrower than 14 um is removed.
 
 7.3 Pins
 ========
 
-The pins are placed on the edges given by the data flow. The next table
-lists them.
+The pins are placed on the edges given by the data flow, on met3 on the
+east and west edges and on met2 on the north and south edges. The next
+table lists them.
 
 =======  ==============================================  ======  ==========================
 Edge     Ports                                           Pins    Span
 =======  ==============================================  ======  ==========================
-south    clk_core (within 150 um of the southwest        20      channel below the
-         corner), rst_core_n, test_mode, scan_en,                southwest buffer and
-         scan_in, scan_out                                       free south edge
-west     clk_fe, rst_fe_n, fe_*                          59      677 um between the
+south    clk_core, 20 to 40 um from the southwest        20      below the southwest
+         corner, then rst_core_n, test_mode, scan_en,            buffer
+         scan_in and scan_out
+west     clk_fe, rst_fe_n, fe_*                          59      about 650 um between the
                                                                  capture buffers
-east     clk_host, rst_host_n, host_*                    72      about 1,160 um north of
-                                                                 the telegram store
-north    mcu_wake, mcu_irq                               2       above control
+east     clk_host, rst_host_n, host_*                    72      about 740 um between the
+                                                                 telegram store and
+                                                                 survivor 1
+north    mcu_wake, mcu_irq                               2       east of survivor 1, above
+                                                                 control
 =======  ==============================================  ======  ==========================
 
 7.4 Power grid
 ==============
 
-The grid has met1 rails along the rows, vertical met4 straps and
-horizontal met5 straps, with a ring on each SRAM joined to both strap
-layers. Signals route on met1 to met4. The grid is fed at the block's met5
-pins on the east and west edges, so no point is more than half the width,
-about 1,285 um, from a feed. Static IR drop is limited to 3% of the supply
-on each rail, 48 mV at 1.60 V, with 5 mW assumed for each SRAM. The limit
-applies from the block's power pins, and the chip grid's own drop to those
-pins is budgeted at the chip level.
+The grid has met1 rails along the rows, vertical met4 straps at a pitch of
+46 um and horizontal met5 straps at a pitch of 47.6 um, all 1.6 um wide
+above met1. Each SRAM has a met4 and met5 ring joined to the core straps,
+with met5 straps across the macro to its met4 supply pins. Signals route
+on met1 to met4. The met5 straps run out to the east and west edges,
+where they form the block's supply pins, so no point is more than half the
+width, about 1,285 um, from a feed. Static IR drop is limited to 3% of the
+supply on each rail, 48 mV at 1.60 V, with 5 mW assumed for each SRAM.
+The limit applies from the block's supply pins, and the chip grid's own
+drop to those pins is budgeted at the chip level.
 
 
 ================
