@@ -96,6 +96,19 @@ module detector (
     end
   end
 
+  // A burst keeps the register values that it started with
+  logic [7:0] held_jam_threshold;
+  logic [3:0] held_llr_shift;
+  logic [2:0] held_track_gain;
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      held_jam_threshold <= jam_threshold;
+      held_llr_shift     <= llr_shift;
+      held_track_gain    <= track_gain;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Sequencer
   // ------------------------------------------------------------------
@@ -468,7 +481,7 @@ module detector (
     .clk                (clk),
     .rst_n              (rst_n),
     .clear              (rx_start),
-    .gain               (track_gain),
+    .gain               (held_track_gain),
     .start              ((state == ESTIMATE) && estimate_done),
     .measured_phase     (measured_phase),
     .measured_frequency (measured_frequency),
@@ -507,7 +520,7 @@ module detector (
     .pilot_region (sample_count < PILOT_SYMBOLS),
     .sample_word  (sample_word),
     .start        (last_sample),
-    .threshold    (jam_threshold),
+    .threshold    (held_jam_threshold),
     .jammed       (jammed),
     .done         (jam_done)
   );
@@ -526,7 +539,7 @@ module detector (
     .sample_index (filter_index),
     .sample_x     (cordic_x),
     .sample_y     (cordic_y),
-    .llr_shift    (llr_shift),
+    .llr_shift    (held_llr_shift),
     .busy         (filter_busy),
     .llr_valid    (llr_valid),
     .llr          (llr_value),
