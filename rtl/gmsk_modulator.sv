@@ -33,6 +33,7 @@ module gmsk_modulator (
   logic        segment_end;
   logic        period_end;
   logic        burst_end;
+  logic        burst_ended;
   logic        next_is_data;
   logic        next_symbol_bit;
   logic        previous_bit;
@@ -294,10 +295,16 @@ module gmsk_modulator (
       history        <= '0;
       previous_bit   <= 1'b0;
       symbol_request <= 1'b0;
+      burst_ended    <= 1'b0;
     end else if (stop) begin
       active         <= 1'b0;
       symbol_request <= 1'b0;
+      burst_ended    <= 1'b0;
     end else if (!active) begin
+      burst_ended <= 1'b0;
+      if (burst_ended) begin
+        symbol_request <= ~symbol_request;
+      end
       if (bit_arrived) begin
         active       <= 1'b1;
         period       <= '0;
@@ -319,9 +326,11 @@ module gmsk_modulator (
       if (period_end & (period <= LAST_DATA_REQUEST)) begin
         symbol_request <= ~symbol_request;
       end
+      // The closing request leaves with the last sample, so the core
+      // sees the end only once fe_tx_valid has fallen
       if (burst_end) begin
-        active         <= 1'b0;
-        symbol_request <= ~symbol_request;
+        active      <= 1'b0;
+        burst_ended <= 1'b1;
       end
     end
   end

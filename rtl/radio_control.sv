@@ -22,6 +22,8 @@ module radio_control (
   logic [1:0] toggle_synced;
   logic [1:0] toggle_seen;
   logic [1:0] toggle_changed;
+  logic [2:0] primed;
+  logic       first_look;
 
   // ------------------------------------------------------------------
   // Toggle synchronizers
@@ -34,13 +36,19 @@ module radio_control (
     .sync_out (toggle_synced)
   );
 
-  assign toggle_changed = toggle_synced ^ toggle_seen;
+  // After a front-end reset the synchronizer holds its reset value
+  // for two cycles. Changes are ignored until it has filled, so that
+  // a toggle left high by control is not taken as a new request.
+  assign toggle_changed = (toggle_synced ^ toggle_seen) & {2{primed[2]}};
+  assign first_look     = primed[1] & ~primed[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= '0;
+      primed      <= '0;
     end else begin
       toggle_seen <= toggle_synced;
+      primed      <= {primed[1:0], 1'b1};
     end
   end
 
@@ -49,7 +57,10 @@ module radio_control (
   // ------------------------------------------------------------------
 
   // The control fields are stable before either toggle moves, so a
-  // change of either one samples them all.
+  // change of either one samples them all. The decimation is also
+  // taken once after a front-end reset, because control keeps its
+  // DECIM register, and during a core reset, which returns DECIM to
+  // its reset value without necessarily moving a toggle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fe_channel <= '0;
@@ -61,6 +72,7 @@ module radio_control (
       fe_rx_on  <= 1'b0;
       fe_tx_on  <= 1'b0;
       fe_retune <= 1'b0;
+      decim     <= ctl_decim;
     end else begin
       fe_retune <= toggle_changed[1];
       if (|toggle_changed) begin
@@ -68,6 +80,9 @@ module radio_control (
         fe_rx_on   <= ctl_rx_on;
         fe_tx_on   <= ctl_tx_on;
         decim      <= ctl_decim;
+      end
+      if (first_look) begin
+        decim <= ctl_decim;
       end
     end
   end
