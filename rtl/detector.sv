@@ -114,6 +114,7 @@ module detector (
   // ------------------------------------------------------------------
 
   typedef enum logic [4:0] {
+    START,
     IDLE,
     EARLY_RELEASE,
     FIRST_REQUEST,
@@ -179,7 +180,7 @@ module detector (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
+      state         <= START;
       skip          <= 1'b0;
       job_held      <= 1'b0;
       jam_finished  <= 1'b0;
@@ -192,6 +193,11 @@ module detector (
         jam_finished <= 1'b1;
       end
       case (state)
+        // Hold off jobs for the first cycle after reset so that no
+        // transfer is taken while the logic behind the port is in reset
+        START: begin
+          state <= IDLE;
+        end
         IDLE: begin
           if (job_accept) begin
             skip          <= job_overrun || !job_found;
@@ -560,7 +566,7 @@ module detector (
   assign result_phase     = result_found ? track_phase[17:2] : 16'd0;
   assign result_frequency = result_found ? track_frequency[19:4] : 16'd0;
 
-  assign busy = (state != IDLE);
+  assign busy = (state != IDLE) && (state != START);
 
   // ------------------------------------------------------------------
   // Checks
