@@ -22,7 +22,7 @@ METRIC_BITS = 18
 METRIC_MAX = (1 << METRIC_BITS) - 1
 
 PASS_CYCLES = OFFSETS * PILOT_TAPS
-SEARCH_OVERHEAD = 34
+SEARCH_OVERHEAD = 29
 
 SearchResult = namedtuple(
     "SearchResult", "candidates found count total cycles")
@@ -166,7 +166,7 @@ def passes(first_bin, bin_count, lanes):
 
 
 def search_cycles(first_bin, bin_count, lanes):
-    return passes(first_bin, bin_count, lanes) * PASS_CYCLES + SEARCH_OVERHEAD
+    return passes(first_bin, bin_count, lanes) * PASS_CYCLES + SEARCH_OVERHEAD + lanes
 
 
 def search(buffer_words, first_bin=0, bin_count=64, threshold=12, lanes=4):
