@@ -171,7 +171,8 @@ module burst_scheduler (
       tx_done  <= 1'b0;
       fe_abort <= 1'b0;
 
-      if (!gap_done) begin
+      // The gap runs from the retune as the front end sees it
+      if (!gap_done && !retune_pending) begin
         gap_count <= gap_count - 17'd1;
       end
 
