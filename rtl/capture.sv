@@ -183,13 +183,11 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_last) begin
-      cap_job_buffer       <= window_buffer;
-      cap_job_overrun      <= ~window_stored;
-      cap_job_window_start <= window_start;
-    end
-  end
+  // The job reads the window registers directly: the next window opens
+  // at least a retune gap later, long after the job has been taken.
+  assign cap_job_buffer       = window_buffer;
+  assign cap_job_overrun      = ~window_stored;
+  assign cap_job_window_start = window_start;
 
   // ------------------------------------------------------------------
   // Buffer ports
@@ -269,8 +267,8 @@ module capture (
     @(posedge free_clock) disable iff (!rst_n) (buffer_search & buffer_detect) == 2'b00;
   endproperty
 
-  property job_taken_before_next_close;
-    @(posedge free_clock) disable iff (!rst_n) write_last |-> !cap_job_valid;
+  property job_taken_before_next_open;
+    @(posedge free_clock) disable iff (!rst_n) window_open |-> !cap_job_valid;
   endproperty
 
   assert property (no_read_of_written_buffer)
@@ -279,8 +277,8 @@ module capture (
   assert property (no_shared_reads)
     else $error("capture: search and detector read one buffer");
 
-  assert property (job_taken_before_next_close)
-    else $error("capture: a window closed before its previous job was taken");
+  assert property (job_taken_before_next_open)
+    else $error("capture: a window opened before its previous job was taken");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

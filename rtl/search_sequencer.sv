@@ -26,7 +26,8 @@ module search_sequencer #(
   output logic       search_end
 );
 
-  localparam logic [35:0] PILOT = 36'hE4B1D287A;
+  // Pilot bits x_0 to x_35 from bit 35 down, padded to a power of two
+  localparam logic [63:0] PILOT = {28'd0, 36'hE4B1D287A};
 
   logic [6:0] offset;
   logic [5:0] tap;
