@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------
+# hooks.tcl  laypnr settings called from the layout stages
+# ------------------------------------------------------------------
+
+# ==================================================================
+# placement
+# ==================================================================
+
+# The failing ends by register, with their logic, wire and skew
+# shares, for the owners of the RTL.
+proc hook_place_reports {} {
+  report_failing_paths -format tsv -slack_max 0.0 -file $::build/place/failing_paths.tsv
+}

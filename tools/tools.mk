@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------
+# tools.mk  tool commands behind the make targets
+# ------------------------------------------------------------------
+
+# Threads are pinned so that runs repeat exactly.
+FLOW_THREADS ?= 8
+
+SYNTHESIZE = SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
+LAYOUT     = laypnr -exit -no_init
+PICTURE    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+CHECK_EARLY = signoff run signoff/fellhorn_mdm.toml --early
+
+export FLOW_HOOKS := $(CURDIR)/tools/hooks.tcl
