@@ -252,7 +252,22 @@ module capture (
   assign srch_rd_data = buffer_data[srch_rd_buffer];
   assign det_rd_data  = buffer_data[detect_buffer_delay[1]];
 
-  assign busy = window_active | (held != 2'b00) | cap_job_valid;
+  // Stay on for 2^18 cycles after a window, longer than any retune
+  // gap, so that the sample count misses nothing between the windows
+  // of one reception.
+  logic [17:0] linger;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linger <= '1;
+    end else if (window_active) begin
+      linger <= '0;
+    end else if (linger != '1) begin
+      linger <= linger + 18'd1;
+    end
+  end
+
+  assign busy = window_active | (held != 2'b00) | cap_job_valid | (linger != '1);
 
   // ------------------------------------------------------------------
   // Checks
