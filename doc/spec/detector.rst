@@ -287,7 +287,7 @@ llr_scaler            shift and saturation
 detector_multiplier   serial signed-by-unsigned multiplier
 ====================  ==============================================================
 
-A quick synthesis at the slow corner gives about 6,800 cells, 1,309 of them
+A quick synthesis at the slow corner gives about 6,760 cells, 1,324 of them
 flops, and meets 12.82 ns, an estimate without placement. The capture
 buffer is read only while the detector region is enabled, which an
 assertion checks.
