@@ -22,9 +22,11 @@ module burst_framer (
   input  logic        tx_symbol_ready
 );
 
-  localparam logic [35:0] PILOT        = 36'hE4B1D287A;
-  localparam logic [6:0]  PILOT_BITS   = 7'd36;
-  localparam logic [6:0]  BURST_BITS   = 7'd80;
+  localparam logic [6:0]  PILOT_BITS  = 7'd36;
+  localparam logic [6:0]  BURST_BITS  = 7'd80;
+
+  // Pilot word E4B1D287A bit-reversed, so that bit n is x_n
+  localparam logic [63:0] PILOT_ORDER = 64'h5E14B8D27;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -38,7 +40,6 @@ module burst_framer (
 
   state_t      state;
   logic [6:0]  symbol;
-  logic [5:0]  pilot_index;
   logic [2:0]  bit_select;
   logic [1:0]  link_synced;
   logic        request_seen;
@@ -71,9 +72,6 @@ module burst_framer (
   // Symbol sequence
   // ------------------------------------------------------------------
 
-  // x_0 is bit 35 of the pilot word
-  assign pilot_index = 6'd35 - symbol[5:0];
-
   // The front end answers 80 handed bits with 80 requests, the last
   // one when its ramp has ended, so both toggles are low when idle.
   // Losing the front end drops the toggle to match its reset.
@@ -100,7 +98,7 @@ module burst_framer (
         end
         FETCH: begin
           if (symbol < PILOT_BITS) begin
-            tx_symbol_bit <= PILOT[pilot_index];
+            tx_symbol_bit <= PILOT_ORDER[symbol[5:0]];
             state         <= SEND;
           end else begin
             bit_select <= position[2:0];

@@ -14,44 +14,100 @@ module cic_decimator (
 );
 
   localparam int STAGES   = 4;
-  localparam int WIDTH    = 52;
+  localparam int HALF     = 26;
   localparam int CHANNELS = 2;
 
-  logic [WIDTH-1:0] integrator [CHANNELS][STAGES];
-  logic [WIDTH-1:0] comb_delay [CHANNELS][STAGES];
-  logic [WIDTH-1:0] comb_value [CHANNELS];
-  logic [WIDTH-1:0] operand    [CHANNELS];
-  logic [WIDTH-1:0] difference [CHANNELS];
-  logic [WIDTH-1:0] input_word [CHANNELS];
-  logic [15:0]      scaled     [CHANNELS];
+  logic [HALF-1:0] integrator_low  [CHANNELS][STAGES];
+  logic [HALF-1:0] integrator_high [CHANNELS][STAGES];
+  logic            carry           [CHANNELS][STAGES];
+  logic [HALF:0]   low_sum         [CHANNELS][STAGES];
+  logic [HALF-1:0] low_input       [CHANNELS][STAGES];
+  logic [HALF-1:0] high_input      [CHANNELS][STAGES];
+  logic [HALF-1:0] input_word      [CHANNELS];
+  logic            input_sign      [CHANNELS];
+  logic            high_enable;
+
+  logic [HALF-1:0] ring_low        [CHANNELS][STAGES];
+  logic [HALF-1:0] ring_high       [CHANNELS][STAGES];
+  logic [HALF-1:0] value_low       [CHANNELS];
+  logic [HALF-1:0] value_high      [CHANNELS];
+  logic [HALF-1:0] operand_low     [CHANNELS];
+  logic [HALF-1:0] operand_high    [CHANNELS];
+  logic [HALF:0]   low_difference  [CHANNELS];
+  logic [HALF-1:0] high_difference [CHANNELS];
+  logic            borrow          [CHANNELS];
+  logic [51:0]     comb_result     [CHANNELS];
+  logic [15:0]     scaled          [CHANNELS];
 
   logic [9:0] input_count;
   logic [9:0] ratio_mask;
   logic       ratio_last;
   logic       comb_start;
-  logic [1:0] comb_step;
-  logic       comb_enable;
+  logic [1:0] low_step;
+  logic       low_active;
+  logic [1:0] high_step;
+  logic       high_active;
   logic       output_load;
 
   // ------------------------------------------------------------------
   // Integrators
   // ------------------------------------------------------------------
 
-  assign input_word[0] = {{(WIDTH-12){in_i[11]}}, in_i};
-  assign input_word[1] = {{(WIDTH-12){in_q[11]}}, in_q};
+  // Each 52-bit integrator is split into two 26-bit halves. The upper
+  // half is added one cycle after the lower, with its registered
+  // carry, so the upper halves of all four stages run one cycle late.
+  assign input_word[0] = {{(HALF-12){in_i[11]}}, in_i};
+  assign input_word[1] = {{(HALF-12){in_q[11]}}, in_q};
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      low_input[c][0]  = input_word[c];
+      high_input[c][0] = {HALF{input_sign[c]}};
+      for (int s = 1; s < STAGES; s++) begin
+        low_input[c][s]  = integrator_low[c][s-1];
+        high_input[c][s] = integrator_high[c][s-1];
+      end
+      for (int s = 0; s < STAGES; s++) begin
+        low_sum[c][s] = {1'b0, integrator_low[c][s]} + {1'b0, low_input[c][s]};
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
+        input_sign[c] <= 1'b0;
         for (int s = 0; s < STAGES; s++) begin
-          integrator[c][s] <= '0;
+          integrator_low[c][s] <= '0;
+          carry[c][s]          <= 1'b0;
         end
       end
     end else if (in_valid) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        integrator[c][0] <= integrator[c][0] + input_word[c];
-        for (int s = 1; s < STAGES; s++) begin
-          integrator[c][s] <= integrator[c][s] + integrator[c][s-1];
+        input_sign[c] <= input_word[c][HALF-1];
+        for (int s = 0; s < STAGES; s++) begin
+          integrator_low[c][s] <= low_sum[c][s][HALF-1:0];
+          carry[c][s]          <= low_sum[c][s][HALF];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_enable <= 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < STAGES; s++) begin
+          integrator_high[c][s] <= '0;
+        end
+      end
+    end else begin
+      high_enable <= in_valid;
+      if (high_enable) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          for (int s = 0; s < STAGES; s++) begin
+            integrator_high[c][s] <= integrator_high[c][s] + high_input[c][s] + HALF'(carry[c][s]);
+          end
         end
       end
     end
@@ -89,12 +145,18 @@ module cic_decimator (
 
   // Step 0 takes the last integrator and steps 1 to 3 the previous
   // difference. The delays form a ring that turns once per output.
-  assign comb_enable = comb_start | (comb_step != 2'd0);
+  // Upper halves follow the lower halves a cycle later with the
+  // borrow, in step with the integrators, so one output takes five
+  // cycles and the next may start in the fifth.
+  assign low_active = comb_start | (low_step != 2'd0);
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      operand[c]    = (comb_step == 2'd0) ? integrator[c][STAGES-1] : comb_value[c];
-      difference[c] = operand[c] - comb_delay[c][0];
+      operand_low[c]     = (low_step == 2'd0) ? integrator_low[c][STAGES-1] : value_low[c];
+      operand_high[c]    = (high_step == 2'd0) ? integrator_high[c][STAGES-1] : value_high[c];
+      low_difference[c]  = {1'b0, operand_low[c]} - {1'b0, ring_low[c][0]};
+      high_difference[c] = operand_high[c] - ring_high[c][0] - HALF'(borrow[c]);
+      comb_result[c]     = {high_difference[c], value_low[c]};
     end
   end
 
@@ -102,38 +164,63 @@ module cic_decimator (
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int s = 0; s < STAGES; s++) begin
-          comb_delay[c][s] <= '0;
+          ring_low[c][s] <= '0;
         end
       end
-    end else if (comb_enable) begin
+    end else if (low_active) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int s = 0; s < STAGES - 1; s++) begin
-          comb_delay[c][s] <= comb_delay[c][s+1];
+          ring_low[c][s] <= ring_low[c][s+1];
         end
-        comb_delay[c][STAGES-1] <= operand[c];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (comb_enable) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        comb_value[c] <= difference[c];
+        ring_low[c][STAGES-1] <= operand_low[c];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      comb_step   <= 2'd0;
-      output_load <= 1'b0;
-    end else begin
-      output_load <= comb_enable & (comb_step == 2'd3);
-      if (comb_enable) begin
-        comb_step <= comb_step + 2'd1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < STAGES; s++) begin
+          ring_high[c][s] <= '0;
+        end
+      end
+    end else if (high_active) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < STAGES - 1; s++) begin
+          ring_high[c][s] <= ring_high[c][s+1];
+        end
+        ring_high[c][STAGES-1] <= operand_high[c];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (low_active) begin
+        value_low[c] <= low_difference[c][HALF-1:0];
+        borrow[c]    <= low_difference[c][HALF];
+      end
+      if (high_active) begin
+        value_high[c] <= high_difference[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_step    <= 2'd0;
+      high_step   <= 2'd0;
+      high_active <= 1'b0;
+    end else begin
+      high_active <= low_active;
+      high_step   <= low_step;
+      if (low_active) begin
+        low_step <= low_step + 2'd1;
+      end
+    end
+  end
+
+  assign output_load = high_active & (high_step == 2'd3);
 
   // ------------------------------------------------------------------
   // Output scaling and sample handshake
@@ -143,15 +230,15 @@ module cic_decimator (
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       case (decim)
-        4'd2:    scaled[c] = comb_value[c][4  +: 16];
-        4'd3:    scaled[c] = comb_value[c][8  +: 16];
-        4'd4:    scaled[c] = comb_value[c][12 +: 16];
-        4'd5:    scaled[c] = comb_value[c][16 +: 16];
-        4'd6:    scaled[c] = comb_value[c][20 +: 16];
-        4'd7:    scaled[c] = comb_value[c][24 +: 16];
-        4'd8:    scaled[c] = comb_value[c][28 +: 16];
-        4'd9:    scaled[c] = comb_value[c][32 +: 16];
-        default: scaled[c] = comb_value[c][36 +: 16];
+        4'd2:    scaled[c] = comb_result[c][4  +: 16];
+        4'd3:    scaled[c] = comb_result[c][8  +: 16];
+        4'd4:    scaled[c] = comb_result[c][12 +: 16];
+        4'd5:    scaled[c] = comb_result[c][16 +: 16];
+        4'd6:    scaled[c] = comb_result[c][20 +: 16];
+        4'd7:    scaled[c] = comb_result[c][24 +: 16];
+        4'd8:    scaled[c] = comb_result[c][28 +: 16];
+        4'd9:    scaled[c] = comb_result[c][32 +: 16];
+        default: scaled[c] = comb_result[c][36 +: 16];
       endcase
     end
   end

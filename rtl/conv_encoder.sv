@@ -3,18 +3,19 @@
 // ------------------------------------------------------------------
 
 module conv_encoder (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       start,
-  input  logic [6:0] telegram_length,
-  output logic       done,
-  output logic       busy,
-  output logic       port_request,
-  output logic       port_write,
-  output logic [9:0] port_address,
-  output logic [7:0] port_write_data,
-  input  logic       port_grant,
-  input  logic [7:0] port_read_data
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [6:0]  telegram_length,
+  output logic        done,
+  output logic [10:0] coded_count,
+  output logic        busy,
+  output logic        port_request,
+  output logic        port_write,
+  output logic [9:0]  port_address,
+  output logic [7:0]  port_write_data,
+  input  logic        port_grant,
+  input  logic [7:0]  port_read_data
 );
 
   localparam logic [6:0] GENERATOR_0 = 7'o133;
@@ -31,13 +32,13 @@ module conv_encoder (
   } state_t;
 
   state_t      state;
-  logic [9:0]  info_steps;
-  logic [9:0]  total_steps;
+  logic [6:0]  length;
+  logic [9:0]  last_step;
+  logic        finished;
   logic [6:0]  byte_index;
   logic [9:0]  step;
   logic [1:0]  part;
   logic [10:0] coded_index;
-  logic [10:0] last_coded;
   logic [7:0]  info;
   logic        byte_loaded;
   logic [5:0]  shift_state;
@@ -56,7 +57,8 @@ module conv_encoder (
   // Coded bit
   // ------------------------------------------------------------------
 
-  assign info_bit         = (step < info_steps) & info[7];
+  // The info byte shifts in zeros, so the tail steps see u = 0
+  assign info_bit         = info[7];
   assign encoder_register = {info_bit, shift_state};
 
   always_comb begin
@@ -74,8 +76,8 @@ module conv_encoder (
     packed_next[coded_index[2:0]] = coded_bit;
   end
 
-  assign need_byte = (part == 2'd0) & (step[2:0] == 3'd0) & (step < info_steps) & ~byte_loaded;
-  assign byte_full = (coded_index[2:0] == 3'd7) | (coded_index == last_coded);
+  assign need_byte = (part == 2'd0) & (step[2:0] == 3'd0) & ~byte_loaded & (byte_index != length);
+  assign byte_full = (coded_index[2:0] == 3'd7) | (part_last & (step == last_step));
   assign part_last = (part == 2'd2);
 
   // ------------------------------------------------------------------
@@ -87,9 +89,9 @@ module conv_encoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
-      info_steps  <= '0;
-      total_steps <= '0;
-      last_coded  <= '0;
+      length      <= '0;
+      last_step   <= '0;
+      finished    <= 1'b0;
       byte_index  <= '0;
       step        <= '0;
       part        <= '0;
@@ -105,9 +107,9 @@ module conv_encoder (
       case (state)
         IDLE: begin
           if (start) begin
-            info_steps  <= {telegram_length, 3'b000};
-            total_steps <= {telegram_length, 3'b000} + 10'd6;
-            last_coded  <= {telegram_length, 4'b0000} + {1'b0, telegram_length, 3'b000} + 11'd17;
+            length      <= telegram_length;
+            last_step   <= {telegram_length, 3'b101};
+            finished    <= 1'b0;
             byte_index  <= '0;
             step        <= '0;
             part        <= '0;
@@ -133,7 +135,7 @@ module conv_encoder (
           state       <= CODE;
         end
         CODE: begin
-          if (step == total_steps) begin
+          if (finished) begin
             done  <= 1'b1;
             state <= IDLE;
           end else if (need_byte) begin
@@ -148,6 +150,9 @@ module conv_encoder (
               info        <= {info[6:0], 1'b0};
               if (step[2:0] == 3'd7) begin
                 byte_loaded <= 1'b0;
+              end
+              if (step == last_step) begin
+                finished <= 1'b1;
               end
             end
             if (byte_full) begin
@@ -177,6 +182,7 @@ module conv_encoder (
   assign port_write      = (state == WRITE);
   assign port_address    = (state == WRITE) ? {2'b01, write_byte} : {3'b000, byte_index};
   assign port_write_data = packed_bits;
+  assign coded_count     = coded_index;
   assign busy            = (state != IDLE) | done;
 
 endmodule

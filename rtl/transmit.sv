@@ -29,6 +29,7 @@ module transmit (
 );
 
   logic        encoder_busy;
+  logic [10:0] coded_count;
   logic        encoder_request;
   logic        encoder_write;
   logic [9:0]  encoder_address;
@@ -97,6 +98,7 @@ module transmit (
     .start           (encode_start),
     .telegram_length (telegram_length),
     .done            (encode_done),
+    .coded_count     (coded_count),
     .busy            (encoder_busy),
     .port_request    (encoder_request),
     .port_write      (encoder_write),
@@ -107,14 +109,14 @@ module transmit (
   );
 
   interleaver u_interleaver (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .setup           (encode_start),
-    .telegram_length (telegram_length),
-    .restart         (restart),
-    .advance         (advance),
-    .position        (position),
-    .busy            (interleaver_busy)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .setup      (encode_done),
+    .coded_bits (coded_count),
+    .restart    (restart),
+    .advance    (advance),
+    .position   (position),
+    .busy       (interleaver_busy)
   );
 
   burst_framer u_burst_framer (
