@@ -36,10 +36,10 @@ module jam_detector (
 
   // |-32768| fits the unsigned 16-bit result
   always_ff @(posedge clk) begin
-    absolute_i     <= sample_i[15] ? 16'(-sample_i) : 16'(sample_i);
-    absolute_q     <= sample_q[15] ? 16'(-sample_q) : 16'(sample_q);
-    absolute_pilot <= pilot_region;
-    magnitude      <= {1'b0, absolute_i} + {1'b0, absolute_q};
+    absolute_i      <= sample_i[15] ? 16'(-sample_i) : 16'(sample_i);
+    absolute_q      <= sample_q[15] ? 16'(-sample_q) : 16'(sample_q);
+    absolute_pilot  <= pilot_region;
+    magnitude       <= {1'b0, absolute_i} + {1'b0, absolute_q};
     magnitude_pilot <= absolute_pilot;
   end
 
