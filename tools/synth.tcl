@@ -55,12 +55,18 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # read and build
 # ==================================================================
 
+# Units named in SYNTH_KEEP stay modules until the netlist is written
+# flat, so that every cell name starts with its unit's instance.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy $::env(SYNTH_KEEP)
+}
+
 read_rtl -top $top $sources
 link_design $top
 read_sdc -read_dir [file dirname $sdc] -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # ==================================================================
 # reports and reference
