@@ -39,13 +39,14 @@ R5   While the MCU sleeps with tready low,   medium  The receive path never wait
 R6   A burst lost to a fade still yields     medium  The sorter declares a burst not found     missing_jammed run,
      four noise peaks that are demodulated,          below a threshold scaled from the mean    lanes run
      combined and tracked. With LANES = 3,           metric, and the burst is erased while
-     5 or 6 the last pass searched bins              the tracker coasts. Lanes whose bin
-     above 63, which wrapped to bins 0, 1.           would pass 63 are idle.
+     5 or 6 the last pass searched bins              the tracker coasts. The sorter ignores
+     above 63, which wrapped to bins 0, 1.           lanes whose bin would pass 63.
 R7   The decimator delays its output by      medium  The window closes at its 512th sample,    search_cycles goal
      about 16,400 cycles at d = 10. With             delay included, and only then is the      of every sign-off
      the retune at the burst's end, a                radio retuned. Each pass may add at most  run
-     LANES = 3 search (76,032 cycles) would          180 cycles at LANES = 3. LANES stays the
-     run past the next hop.                          sizing parameter within 3 to 6.
+     LANES = 3 search (76,032 cycles) would          180 cycles at LANES = 3, and the search
+     run past the next hop.                          as built takes 76,064. LANES stays the
+                                                     sizing parameter within 3 to 6.
 C1   Unread burst reports fill the egress    high    A report is written only if room for the  backpressure run
      FIFO and the decoded telegram is                running reception's whole telegram
      dropped.                                        remains after it. The egress FIFO holds

@@ -83,9 +83,12 @@ front end or the core is in reset.
 ====================
 
 While a burst is sent, the front end drives one 10-bit I/Q pair in every
-clk_fe cycle with fe_tx_valid high. fe_tx_valid is high only while fe_tx_on
-is high. The burst's symbol and sample sequence, including its ramps, is
-given in the Front End and Transmit sections.
+clk_fe cycle with fe_tx_valid high. A burst lasts 84 symbol periods of
+2^(d+2) clk_fe cycles: a ramp-up period, the 80 burst bits, and three
+periods in the last of which the amplitude ramps down. fe_tx_valid is
+high for exactly 84 x 2^(d+2) cycles per burst (344,064 at d = 10) and
+only while fe_tx_on is high. Outside a burst fe_tx_i and fe_tx_q are
+zero. The modulator tables are given in the Front End section.
 
 2.3 Radio control
 =================
@@ -186,7 +189,8 @@ P6    7:0      combine_word_cycles, largest cycles spent on one LLR word since
 P1 to P4 hold the four best candidates in rank order and are zero where
 the search found fewer. Candidates are ranked by the key {metric,
 63 - bin, 95 - offset}, larger first, so no two rank equal. P5 is zero when
-the burst was not found or overran. For an overrun burst found, jammed and
+the burst was not found or overran. For a jammed burst P5 holds the phase
+and frequency that it would have been demodulated with. For an overrun burst found, jammed and
 every candidate are zero and erased is 1. A burst that is not found or
 jammed is erased.
 
@@ -264,9 +268,10 @@ Addr    Name              Region      Bits  Reset     Meaning
 0x10    SEARCH_FIRST      correlator  6     0         first bin searched
 0x11    SEARCH_COUNT      correlator  7     64        bins searched, 1 to 64, bins above 63 idle
 0x12    DETECT_THRESHOLD  correlator  8     12        found if 4 best count >= threshold sum
-0x20    JAM_THRESHOLD     detector    8     32        jam test threshold, Detector section
-0x21    LLR_SHIFT         detector    4     13        LLR scaling shift, Detector section
-0x22    TRACK_GAIN        detector    3     1         phase tracker gain, Detector section
+0x20    JAM_THRESHOLD     detector    8     32        jam limit in sixteenths of the pilot's mean
+                                                      magnitude, 0 turns the jam test off
+0x21    LLR_SHIFT         detector    4     13        right shift of the matched-filter output
+0x22    TRACK_GAIN        detector    3     1         phase tracker gain 2^-g
 ======  ================  ==========  ====  ========  =============================================
 
 In DETECT_THRESHOLD, best is the largest metric of the search, count the
@@ -424,12 +429,13 @@ the telegram store                 discarded whole and reported with UPLOAD_REJE
                                    still pass. Encoding and sending start only after TX_START,
                                    and an upload during a reception is accepted.
 configuration write against a      The register takes the new value at once and reads it back
-running region                     at once. A search, a detection or a schedule that is running
-                                   keeps the values that it took at its start, and the new
-                                   value takes effect at the region's next use (the next
-                                   search for registers 0x10 to 0x12, the next burst for 0x20
-                                   to 0x22, the next gap for RX_GAP and TX_GAP, the next
-                                   reception or transmission for DECIM).
+running region                     at once. It takes effect at the region's next use. A running
+                                   search keeps the bins that it took from SEARCH_FIRST and
+                                   SEARCH_COUNT at its start, and its found test uses the
+                                   DETECT_THRESHOLD value at its end. A burst in the detector
+                                   keeps the values of 0x20 to 0x22 that it took with its job.
+                                   RX_GAP and TX_GAP apply from the next gap, DECIM from the
+                                   next reception or transmission.
 reports against telegrams in the   Room rule and priority of section 7. A report that would
 egress FIFO                        leave too little room for the running telegram is dropped
                                    and counted, the telegram is written ahead of a report in

@@ -253,8 +253,9 @@ window opens, the window still runs its 512 samples but stores nothing,
 and the burst is reported with the overrun flag and erased. The buffer of
 burst k is needed again when window k + 2 opens, two gaps and one window
 after window k closed (at least 176,384 cycles at d = 2). With the reset
-gap this is longer than the search and detection of a burst together, so
-overruns occur only with a shortened gap.
+gap this is longer than the search and detection of a burst together (at
+most 76,064 and about 4,700 cycles), so overruns occur only with a
+shortened gap.
 
 
 ==========================
@@ -277,31 +278,36 @@ The bank has LANES lanes (4 planned, 3 to 6 accepted) that share one sample
 per cycle from the full buffer, each lane with its own frequency bin. The
 sample is registered at the buffer's read port and again in a broadcast
 stage before it fans out to the lanes. A pass covers LANES bins at all 96
-offsets by 36 pilot taps, 3,456 cycles. Passes repeat until the 64 bins are
-covered, and lanes whose bin would be above 63 are idle in the last pass.
-Each lane accumulates in non-coherent segments and registers its result
-before the peak sorter, which takes the lanes' results one at a time in
-the 36 cycles between results. The sorter keeps the best four candidates
+offsets by 36 pilot taps, 3,456 cycles. Passes follow each other without a
+gap until the bins are covered. In the last pass, lanes whose bin lies
+above the last bin still run, but the sorter ignores their results. Each
+lane sums two coherent segments of 18 taps, adds their magnitudes and
+registers its metric before the peak sorter, which takes the lanes'
+results one at a time in the 36 cycles between results. The sorter keeps the best four candidates
 and declares the burst not found when the best metric is under the
 threshold scaled from the mean metric. The Correlator section gives the
 derotation, the segments and the metric.
 
-The search budget follows from the number of passes. The table below gives
-the cost at each accepted lane count, the margin to the 80,000-cycle gap,
-and the largest overhead that each pass may add (the margin divided by the
-passes, including the sorter's final step).
+The search budget follows from the number of passes, ceil(64 / LANES).
+The table below gives, at each accepted lane count, the cycles of the
+passes, the overhead that each pass may add within the 80,000-cycle gap
+(the margin divided by the passes), and the search as built, which takes
+passes x 3,456 + 29 + LANES cycles (the Correlator section).
 
-=======  ======  ===================  ==============  ===================
-LANES    Passes  Pass cycles          Margin          Overhead per pass
-=======  ======  ===================  ==============  ===================
-3        22      76,032               3,968           at most 180
-4        16      55,296               24,704          at most 1,544
-5        13      44,928               35,072          at most 2,697
-6        11      38,016               41,984          at most 3,816
-=======  ======  ===================  ==============  ===================
+=======  ======  ===========  ===================  ==============  ============
+LANES    Passes  Passes       Overhead allowed     Search as       Margin
+                 (cycles)     per pass             built
+=======  ======  ===========  ===================  ==============  ============
+3        22      76,032       at most 180          76,064          3,936
+4        16      55,296       at most 1,544        55,329          24,671
+5        13      44,928       at most 2,697        44,962          35,038
+6        11      38,016       at most 3,816        38,051          41,949
+=======  ======  ===========  ===================  ==============  ============
 
 Without idle lanes the cost would be 221,184 / LANES cycles (73,728 to
-36,864). LANES = 3 is the binding case.
+36,864). LANES = 3 is the binding case, and the fixed overhead of 32
+cycles at that count stays far below the 3,968 cycles allowed. A search
+that has to wait for the previous one counts its wait too.
 
 4.3 Detector
 ============
@@ -313,8 +319,10 @@ any LLR leaves the detector, so a jammed burst is erased in whole. For a
 burst that is kept, the detector derotates the data samples, applies the
 Laurent (C0) matched filter and produces 44 signed 8-bit LLRs. The phase is
 tracked from burst to burst within one reception and coasts over erased
-bursts. The Detector section gives the estimator, the tracker, the jam
-test and the LLR scaling.
+bursts. One iterative CORDIC serves both passes, so a found and kept
+burst takes about 4,700 cycles, a jammed burst about 1,100 and a burst not
+found about 10. The Detector section gives the estimator, the tracker, the
+jam test and the LLR scaling.
 
 4.4 Combiner
 ============
@@ -364,7 +372,13 @@ The CIC decimator has four integrators and four combs of 52 bits. The
 width is the 12-bit input plus the growth of 4 x 10 bits at d = 10, so no
 stage overflows at any ratio. The output is the comb result shifted right
 by 4d - 4 bits and truncated to 16 bits, which gives the 12-bit input a
-headroom of four bits. The Front End section gives the modulator.
+headroom of four bits (a full-scale input of 2,047 gives 32,752). The
+first four outputs after a change of d carry the filter's settling. DECIM
+reaches the front end at the start of a reception or transmission, and the
+reset gap holds at least 9 sample periods at every d, so the first window
+never contains them. The modulator sends a burst as 84 symbol periods,
+one of ramp-up, the 80 bits, and three more with the ramp-down in the
+last. The Front End section gives the tables.
 
 4.8 Control and host bridge
 ===========================
