@@ -145,9 +145,10 @@ Period    Symbol entering  Amplitude
 81 to 83  pad              full, falls in 16 steps in period 83
 ========  ===============  ======================================
 
-Pads are zero bits. Every bit, pad or data, is precoded as
-a = 1 - 2 (x XOR x_prev), where x_prev is the previous bit and starts at
-zero, so a = +1 advances the phase by +pi/2 over a symbol. The symbol
+d must not change during a burst. Pads are zero bits. Every bit, pad or
+data, is precoded as a = 1 - 2 (x XOR x_prev), where x_prev is the
+previous bit and starts at zero, so a = +1 advances the phase by +pi/2
+over a symbol. The symbol
 entering in period p shapes the frequency over periods p, p + 1 and
 p + 2. Before period 0 the filter holds pads of a = +1.
 
