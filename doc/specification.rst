@@ -329,30 +329,44 @@ jam test and the LLR scaling.
 
 The combiner adds each LLR of a kept burst to its de-interleaved position
 in the LLR store, with saturation to the range -127 to +127. Each LLR is a
-read of its word, then a write of the same word, and the next LLR starts
-only after that write, so two updates to one word cannot collide. The
-update of one word takes at most 4 clk_core cycles (the read's two-cycle
-latency, the addition and the write), so a burst of 44 LLRs is combined in
-at most 176 cycles. The store is cleared at RX_START in at most 509 cycles,
-well inside the gap before the first window.
+read of its word, then a write of the same word with only its byte lane
+enabled, and the next LLR is taken only after that write, so two updates
+to one word cannot collide. One update takes 4 clk_core cycles from the
+read request to the write (the request, the macro access, the registered
+sum and the write), which is the limit of section 10. A kept burst is
+combined in 176 cycles plus its handshakes, and an erased burst takes 44
+cycles to advance the interleaver index. The store is cleared at RX_START
+in at most 509 cycles, well inside the gap before the first window.
 
 4.5 Viterbi decoder
 ===================
 
 The decoder runs one trellis step per cycle on an array of 64 add, compare
-and select units, with the branch metrics computed a stage earlier. Path
+and select units, with the branch metrics registered a cycle earlier. Path
 metrics are 14 bits wide and wrap. The spread between any two path metrics
 is at most (K - 1) times the largest branch metric, 6 x 762 = 4,572, which
-is below 2^13, so a modulo-2^14 comparison always gives the right order.
-Decisions are written to the survivor macros at address t mod 256. The
-traceback runs in windows of 192 steps that output 128 steps each, and the
-array waits during each traceback, so the 256-word survivor depth holds a
-whole window.
+is below 2^13, so a modulo-2^14 comparison always gives the right order,
+and 14 is the smallest width for which this holds. Decisions are written
+to the survivor macros at address t mod 256. The traceback runs in
+windows of 192 steps that output 128 steps each, and the array waits
+during each traceback, so the 256-word survivor depth holds a whole
+window.
 
-A telegram takes T cycles of trellis steps, 192 steps per taken window and
-T - 128 m steps for the final traceback, where m is the number of windows
-taken. For L = 84 this gives 678 + 4 x 192 + 166 = 1,612 steps, about
-21 us, plus the pipeline latency given in the Decoder section.
+A telegram takes T steps of the array and one traceback pass per window,
+plus a final pass over the remaining steps, which is split in two when it
+would output more than the 128 bits that the output buffer holds. Each
+pass of n steps takes about n + 10 cycles. The table below gives the
+cycles from the start of the decode to its last byte (the Decoder
+section).
+
+=====  =====  ======  ========  =========
+L      T      Passes  Cycles    Time (us)
+=====  =====  ======  ========  =========
+1      14     1       48        0.6
+24     198    2       501       6.4
+40     326    3       826       10.6
+84     678    6       1,713     22.0
+=====  =====  ======  ========  =========
 
 4.6 Transmit
 ============
