@@ -359,41 +359,42 @@ module correlator_bank #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_valid <= 1'b0;
-    end else if (sorter_done | pop_overrun | pop_trailing) begin
-      job_valid <= 1'b1;
+      job_valid   <= 1'b0;
+      job_overrun <= 1'b0;
+    end else if (sorter_done) begin
+      job_valid   <= 1'b1;
+      job_overrun <= 1'b0;
+    end else if (pop_overrun | pop_trailing) begin
+      job_valid   <= 1'b1;
+      job_overrun <= 1'b1;
     end else if (job_ready) begin
       job_valid <= 1'b0;
     end
   end
 
+  // The sorter and the active job hold still until the job is taken,
+  // because the next search waits for that, so the job reads them
+  // directly. An overrun job shows zeros.
   always_ff @(posedge clk) begin
     if (sorter_done) begin
-      job_buffer        <= active_buffer;
-      job_found         <= sorter_found;
-      job_overrun       <= 1'b0;
-      job_offset        <= sorter_candidate[0][13:7];
-      job_bin           <= sorter_candidate[0][6:1];
-      job_window_start  <= active_window_start;
-      job_cand0         <= sorter_candidate[0];
-      job_cand1         <= sorter_candidate[1];
-      job_cand2         <= sorter_candidate[2];
-      job_cand3         <= sorter_candidate[3];
       job_search_cycles <= older(active_age);
     end else if (pop_overrun | pop_trailing) begin
-      job_buffer        <= 1'b0;
-      job_found         <= 1'b0;
-      job_overrun       <= 1'b1;
-      job_offset        <= '0;
-      job_bin           <= '0;
-      job_window_start  <= '0;
-      job_cand0         <= '0;
-      job_cand1         <= '0;
-      job_cand2         <= '0;
-      job_cand3         <= '0;
       job_search_cycles <= '0;
     end
   end
+
+  logic [31:0] stored_mask;
+
+  assign stored_mask      = {32{~job_overrun}};
+  assign job_buffer       = active_buffer & ~job_overrun;
+  assign job_found        = sorter_found & ~job_overrun;
+  assign job_window_start = active_window_start & stored_mask;
+  assign job_cand0        = sorter_candidate[0] & stored_mask;
+  assign job_cand1        = sorter_candidate[1] & stored_mask;
+  assign job_cand2        = sorter_candidate[2] & stored_mask;
+  assign job_cand3        = sorter_candidate[3] & stored_mask;
+  assign job_offset       = job_cand0[13:7];
+  assign job_bin          = job_cand0[6:1];
 
   assign busy = job_valid | searching | (queue_valid[0]) | (trailing_overruns != 8'd0);
 
