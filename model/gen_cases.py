@@ -79,6 +79,7 @@ class Case:
         self.tready_seed = seed
         self.figures = 0
         self.fe_access = 0
+        self.minimum_drops = 0
         self.time_ns = 0.0
 
     # Stimulus
@@ -100,8 +101,14 @@ class Case:
         self.command(OP_WAIT_CYCLES, cycles)
         self.time_ns += cycles * HOST_PERIOD_NS
 
-    def wait_radio(self):
-        self.command(OP_WAIT_RADIO, len(self.modem.radio))
+    def wait_radio(self, count=None):
+        self.command(OP_WAIT_RADIO, len(self.modem.radio) if count is None else count)
+
+    def egress_words(self):
+        return sum(len(packet) for packet in self.modem.packets)
+
+    def reset(self, domain, delay, length):
+        self.command(OP_RESET, (delay << 16) | length, domain)
 
     def configure(self, pairs):
         self.send(config_write(pairs))
@@ -138,10 +145,10 @@ class Case:
         passes = (bins + 2) // 3
         return (passes * 3456 + 6000) * CORE_PERIOD_NS
 
-    def receive(self, count, length, base, step, data, hooks=None, check=True):
+    def receive(self, count, length, base, step, data, hooks=None, check=True, abort=None):
         for word_index, word in enumerate(rx_start(count, length, base, step)):
             self.command(OP_WORD, word, 1 if word_index == 1 else 0)
-        result = self.modem.rx_start(rx_start(count, length, base, step)[1:], hooks=hooks)
+        result = self.modem.rx_start(rx_start(count, length, base, step)[1:], hooks=hooks, abort=abort)
         if check and result and not result["aborted"]:
             if result["data"] != bytes(data):
                 raise SystemExit("%s: the model does not decode the telegram: %s against %s"
@@ -190,6 +197,7 @@ class Case:
             max(self.tx_gap // 8 - 4, 0),
             self.fe_access,
             self.modem.burst_cycles(),
+            self.minimum_drops,
         ]
         files = {
             "setup.hex": ["%08x" % value for value in setup],
@@ -250,8 +258,344 @@ def workload():
     return case
 
 
+def config():
+    case = Case("config", seed=21, tx_gap=2000)
+    every = [0x00, DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, IRQ_STATUS, SEARCH_FIRST, SEARCH_COUNT,
+             DETECT_THRESHOLD, JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN, 0x07, 0x30, 0xFF]
+
+    # reset values, then every writable register
+    case.send(config_read(every))
+    case.configure([(DECIM, 5), (RX_GAP, 12345), (TX_GAP, 70001), (IRQ_ENABLE, 2), (SEARCH_FIRST, 17),
+                    (SEARCH_COUNT, 33), (DETECT_THRESHOLD, 200), (JAM_THRESHOLD, 77), (LLR_SHIFT, 9),
+                    (TRACK_GAIN, 3)])
+    case.send(config_read(every))
+    case.configure([(DECIM, 10), (RX_GAP, 0x1FFFF), (TX_GAP, 64), (IRQ_ENABLE, 7), (SEARCH_FIRST, 63),
+                    (SEARCH_COUNT, 64), (DETECT_THRESHOLD, 255), (JAM_THRESHOLD, 0), (LLR_SHIFT, 15),
+                    (TRACK_GAIN, 7)])
+    case.send(config_read(every))
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 0), (SEARCH_COUNT, 1), (IRQ_ENABLE, 2),
+                    (TX_GAP, 2000)])
+    case.send(config_read(every))
+    case.wait_all()
+
+    # one bad word in each packet, the good words of the packet still apply
+    bad_words = [(0x07, 1), (0x00, 5), (DECIM, 11), (DECIM, 1), (RX_GAP, 63), (TX_GAP, 0x20000),
+                 (IRQ_ENABLE, 8), (SEARCH_FIRST, 64), (SEARCH_COUNT, 0), (SEARCH_COUNT, 65),
+                 (LLR_SHIFT, 16), (TRACK_GAIN, 8), (JAM_THRESHOLD, 0x100), (IRQ_STATUS, 8)]
+    for number, bad in enumerate(bad_words):
+        case.configure([(DETECT_THRESHOLD, number + 1), bad, (JAM_THRESHOLD, 100 + number)])
+        case.wait_all()
+    case.wait_cycles(20)
+    case.expect_pins(1, 1)
+    case.send(config_read(every))
+    case.wait_all()
+
+    # write 1 to clear
+    case.configure([(IRQ_STATUS, 0)])
+    case.send(config_read([IRQ_STATUS]))
+    case.configure([(IRQ_STATUS, 2)])
+    case.send(config_read([IRQ_STATUS]))
+    case.wait_all()
+    case.wait_cycles(40)
+    case.expect_pins(0, 0)
+
+    # empty packets
+    case.send([modem_model.header(0x01, 0, 0, 0)])
+    case.send([modem_model.header(0x02, 0, 0, 0)])
+    case.wait_all()
+
+    # bad packets, one event each
+    uplink = telegram(5, 9)
+    bad_packets = [
+        [modem_model.header(0x09, 0, 0, 0), 0x12345678],
+        [modem_model.header(0x00, 0, 0, 0)],
+        [modem_model.header(0x86, 1, 0, 0), 0],
+        [modem_model.header(0x04, 0, 0, 0)],
+        rx_start(2, 4, 0, 1) + [0],
+        rx_start(0, 4, 0, 1),
+        rx_start(2, 0, 0, 1),
+        rx_start(2, 85, 0, 1),
+        [modem_model.header(0x05, 0, 0, 0)],
+        tx_start(0, 0, 1),
+        config_read(list(range(0x20, 0x31))),
+        [modem_model.header(0x03, 0, 0, 0), 0],
+        [modem_model.header(0x03, 85, 0, 0)] + [0] * 22,
+    ]
+    for packet in bad_packets:
+        case.send(packet)
+        case.wait_all()
+    case.send(config_read([IRQ_STATUS, DETECT_THRESHOLD]))
+    case.wait_all()
+
+    # a header-only upload keeps the telegram, a wrong-length one loses it
+    case.send(telegram_upload(uplink))
+    case.send([modem_model.header(0x03, 9, 0, 0)])
+    case.wait_all()
+    case.transmit(1, 3, 0)
+    case.wait_all()
+    case.send([modem_model.header(0x03, 9, 0, 0)] + modem_model.pack_bytes(uplink)[:2])
+    case.wait_all()
+    case.transmit(1, 3, 0)
+    case.wait_all()
+    return case
+
+
+def uplink_reject():
+    case = Case("uplink_reject", seed=31, rx_gap=20000, tx_gap=2000)
+    case.configure([(DECIM, 2), (RX_GAP, 20000), (TX_GAP, 2000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
+    first = telegram(6, 10)
+    second = telegram(7, 13)
+    third = telegram(8, 5)
+    case.send(telegram_upload(first))
+    case.wait_all()
+
+    def during_transmit():
+        case.wait_radio(first_tx_on)
+        case.send(telegram_upload(second))
+        case.wait_all()
+        case.send(rx_start(2, 6, 1, 1))
+        case.wait_all()
+        case.send(tx_start(1, 1, 1))
+        case.wait_all()
+        case.send(config_write([(IRQ_ENABLE, 3)]) )
+        case.send(config_read([IRQ_ENABLE]))
+        case.wait_all()
+
+    first_tx_on = len(case.modem.radio) + 2
+    case.transmit(3, 20, 11, during_transmit)
+    case.wait_all()
+
+    downlink = telegram(9, 6)
+    case.bursts(downlink, 3, bins=(30, 3))
+
+    def during_reception():
+        case.wait_radio(rx_started)
+        case.send(tx_start(1, 1, 1))
+        case.wait_all()
+        case.send(rx_start(1, 1, 1, 1))
+        case.wait_all()
+        case.send(telegram_upload(third))
+        case.send(config_read([DECIM]))
+        case.wait_all()
+
+    rx_started = len(case.modem.radio) + 2
+    case.receive(3, 6, 40, 3, downlink, hooks={0: during_reception})
+    case.wait_all()
+    case.transmit(1, 77, 0)
+    case.wait_all()
+    return case
+
+
+def same_word():
+    case = Case("same_word", seed=41, rx_gap=64)
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 40), (SEARCH_COUNT, 3)])
+    case.wait_all()
+    downlink = telegram(10, 4)
+    case.bursts(downlink, 4, bins=(40, 3), noise=900.0)
+    case.receive(4, 4, 200, 9, downlink)
+    case.wait_all()
+    return case
+
+
+def missing_jammed():
+    case = Case("missing_jammed", seed=51, rx_gap=64)
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 20), (SEARCH_COUNT, 3)])
+    case.wait_all()
+    downlink = telegram(11, 8)
+    special = {2: {"present": False}, 5: {"jammer": 1800.0, "amplitude": 600.0}}
+    case.bursts(downlink, 8, bins=(20, 3), noise=500.0, special=special)
+    result = case.receive(8, 8, 90, 250, downlink)
+    verdicts = [(r["found"], r["jammed"]) for r in result["results"]]
+    expected = [(0, 0) if k == 2 else (1, 1) if k == 5 else (1, 0) for k in range(8)]
+    if verdicts != expected:
+        raise SystemExit("missing_jammed: the model's verdicts %s are not the intended ones" % verdicts)
+    case.wait_all()
+    return case
+
+
+def overrun():
+    case = Case("overrun", seed=61, rx_gap=64)
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 14), (SEARCH_COUNT, 36)])
+    case.wait_all()
+    downlink = telegram(12, 6)
+    # Burst 2 finds both buffers held, because a 36-bin search takes at least
+    # six passes at any lane count. Its segment then comes late so that the
+    # later windows find free buffers.
+    case.modem.overrun = {2}
+    case.bursts(downlink, 5, bins=(14, 36), noise=500.0, extras={2: 12000})
+    case.receive(5, 6, 7, 1, downlink)
+    case.modem.overrun = set()
+    case.wait_all()
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", seed=71, rx_gap=64)
+    case.drop_mode = 1
+    case.minimum_drops = 1
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 33), (SEARCH_COUNT, 3)])
+    case.wait_all()
+    downlink = telegram(13, 8)
+    case.bursts(downlink, 12, bins=(33, 3), noise=600.0)
+    case.command(OP_TREADY, 0, TREADY_LOW)
+
+    def host_asleep():
+        case.command(OP_WAIT_SEGMENTS, 10)
+        case.command(OP_TREADY, 0, TREADY_RANDOM)
+
+    case.receive(12, 8, 0, 21, downlink, hooks={0: host_asleep})
+    return case
+
+
+def reset_core():
+    case = Case("reset_core", seed=81, rx_gap=20000)
+    setting = [(DECIM, 2), (RX_GAP, 20000), (SEARCH_FIRST, 0), (SEARCH_COUNT, 64)]
+    case.configure(setting)
+    case.send(telegram_upload(telegram(14, 12)))
+    case.wait_all()
+    first = telegram(15, 8)
+    case.bursts(first, 1, bins=(0, 64), noise=600.0)
+    every = [0x00, DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, IRQ_STATUS, SEARCH_FIRST, SEARCH_COUNT,
+             DETECT_THRESHOLD, JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN]
+
+    def core_reset():
+        # Window 0 has closed and its 64-bin search runs. A register dump is
+        # half read and an upload half sent when the core reset hits.
+        case.command(OP_WAIT_SEGMENTS, 1)
+        before = case.egress_words()
+        case.command(OP_TREADY, before + 4, TREADY_UNTIL)
+        case.send(config_read(every))
+        case.modem.mark_losable(len(case.modem.packets) - 1)
+        case.command(OP_WAIT_WORDS, before + 4)
+        case.reset(RESET_CORE, 8, 40)
+        case.send(telegram_upload(telegram(16, 84)), model=False)
+
+    case.receive(2, 8, 60, 1, first, hooks={1: core_reset}, abort=(1, "core"))
+
+    # the first packet after the reset, then the reset values
+    case.send(config_read(every))
+    case.command(OP_TREADY, 0, TREADY_ALWAYS)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+    case.send(tx_start(1, 0, 0))
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+
+    second = telegram(17, 8)
+    case.configure(setting + [(SEARCH_FIRST, 28), (SEARCH_COUNT, 3)])
+    case.bursts(second, 2, bins=(28, 3), noise=600.0)
+    case.receive(2, 8, 61, 2, second)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+    return case
+
+
+def reset_host():
+    case = Case("reset_host", seed=91, rx_gap=64, tx_gap=2000)
+    case.configure([(DECIM, 2), (RX_GAP, 64), (TX_GAP, 2000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
+    case.send(telegram_upload(telegram(18, 8)))
+    case.wait_all()
+    downlink = telegram(19, 8)
+    case.bursts(downlink, 3, bins=(30, 3), noise=600.0)
+
+    def host_reset():
+        # The host has read three words of report 1 and is sending an upload
+        # when it resets. Its first packet after the reset is a register read.
+        before = case.egress_words()
+        case.command(OP_TREADY, before + 3, TREADY_UNTIL)
+        case.command(OP_WAIT_WORDS, before + 3)
+        case.reset(RESET_HOST, 10, 40)
+        case.send(telegram_upload(telegram(20, 84)), model=False)
+        case.modem.cut_upload()
+        case.send(config_read([0x00, DECIM]))
+        case.command(OP_TREADY, 0, TREADY_ALWAYS)
+
+    def lose_report():
+        case.modem.mark_losable(report_cut[0])
+
+    report_cut = []
+    hooks = {1: host_reset}
+    original = case.modem.emit_report
+
+    def emit_report(k, result):
+        index = original(k, result)
+        if k == 1:
+            report_cut.append(index)
+            lose_report()
+        return index
+
+    case.modem.emit_report = emit_report
+    case.receive(3, 8, 5, 5, downlink, hooks=hooks)
+    case.modem.emit_report = original
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+
+    # the cut upload left no telegram to send
+    case.send(tx_start(1, 9, 0))
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+    case.send(telegram_upload(telegram(21, 7)))
+    case.transmit(1, 9, 0)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+    return case
+
+
+def reset_fe():
+    case = Case("reset_fe", seed=101, rx_gap=80000, tx_gap=2000)
+    case.fe_access = 64
+    case.configure([(DECIM, 2), (TX_GAP, 2000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
+    case.wait_all()
+    downlink = telegram(22, 8)
+    case.channel.random_carrier(30, 3)
+    for k in range(2):
+        burst = case.channel.random_burst(noise=600.0)
+        i_samples, q_samples = case.channel.segment(transmit.burst_bits(downlink, k), burst)
+        case.segment(i_samples, q_samples, model=(k == 0))
+
+    def fe_reset():
+        # Report 0 is out long before window 1's segment starts. The fe reset
+        # hits about 90 samples into that segment.
+        case.command(OP_WAIT_STARTED, 2)
+        case.reset(RESET_FE, 300, 40)
+
+    case.receive(3, 8, 100, 3, downlink, hooks={1: fe_reset}, abort=(1, "fe"))
+    case.wait_all()
+    case.send(config_read([DECIM, TX_GAP]))
+    case.wait_all()
+
+    # the modulator and the receive path after the reset
+    case.send(telegram_upload(telegram(23, 6)))
+    case.transmit(1, 40, 0)
+    case.wait_all()
+    zero_i, zero_q = case.channel.zero_segment()
+    case.segment(zero_i, zero_q)
+    case.receive(1, 1, 50, 0, None, check=False)
+    case.wait_all()
+    return case
+
+
+def service():
+    case = Case("service", seed=111, d=10, hold=64, rx_gap=80000)
+    case.figures = 1
+    case.configure([(SEARCH_FIRST, 0), (SEARCH_COUNT, 64)])
+    case.wait_all()
+    downlink = telegram(24, 2)
+    case.bursts(downlink, 2, bins=(0, 64), noise=40.0, amplitude=2047.0)
+    case.receive(2, 2, 12, 100, downlink)
+    case.wait_all()
+    return case
+
+
 RUNS = {
     "workload": workload,
+    "config": config,
+    "uplink_reject": uplink_reject,
+    "same_word": same_word,
+    "missing_jammed": missing_jammed,
+    "overrun": overrun,
+    "backpressure": backpressure,
+    "reset_core": reset_core,
+    "reset_host": reset_host,
+    "reset_fe": reset_fe,
+}
+
+LONG_RUNS = {
+    "service": service,
 }
 
 
@@ -259,8 +603,9 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
-    for name in arguments.runs or RUNS:
-        RUNS[name]().write()
+    every = dict(RUNS, **LONG_RUNS)
+    for name in arguments.runs or every:
+        every[name]().write()
 
 
 if __name__ == "__main__":

@@ -140,11 +140,14 @@ module fellhorn_mdm_tb;
   int    print_figures;
   int    tx_gap_cycles;
   int    fe_access_cycles;
+  int    minimum_drops;
+  int    drops_total;
 
   int    packet_start [PACKET_DEPTH];
   int    packet_total;
 
   int    error_count = 0;
+  logic  verbose;
 
   // ------------------------------------------------------------------
   // Bench state
@@ -214,6 +217,7 @@ module fellhorn_mdm_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 12.82;
     for (int i = 0; i < SETUP_DEPTH; i++)
@@ -234,6 +238,7 @@ module fellhorn_mdm_tb;
     tx_gap_cycles    = int'(setup[12]);
     fe_access_cycles = int'(setup[13]);
     tx_burst_cycles  = int'(setup[14]) > 0 ? int'(setup[14]) : 1;
+    minimum_drops    = int'(setup[15]);
     if (ingress_count == 0) begin
       $display("BENCH FAIL no case tests/cases/%s", test_name);
       $finish;
@@ -468,6 +473,9 @@ module fellhorn_mdm_tb;
     int skipped;
     int found;
     packets_received++;
+    if (verbose)
+      $display("%0.0f ns: received %s arg %0d seq %0d count %0d", $realtime, packet_name(packet_words[0][31:24]),
+               packet_words[0][23:16], packet_words[0][15:8], packet_words[0][7:0]);
     found = -1;
     skipped = 0;
     for (int index = packet_index; index < packet_total && found < 0; index++) begin
@@ -492,6 +500,8 @@ module fellhorn_mdm_tb;
       skipped++;
     end
     reports_dropped += skipped;
+    if (drop_mode != 0)
+      drops_total += skipped;
     compare_packet(found, reports_dropped);
     seq_resync    = 1'b0;
     seq_restarted = 1'b0;
@@ -501,6 +511,12 @@ module fellhorn_mdm_tb;
     packet_index = found + 1;
   endtask
 
+  // Packets that a reset may cut are given up when the reset comes.
+  task automatic skip_lost;
+    while (packet_index < packet_total && (egress[packet_start[packet_index]][47:32] & FLAG_LOSABLE) != 0)
+      packet_index++;
+  endtask
+
   always @(posedge clk_host) begin
     if (!started) begin
       packet_length      = 0;
@@ -508,6 +524,7 @@ module fellhorn_mdm_tb;
       words_received     = 0;
       packet_index       = 0;
       reports_dropped    = 0;
+      drops_total        = 0;
       expect_seq         = 0;
       seq_resync         = 1'b0;
       seq_restarted      = 1'b0;
@@ -519,6 +536,7 @@ module fellhorn_mdm_tb;
       // The host itself restarts: a partly received packet is abandoned.
       packet_length = 0;
       seq_resync    = 1'b1;
+      skip_lost();
       if (host_m_axis_tvalid !== 1'b0)
         fail("host_m_axis_tvalid is not low while the host side is in reset");
     end else begin
@@ -528,6 +546,7 @@ module fellhorn_mdm_tb;
           expect_seq    = 0;
           seq_resync    = 1'b0;
           seq_restarted = 1'b1;
+          skip_lost();
         end
         core_reset_seen = 1'b1;
         if (host_m_axis_tvalid !== 1'b0)
@@ -731,6 +750,9 @@ module fellhorn_mdm_tb;
   end
 
   task automatic finish_run;
+    if (drops_total < minimum_drops)
+      fail($sformatf("only %0d packets were dropped under backpressure, the run needs at least %0d", drops_total,
+                     minimum_drops));
     if (print_figures != 0) begin
       $display("FIGURE search_cycles %0d", search_cycles_max);
       $display("FIGURE combine_word_cycles %0d", combine_cycles_max);
@@ -773,7 +795,8 @@ module fellhorn_mdm_tb;
       fe_was_reset    = 1'b1;
       fe_rx_valid     <= 1'b0;
     end else begin
-      if (fe_retune === 1'b1 && !retune_previous)
+      // only retunes for a reception start a segment
+      if (fe_retune === 1'b1 && !retune_previous && fe_rx_on === 1'b1)
         retunes_pending++;
       retune_previous = fe_retune === 1'b1;
 

@@ -12,13 +12,16 @@ from . import transmit
 INPUT_BITS = 12
 INPUT_LIMIT = (1 << (INPUT_BITS - 1)) - 1
 WINDOW = 512
-TAIL = 16
 PHASE_UNITS = 1 << 16
 
 
 def segment_samples(d):
-    """Valid clk_fe cycles of one receive segment: 528 decimated samples."""
-    return (WINDOW + TAIL) << d
+    """Valid clk_fe cycles of one receive segment: exactly one window.
+
+    The window closes with the segment's last input, so the next retune
+    always comes after the segment, however short the gap.
+    """
+    return WINDOW << d
 
 
 def quantize(value):
@@ -35,7 +38,7 @@ class Burst:
     present    False for a burst that never arrives (noise only)
     """
 
-    def __init__(self, delay, amplitude=1000.0, noise=0.0, jammer=0.0, jammer_frequency=0.11,
+    def __init__(self, delay, amplitude=1000.0, noise=0.0, jammer=0.0, jammer_frequency=0.003,
                  present=True):
         self.delay = delay
         self.amplitude = amplitude

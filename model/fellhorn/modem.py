@@ -136,10 +136,12 @@ class Modem:
         self.fe_inputs_i = []
         self.fe_inputs_q = []
         self.decimated = []
+        self.active = None
         self.core_reset()
 
     # Resets
     def core_reset(self):
+        self.active = None
         self.registers = {address: entry[2] for address, entry in REGISTERS.items()}
         self.seq = 0
         self.telegram = None
@@ -189,7 +191,9 @@ class Modem:
         elif kind == CONFIG_READ:
             self.config_read(payload)
         elif kind == TELEGRAM_UPLOAD:
-            self.upload(arg, payload)
+            self.upload(arg, payload, self.active == "tx")
+        elif kind in (RX_START, TX_START) and self.active and len(payload) == 1:
+            self.emit_event(START_REJECTED)
         elif kind == RX_START:
             self.rx_start(payload)
         elif kind == TX_START:
@@ -244,9 +248,6 @@ class Modem:
         """An upload whose payload had started and that a reset cut."""
         self.telegram = None
 
-    def busy(self, kind):
-        self.emit_event(UPLOAD_REJECTED if kind == TELEGRAM_UPLOAD else START_REJECTED)
-
     # Receive
     def deliver(self, segment_i, segment_q):
         self.segments.append((list(segment_i), list(segment_q)))
@@ -267,7 +268,7 @@ class Modem:
         words = [((q & 0xFFFF) << 16) | (i & 0xFFFF) for i, q in window]
         return words, before
 
-    def rx_start(self, payload, hooks=None, abort_after=None):
+    def rx_start(self, payload, hooks=None, abort=None):
         if len(payload) != 1:
             self.emit_event(BAD_PACKET)
             return None
@@ -278,16 +279,19 @@ class Modem:
         if count == 0 or length == 0 or length > MAX_LENGTH:
             self.emit_event(BAD_PACKET)
             return None
-        return self.receive(count, length, base, step, hooks, abort_after)
+        return self.receive(count, length, base, step, hooks, abort)
 
-    def receive(self, count, length, base, step, hooks=None, abort_after=None):
+    def receive(self, count, length, base, step, hooks=None, abort=None):
         """One reception.
 
         hooks[k] is called before the report of burst k is written, for
-        packets that the host sends while the reception runs. A reset that
-        hits while window abort_after is open ends the reception there.
+        packets that the host sends while the reception runs. abort = (k,
+        reset) ends the reception with a core or fe reset after the retune
+        for window k: a core reset cuts every report still to come, while
+        after an fe reset the reports of the bursts before k stand.
         """
         hooks = hooks or {}
+        self.active = "rx"
         self.detector.reset()
         first = self.registers[0x10]
         bins = self.registers[0x11]
@@ -300,9 +304,19 @@ class Modem:
         for k in range(count):
             channel = (base + k * step) & 0xFF
             self.radio.append((RETUNE, channel))
-            if abort_after is not None and k == abort_after:
+            if abort is not None and k == abort[0]:
+                if k in hooks:
+                    hooks[k]()
+                self.active = None
+                if abort[1] == "core":
+                    self.radio.append((RX_OFF, 0))
+                    self.core_reset()
+                else:
+                    self.fe_reset()
                 return {"aborted": True, "results": results}
             words, window_start = self.run_segment()
+            if abort is not None and abort[1] == "core":
+                continue
             if k in self.overrun:
                 job = {"overrun": True}
             else:
@@ -326,6 +340,7 @@ class Modem:
                 hooks[k]()
             self.emit_report(k, result)
         self.radio.append((RX_OFF, 0))
+        self.active = None
         store = coding.combine(length, bursts)
         data = coding.viterbi_decode(length, store)
         received = sum(1 for erased, _ in bursts if not erased)
@@ -363,6 +378,7 @@ class Modem:
         self.transmit(count, base, step, during)
 
     def transmit(self, count, base, step, during=None):
+        self.active = "tx"
         d = self.registers[0x01]
         for k in range(count):
             self.radio.append((RETUNE, (base + k * step) & 0xFF))
@@ -372,6 +388,7 @@ class Modem:
             self.radio.append((TX_OFF, 0))
         if during:
             during()
+        self.active = None
         self.emit_event(TX_DONE)
 
     def burst_cycles(self):
