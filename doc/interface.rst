@@ -292,27 +292,35 @@ An RX_START with N bursts, length L, channel base and hop step starts a
 reception. Burst k uses channel (base + k step) mod 256. The events at the
 ports are:
 
-#. fe_channel is set to the channel of burst 0, fe_rx_on rises and
-   fe_retune pulses. The LLR store is cleared for L.
-#. After RX_GAP clk_core cycles window k opens and the next 512 decimated
-   samples are captured.
+#. fe_channel is set to the channel of burst 0 and fe_rx_on rises, both
+   with one pulse of fe_retune. The LLR store is cleared for L.
+#. Window k opens RX_GAP clk_core cycles after its retune was passed to
+   the front end, two to three clk_fe cycles before the fe_retune pulse
+   at the pin. The window takes the next 512 decimated samples that
+   reach capture.
 #. When window k closes at its 512th sample and k < N - 1, fe_channel is
-   set to the channel of burst k + 1, fe_retune pulses, and window k + 1
-   opens RX_GAP cycles later. After the last window fe_rx_on falls.
+   set to the channel of burst k + 1 with a pulse of fe_retune, and
+   window k + 1 follows as in step 2. When the last window closes,
+   fe_rx_on falls without a retune.
 #. The BURST_REPORT of each burst follows its search, detection and
    combining, in burst order.
-#. After the report of the last burst, the TELEGRAM packet follows.
+#. When all N reports have been written or dropped, the decoder runs and
+   the TELEGRAM packet follows.
+
+Changes of the radio control outputs are at least 64 clk_core cycles
+apart, and changes closer than that are merged into one.
 
 5.2 Transmission
 ================
 
 A TX_START with N bursts, channel base and hop step sends the telegram
-last uploaded. The telegram is encoded first. Then for each burst k,
-fe_channel is set to the channel of burst k and fe_retune pulses, and
-after TX_GAP clk_core cycles fe_tx_on rises, the burst's samples are sent
-with fe_tx_valid, and fe_tx_on falls. After the last burst an EVENT
+last uploaded. The telegram is first encoded into the store. Then for
+each burst k, fe_channel is set to the channel of burst k with a pulse of
+fe_retune. TX_GAP clk_core cycles after that retune was passed to the
+front end, fe_tx_on rises, the burst's samples follow with fe_tx_valid,
+and fe_tx_on falls after its last sample. After the last burst an EVENT
 TX_DONE is sent. The burst bits follow the coding and interleaving rules
-of the Transmit section.
+of section 10 and the Transmit section.
 
 5.3 Start rules
 ===============
@@ -394,9 +402,11 @@ rst_host_n      host_s_axis_tready and host_m_axis_tvalid are low until the host
                 is dropped and counted, and so is a report or telegram that the
                 reset cut. A cut CONFIG_DATA answer is lost with its request.
 rst_fe_n        fe_* outputs are low and fe_channel is 0. Received samples are
-                ignored. A running reception or transmission is aborted and
-                EVENT FE_RESET_ABORT is sent. No telegram of the aborted
-                reception is sent. The host streams are not affected.
+                ignored. A reception whose windows are not all closed, or a
+                transmission, is aborted and EVENT FE_RESET_ABORT is sent, and no
+                telegram of the aborted reception follows. A reception whose
+                last window has closed is not affected and its telegram is
+                sent. The host streams are not affected.
 ==============  ================================================================
 
 A packet that a core reset cuts is completed at the host side once the

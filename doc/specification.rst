@@ -162,9 +162,10 @@ rst_host_n     host side of the bridge     core parser abandons the    both FIFO
                                            packet it was reading,      receive and transmit go
                                            builder abandons the        on
                                            packet it was writing
-rst_fe_n       CIC cleared, radio outputs  core aborts a running RX    sample and symbol
-               off, channel 0, modulator   or TX schedule, sends       handshakes restart from
-               idle                        EVENT FE_RESET_ABORT,       idle, FIFOs untouched
+rst_fe_n       CIC cleared, radio outputs  core aborts an RX or TX     sample and symbol
+               off, channel 0, modulator   schedule that still needs   handshakes restart from
+               idle                        the front end, sends        idle, FIFOs untouched
+                                           EVENT FE_RESET_ABORT,
                                            buffers and units return
                                            to idle
 =============  ==========================  ==========================  ==========================
