@@ -37,8 +37,8 @@ R5   While the MCU sleeps with tready low,   medium  The receive path never wait
      receive path must stall, so capture             is dropped and counted in the next
      overruns, or drop a report.                     report.
 R6   A burst lost to a fade still yields     medium  The sorter declares a burst not found     missing_jammed run,
-     four noise peaks that are demodulated,          below a threshold scaled from the mean    lanes run
-     combined and tracked. With LANES = 3,           metric, and the burst is erased while
+     four noise peaks that are demodulated,          below a threshold scaled from the mean    correlator unit runs
+     combined and tracked. With LANES = 3,           metric, and the burst is erased while     at LANES = 3 to 6
      5 or 6 the last pass searched bins              the tracker coasts. The sorter ignores
      above 63, which wrapped to bins 0, 1.           lanes whose bin would pass 63.
 R7   The decimator delays its output by      medium  The window closes at its 512th sample,    search_cycles goal
@@ -62,8 +62,8 @@ C3   What a reset of one domain alone does   medium  Both FIFOs are reset by the
 C4   A jammed burst is detected only after   high    The jam verdict is taken in a first pass  missing_jammed run
      its LLRs were combined.                         over the held buffer, and the combiner
                                                      receives it before any LLR.
-C5   d = 10 is never simulated, so an error  medium  A long self-checking run at d = 10 with   make d10
-     in the 52-bit decimator or the gap of           full-scale input over two bursts and
+C5   d = 10 is never simulated, so an error  medium  A long self-checking run at d = 10 with   service run,
+     in the 52-bit decimator or the gap of           full-scale input over two bursts and      make d10
      9.77 sample periods would pass.                 their gap, outside CI.
 C6   An ungated egress FIFO uses up the      high    The FIFO's storage is clocked by          gated share in the
      whole 15% allowance for ungated flops.          gclk_decoder, turned on for each write.   clock report

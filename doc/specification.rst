@@ -682,33 +682,37 @@ The synthesized count is capped at 72,000 cells.
 The Python reference model in ``model/fellhorn`` is bit-exact to the RTL
 for every unit. It generates the stimulus and the expected output words
 into ``tests/cases``. The self-checking SystemVerilog testbench drives the
-ports of ``fellhorn_mdm``, checks every output word against the model, and
-runs at a low decimation ratio so that bursts arrive quickly. The runs in
-CI take under 40 s together. The table below lists them.
+ports of ``fellhorn_mdm``, checks every output word and every radio
+control change against the model, and runs at d = 2 so that bursts arrive
+quickly. The runs in CI take under 40 s together. The table below lists
+them.
 
 ================  ==========================================================
 Run               Case and checks
 ================  ==========================================================
-workload          sustained reception of several telegrams, bit-exact reports
-                  and telegrams, the figures search_cycles and
-                  combine_word_cycles, activity for power
-overrun           low ratio and short gap, overrun flag and erasure, later
-                  bursts still decode
-backpressure      long random backpressure on the egress stream, drop counts,
+workload          a 4-burst reception with a full 64-bin search, an upload
+                  and a 2-burst transmission, interrupt and wake pins, the
+                  figures search_cycles and combine_word_cycles, activity
+                  for power
+config            reset values and writes of every register, one bad word
+                  per packet, write 1 to clear, empty and bad packets,
+                  header-only and wrong-length uploads
+uplink_reject     uploads and starts during a transmission and during a
+                  reception, configuration packets in between
+same_word         bursts that repeat coded bits, back-to-back updates of one
+                  LLR word
+missing_jammed    a missing and a jammed burst in eight, erasure and
+                  tracker coasting
+overrun           a 36-bin search with a 64-cycle gap, overrun flag and
+                  erasure, later bursts still decode
+backpressure      egress tready low for ten bursts, then random, drop counts,
                   every delivered packet whole, telegram kept
-missing_jammed    a missing and a jammed burst, erasure and tracker coasting
-uplink            upload, TX_START, bit-exact transmit samples, TX_DONE
-uplink_reject     upload during transmission, UPLOAD_REJECTED, configuration
-                  packets pass, START_REJECTED without a telegram
-config            register writes and reads, unknown registers, bad packets,
-                  mcu_irq and mcu_wake
-reset_core        core reset in mid-traffic, host packet closing, access in
-                  the first cycle after release
-reset_host        host reset in mid-traffic, receive path goes on, access in
-                  the first cycle after release
-reset_fe          front-end reset in mid-reception, FE_RESET_ABORT, access
-                  in the first cycle after release
-lanes             LANES = 3 and LANES = 6 build and a short search
+reset_core        core reset during a search, a register read and an upload,
+                  the first packet after release
+reset_host        host reset in the middle of a report and an upload, the
+                  receive path goes on, the first packet after release
+reset_fe          front-end reset inside a window, FE_RESET_ABORT, transmit
+                  and receive after release
 ================  ==========================================================
 
 The workload run prints ``FIGURE search_cycles N``, the largest number of
@@ -716,10 +720,11 @@ clk_core cycles from a window's 512th sample to the sorter's result, and
 ``FIGURE combine_word_cycles N``, the largest number of cycles that the
 combiner spends on one word. Both are also carried in every burst report.
 
-A self-checking run at the service ratio d = 10 with full-scale input over
-two bursts and the gap between them covers the 52-bit decimator and the
-gap of 9.77 sample periods. It takes too long for CI and is run by
-``make d10``.
+A self-checking run at the service ratio d = 10 (run service) with
+full-scale input over two bursts and the gap between them covers the
+52-bit decimator and the gap of 9.77 sample periods. It takes too long for
+CI and is run by ``make d10``. The unit testbenches of the Correlator
+section cover LANES = 3 to 6 against the model.
 
 The testbench also asserts that no macro is selected while its region's
 clock is off. Short scripts of the project cover a scan shift simulation
