@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------
+# Makefile  synthesis and layout of fellhorn_mdm
+# ------------------------------------------------------------------
+
+TOP   := fellhorn_mdm
+BUILD := build
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc constraints/shift.sdc constraints/fellhorn_mdm.sdc
+
+# Units kept apart in synthesis, so that cells can be counted by unit
+SYNTH_KEEP := frontend capture correlator_bank detector decoder transmit control host_bridge
+export SYNTH_KEEP
+
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lib)
+
+include tools/tools.mk
+
+export BUILD_DIR := $(BUILD)
+export SDC_FUNC  := constraints/func.sdc
+export FLOW_THREADS
+
+.PHONY: synth floorplan place pictures FORCE
+.DELETE_ON_ERROR:
+
+synth:     $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+place:     $(BUILD)/place/$(TOP).odb
+
+# ==================================================================
+# content hashes
+# ==================================================================
+
+# A stage reruns when the content of its inputs changes, not their
+# dates. Each stamp holds one hash over the names and contents of the
+# stage's inputs, and is rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(@D)
+	@for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(stamp)
+
+LAYOUT_SCRIPTS := flow/setup.tcl tools/hooks.tcl $(SDC) $(SRAM_LIBS)
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+
+# ==================================================================
+# SRAM timing views
+# ==================================================================
+
+# Run-time copies without the 0.04 ns slew limit on address and mask
+# pins, which no cell meets and which would stop repair.
+$(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# ==================================================================
+# stages
+# ==================================================================
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	@rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIZE) $(TOP) $(BUILD)/synth constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log || true
+	@awk '/^  sky130_/ { name = $$2; sub(/^\\/, "", name); split(name, part, "."); unit = (name ~ /^_/) ? "top" : part[1]; count[unit]++; total++ } \
+	  END { for (unit in count) printf "%-28s %7d\n", unit, count[unit]; printf "%-28s %7d\n", "total", total }' $@ | sort -k2 -rn > $(BUILD)/synth/cells_by_unit.txt
+
+$(BUILD)/floorplan/$(TOP).odb $(BUILD)/floorplan/$(TOP).def &: $(BUILD)/floorplan/inputs.sha
+	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan/floorplan.log; exit 1)
+	@grep -h "^floorplan:\|utilization" $(BUILD)/floorplan/floorplan.log || true
+
+$(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def &: $(BUILD)/place/inputs.sha
+	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -30 $(BUILD)/place/place.log; exit 1)
+	@grep -h "^scan:\|^worst slack\|^tns" $(BUILD)/place/place.log || true
+
+# ==================================================================
+# pictures and early checks
+# ==================================================================
+
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png
+
+.PHONY: early
+early: $(BUILD)/place/$(TOP).def
+	$(CHECK_EARLY) $<

@@ -1,0 +1,201 @@
+# ------------------------------------------------------------------
+# floorplan.tcl  outline, macros, rows, taps and pins
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $build/synth/$top.v
+link_design $top
+load_timing
+
+set block [ord::get_db_block]
+
+# ==================================================================
+# outline from the synthesized area
+# ==================================================================
+
+# Utilization counts standard cells, taps and macros over the core.
+# Taps take about one site in every 2 x 14 um of row outside macros.
+# Flops are counted at the size of the scan flops that replace them.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> flop]} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.45
+set aspect      1.6
+set tap_share   [expr {0.46 / (2.0 * $tap_distance)}]
+set core_area   [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+
+set site_width 0.46
+set row_height 2.72
+set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+
+# Margin between die and core, wide enough for the macro rings and
+# a whole number of sites and rows
+set margin_x 10.12
+set margin_y 10.88
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_tracks
+
+set core_left   $margin_x
+set core_bottom $margin_y
+set core_right  [expr {$margin_x + $core_width}]
+set core_top    [expr {$margin_y + $core_height}]
+
+# ==================================================================
+# macros
+# ==================================================================
+
+# A macro's top edge is put 0.8 um above a multiple of 6.9 um (one
+# global-routing cell), where routing into its pins was seen to pass.
+proc top_edge_on_grid {top rounding} {
+  set steps [expr {($top - 0.8) / 6.9}]
+  if {$rounding eq "down"} {
+    set steps [expr {floor($steps)}]
+  } else {
+    set steps [expr {ceil($steps)}]
+  }
+  return [expr {$steps * 6.9 + 0.8}]
+}
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: expected one $master named $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc place_at {inst x y orientation} {
+  set x [expr {0.005 * round($x / 0.005)}]
+  set y [expr {0.005 * round($y / 0.005)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+set capture0  [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 *capture_buffer0*]
+set capture1  [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 *capture_buffer1*]
+set llr       [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 *llr_store*]
+set survivor0 [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 *survivor0*]
+set survivor1 [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 *survivor1*]
+set telegram  [find_macro sky130_sram_1kbyte_1rw1r_8x1024_8 *telegram_store*]
+
+set clock_channel 100.0
+set macro_gap      60.0
+set viterbi_gap   200.0
+set control_strip 100.0
+
+# capture buffer 0, southwest on the clock channel, port 0 north and east
+lassign [macro_size $capture0] width height
+set top_edge [top_edge_on_grid [expr {$core_bottom + $clock_channel + $height}] up]
+place_at $capture0 $core_left [expr {$top_edge - $height}] R180
+
+# capture buffer 1, northwest, port 0 south and east
+lassign [macro_size $capture1] width height
+set top_edge [top_edge_on_grid $core_top down]
+place_at $capture1 $core_left [expr {$top_edge - $height}] MY
+
+# survivors on the north edge east of the centre, Viterbi array between
+lassign [macro_size $survivor1] width height
+set top_edge [top_edge_on_grid $core_top down]
+set survivor1_left [expr {$core_right - $control_strip - $width}]
+place_at $survivor1 $survivor1_left [expr {$top_edge - $height}] R0
+set survivor0_left [expr {$survivor1_left - $viterbi_gap - $width}]
+place_at $survivor0 $survivor0_left [expr {$top_edge - $height}] R0
+if {$survivor0_left < $core_left + $core_width / 2.0} {
+  puts "floorplan: warning, survivor 0 starts west of the centre"
+}
+
+# telegram store in the southeast corner, port 0 north and west
+lassign [macro_size $telegram] width height
+set top_edge [top_edge_on_grid [expr {$core_bottom + $height}] up]
+set telegram_left [expr {$core_right - $width}]
+place_at $telegram $telegram_left [expr {$top_edge - $height}] MX
+
+# LLR store on the south edge west of the telegram store, port 0 north and west
+lassign [macro_size $llr] width height
+set top_edge [top_edge_on_grid [expr {$core_bottom + $height}] up]
+place_at $llr [expr {$telegram_left - $macro_gap - $width}] [expr {$top_edge - $height}] MX
+
+# ==================================================================
+# rows and taps
+# ==================================================================
+
+# Rows keep 10 um from every macro for its supply ring and pin access.
+# Pieces narrower or lower than 14 um would get no tap, so they go.
+set macro_halo 10.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14 -row_min_height 14
+tapcell -distance $tap_distance -tapcell_master $tap_master
+
+# ==================================================================
+# pins by interface edge
+# ==================================================================
+
+set pins_fe   [concat [get_ports fe_*] [get_ports {clk_fe rst_fe_n}]]
+set pins_host [concat [get_ports host_*] [get_ports {clk_host rst_host_n}]]
+set pins_test [concat [get_ports {rst_core_n test_mode scan_en}] [get_ports scan_in*] [get_ports scan_out*]]
+
+# front end between the capture buffers on the west edge
+set low  [expr {[[$capture0 getBBox] yMax] / 1000.0 + $macro_halo}]
+set high [expr {[[$capture1 getBBox] yMin] / 1000.0 - $macro_halo}]
+set_io_pin_constraint -pin_names $pins_fe -region left:$low-$high
+
+# host stream between the telegram store and survivor 1 on the east edge
+set low  [expr {[[$telegram getBBox] yMax] / 1000.0 + $macro_halo}]
+set high [expr {[[$survivor1 getBBox] yMin] / 1000.0 - $macro_halo}]
+set_io_pin_constraint -pin_names $pins_host -region right:$low-$high
+
+# wake and interrupt on the north edge above the control
+set low  [expr {[[$survivor1 getBBox] xMax] / 1000.0 + $macro_halo}]
+set high [expr {$core_right - $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports mcu_*] -region top:$low-$high
+
+# clk_core near the southwest corner, test and reset pins beside it
+set_io_pin_constraint -pin_names [get_ports clk_core] -region bottom:20-40
+set_io_pin_constraint -pin_names $pins_test -region bottom:50-[expr {[[$capture0 getBBox] xMax] / 1000.0}]
+
+place_pins -hor_layers met3 -ver_layers met2
+
+# ==================================================================
+# power grid and scan flops
+# ==================================================================
+
+source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+scan_replace_flops
+
+hook floorplan
+
+report_design_area
+write_db  $build/floorplan/$top.odb
+write_def $build/floorplan/$top.def
