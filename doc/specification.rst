@@ -456,9 +456,10 @@ The macros have only a typical timing view. The constraints derate their
 arcs by 2.0 late at the slow corner, the PDK's slow-to-typical ratio for
 standard cells, and every figure that rests on the macros is an estimate.
 The address and mask pins carry a 0.04 ns slew limit that no cell meets.
-They are named as macro pins in the sign-off configuration, with a maximum
-transition in the constraints and a run-time copy of the timing view
-without that limit for repair.
+They are named as macro pins in the sign-off configuration and held to a
+maximum transition of 0.5 ns in the constraints, the limit of the macros'
+other inputs, and the layout flow reads a run-time copy of the timing view
+without the 0.04 ns limit so that repair can proceed.
 
 
 ========================
