@@ -30,13 +30,14 @@ module combiner (
   localparam int          DATA_SYMBOLS = 44;
   localparam logic [11:0] STEP         = 12'd2053;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     WAIT_BURST,
     CLEAR,
     PREPARE,
     SKIP,
     WAIT_LLR,
     READ,
+    LATENCY,
     MODIFY,
     WRITE
   } phase_t;
@@ -115,6 +116,9 @@ module combiner (
           end
         end
         READ: begin
+          phase <= LATENCY;
+        end
+        LATENCY: begin
           phase <= MODIFY;
         end
         MODIFY: begin
@@ -196,17 +200,22 @@ module combiner (
   end
 
   assign stored = store_read_data[8 * index[1:0] +: 8];
-  assign total  = {stored[7], stored} + {llr_hold[7], llr_hold};
 
   always_ff @(posedge clk) begin
     if (phase == MODIFY) begin
-      if ($signed(total) > 9'sd127) begin
-        write_value <= 8'd127;
-      end else if ($signed(total) < -9'sd127) begin
-        write_value <= 8'h81;
-      end else begin
-        write_value <= total[7:0];
-      end
+      total <= {stored[7], stored} + {llr_hold[7], llr_hold};
+    end
+  end
+
+  // Saturation sits in the write cycle, so the read cycle only holds
+  // the lane select and the addition
+  always_comb begin
+    if ($signed(total) > 9'sd127) begin
+      write_value = 8'd127;
+    end else if ($signed(total) < -9'sd127) begin
+      write_value = 8'h81;
+    end else begin
+      write_value = total[7:0];
     end
   end
 
@@ -223,8 +232,8 @@ module combiner (
         store_address    = clear_address;
         store_write_data = 32'd0;
       end
-      WAIT_LLR: begin
-        store_select = take_llr;
+      READ: begin
+        store_select = 1'b1;
       end
       WRITE: begin
         store_select      = 1'b1;
@@ -250,9 +259,9 @@ module combiner (
 
   // Counted from the read request to the write, both cycles included
   always_ff @(posedge clk) begin
-    if (take_llr) begin
+    if (phase == READ) begin
       word_cycles <= 3'd1;
-    end else if ((phase == READ) || (phase == MODIFY)) begin
+    end else if ((phase == LATENCY) || (phase == MODIFY)) begin
       word_cycles <= word_cycles + 3'd1;
     end
   end

@@ -137,8 +137,8 @@ byte_valid and decode_done, so that every transfer falls in a cycle in
 which the region's clock ticks. The read and write selects of the three
 macros are ANDed with region_enable too.
 
-busy is high while the store is being cleared, while an LLR is between its
-read and its write, while an erased burst is being skipped, while a decode
+busy is high while the store is being cleared, while a taken LLR is not yet
+written, while an erased burst is being skipped, while a decode
 is pending or running, while a byte is on offer and during the decode_done
 pulse. It is low while the combiner waits for a burst beat or for the next
 LLR of a burst, because the detector's valid keeps the clock on then.
@@ -171,16 +171,19 @@ C minus the step for the index update. The longest clear is at L = 84 with
 Every LLR is a read of its word followed by a write of the same word with
 only its byte lane enabled. The next LLR is taken only after that write,
 so two updates of one word never overlap. The cycles of one update are
-listed below, counted from the cycle in which the LLR is taken.
+listed below, counted from the cycle in which the LLR is taken. The read
+request comes from a register a cycle after the handshake, so the
+detector's valid never reaches a macro pin.
 
 =====  =========================================================
 Cycle  Action
 =====  =========================================================
-0      LLR taken, read of word idx >> 2 requested
-1      macro read
-2      read data valid, saturating sum registered
-3      write of the byte lane, index advanced
-4      next LLR can be taken
+0      LLR taken
+1      read of word idx >> 2 requested
+2      macro read
+3      read data valid, sum of the byte lane and the LLR registered
+4      saturated sum written to the byte lane, index advanced
+5      next LLR can be taken
 =====  =========================================================
 
 The sum of the stored value and the LLR is saturated to -127 to +127, so
@@ -188,8 +191,8 @@ The sum of the stored value and the LLR is saturated to -127 to +127, so
 cycles from a read request to the write of the same word, both included,
 since rx_start. Every update takes 4 cycles, so the figure is 4 after the
 first kept burst and 0 when every burst so far was erased. A kept burst
-takes 176 cycles plus its handshakes, and an erased burst takes 44 cycles
-after its beat.
+takes 220 cycles after its beat when every LLR is ready in time, and an
+erased burst takes 44 cycles after its beat.
 
 
 ====================
