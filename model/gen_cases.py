@@ -432,7 +432,7 @@ def overrun():
 def backpressure():
     case = Case("backpressure", seed=71, rx_gap=64)
     case.drop_mode = 1
-    case.minimum_drops = 1
+    case.minimum_drops = 2
     case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 33), (SEARCH_COUNT, 3)])
     case.wait_all()
     downlink = telegram(13, 8)
@@ -440,7 +440,11 @@ def backpressure():
     case.command(OP_TREADY, 0, TREADY_LOW)
 
     def host_asleep():
+        # Reports 7 to 9 find the FIFO full. The host then wakes, so that
+        # report 10 carries their count, and reads at random from there on.
         case.command(OP_WAIT_SEGMENTS, 10)
+        case.command(OP_TREADY, 0, TREADY_ALWAYS)
+        case.wait_cycles(3000)
         case.command(OP_TREADY, 0, TREADY_RANDOM)
 
     case.receive(12, 8, 0, 21, downlink, hooks={0: host_asleep})

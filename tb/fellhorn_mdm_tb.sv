@@ -180,6 +180,8 @@ module fellhorn_mdm_tb;
   logic        reset_active;
   logic        skip_packet;
   logic        finishing;
+  logic        releasing;
+  logic        host_held;
   int          drain_count;
   logic [47:0] command;
   int   segments_started;
@@ -256,7 +258,7 @@ module fellhorn_mdm_tb;
     end
     packet_total = 0;
     for (int i = 0; i < egress_count; i++) begin
-      if (i == 0 || (egress[i - 1][32] == 1'b1)) begin
+      if (i == 0 || (egress[i - 1][47:32] & FLAG_LAST) != 0) begin
         packet_start[packet_total] = i;
         packet_total++;
       end
@@ -349,7 +351,7 @@ module fellhorn_mdm_tb;
             if (ready_level)
               stretch = 16 + int'(lfsr[8:0]);
             else
-              stretch = 2000 + int'(lfsr[15:0]);
+              stretch = 500 + int'(lfsr[13:0]);
           end else begin
             stretch--;
           end
@@ -606,6 +608,7 @@ module fellhorn_mdm_tb;
     end else begin
 
       // reset pulses
+      releasing = 1'b0;
       if (reset_pending) begin
         if (reset_delay > 0) begin
           reset_delay--;
@@ -623,6 +626,7 @@ module fellhorn_mdm_tb;
           reset_length--;
         end else begin
           reset_active = 1'b0;
+          releasing    = 1'b1;
           core_reset_request <= 1'b0;
           host_reset_request <= 1'b0;
           fe_reset_request   <= 1'b0;
@@ -646,7 +650,8 @@ module fellhorn_mdm_tb;
         host_s_axis_tvalid <= 1'b0;
       end
 
-      // next step
+      // next step, from the cycle in which a reset pin rises
+      host_held = !rst_host_n && !releasing;
       if (!host_s_axis_tvalid || host_s_axis_tready === 1'b1 || !rst_host_n) begin
         if (command_index < ingress_count)
           command = ingress[command_index];
@@ -659,7 +664,7 @@ module fellhorn_mdm_tb;
           command = command_index < ingress_count ? ingress[command_index] : {OP_END, 40'h0};
         end
         skip_packet = 1'b0;
-        if (!rst_host_n) begin
+        if (host_held) begin
           host_s_axis_tvalid <= 1'b0;
         end else begin
           case (command[47:40])
