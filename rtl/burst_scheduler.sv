@@ -18,6 +18,7 @@ module burst_scheduler (
   input  logic [3:0]  decim,
   input  logic        fe_reset,
   output logic        rx_active,
+  output logic        receiving,
   output logic        tx_active,
   output logic [6:0]  rx_length,
   output logic [7:0]  rx_base,
@@ -33,11 +34,11 @@ module burst_scheduler (
   input  logic        transmit_ticked,
 
   // Region work
-  input  logic        capture_busy,
   input  logic        correlator_busy,
   input  logic        detector_busy,
   input  logic        decoder_busy,
   input  logic        transmit_busy,
+  input  logic        cap_job_valid,
 
   // Receive path
   output logic        window_request,
@@ -108,7 +109,10 @@ module burst_scheduler (
   logic [5:0]  holdoff;
   logic        publish;
   logic        needs_front_end;
-  logic        regions_idle;
+  logic        pipeline_idle;
+  logic        fe_reset_previous;
+  logic        fe_reset_start;
+  logic        abort;
   logic        window_seen;
   logic        encode_seen;
   logic        burst_seen;
@@ -127,13 +131,29 @@ module burst_scheduler (
   assign burst_seen   = burst_done & transmit_ticked;
   assign gap_done     = gap_count == 17'd0;
   assign last_burst   = burst_count + 8'd1 == burst_total;
-  assign regions_idle = ~(capture_busy | correlator_busy | detector_busy | decoder_busy | transmit_busy);
+  assign pipeline_idle = ~(cap_job_valid | correlator_busy | detector_busy | decoder_busy | transmit_busy);
+
+  // Only a front-end reset that starts during a schedule aborts it. A
+  // schedule started while the reset is still asserted waits, because
+  // its first retune is published only after the reset ends.
+  assign fe_reset_start = fe_reset & ~fe_reset_previous;
+  assign abort          = fe_reset_start & needs_front_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_reset_previous <= 1'b1;
+    end else begin
+      fe_reset_previous <= fe_reset;
+    end
+  end
 
   assign needs_front_end = state inside {RX_BEGIN, RX_GAP, RX_OPEN, RX_WINDOW,
                                          TX_BEGIN, TX_ENCODE, TX_GAP, TX_BURST_START, TX_BURST};
 
   assign rx_active = state inside {RX_BEGIN, RX_GAP, RX_OPEN, RX_WINDOW, RX_DRAIN,
                                    RX_DECODE_START, RX_DECODE, ABORT_DRAIN};
+  assign receiving = state inside {RX_BEGIN, RX_GAP, RX_OPEN, RX_WINDOW, RX_DRAIN,
+                                   RX_DECODE_START, RX_DECODE};
   assign tx_active = state inside {TX_BEGIN, TX_ENCODE, TX_GAP, TX_BURST_START, TX_BURST};
 
   // ----------------------------------------------------------------
@@ -176,9 +196,8 @@ module burst_scheduler (
         gap_count <= gap_count - 17'd1;
       end
 
-      if (fe_reset && needs_front_end) begin
-        state    <= ABORT_DRAIN;
-        fe_abort <= 1'b1;
+      if (abort) begin
+        state <= ABORT_DRAIN;
       end else begin
         case (state)
           IDLE: begin
@@ -274,9 +293,13 @@ module burst_scheduler (
             end
           end
 
+          // Bursts already captured are searched, detected and reported
+          // before the event. An open window is left to capture, which
+          // drops it once the front end falls silent.
           ABORT_DRAIN: begin
-            if (regions_idle) begin
-              state <= IDLE;
+            if (pipeline_idle) begin
+              state    <= IDLE;
+              fe_abort <= 1'b1;
             end
           end
 
@@ -336,7 +359,7 @@ module burst_scheduler (
     if (!rst_n) begin
       rx_on <= 1'b0;
       tx_on <= 1'b0;
-    end else if (fe_reset && needs_front_end) begin
+    end else if (abort) begin
       rx_on <= 1'b0;
       tx_on <= 1'b0;
     end else begin
@@ -382,7 +405,7 @@ module burst_scheduler (
         republish_pending <= 1'b0;
       end
 
-      if (fe_reset && needs_front_end) begin
+      if (abort) begin
         retune_pending <= 1'b0;
       end else if (retune) begin
         retune_pending <= 1'b1;

@@ -20,6 +20,7 @@ module clock_controller (
   input  logic llr_valid,
 
   // Requests from control
+  input  logic receiving,
   input  logic window_request,
   input  logic cfg_request_correlator,
   input  logic cfg_request_detector,
@@ -53,8 +54,10 @@ module clock_controller (
   // ----------------------------------------------------------------
 
   // Search and detection read the capture buffers, so their work
-  // keeps the capture clock on as well.
-  assign capture_next    = capture_busy | correlator_busy | detector_busy | window_request;
+  // keeps the capture clock on as well. The sample receiver counts
+  // every decimated sample of a reception, so the capture clock stays
+  // on for the whole reception.
+  assign capture_next    = capture_busy | correlator_busy | detector_busy | receiving | window_request;
   assign correlator_next = correlator_busy | cap_job_valid | cfg_request_correlator;
   assign detector_next   = detector_busy | job_valid | cfg_request_detector | rx_start_request;
   assign decoder_next    = decoder_busy | burst_valid | llr_valid | rx_start_request
@@ -65,14 +68,16 @@ module clock_controller (
   // Enable registers
   // ----------------------------------------------------------------
 
-  // Each register drives its gate's GATE pin with no logic between
+  // Each register drives its gate's GATE pin with no logic between.
+  // Every region clock runs during the core reset, so that the regions'
+  // flops see the reset at a clock edge in every simulator.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_enable    <= 1'b0;
-      correlator_enable <= 1'b0;
-      detector_enable   <= 1'b0;
-      decoder_enable    <= 1'b0;
-      transmit_enable   <= 1'b0;
+      capture_enable    <= 1'b1;
+      correlator_enable <= 1'b1;
+      detector_enable   <= 1'b1;
+      decoder_enable    <= 1'b1;
+      transmit_enable   <= 1'b1;
     end else begin
       capture_enable    <= capture_next;
       correlator_enable <= correlator_next;

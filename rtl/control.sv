@@ -119,6 +119,7 @@ module control (
   logic        read_done;
 
   logic        rx_active;
+  logic        receiving;
   logic        tx_active;
   logic        rx_command;
   logic        tx_command;
@@ -236,6 +237,7 @@ module control (
     .decim             (decim),
     .fe_reset          (fe_reset),
     .rx_active         (rx_active),
+    .receiving         (receiving),
     .tx_active         (tx_active),
     .rx_length         (rx_telegram_length),
     .rx_base           (rx_base),
@@ -247,11 +249,11 @@ module control (
     .capture_ticked    (capture_ticked),
     .decoder_ticked    (decoder_ticked),
     .transmit_ticked   (transmit_ticked),
-    .capture_busy      (capture_busy),
     .correlator_busy   (correlator_busy),
     .detector_busy     (detector_busy),
     .decoder_busy      (decoder_busy),
     .transmit_busy     (transmit_busy),
+    .cap_job_valid     (cap_job_valid),
     .window_request    (window_request),
     .window_open       (window_open),
     .window_closed     (window_closed),
@@ -342,6 +344,7 @@ module control (
     .job_valid              (job_valid),
     .burst_valid            (burst_valid),
     .llr_valid              (llr_valid),
+    .receiving              (receiving),
     .window_request         (window_request),
     .cfg_request_correlator (cfg_request_correlator),
     .cfg_request_detector   (cfg_request_detector),
