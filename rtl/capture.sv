@@ -76,22 +76,6 @@ module capture (
     end
   end
 
-  // Cycles since the last sample, saturating
-  logic [15:0] quiet;
-  logic        silent;
-
-  assign silent = quiet == 16'hFFFF;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet <= 16'hFFFF;
-    end else if (sample_strobe | window_open) begin
-      quiet <= '0;
-    end else if (!silent) begin
-      quiet <= quiet + 16'd1;
-    end
-  end
-
   // ------------------------------------------------------------------
   // Window
   // ------------------------------------------------------------------
@@ -107,11 +91,6 @@ module capture (
   logic       write_last;
   logic       choose_buffer;
   logic       buffer_free;
-  logic       abandon;
-
-  // A window that gets no sample for 2^16 cycles, eight sample periods
-  // at d = 10, is dropped with no job, because the front end was reset.
-  assign abandon = window_active & silent;
 
   // Prefer the buffer not used last, so that buffers alternate
   always_comb begin
@@ -138,8 +117,6 @@ module capture (
       if (buffer_free) begin
         last_buffer <= choose_buffer;
       end
-    end else if (abandon) begin
-      window_active <= 1'b0;
     end else if (window_active & sample_strobe) begin
       window_index <= window_index + 9'd1;
       if (window_index == 9'd511) begin
@@ -156,8 +133,6 @@ module capture (
         if (window_open & ~window_active & buffer_free & (choose_buffer == b[0])) begin
           held[b] <= 1'b1;
         end else if (det_release & (det_release_buffer == b[0])) begin
-          held[b] <= 1'b0;
-        end else if (abandon & window_stored & (window_buffer == b[0])) begin
           held[b] <= 1'b0;
         end
       end
@@ -277,9 +252,9 @@ module capture (
   assign srch_rd_data = buffer_data[srch_rd_buffer];
   assign det_rd_data  = buffer_data[detect_buffer_delay[1]];
 
-  // Stay on for up to 2^18 cycles after a window, longer than any
-  // retune gap, so that the sample count misses nothing between the
-  // windows of one reception. A silent front end ends this early.
+  // Stay on for 2^18 cycles after a window, longer than any retune
+  // gap, so that the sample count misses nothing between the windows
+  // of one reception.
   logic [17:0] linger;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -292,7 +267,7 @@ module capture (
     end
   end
 
-  assign busy = window_active | (held != 2'b00) | cap_job_valid | ((linger != '1) & ~silent);
+  assign busy = window_active | (held != 2'b00) | cap_job_valid | (linger != '1);
 
   // ------------------------------------------------------------------
   // Checks

@@ -26,15 +26,10 @@ synchronizer, so the register never sees it change.
 Every strobe advances a 32-bit sample counter, which starts at 0 after
 core reset. The counter runs only while the capture clock is on. The
 region stays on during a window, while a buffer is held or a job waits,
-and for up to 2^18 cycles after each window closes. That time exceeds any
+and for 2^18 cycles after each window closes. That time exceeds any
 retune gap (RX_GAP has 17 bits), so within one reception every sample is
 counted and differences of window starts are exact. Samples that arrive
 while the region is off, between receptions, are not counted.
-
-A second counter measures the cycles since the last strobe. When it
-reaches 2^16 - 1 (eight sample periods at d = 10) the front end is taken
-to be silent. This ends the stay after a window early, and it drops an
-open window, which happens when a front-end reset stops the samples.
 
 When the region clock restarts, the synchronizer may still hold the
 toggle level from before the stop. The first strobe after the restart
@@ -63,10 +58,6 @@ at the next ``window_open``. The job is taken in the cycle it is offered
 when the correlator region is on, and within a few cycles otherwise, long
 before the next window opens after the retune gap. An assertion checks
 that no window opens while a job waits.
-
-A window that stays silent for 2^16 - 1 cycles is dropped. Its buffer is
-freed at once, and neither ``window_closed`` nor a job follows, so the
-scheduler's abort does not wait on capture.
 
 =======================  ==================================================
 Job field                Value
@@ -100,15 +91,17 @@ which the correlator bank holds for a whole search.
 ====================
 
 ``busy`` is high while a window is open, while either buffer is held,
-while a job waits, and after a window closes until 2^18 cycles have
-passed or the front end falls silent. The clock
+while a job waits, and for 2^18 cycles after a window closes. The clock
 controller keeps the capture region on while ``busy``, search or
 detection is active, so the buffers are always clocked when read.
 
-Core reset clears the window, both holds, the job and the sample counter
-at once. An open window is abandoned and no job is offered for it. The
-front end's own reset does not reach capture directly: the toggle simply
-stops, and the scheduler aborts the reception.
+Reset clears the window, both holds, the job, the stay after a window and
+the sample counter at once. An open window is abandoned and no job is
+offered for it. Capture has no front-end reset input of its own. A window
+that is open when the front end is reset closes only after 512 more
+samples, so the top must also reset capture with the front-end reset as
+seen in clk_core for the scheduler's abort to find the region idle. The
+sample counter then restarts at 0, as the front end's decimator does.
 
 
 ====================
