@@ -110,7 +110,18 @@ module correlator_bank #(
   logic [31:0] active_window_start;
   logic [17:0] active_age;
 
-  assign cap_job_ready = region_enable;
+  // No job is taken while the bank is in reset or in the cycle after
+  logic accepting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= 1'b1;
+    end
+  end
+
+  assign cap_job_ready = accepting & region_enable;
   assign push          = cap_job_valid & cap_job_ready;
   assign push_stored   = push & ~cap_job_overrun;
   assign push_overrun  = push & cap_job_overrun;
@@ -396,7 +407,7 @@ module correlator_bank #(
   assign job_offset       = job_cand0[13:7];
   assign job_bin          = job_cand0[6:1];
 
-  assign busy = job_valid | searching | (queue_valid[0]) | (trailing_overruns != 8'd0);
+  assign busy = job_valid | searching | queue_valid[0] | (trailing_overruns != 8'd0);
 
   // ------------------------------------------------------------------
   // Checks

@@ -174,8 +174,9 @@ job_search_cycles        see 3.2, 0 for an overrun
 3.1 Job queue
 =============
 
-The bank accepts every capture job at once (``cap_job_ready`` is the
-region enable) and keeps them in burst order. Stored jobs wait in a queue
+The bank accepts every capture job at once and keeps them in burst
+order. ``cap_job_ready`` is the region enable, except during reset and in
+the first cycle after it. Stored jobs wait in a queue
 of two, which is enough because only two buffers exist. Overrun jobs carry
 no data, so the queue holds only their count before each stored job and
 after the last one. A search starts when the bank is idle and the job
@@ -268,12 +269,12 @@ correlator region's clock.
 Port                   Dir   Width  Function
 =====================  ====  =====  ==============================================
 clk, rst_n             in    1      region clock, core reset
-region_enable          in    1      region enable, also cap_job_ready
+region_enable          in    1      region enable, gates cap_job_ready
 free_clock             in    1      ungated clock, assertions only
 cfg_write, cfg_addr,   in    1, 8,  configuration bus
 cfg_wdata                    24
 cap_job_*              in    --     job from capture
-cap_job_ready          out   1      always the region enable
+cap_job_ready          out   1      region enable, low in and just after reset
 srch_rd_en, _buffer,   out   1, 1,  read request to capture
 srch_rd_addr                 9
 srch_rd_data           in    32     read data, two cycles after the request
