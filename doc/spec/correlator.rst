@@ -94,7 +94,7 @@ S     90    98    106   112   117   122   125   126
 Taps 0 to 17 and 18 to 35 form two coherent segments. For each segment
 the tap values are summed to (A_re, A_im), and its magnitude is
 
-  m = max(|A_re|, |A_im|) + (min(|A_re|, |A_im|) >> 1)
+  m = max(abs(A_re), abs(A_im)) + (min(abs(A_re), abs(A_im)) >> 1)
 
 The metric of (b, o) is min((m_0 + m_1) >> 3, 2^18 - 1). The widths below
 hold every value without overflow, so the RTL and the model agree for any
@@ -120,9 +120,9 @@ the threshold. The frequency loss at half a bin spacing over 18 symbols is
 under 1%.
 
 
-====================
+=====================
 2. Sorter and verdict
-====================
+=====================
 
 2.1 Order
 =========
@@ -167,9 +167,9 @@ job_search_cycles        see 3.2, 0 for an overrun
 =======================  ======================================================
 
 
-====================
+======================
 3. Sequence and timing
-====================
+======================
 
 3.1 Job queue
 =============
@@ -273,12 +273,12 @@ region_enable          in    1      region enable, gates cap_job_ready
 free_clock             in    1      ungated clock, assertions only
 cfg_write, cfg_addr,   in    1, 8,  configuration bus
 cfg_wdata                    24
-cap_job_*              in    --     job from capture
+cap_job_*              in    1..32  job from capture
 cap_job_ready          out   1      region enable, low in and just after reset
 srch_rd_en, _buffer,   out   1, 1,  read request to capture
 srch_rd_addr                 9
 srch_rd_data           in    32     read data, two cycles after the request
-job_*                  out   --     job to the detector, held until job_ready
+job_*                  out   1..32  job to the detector (2.3), held until job_ready
 job_ready              in    1      detector takes the job
 search_first,          out   6, 7,  register values for CONFIG_READ
 search_count,                8
