@@ -282,6 +282,10 @@ module capture (
     @(posedge free_clock) disable iff (!rst_n) (buffer_search & buffer_detect) == 2'b00;
   endproperty
 
+  property window_opens_once;
+    @(posedge free_clock) disable iff (!rst_n) window_open |-> !window_active;
+  endproperty
+
   property job_taken_before_next_open;
     @(posedge free_clock) disable iff (!rst_n) window_open |-> !cap_job_valid;
   endproperty
@@ -291,6 +295,9 @@ module capture (
 
   assert property (no_shared_reads)
     else $error("capture: search and detector read one buffer");
+
+  assert property (window_opens_once)
+    else $error("capture: window_open while a window is open");
 
   assert property (job_taken_before_next_open)
     else $error("capture: a window opened before its previous job was taken");
