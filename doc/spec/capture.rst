@@ -49,7 +49,7 @@ still lasts 512 samples, but nothing is written.
 The chosen buffer is held from ``window_open`` until ``det_release``
 names it. Sample n of the window (n = 0 to 511) is written to address n
 one cycle after its strobe. The window start is the sample counter value
-of sample 0. In the cycle of the write of sample 511, ``window_closed``
+of sample 0. In the cycle after the write of sample 511, ``window_closed``
 pulses, with ``window_overrun`` high for an overrun, and the job is
 offered to the correlator bank.
 
@@ -120,7 +120,7 @@ free_clock             in    1      ungated clock, assertions only
 sample_data            in    32     {Q, I} from the front end, clk_fe domain
 sample_toggle          in    1      toggles once per sample, clk_fe domain
 window_open            in    1      pulse, starts a window
-window_closed          out   1      pulse with the write of sample 511
+window_closed          out   1      pulse after the write of sample 511
 window_overrun         out   1      with window_closed, window not stored
 cap_job_valid          out   1      job offered, until cap_job_ready
 cap_job_buffer,        out   1, 1,  job fields, see section 2
