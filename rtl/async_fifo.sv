@@ -34,6 +34,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0]   read_gray_at_write;
   logic [DEPTH_LOG2:0]   read_binary_at_write;
   logic [DEPTH_LOG2:0]   read_binary_seen;
+  logic [DEPTH_LOG2:0]   write_free_next;
   logic                  write_full_next;
   logic                  write_accept;
 
@@ -90,7 +91,7 @@ module async_fifo #(
     .sync_out (read_gray_at_write)
   );
 
-  // Free space, one cycle behind the read side's view
+  // Free space, never more than the true free space
   always_comb begin
     read_binary_at_write[DEPTH_LOG2] = read_gray_at_write[DEPTH_LOG2];
     for (int i = DEPTH_LOG2 - 1; i >= 0; i--) begin
@@ -106,7 +107,17 @@ module async_fifo #(
     end
   end
 
-  assign write_free = (DEPTH_LOG2+1)'(DEPTH) - (write_binary - read_binary_seen);
+  // Registered after the write of the same cycle, so that a packet can
+  // be sized in the cycle after its predecessor's last word
+  assign write_free_next = (DEPTH_LOG2+1)'(DEPTH) - (write_binary_next - read_binary_seen);
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_free <= (DEPTH_LOG2+1)'(DEPTH);
+    end else begin
+      write_free <= write_free_next;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Read pointer
