@@ -91,14 +91,29 @@ module capture (
   logic       write_last;
   logic       choose_buffer;
   logic       buffer_free;
+  logic       restart;
+  logic [1:0] dropped;
+  logic [1:0] available;
+
+  // A window still open at window_open lost its samples to a front-end
+  // reset. It is dropped with no job, and its buffer is free again.
+  assign restart = window_open & window_active;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      dropped[b] = restart & window_stored & (window_buffer == b[0]);
+    end
+  end
+
+  assign available = ~held | dropped;
 
   // Prefer the buffer not used last, so that buffers alternate
   always_comb begin
     choose_buffer = ~last_buffer;
     buffer_free   = 1'b1;
-    if (held[~last_buffer]) begin
+    if (!available[~last_buffer]) begin
       choose_buffer = last_buffer;
-      buffer_free   = ~held[last_buffer];
+      buffer_free   = available[last_buffer];
     end
   end
 
@@ -109,7 +124,7 @@ module capture (
       window_buffer <= 1'b0;
       window_index  <= '0;
       last_buffer   <= 1'b1;
-    end else if (window_open & ~window_active) begin
+    end else if (window_open) begin
       window_active <= 1'b1;
       window_stored <= buffer_free;
       window_buffer <= choose_buffer;
@@ -130,9 +145,9 @@ module capture (
       held <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (window_open & ~window_active & buffer_free & (choose_buffer == b[0])) begin
+        if (window_open & buffer_free & (choose_buffer == b[0])) begin
           held[b] <= 1'b1;
-        end else if (det_release & (det_release_buffer == b[0])) begin
+        end else if (dropped[b] | (det_release & (det_release_buffer == b[0]))) begin
           held[b] <= 1'b0;
         end
       end
@@ -144,8 +159,8 @@ module capture (
       write_pending <= 1'b0;
       write_last    <= 1'b0;
     end else begin
-      write_pending <= window_active & sample_strobe;
-      write_last    <= window_active & sample_strobe & (window_index == 9'd511);
+      write_pending <= window_active & sample_strobe & ~window_open;
+      write_last    <= window_active & sample_strobe & ~window_open & (window_index == 9'd511);
     end
   end
 
@@ -252,22 +267,7 @@ module capture (
   assign srch_rd_data = buffer_data[srch_rd_buffer];
   assign det_rd_data  = buffer_data[detect_buffer_delay[1]];
 
-  // Stay on for 2^18 cycles after a window, longer than any retune
-  // gap, so that the sample count misses nothing between the windows
-  // of one reception.
-  logic [17:0] linger;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      linger <= '1;
-    end else if (window_active) begin
-      linger <= '0;
-    end else if (linger != '1) begin
-      linger <= linger + 18'd1;
-    end
-  end
-
-  assign busy = window_active | (held != 2'b00) | cap_job_valid | (linger != '1);
+  assign busy = window_active | (held != 2'b00) | cap_job_valid;
 
   // ------------------------------------------------------------------
   // Checks
@@ -282,10 +282,6 @@ module capture (
     @(posedge free_clock) disable iff (!rst_n) (buffer_search & buffer_detect) == 2'b00;
   endproperty
 
-  property window_opens_once;
-    @(posedge free_clock) disable iff (!rst_n) window_open |-> !window_active;
-  endproperty
-
   property job_taken_before_next_open;
     @(posedge free_clock) disable iff (!rst_n) window_open |-> !cap_job_valid;
   endproperty
@@ -295,9 +291,6 @@ module capture (
 
   assert property (no_shared_reads)
     else $error("capture: search and detector read one buffer");
-
-  assert property (window_opens_once)
-    else $error("capture: window_open while a window is open");
 
   assert property (job_taken_before_next_open)
     else $error("capture: a window opened before its previous job was taken");

@@ -25,11 +25,10 @@ synchronizer, so the register never sees it change.
 
 Every strobe advances a 32-bit sample counter, which starts at 0 after
 core reset. The counter runs only while the capture clock is on. The
-region stays on during a window, while a buffer is held or a job waits,
-and for 2^18 cycles after each window closes. That time exceeds any
-retune gap (RX_GAP has 17 bits), so within one reception every sample is
-counted and differences of window starts are exact. Samples that arrive
-while the region is off, between receptions, are not counted.
+clock controller keeps the region on for the whole of a reception, so
+every sample of a reception is counted and differences of window starts
+are exact. Samples that arrive while the region is off, between
+receptions, are not counted.
 
 When the region clock restarts, the synchronizer may still hold the
 toggle level from before the stop. The first strobe after the restart
@@ -41,10 +40,10 @@ then stands for the latest sample, whose data is the one held on
 2. Windows
 ====================
 
-``window_open`` starts a window, unless one is already open. Capture then
-chooses a buffer that is not held, preferring the one not used by the
-previous stored window. If both are held, the window is an overrun: it
-still lasts 512 samples, but nothing is written.
+``window_open`` starts a window. Capture chooses a buffer that is not
+held, preferring the one not used by the previous stored window. If both
+are held, the window is an overrun: it still lasts 512 samples, but
+nothing is written.
 
 The chosen buffer is held from ``window_open`` until ``det_release``
 names it. Sample n of the window (n = 0 to 511) is written to address n
@@ -58,6 +57,13 @@ at the next ``window_open``. The job is taken in the cycle it is offered
 when the correlator region is on, and within a few cycles otherwise, long
 before the next window opens after the retune gap. An assertion checks
 that no window opens while a job waits.
+
+A window can still be open at the next ``window_open`` only when a
+front-end reset stopped its samples and the scheduler aborted the
+reception. That window is dropped: its buffer is freed in the same cycle,
+so the new window may take it, and neither ``window_closed`` nor a job
+follows for it. A strobe in the cycle of ``window_open`` belongs to
+neither window.
 
 =======================  ==================================================
 Job field                Value
@@ -90,18 +96,16 @@ which the correlator bank holds for a whole search.
 4. Busy and reset
 ====================
 
-``busy`` is high while a window is open, while either buffer is held,
-while a job waits, and for 2^18 cycles after a window closes. The clock
+``busy`` is high while a window is open, while either buffer is held and
+while a job waits. The clock
 controller keeps the capture region on while ``busy``, search or
 detection is active, so the buffers are always clocked when read.
 
-Reset clears the window, both holds, the job, the stay after a window and
-the sample counter at once. An open window is abandoned and no job is
-offered for it. Capture has no front-end reset input of its own. A window
-that is open when the front end is reset closes only after 512 more
-samples, so the top must also reset capture with the front-end reset as
-seen in clk_core for the scheduler's abort to find the region idle. The
-sample counter then restarts at 0, as the front end's decimator does.
+Core reset clears the window, both holds, the job and the sample counter
+at once. An open window is abandoned and no job is offered for it.
+Capture has no front-end reset input. After a front-end reset it keeps
+its state, and an open window is dropped at the next ``window_open`` as
+described in section 2.
 
 
 ====================
