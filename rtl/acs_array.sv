@@ -7,7 +7,7 @@ module acs_array (
   input  logic        load,
   input  logic        advance,
   input  logic [79:0] branch,
-  input  logic [87:0] branch_difference,
+  input  logic [79:0] half_difference,
   output logic [63:0] decisions
 );
 
@@ -46,7 +46,7 @@ module acs_array (
       .metric1           (metric[(state % 32) * 2 + 1]),
       .branch0           (branch[PATTERN0 * 10 +: 10]),
       .branch1           (branch[PATTERN1 * 10 +: 10]),
-      .branch_difference (branch_difference[PATTERN0 * 11 +: 11]),
+      .branch_difference ({half_difference[PATTERN0 * 10 +: 10], 1'b0}),
       .metric            (metric[state]),
       .decision          (decision[state])
     );

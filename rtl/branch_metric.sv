@@ -11,7 +11,7 @@ module branch_metric (
   output logic        in_ready,
   output logic        out_valid,
   output logic [79:0] branch,
-  output logic [87:0] branch_difference,
+  output logic [79:0] half_difference,
   input  logic        out_ready
 );
 
@@ -77,10 +77,10 @@ module branch_metric (
   // ------------------------------------------------------------------
 
   // branch[e] sums 127 -/+ llr_i for expected bit e_i = 1/0, and
-  // branch_difference[e] = branch[~e] - branch[e] = 2 * sum(+/- llr_i)
+  // half_difference[e] = (branch[~e] - branch[e]) / 2 = sum(+/- llr_i)
   for (genvar pattern = 0; pattern < 8; pattern++) begin : g_pattern
     logic [9:0] metric;
-    logic [9:0] half_difference;
+    logic [9:0] difference;
     logic [7:0] metric_term     [3];
     logic [7:0] difference_term [3];
 
@@ -90,14 +90,14 @@ module branch_metric (
     end
 
     assign metric          = {2'd0, metric_term[0]} + {2'd0, metric_term[1]} + {2'd0, metric_term[2]};
-    assign half_difference = {{2{difference_term[0][7]}}, difference_term[0]}
+    assign difference      = {{2{difference_term[0][7]}}, difference_term[0]}
                            + {{2{difference_term[1][7]}}, difference_term[1]}
                            + {{2{difference_term[2][7]}}, difference_term[2]};
 
     always_ff @(posedge clk) begin
       if (stage2_load) begin
-        branch[pattern * 10 +: 10]            <= metric;
-        branch_difference[pattern * 11 +: 11] <= {half_difference, 1'b0};
+        branch[pattern * 10 +: 10]          <= metric;
+        half_difference[pattern * 10 +: 10] <= difference;
       end
     end
   end

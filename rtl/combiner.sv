@@ -28,7 +28,7 @@ module combiner (
 );
 
   localparam int          DATA_SYMBOLS = 44;
-  localparam logic [11:0] STEP         = 12'd2053;
+  localparam logic [10:0] HALF_STEP    = 11'd1026;
 
   typedef enum logic [3:0] {
     WAIT_BURST,
@@ -43,11 +43,14 @@ module combiner (
   } phase_t;
 
   phase_t      phase;
-  logic [10:0] coded_length;
+  logic [7:0]  length_factor;
+  logic [9:0]  half_length;
   logic [8:0]  last_word;
   logic [8:0]  clear_address;
-  logic [11:0] step_remainder;
+  logic [10:0] half_step;
   logic        reducing;
+  logic [9:0]  half_back;
+  logic [10:0] step;
   logic [10:0] step_back;
   logic [10:0] index;
   logic [10:0] next_index;
@@ -63,6 +66,7 @@ module combiner (
   logic [8:0]  total;
   logic [7:0]  write_value;
   logic [2:0]  word_cycles;
+  logic [3:0]  word_cycles_max;
 
   // ------------------------------------------------------------------
   // Handshakes
@@ -151,33 +155,40 @@ module combiner (
   // Interleaver index
   // ------------------------------------------------------------------
 
-  // C = 3 * (8L + 6) coded bits in ceil(C/4) = 6L + 5 words
+  // C = 3 * (8L + 6) = 8 * (3L + 2) + 2 coded bits fill
+  // ceil(C/4) = 6L + 5 words, so one register of 3L + 2 gives both
   always_ff @(posedge clk) begin
     if (rx_start) begin
-      coded_length <= 11'({telegram_length, 4'd0}) + 11'({telegram_length, 3'd0}) + 11'd18;
-      last_word    <= 9'({telegram_length, 2'd0}) + 9'({telegram_length, 1'd0}) + 9'd4;
+      length_factor <= 8'({telegram_length, 1'b0}) + 8'(telegram_length) + 8'd2;
     end
   end
 
-  // 2053 mod C by repeated subtraction while the store is cleared
-  assign reducing = (step_remainder >= {1'b0, coded_length});
+  assign half_length = {length_factor, 2'b01};
+  assign last_word   = {length_factor, 1'b0};
+
+  // 2053 mod C by repeated subtraction while the store is cleared. C is
+  // even and 2053 odd, so the step and C - step are odd and only their
+  // upper bits are kept.
+  assign reducing  = (half_step >= {1'b0, half_length});
+  assign step      = {half_step[9:0], 1'b1};
+  assign step_back = {half_back, 1'b1};
 
   always_ff @(posedge clk) begin
     if (rx_start) begin
-      step_remainder <= STEP;
+      half_step <= HALF_STEP;
     end else if ((phase == CLEAR) && reducing) begin
-      step_remainder <= step_remainder - {1'b0, coded_length};
+      half_step <= half_step - {1'b0, half_length};
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == PREPARE) begin
-      step_back <= coded_length - step_remainder[10:0];
+      half_back <= half_length - half_step[9:0] - 10'd1;
     end
   end
 
   // Next index is index + step, or index - (C - step) once that wraps
-  assign index_forward = index + step_remainder[10:0];
+  assign index_forward = index + step;
   assign index_wrapped = {1'b0, index} - {1'b0, step_back};
   assign next_index    = index_wrapped[11] ? index_forward : index_wrapped[10:0];
 
@@ -268,12 +279,14 @@ module combiner (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      combine_word_cycles <= 8'd0;
+      word_cycles_max <= 4'd0;
     end else if (rx_start) begin
-      combine_word_cycles <= 8'd0;
-    end else if ((phase == WRITE) && ({5'd0, word_cycles} >= combine_word_cycles)) begin
-      combine_word_cycles <= {5'd0, word_cycles} + 8'd1;
+      word_cycles_max <= 4'd0;
+    end else if ((phase == WRITE) && ({1'b0, word_cycles} >= word_cycles_max)) begin
+      word_cycles_max <= {1'b0, word_cycles} + 4'd1;
     end
   end
+
+  assign combine_word_cycles = {4'd0, word_cycles_max};
 
 endmodule

@@ -8,7 +8,7 @@ module traceback (
   input  logic        clear,
   input  logic        start,
   input  logic [9:0]  top,
-  input  logic [9:0]  bottom,
+  input  logic [2:0]  bottom_window,
   input  logic [4:0]  byte_count,
   output logic        read_select,
   output logic [7:0]  read_address,
@@ -21,7 +21,8 @@ module traceback (
 );
 
   logic [9:0]   read_step;
-  logic [9:0]   last_step;
+  logic [2:0]   last_window;
+  logic         at_bottom;
   logic         issuing;
   logic [1:0]   pending;
   logic [1:0]   pending_last;
@@ -43,6 +44,7 @@ module traceback (
   assign read_address = read_step[7:0];
   assign arrive       = pending[1];
   assign tracing      = issuing | (pending != 2'd0);
+  assign at_bottom    = (read_step == {last_window, 7'd0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,10 +57,10 @@ module traceback (
       pending_last <= 2'd0;
     end else begin
       pending      <= {pending[0], issuing};
-      pending_last <= {pending_last[0], issuing & (read_step == last_step)};
+      pending_last <= {pending_last[0], issuing & at_bottom};
       if (start) begin
         issuing <= 1'b1;
-      end else if (read_step == last_step) begin
+      end else if (at_bottom) begin
         issuing <= 1'b0;
       end
     end
@@ -66,8 +68,8 @@ module traceback (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      read_step <= top;
-      last_step <= bottom;
+      read_step   <= top;
+      last_window <= bottom_window;
     end else if (issuing) begin
       read_step <= read_step - 10'd1;
     end

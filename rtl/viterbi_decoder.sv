@@ -35,8 +35,8 @@ module viterbi_decoder (
   logic        final_pass;
   logic [9:0]  step;
   logic [9:0]  last_step;
-  logic [9:0]  base;
-  logic [9:0]  next_base;
+  logic [2:0]  window;
+  logic [2:0]  next_window;
   logic [6:0]  bytes_remaining;
   logic [4:0]  pass_bytes;
   logic        window_end;
@@ -50,7 +50,7 @@ module viterbi_decoder (
   logic        triple_ready;
   logic        branch_valid;
   logic [79:0] branch;
-  logic [87:0] branch_difference;
+  logic [79:0] half_difference;
   logic [63:0] decisions;
   logic        trace_read;
   logic [7:0]  trace_address;
@@ -66,8 +66,8 @@ module viterbi_decoder (
   assign last_step       = {telegram_length, 3'd0} + 10'd5;
   assign window_end      = (step[6:0] == 7'd63) & (step[9:7] != 3'd0);
   assign advance         = (phase == RUN) & branch_valid;
-  assign next_base       = base + 10'd128;
-  assign bytes_remaining = telegram_length - base[9:3];
+  assign next_window     = window + 3'd1;
+  assign bytes_remaining = telegram_length - {window, 4'd0};
   assign pass_bytes      = (bytes_remaining > 7'd16) ? 5'd16 : bytes_remaining[4:0];
   assign trace_start     = (phase == WAIT) & ~write_pending & ~trace_busy;
 
@@ -109,7 +109,7 @@ module viterbi_decoder (
           if (!tracing) begin
             if (!final_pass) begin
               phase <= RUN;
-            end else if ({telegram_length, 3'd0} > next_base) begin
+            end else if (telegram_length > {next_window, 4'd0}) begin
               phase <= WAIT;
             end else begin
               phase <= FINISH;
@@ -131,14 +131,14 @@ module viterbi_decoder (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      step <= 10'd0;
-      base <= 10'd0;
+      step   <= 10'd0;
+      window <= 3'd0;
     end else begin
       if (advance) begin
         step <= step + 10'd1;
       end
       if ((phase == TRACE) && !tracing) begin
-        base <= next_base;
+        window <= next_window;
       end
     end
   end
@@ -169,7 +169,7 @@ module viterbi_decoder (
     .in_ready          (triple_ready),
     .out_valid         (branch_valid),
     .branch            (branch),
-    .branch_difference (branch_difference),
+    .half_difference   (half_difference),
     .out_ready         (advance)
   );
 
@@ -178,7 +178,7 @@ module viterbi_decoder (
     .load              (start),
     .advance           (advance),
     .branch            (branch),
-    .branch_difference (branch_difference),
+    .half_difference   (half_difference),
     .decisions         (decisions)
   );
 
@@ -205,7 +205,7 @@ module viterbi_decoder (
     .clear         (clear),
     .start         (trace_start),
     .top           (step - 10'd1),
-    .bottom        (base),
+    .bottom_window (window),
     .byte_count    (pass_bytes),
     .read_select   (trace_read),
     .read_address  (trace_address),
