@@ -297,3 +297,40 @@ L      T      passes        cycles
 =====  =====  ============  ========
 
 A decode of 84 bytes therefore takes 22.0 us at 78.0 MHz.
+
+
+====================
+5. Structure
+====================
+
+The region's module instances are listed below. Instance paths are
+relative to the decoder instance. The 64 ACS units form one array that is
+placed between the survivor macros, with the branch metric stage beside
+it, because every unit takes the same eight metrics and the units feed
+each other in a perfect shuffle.
+
+=======================================  ===================  ==================================
+Instance                                 Module               Function
+=======================================  ===================  ==================================
+u_combiner                               combiner             clear, index, read-modify-write
+u_llr_store                              sram_32x512          LLR store
+u_viterbi                                viterbi_decoder      step and pass sequence
+u_viterbi.u_llr_reader                   viterbi_llr_reader   four-word queue, three LLRs per
+                                                              step
+u_viterbi.u_branch_metric                branch_metric        two stages: per-LLR terms, then
+                                                              eight metrics and differences
+u_viterbi.u_acs_array                    acs_array            64 units and the decision register
+u_viterbi.u_acs_array.g_state[s].u_unit  acs_unit             path metric of state s
+u_viterbi.u_traceback                    traceback            survivor reads, 128-bit output
+                                                              buffer, byte output
+u_survivor0, u_survivor1                 sram_32x256          decisions
+=======================================  ===================  ==================================
+
+Quick synthesis at the slow corner gives about 10,650 standard cells for
+the region, 1,710 of them flip-flops, of which the ACS array takes about
+8,500. The longest path runs from a branch metric register through a
+candidate sum and the select into a path metric register. It meets the
+12.82 ns period with about 1 ns to spare before placement when synthesis
+aims at 11.0 ns, and it falls 0.35 ns short when synthesis aims at the
+period itself, because the candidate sums are then built as ripple adders.
+These figures rest on the typical-only SRAM views and are estimates.
