@@ -329,8 +329,9 @@ u_survivor0, u_survivor1                 sram_32x256          decisions
 Quick synthesis at the slow corner gives about 10,650 standard cells for
 the region, 1,710 of them flip-flops, of which the ACS array takes about
 8,500. The longest path runs from a branch metric register through a
-candidate sum and the select into a path metric register. It meets the
-12.82 ns period with about 1 ns to spare before placement when synthesis
-aims at 11.0 ns, and it falls 0.35 ns short when synthesis aims at the
-period itself, because the candidate sums are then built as ripple adders.
-These figures rest on the typical-only SRAM views and are estimates.
+candidate sum and the select into a path metric register. Before
+placement it meets the 12.82 ns period with about 0.8 ns to spare when
+synthesis aims at 11.0 ns, at 2% more cells, and it falls about 0.4 ns
+short when synthesis aims at the period itself, because the candidate sums
+are then built as ripple adders. These figures rest on the typical-only
+SRAM views and are estimates.
