@@ -49,6 +49,7 @@ report_checks -scenes ss -path_delay max -group_path_count 20 -endpoint_path_cou
   -fields {slew cap fanout} -format full > $reports/worst_paths.rpt
 report_checks -scenes ss -path_delay max -group_path_count 200 -endpoint_path_count 1 \
   -format end > $reports/endpoints.rpt
+report_checks -scenes ss -path_delay max -group_path_count 1 -format end > $reports/groups.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_checks -scenes ff -path_delay min -group_path_count 20 -format end > $reports/hold.rpt
 hook place_reports
