@@ -116,7 +116,8 @@ packet. Every packet starts with a header word, shown below.
 Bits       Field   Meaning
 =========  ======  ==============================================================
 31:24      type    packet type
-23:16      arg     argument of the type
+23:16      arg     argument of the type, ignored on ingress except in
+                   TELEGRAM_UPLOAD
 15:8       seq     egress: running count of packets written to the egress FIFO,
                    0 after core reset, dropped packets take no number.
                    ingress: ignored
@@ -330,7 +331,10 @@ accepted RX_START until its TELEGRAM packet has been written or dropped.
 A transmission runs from its accepted TX_START until TX_DONE. An RX_START
 or TX_START that arrives while either runs is not taken and yields
 START_REJECTED, and the running schedule goes on unchanged. A TX_START
-with no valid uploaded telegram also yields START_REJECTED. The stored
+with no valid uploaded telegram also yields START_REJECTED. A start
+packet of the wrong length or with a bad field is BAD_PACKET, even while a
+schedule runs. A schedule started while the front-end reset is asserted
+goes on, and its first retune is sent when that reset ends. The stored
 telegram becomes invalid when the payload of a new upload starts and valid
 again when that upload ends whole, so a cut or wrong-length upload leaves
 no telegram to send. A valid telegram can be sent more than once.
@@ -366,7 +370,10 @@ after it still holds the TELEGRAM packet of the running reception,
 2 + ceil(L/4) words. Every other packet needs only its own length. A
 packet that does not fit is dropped and counted, and the count is carried
 in the dropped field of the next report that is written. The receive path
-never waits for the host.
+never waits for the host. Control sees the host's reads through a
+synchronizer, about three clk_core cycles late, so the free space that it
+checks is never more than the true free space and can be a few words
+less.
 
 When several packets are ready in the same cycle they are written in the
 order CONFIG_DATA, TELEGRAM, BURST_REPORT, EVENT. Packets are never
@@ -382,14 +389,17 @@ whose header has been written is completed before the next one starts.
 
 Each reset pin is asserted asynchronously and released through two flops
 of its own clock, so the logic leaves reset on the second rising edge after
-the pin rises. No port accepts a transfer while the logic behind it is in
-reset. The table below gives what each reset alone shows at the ports.
+the pin rises. The host bridge is held in reset while either rst_core_n or
+rst_host_n is low, and host_s_axis_tready and host_m_axis_tvalid can rise
+no earlier than the third rising edge of clk_host after both pins are
+high. No port accepts a transfer while the logic behind it is in reset.
+The table below gives what each reset alone shows at the ports.
 
 ==============  ================================================================
 Reset           Seen at the ports
 ==============  ================================================================
 rst_core_n      host_s_axis_tready and host_m_axis_tvalid are low from the
-                assertion until the core and host sides are both out of reset.
+                assertion until the bridge is out of reset.
                 fe_rx_on, fe_tx_on and fe_tx_valid fall within three clk_fe
                 cycles. mcu_irq and mcu_wake are low. Registers return to their
                 reset values, an uploaded telegram is lost, and egress seq
@@ -403,8 +413,9 @@ rst_host_n      host_s_axis_tready and host_m_axis_tvalid are low until the host
                 reset cut. A cut CONFIG_DATA answer is lost with its request.
 rst_fe_n        fe_* outputs are low and fe_channel is 0. Received samples are
                 ignored. A reception whose windows are not all closed, or a
-                transmission, is aborted and EVENT FE_RESET_ABORT is sent, and no
-                telegram of the aborted reception follows. A reception whose
+                transmission before its last burst has ended, is aborted. The
+                reports of the bursts already captured are still sent, then
+                EVENT FE_RESET_ABORT, and no telegram follows. A reception whose
                 last window has closed is not affected and its telegram is
                 sent. The host streams are not affected.
 ==============  ================================================================

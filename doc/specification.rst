@@ -334,9 +334,11 @@ read of its word, then a write of the same word with only its byte lane
 enabled, and the next LLR is taken only after that write, so two updates
 to one word cannot collide. One update takes 4 clk_core cycles from the
 read request to the write (the request, the macro access, the registered
-sum and the write), which is the limit of section 10. A kept burst is
-combined in 176 cycles plus its handshakes, and an erased burst takes 44
-cycles to advance the interleaver index. The store is cleared at RX_START
+sum and the write), which is the limit of section 10. The read request
+comes from a register one cycle after the LLR is taken, so the detector's
+valid never reaches a macro pin, and the combiner takes one LLR every five
+cycles. A kept burst is combined in 220 cycles after its start beat, and
+an erased burst takes 44 cycles to advance the interleaver index. The store is cleared at RX_START
 in at most 509 cycles, well inside the gap before the first window.
 
 4.5 Viterbi decoder
@@ -372,11 +374,12 @@ L      T      Passes  Cycles    Time (us)
 4.6 Transmit
 ============
 
-TX_START encodes the uploaded telegram, interleaves the coded bits and
-writes them into the coded area of the telegram store. For each burst the
+TX_START encodes the uploaded telegram into the coded area of the
+telegram store, one coded bit per cycle, which takes 2,627 cycles (34 us)
+for L = 84. For each burst the
 scheduler retunes the radio, waits TX_GAP cycles and turns the transmitter
-on. Transmit then reads the burst's pilot and coded bits and passes them to
-the front end one symbol at a time, and the front end modulates them into
+on. Transmit then passes the burst's pilot and its interleaved coded bits to
+the front end one bit at a time, and the front end modulates them into
 one 10-bit I/Q pair per clk_fe cycle. The Transmit and Front End sections
 give the framing, the ramps and the modulator tables.
 
@@ -500,10 +503,12 @@ bridge. It is balanced with the regional trees to the same insertion delay.
 A region's clock is on whenever any unit uses its registers or memories:
 while the region reports busy, while an upstream valid towards it is high,
 and for a pending configuration write or telegram-store write. The capture
-region stays on while a window is open, while a buffer is held and while
-search or detection reads a buffer, because the buffers' read registers are
-clocked by gate_capture. The decoder region is turned on for every write
-into the egress FIFO.
+region stays on for the whole of a reception, because capture's sample
+counter must see every sample, and while search or detection reads a
+buffer, because the buffers' read registers are clocked by gate_capture.
+The decoder region is turned on for every write into the egress FIFO. All
+five enables are 1 while the core reset is asserted, so every region flop
+sees the reset together with clock edges.
 
 Each enable comes from one register in the clock controller, computed a
 cycle ahead and wired to the gate with no logic between. The region's clock
