@@ -76,8 +76,8 @@ A sample pair is taken on each rising edge of clk_fe with fe_rx_valid
 high. The decimator advances on valid inputs only and delivers one sample
 every 2^d valid inputs, where d is the DECIM register. The scheduler counts
 time in clk_core cycles, so the transceiver must assert fe_rx_valid in
-every clk_fe cycle while fe_rx_on is high. Samples are ignored while the
-front end or the core is in reset.
+every clk_fe cycle while fe_rx_on is high. Samples are not captured while
+the front end or the core is in reset.
 
 2.2 Transmit samples
 ====================
@@ -93,12 +93,13 @@ zero. The modulator tables are given in the Front End section.
 2.3 Radio control
 =================
 
-fe_channel, fe_rx_on and fe_tx_on change only together with a one-cycle
-pulse of fe_retune or at the end of a schedule. fe_channel is valid in the
-cycle of the fe_retune pulse and holds until the next pulse. The sequence
-of a reception and a transmission is given in section 5. After any reset
+fe_channel changes only with a one-cycle pulse of fe_retune. It is valid
+in the cycle of the pulse and holds until the next pulse. fe_rx_on and
+fe_tx_on change as given in section 5. During and after a front-end reset
 the outputs are fe_channel = 0, fe_rx_on = 0, fe_tx_on = 0 and
-fe_retune = 0.
+fe_retune = 0. A core reset forces fe_rx_on, fe_tx_on, fe_retune and
+fe_tx_valid low within three clk_fe cycles and leaves fe_channel as it
+was.
 
 
 ============================
@@ -228,16 +229,15 @@ An ingress packet is checked as it arrives and yields at most one
 BAD_PACKET event. The cases are:
 
 * An unknown type. The packet is discarded up to its tlast.
-* A RX_START or TX_START whose payload is not one word, or a
+* An RX_START or TX_START whose payload is not one word, or a
   TELEGRAM_UPLOAD whose payload is not ceil(L/4) words or whose L is 0 or
   above 84. Nothing of the packet is applied, and a wrong-length upload
-  writes nothing.
+  leaves no valid telegram.
 * A CONFIG_WRITE word with an unknown register, a read-only register or a
   value outside the register's range. That word is not applied, the other
   words of the packet are.
-* A RX_START with N or L of 0, or L above 84, and a TX_START with N of 0.
+* An RX_START with N or L of 0, or L above 84, and a TX_START with N of 0.
   The start is not taken.
-
 * A CONFIG_READ that asks for more than 16 registers. It is not answered.
 
 A CONFIG_READ of an unknown register is not an error and returns 0 for
@@ -267,7 +267,7 @@ Addr    Name              Region      Bits  Reset     Meaning
 0x05    IRQ_STATUS        control     3     0         same bits, set when such a packet is
                                                       written to the egress FIFO, write 1 to clear
 0x10    SEARCH_FIRST      correlator  6     0         first bin searched
-0x11    SEARCH_COUNT      correlator  7     64        bins searched, 1 to 64, bins above 63 idle
+0x11    SEARCH_COUNT      correlator  7     64        bins searched, 1 to 64, none above bin 63
 0x12    DETECT_THRESHOLD  correlator  8     12        found if 4 best count >= threshold sum
 0x20    JAM_THRESHOLD     detector    8     32        jam limit in sixteenths of the pilot's mean
                                                       magnitude, 0 turns the jam test off
@@ -328,7 +328,8 @@ of section 10 and the Transmit section.
 
 A reception and a transmission never overlap. A reception runs from its
 accepted RX_START until its TELEGRAM packet has been written or dropped.
-A transmission runs from its accepted TX_START until TX_DONE. An RX_START
+A transmission runs from its accepted TX_START until TX_DONE. A schedule
+aborted by a front-end reset runs until its FE_RESET_ABORT event. An RX_START
 or TX_START that arrives while either runs is not taken and yields
 START_REJECTED, and the running schedule goes on unchanged. A TX_START
 with no valid uploaded telegram also yields START_REJECTED. A start
