@@ -440,8 +440,9 @@ Every macro is used through port 0 (read and write) alone, and port 1 is
 tied off. This is possible because no macro is read and written in the same
 cycle:
 
-* A capture buffer is either being filled or being read by search or
-  detection, never both, because a held buffer is not filled.
+* A capture buffer is filled by its own window and read by search and
+  detection only after that window has closed, and capture never fills a
+  buffer that is held.
 * The combiner reads a word and writes it back in separate cycles, one LLR
   after the other, and the Viterbi decoder reads the store only after the
   last burst has been combined.
