@@ -172,8 +172,8 @@ P0    29       erased, the burst added nothing to the LLR store
 P0    28       overrun, no buffer was free when the window opened
 P0    27:24    zero
 P0    23:16    channel of the burst
-P0    15:0     dropped, packets dropped for lack of room since the previous report
-               was written (saturating at 65,535)
+P0    15:0     dropped, packets dropped for lack of room or during a host reset
+               since the previous report was written (saturating at 65,535)
 P1-4  31:14    candidate metric, 18 bits unsigned, saturating
 P1-4  13:7     candidate offset o (0 to 95), pilot start at window sample 2 o
 P1-4  6:1      candidate bin b (0 to 63), frequency (b - 32) x 512 phase units per
