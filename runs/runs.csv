@@ -1,0 +1,3 @@
+run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,sram-ring,floorplan,,,,,,,met5 side on the SRAM rings cut the core grid off the macros (PSM-0069)
+002,first-placement,place,-5.88,-185.76,0.04,,,2139724,clk_core +1.68; only the egress FIFO to host_m_axis crossing fails
