@@ -1,0 +1,91 @@
+# --------------------------------------------------------------------
+# fellhorn_mdm.limits.toml  sign-off limits of the specification
+# --------------------------------------------------------------------
+
+kind = "block"
+kit = "sky130hd"
+cells = 72000                  # twice the planned 36,000 placed cells
+
+# corners
+[[corner]]
+name = "ss_100C_1v60"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "tt_025C_1v80"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "ff_n40C_1v95"
+role = "fast"
+rc = "min"
+
+# layout and power
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power]                        # assumed SRAM power for IR analysis
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 5.0
+
+# clocks by mode
+[timing]
+max_delay_ns = 12.0            # crossings and asynchronous inputs
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 12.82
+uncertainty_ns = [0.05, 0.385]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "clk_fe"
+modes = ["func", "shift"]
+period_ns = 102.56
+uncertainty_ns = [0.05, 3.077]
+
+[[timing.clock]]
+name = "clk_host"
+modes = ["func", "shift"]
+period_ns = 31.25
+uncertainty_ns = [0.05, 0.9375]
+
+# port budgets by interface
+[[timing.port]]
+name = "fe_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 46.0]
+output_ns = [0.0, 46.0]
+
+[[timing.port]]
+name = "host_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = "mcu_*"
+modes = ["func"]
+output_ns = [0.0, 6.4]
+
+# throughput
+[[goal]]
+figure = "bench_search_cycles"
+max = 80000
+
+[[goal]]
+figure = "bench_combine_word_cycles"
+max = 4
