@@ -21,12 +21,13 @@ export BUILD_DIR := $(BUILD)
 export SDC_FUNC  := constraints/func.sdc
 export FLOW_THREADS
 
-.PHONY: synth floorplan place pictures FORCE
+.PHONY: synth floorplan place cts pictures FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place:     $(BUILD)/place/$(TOP).odb
+cts:       $(BUILD)/cts/$(TOP).odb
 
 # ==================================================================
 # content hashes
@@ -50,6 +51,9 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/p
 	$(stamp)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).def flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 # ==================================================================
@@ -81,6 +85,10 @@ $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def &: $(BUILD)/place/inputs.sha
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -30 $(BUILD)/place/place.log; exit 1)
 	@grep -h "^scan:\|^worst slack\|^tns" $(BUILD)/place/place.log || true
 
+$(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -30 $(BUILD)/cts/cts.log; exit 1)
+	@grep -h "CTS-0901\|^worst slack\|^tns" $(BUILD)/cts/cts.log || true
+
 # ==================================================================
 # pictures and early checks
 # ==================================================================
@@ -88,7 +96,7 @@ $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def &: $(BUILD)/place/inputs.sha
 $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
 
-pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png
+pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$(TOP).png
 
 .PHONY: early
 early: $(BUILD)/place/$(TOP).def
