@@ -152,11 +152,15 @@ module fellhorn_mdm_tb;
   // ------------------------------------------------------------------
   // Bench state
   // ------------------------------------------------------------------
+
+  // egress ready pattern
   logic [31:0] lfsr;
   int          tready_mode;
   int          tready_limit;
   int          stretch;
   logic        ready_level;
+
+  // egress monitor
   logic [31:0] packet_words [64];
   int          packet_length;
   int          packets_received;
@@ -165,11 +169,14 @@ module fellhorn_mdm_tb;
   int          reports_dropped;
   int          expect_seq;
   logic        seq_resync;
-  logic        expect_close;
   logic        seq_restarted;
+  logic        expect_close;
   logic        core_reset_seen;
   int          search_cycles_max;
   int          combine_cycles_max;
+
+  // host sequencer
+  logic [47:0] command;
   int          command_index;
   int          wait_count;
   logic        waiting;
@@ -178,33 +185,35 @@ module fellhorn_mdm_tb;
   int          reset_domain;
   logic        reset_pending;
   logic        reset_active;
-  logic        skip_packet;
-  logic        finishing;
   logic        releasing;
   logic        host_held;
+  logic        skip_packet;
+  logic        finishing;
   int          drain_count;
-  logic [47:0] command;
-  int   segments_started;
-  int   segments_done;
-  int   retunes_pending;
-  int   settle_count;
-  int   stream_count;
-  int   access_count;
-  int   sample_index;
-  int   hold_count;
-  logic settling;
-  logic streaming;
-  logic retune_previous;
-  logic fe_was_reset;
-  int   radio_index;
-  int   tx_index;
-  int   cycles_since_retune;
-  int   core_reset_cycles;
-  logic rx_on_previous;
-  logic tx_on_previous;
-  logic retune_seen_previous;
-  int   tx_burst_cycles;
 
+  // receive segments
+  int          segments_started;
+  int          segments_done;
+  int          retunes_pending;
+  int          settle_count;
+  int          stream_count;
+  int          access_count;
+  int          sample_index;
+  int          hold_count;
+  logic        settling;
+  logic        streaming;
+  logic        retune_previous;
+  logic        fe_was_reset;
+
+  // radio control and transmit samples
+  int          radio_index;
+  int          tx_index;
+  int          tx_burst_cycles;
+  int          cycles_since_retune;
+  int          core_reset_cycles;
+  logic        rx_on_previous;
+  logic        tx_on_previous;
+  logic        retune_seen_previous;
 
   task automatic fail(input string message);
     if (error_count < ERROR_LIMIT)
@@ -954,7 +963,6 @@ module fellhorn_mdm_tb;
       end
     end
   end
-
 
   // ------------------------------------------------------------------
   // Known outputs after reset
