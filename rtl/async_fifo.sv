@@ -12,13 +12,14 @@ module async_fifo #(
   input  logic                  storage_clk,
   input  logic                  write_enable,
   input  logic [WIDTH-1:0]      write_data,
-  output logic                  write_full,
+  output logic                  write_full_next,
   output logic [DEPTH_LOG2:0]   write_free,
 
   // Read side
   input  logic                  read_clk,
   input  logic                  read_rst_n,
   input  logic                  read_enable,
+  input  logic                  read_release,
   output logic [WIDTH-1:0]      read_data,
   output logic                  read_empty
 );
@@ -31,20 +32,22 @@ module async_fifo #(
   logic [DEPTH_LOG2:0]   write_binary_next;
   logic [DEPTH_LOG2:0]   write_gray;
   logic [DEPTH_LOG2:0]   write_gray_next;
-  logic [DEPTH_LOG2:0]   read_gray_at_write;
-  logic [DEPTH_LOG2:0]   read_binary_at_write;
-  logic [DEPTH_LOG2:0]   read_binary_seen;
-  logic [DEPTH_LOG2:0]   write_free_next;
-  logic                  write_full_next;
+  logic                  write_full;
   logic                  write_accept;
+  logic [DEPTH_LOG2:0]   release_gray_at_write;
+  logic [DEPTH_LOG2:0]   release_binary_at_write;
+  logic [DEPTH_LOG2:0]   release_binary_seen;
+  logic [DEPTH_LOG2:0]   write_free_next;
 
   logic [DEPTH_LOG2:0]   read_binary;
   logic [DEPTH_LOG2:0]   read_binary_next;
-  logic [DEPTH_LOG2:0]   read_gray;
   logic [DEPTH_LOG2:0]   read_gray_next;
   logic [DEPTH_LOG2:0]   write_gray_at_read;
   logic                  read_empty_next;
   logic                  read_accept;
+  logic [DEPTH_LOG2:0]   release_binary;
+  logic [DEPTH_LOG2:0]   release_binary_next;
+  logic [DEPTH_LOG2:0]   release_gray;
 
   // ----------------------------------------------------------------
   // Storage
@@ -58,6 +61,8 @@ module async_fifo #(
     end
   end
 
+  // The reader must register this word before any logic. The word is
+  // stable from the write pointer's arrival until its slot is released.
   assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
 
   // ----------------------------------------------------------------
@@ -67,8 +72,8 @@ module async_fifo #(
   assign write_accept      = write_enable & ~write_full;
   assign write_binary_next = write_binary + {{DEPTH_LOG2{1'b0}}, write_accept};
   assign write_gray_next   = (write_binary_next >> 1) ^ write_binary_next;
-  assign write_full_next   = write_gray_next == {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1],
-                                                 read_gray_at_write[DEPTH_LOG2-2:0]};
+  assign write_full_next   = write_gray_next == {~release_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1],
+                                                 release_gray_at_write[DEPTH_LOG2-2:0]};
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -87,29 +92,29 @@ module async_fifo #(
   ) u_read_pointer_sync (
     .clk      (write_clk),
     .rst_n    (write_rst_n),
-    .async_in (read_gray),
-    .sync_out (read_gray_at_write)
+    .async_in (release_gray),
+    .sync_out (release_gray_at_write)
   );
 
   // Free space, never more than the true free space
   always_comb begin
-    read_binary_at_write[DEPTH_LOG2] = read_gray_at_write[DEPTH_LOG2];
+    release_binary_at_write[DEPTH_LOG2] = release_gray_at_write[DEPTH_LOG2];
     for (int i = DEPTH_LOG2 - 1; i >= 0; i--) begin
-      read_binary_at_write[i] = read_binary_at_write[i+1] ^ read_gray_at_write[i];
+      release_binary_at_write[i] = release_binary_at_write[i+1] ^ release_gray_at_write[i];
     end
   end
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      read_binary_seen <= '0;
+      release_binary_seen <= '0;
     end else begin
-      read_binary_seen <= read_binary_at_write;
+      release_binary_seen <= release_binary_at_write;
     end
   end
 
   // Registered after the write of the same cycle, so that a packet can
   // be sized in the cycle after its predecessor's last word
-  assign write_free_next = (DEPTH_LOG2+1)'(DEPTH) - (write_binary_next - read_binary_seen);
+  assign write_free_next = (DEPTH_LOG2+1)'(DEPTH) - (write_binary_next - release_binary_seen);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -131,11 +136,9 @@ module async_fifo #(
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
-      read_gray   <= '0;
       read_empty  <= 1'b1;
     end else begin
       read_binary <= read_binary_next;
-      read_gray   <= read_gray_next;
       read_empty  <= read_empty_next;
     end
   end
@@ -148,5 +151,23 @@ module async_fifo #(
     .async_in (write_gray),
     .sync_out (write_gray_at_read)
   );
+
+  // ----------------------------------------------------------------
+  // Release pointer
+  // ----------------------------------------------------------------
+
+  // A word stays in its slot until the reader has passed it on, so the
+  // writer sees the reader's holding register as part of the depth.
+  assign release_binary_next = release_binary + {{DEPTH_LOG2{1'b0}}, read_release};
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      release_binary <= '0;
+      release_gray   <= '0;
+    end else begin
+      release_binary <= release_binary_next;
+      release_gray   <= (release_binary_next >> 1) ^ release_binary_next;
+    end
+  end
 
 endmodule
