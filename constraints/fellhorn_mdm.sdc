@@ -123,15 +123,15 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[7]}]
 # asynchronous resets
 # ==================================================================
 
-# Each reset is asserted asynchronously and released through its own
-# synchronizer, and in test mode it reaches the flops directly. The
-# input delays only give the ports a clock; the bound keeps every
-# reset path shorter than one core period.
+# The input delays only give each reset port its own domain's clock.
 set_input_delay 0.0 -clock $core_clock [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_fe      [get_ports rst_fe_n]
 set_input_delay 0.0 -clock clk_host    [get_ports rst_host_n]
-
 set reset_ports [get_ports {rst_core_n rst_fe_n rst_host_n}]
+
+# Each reset is asserted asynchronously and released through its own
+# synchronizer, and in test mode it reaches the flops directly. The
+# bound keeps every reset path shorter than one core period.
 set_max_delay 12.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -26,9 +26,11 @@ source [file join [file dirname [info script]] fellhorn_mdm.sdc]
 set_input_delay  {*}[at_mean_arrival clk_core] -max 2.564 [get_ports scan_en]
 set_input_delay  {*}[at_mean_arrival clk_core] -min 0.0   [get_ports scan_en]
 
+# test mode
+set_input_delay 0.0 -clock clk_core [get_ports test_mode]
+
 # test_mode is set once by the test controller and never toggles in
 # service. Its paths through the reset bypass are bounded like the
 # resets and have no hold check.
-set_input_delay 0.0 -clock clk_core [get_ports test_mode]
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
