@@ -28,6 +28,7 @@ OP_WAIT_WORDS = 0x07
 OP_TREADY = 0x08
 OP_EXPECT_PINS = 0x09
 OP_WAIT_RADIO = 0x0A
+OP_WAIT_IRQ = 0x0B
 OP_END = 0x0F
 
 RESET_CORE = 0
@@ -80,6 +81,7 @@ class Case:
         self.figures = 0
         self.fe_access = 0
         self.minimum_drops = 0
+        self.search_limit = 0
         self.time_ns = 0.0
 
     # Stimulus
@@ -198,6 +200,7 @@ class Case:
             self.fe_access,
             self.modem.burst_cycles(),
             self.minimum_drops,
+            self.search_limit,
         ]
         files = {
             "setup.hex": ["%08x" % value for value in setup],
@@ -337,6 +340,12 @@ def config():
     case.wait_all()
     case.transmit(1, 3, 0)
     case.wait_all()
+
+    # the modulator at a higher ratio, where a segment spans eight cycles
+    case.send(telegram_upload(uplink))
+    case.configure([(DECIM, 5)])
+    case.transmit(1, 200, 0)
+    case.wait_all()
     return case
 
 
@@ -415,15 +424,18 @@ def missing_jammed():
 
 def overrun():
     case = Case("overrun", seed=61, rx_gap=64)
-    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 14), (SEARCH_COUNT, 36)])
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 0), (SEARCH_COUNT, 64)])
     case.wait_all()
-    downlink = telegram(12, 6)
-    # Burst 2 finds both buffers held, because a 36-bin search takes at least
-    # six passes at any lane count. Its segment then comes late so that the
-    # later windows find free buffers.
-    case.modem.overrun = {2}
-    case.bursts(downlink, 5, bins=(14, 36), noise=500.0, extras={2: 12000})
-    case.receive(5, 6, 7, 1, downlink)
+    downlink = telegram(12, 4)
+    # Bursts 2 and 3 find both buffers held, because a 64-bin search takes
+    # at least 38,016 cycles at any lane count. Segment 3 then comes late,
+    # so that the later windows find free buffers.
+    # A search that waits for the one before it counts the wait too, so the
+    # gap's bound does not hold here.
+    case.search_limit = 250000
+    case.modem.overrun = {2, 3}
+    case.bursts(downlink, 6, bins=(0, 64), noise=500.0, extras={3: 16000})
+    case.receive(6, 4, 7, 1, downlink)
     case.modem.overrun = set()
     case.wait_all()
     return case
@@ -432,11 +444,13 @@ def overrun():
 def backpressure():
     case = Case("backpressure", seed=71, rx_gap=64)
     case.drop_mode = 1
-    case.minimum_drops = 2
+    case.minimum_drops = 3
     case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 33), (SEARCH_COUNT, 3)])
     case.wait_all()
-    downlink = telegram(13, 8)
-    case.bursts(downlink, 12, bins=(33, 3), noise=600.0)
+
+    # L = 24 takes one traceback window before the final one
+    downlink = telegram(13, 24)
+    case.bursts(downlink, 14, bins=(33, 3), noise=600.0)
     case.command(OP_TREADY, 0, TREADY_LOW)
 
     def host_asleep():
@@ -447,7 +461,34 @@ def backpressure():
         case.wait_cycles(3000)
         case.command(OP_TREADY, 0, TREADY_RANDOM)
 
-    case.receive(12, 8, 0, 21, downlink, hooks={0: host_asleep})
+    case.receive(14, 24, 0, 21, downlink, hooks={0: host_asleep})
+    case.command(OP_WAIT_SEGMENTS, 14)
+    case.command(OP_TREADY, 0, TREADY_ALWAYS)
+    case.wait_cycles(12000)
+
+    # Register dumps that the host asks for after the report take the room,
+    # so the telegram of an 84-byte reception is dropped.
+    case.configure([(IRQ_ENABLE, 4), (IRQ_STATUS, 7)])
+    case.command(OP_TREADY, 0, TREADY_LOW)
+    dump = [0x00, DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, SEARCH_FIRST, SEARCH_COUNT, DETECT_THRESHOLD,
+            JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN, 0x30, 0x31, 0x32, 0x33, 0x34]
+    long_telegram = telegram(25, 84)
+    case.bursts(long_telegram, 1, bins=(33, 3), noise=600.0)
+
+    def fill():
+        case.command(OP_WAIT_IRQ, 1)
+        for _ in range(3):
+            case.send(config_read(dump))
+
+    result = case.receive(1, 84, 3, 0, long_telegram, hooks={(0, "after"): fill}, check=False)
+    case.modem.mark_unprotected(result["telegram"])
+    case.wait_cycles(4000)
+    case.command(OP_TREADY, 0, TREADY_ALWAYS)
+
+    # the next report carries the count
+    short = telegram(26, 1)
+    case.bursts(short, 1, bins=(33, 3), noise=600.0)
+    case.receive(1, 1, 4, 0, short)
     return case
 
 

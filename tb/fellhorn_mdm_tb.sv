@@ -27,6 +27,7 @@ module fellhorn_mdm_tb;
   localparam logic [7:0] OP_TREADY        = 8'h08;
   localparam logic [7:0] OP_EXPECT_PINS   = 8'h09;
   localparam logic [7:0] OP_WAIT_RADIO    = 8'h0A;
+  localparam logic [7:0] OP_WAIT_IRQ      = 8'h0B;
   localparam logic [7:0] OP_END           = 8'h0F;
 
   localparam logic [15:0] FLAG_LAST      = 16'h0001;
@@ -141,6 +142,7 @@ module fellhorn_mdm_tb;
   int    tx_gap_cycles;
   int    fe_access_cycles;
   int    minimum_drops;
+  int    search_limit;
   int    drops_total;
 
   int    packet_start [PACKET_DEPTH];
@@ -250,6 +252,7 @@ module fellhorn_mdm_tb;
     fe_access_cycles = int'(setup[13]);
     tx_burst_cycles  = int'(setup[14]) > 0 ? int'(setup[14]) : 1;
     minimum_drops    = int'(setup[15]);
+    search_limit     = int'(setup[16]) > 0 ? int'(setup[16]) : MAX_SEARCH_CYCLES;
     if (ingress_count == 0) begin
       $display("BENCH FAIL no case tests/cases/%s", test_name);
       $finish;
@@ -425,8 +428,8 @@ module fellhorn_mdm_tb;
       fail($sformatf("packet %0d BURST_REPORT P6 reserved bits %02h are not zero", packet, got[13:8]));
     if (overrun && search_value != 0)
       fail($sformatf("packet %0d BURST_REPORT P6 search_cycles expected 0 for an overrun got %0d", packet, search_value));
-    if (!overrun && (search_value == 0 || search_value > MAX_SEARCH_CYCLES))
-      fail($sformatf("packet %0d BURST_REPORT P6 search_cycles %0d outside 1..%0d", packet, search_value, MAX_SEARCH_CYCLES));
+    if (!overrun && (search_value == 0 || search_value > search_limit))
+      fail($sformatf("packet %0d BURST_REPORT P6 search_cycles %0d outside 1..%0d", packet, search_value, search_limit));
     if (combine_value > MAX_COMBINE_CYCLES)
       fail($sformatf("packet %0d BURST_REPORT P6 combine_word_cycles %0d above %0d", packet, combine_value, MAX_COMBINE_CYCLES));
     if (search_value > search_cycles_max)
@@ -717,6 +720,11 @@ module fellhorn_mdm_tb;
             OP_WAIT_RADIO: begin
               host_s_axis_tvalid <= 1'b0;
               if (radio_index >= int'(command[31:0]))
+                command_index++;
+            end
+            OP_WAIT_IRQ: begin
+              host_s_axis_tvalid <= 1'b0;
+              if (mcu_irq === command[0])
                 command_index++;
             end
             OP_RESET: begin

@@ -178,6 +178,10 @@ class Modem:
         flags, word = self.packets[index][0]
         self.packets[index][0] = (flags | FLAG_LOSABLE, word)
 
+    def mark_unprotected(self, index):
+        flags, word = self.packets[index][0]
+        self.packets[index][0] = (flags & ~FLAG_PROTECTED, word)
+
     def irq(self):
         return int((self.registers[0x05] & self.registers[0x04]) != 0)
 
@@ -284,8 +288,9 @@ class Modem:
     def receive(self, count, length, base, step, hooks=None, abort=None):
         """One reception.
 
-        hooks[k] is called before the report of burst k is written, for
-        packets that the host sends while the reception runs. abort = (k,
+        hooks[k] is called before the report of burst k is written and
+        hooks[(k, "after")] after it, for packets that the host sends while
+        the reception runs. abort = (k,
         reset) ends the reception with a core or fe reset after the retune
         for window k: a core reset cuts every report still to come, while
         after an fe reset the reports of the bursts before k stand.
@@ -339,14 +344,16 @@ class Modem:
             if k in hooks:
                 hooks[k]()
             self.emit_report(k, result)
+            if (k, "after") in hooks:
+                hooks[(k, "after")]()
         self.radio.append((RX_OFF, 0))
         self.active = None
         store = coding.combine(length, bursts)
         data = coding.viterbi_decode(length, store)
         received = sum(1 for erased, _ in bursts if not erased)
         erased = len(bursts) - received
-        self.emit(TELEGRAM, length, [(received << 24) | (erased << 16)] + pack_bytes(data))
-        return {"aborted": False, "results": results, "data": data, "store": store}
+        telegram = self.emit(TELEGRAM, length, [(received << 24) | (erased << 16)] + pack_bytes(data))
+        return {"telegram": telegram,"aborted": False, "results": results, "data": data, "store": store}
 
     def emit_report(self, k, result):
         overrun = 1 if result["overrun"] else 0
