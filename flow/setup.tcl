@@ -99,4 +99,5 @@ proc load_timing {} {
   set_dont_use $dont_use_cells
   set_wire_rc -signal -layer met2
   set_wire_rc -clock  -layer met4
+  hook timing
 }
