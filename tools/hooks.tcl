@@ -11,3 +11,13 @@
 proc hook_place_reports {} {
   report_failing_paths -format tsv -slack_max 0.0 -file $::build/place/failing_paths.tsv
 }
+
+# ==================================================================
+# timing
+# ==================================================================
+
+# Estimates follow the slow corner's extraction rules, the ones that
+# sign-off extracts setup with, in place of the LEF's layer values.
+proc hook_timing {} {
+  set_extraction_rules_file $::rc_rules(ss)
+}
