@@ -26,9 +26,9 @@ control_registers      clk_core    DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, IRQ_STATUS
 burst_scheduler        clk_core    receive and transmit schedules, radio control
                                    toggles, front-end reset abort
 clock_controller       clk_core    five enable registers, edge flags
-host_bridge            both        reset handling of both streams, host reset
-                                   synchronizer
-async_fifo             both        Gray-pointer FIFO, 33 bits
+host_bridge            both        read registers and reset handling of both
+                                   streams, host reset synchronizer
+async_fifo             both        Gray-pointer FIFO, 33 bits, release pointer
 =====================  ==========  ==================================================
 
 The packet formats, the register table and the behaviour at the ports
@@ -359,8 +359,10 @@ offered when tready rises is taken in that cycle.
 
 Each stream crosses in an ``async_fifo`` with Gray-coded pointers one bit
 wider than the address, each passed to the other side through
-``sync_2ff``. Full and empty are registered. The storage is read on the
-read side through a multiplexer addressed by the read pointer.
+``sync_2ff``. Full and empty are registered. The storage is read through
+a multiplexer addressed by the read pointer, and the selected word is
+loaded into a register on the reader's clock, so every crossing of the
+data ends at a flop with no logic after the multiplexer.
 
 ==========  =====  =======  =================  =============================
 FIFO        Depth  Width    Storage clock      Written by
@@ -373,6 +375,45 @@ The egress storage is 2,112 flops, so it is clocked by the decoder
 region's gated clock. The builder writes only in cycles with the decoder
 enable at 1 and requests that enable while it holds a packet, so every
 write meets a clock edge. Its pointers and the free-space count stay on
-the ungated clock. The core side's free space uses the read pointer
-converted from Gray code and registered once, so it lags the host by
-about three clk_core cycles and is never too large.
+the ungated clock.
+
+6.1 Read registers
+------------------
+
+The reader's side keeps two pointers. The read pointer advances when a
+word is loaded into the read register. The release pointer advances when
+that word leaves the register, and it is the one passed back to the
+writer. A word therefore keeps its slot until it has left the bridge,
+and the depths above include the word in the read register. The core
+side's free space uses the release pointer converted from Gray code and
+registered once, so it lags the host by about three clk_core cycles and
+is never too large. mcu_wake stays high while the last word waits in
+the egress read register.
+
+The registers at the reading ends are listed below.
+
+======================================  ========  ================
+Register                                Clock     Reset value
+======================================  ========  ================
+host_m_axis_tvalid                      clk_host  0 (bridge reset)
+host_m_axis_tdata, host_m_axis_tlast    clk_host  0 (bridge reset)
+host_s_axis_tready                      clk_host  0 (bridge reset)
+ingress_valid                           clk_core  0 (bridge reset)
+ingress_data, ingress_last              clk_core  none
+======================================  ========  ================
+
+A word is loaded when the FIFO is not empty and the register is empty or
+its word is taken in the same cycle, so either stream carries one word
+per cycle of its reading clock. tvalid, tdata and tlast are held while
+tready is low. A word reaches host_m_axis one clk_host cycle after the
+egress FIFO's empty flag falls, and reaches the parser one clk_core
+cycle after the ingress FIFO's empty flag falls.
+
+host_s_axis_tready is computed a cycle ahead from the next discard state
+and the ingress FIFO's next full flag, so every host port is driven by a
+clk_host flop or captured by one before its data reaches clk_core.
+
+The all-zero word with tlast that closes a cut egress packet is loaded
+into the egress read register at the first clk_host edge after the
+bridge reset ends. It is not taken from the FIFO and does not advance
+the release pointer.
