@@ -468,7 +468,7 @@ def backpressure():
 
     # Register dumps that the host asks for after the report take the room,
     # so the telegram of an 84-byte reception is dropped.
-    case.configure([(IRQ_ENABLE, 4), (IRQ_STATUS, 7)])
+    case.configure([(IRQ_STATUS, 7), (IRQ_ENABLE, 4)])
     case.command(OP_TREADY, 0, TREADY_LOW)
     dump = [0x00, DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, SEARCH_FIRST, SEARCH_COUNT, DETECT_THRESHOLD,
             JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN, 0x30, 0x31, 0x32, 0x33, 0x34]
@@ -553,22 +553,9 @@ def reset_host():
         case.command(OP_TREADY, 0, TREADY_ALWAYS)
 
     def lose_report():
-        case.modem.mark_losable(report_cut[0])
+        case.modem.mark_losable(len(case.modem.packets) - 1)
 
-    report_cut = []
-    hooks = {1: host_reset}
-    original = case.modem.emit_report
-
-    def emit_report(k, result):
-        index = original(k, result)
-        if k == 1:
-            report_cut.append(index)
-            lose_report()
-        return index
-
-    case.modem.emit_report = emit_report
-    case.receive(3, 8, 5, 5, downlink, hooks=hooks)
-    case.modem.emit_report = original
+    case.receive(3, 8, 5, 5, downlink, hooks={1: host_reset, (1, "after"): lose_report})
     case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
 
     # the cut upload left no telegram to send
@@ -576,6 +563,24 @@ def reset_host():
     case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
     case.send(telegram_upload(telegram(21, 7)))
     case.transmit(1, 9, 0)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+
+    # A long host reset from just after the last report covers the decoding
+    # of an 84-byte telegram, which is dropped and counted.
+    case.configure([(IRQ_STATUS, 7), (IRQ_ENABLE, 4)])
+    long_telegram = telegram(27, 84)
+    case.bursts(long_telegram, 1, bins=(30, 3), noise=600.0)
+
+    def reset_over_decoding():
+        case.command(OP_WAIT_IRQ, 1)
+        case.reset(RESET_HOST, 100, 3000)
+        case.wait_cycles(3200)
+
+    result = case.receive(1, 84, 6, 0, long_telegram, hooks={(0, "after"): reset_over_decoding}, check=False)
+    case.modem.drop(result["telegram"])
+    short = telegram(28, 1)
+    case.bursts(short, 1, bins=(30, 3), noise=600.0)
+    case.receive(1, 1, 7, 0, short)
     case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
     return case
 

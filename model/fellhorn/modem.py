@@ -144,6 +144,7 @@ class Modem:
         self.active = None
         self.registers = {address: entry[2] for address, entry in REGISTERS.items()}
         self.seq = 0
+        self.dropped = 0
         self.telegram = None
         self.detector = Detector()
 
@@ -177,6 +178,11 @@ class Modem:
     def mark_losable(self, index):
         flags, word = self.packets[index][0]
         self.packets[index][0] = (flags | FLAG_LOSABLE, word)
+
+    def drop(self, index):
+        """A packet that was dropped and counted, for a reset that cut it."""
+        del self.packets[index]
+        self.dropped += 1
 
     def mark_unprotected(self, index):
         flags, word = self.packets[index][0]
@@ -364,6 +370,8 @@ class Modem:
         phase = 0 if (overrun or not found) else result["phase"]
         frequency = 0 if (overrun or not found) else result["frequency"]
         flag = (found << 31) | (jammed << 30) | (erased << 29) | (overrun << 28) | (result["channel"] << 16)
+        flag |= min(self.dropped, 0xFFFF)
+        self.dropped = 0
         payload = [flag] + candidates + [(phase << 16) | (frequency & 0xFFFF), 0]
         flags = [0, FLAG_REPORT_P0, 0, 0, 0, 0, 0, FLAG_FIGURES]
         return self.emit(BURST_REPORT, k, payload, flags)
