@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $build/synth/$top.v
 link_design $top
-load_timing
 
 set block [ord::get_db_block]
 
@@ -56,6 +55,7 @@ initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_tracks
+load_timing
 
 set core_left   $margin_x
 set core_bottom $margin_y

@@ -70,7 +70,6 @@ set dont_use_cells {
 set site          unithd
 set tap_master    sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance  14
-set fill_masters  {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set signal_layers met1-met4
 set tie_master    sky130_fd_sc_hd__conb_1
 
@@ -90,13 +89,15 @@ proc hook {name} {
 }
 
 # ==================================================================
-# timing setup after a database is read
+# constraints and wires after a database is read
 # ==================================================================
 
+# Signals stay on met1 to met4, because met5 carries the supply rows.
 proc load_timing {} {
-  global sdc_func dont_use_cells
+  global sdc_func dont_use_cells signal_layers
   read_sdc $sdc_func
   set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $signal_layers
   set_wire_rc -signal -layer met2
   set_wire_rc -clock  -layer met4
   hook timing
