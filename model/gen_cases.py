@@ -254,10 +254,10 @@ def workload():
     case.send(config_read([IRQ_STATUS]))
     case.wait_all()
     case.wait_cycles(20)
-    case.expect_pins(1, 1)
+    case.expect_pins(case.modem.irq(), 1)
     case.configure([(IRQ_STATUS, 7)])
     case.wait_cycles(60)
-    case.expect_pins(0, 0)
+    case.expect_pins(case.modem.irq(), 0)
     return case
 
 
@@ -289,7 +289,7 @@ def config():
         case.configure([(DETECT_THRESHOLD, number + 1), bad, (JAM_THRESHOLD, 100 + number)])
         case.wait_all()
     case.wait_cycles(20)
-    case.expect_pins(1, 1)
+    case.expect_pins(case.modem.irq(), 1)
     case.send(config_read(every))
     case.wait_all()
 
@@ -300,7 +300,7 @@ def config():
     case.send(config_read([IRQ_STATUS]))
     case.wait_all()
     case.wait_cycles(40)
-    case.expect_pins(0, 0)
+    case.expect_pins(case.modem.irq(), 0)
 
     # empty packets
     case.send([modem_model.header(0x01, 0, 0, 0)])

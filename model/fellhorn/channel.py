@@ -73,10 +73,6 @@ class Channel:
         high = (first_bin + bins - 1 - 32) * 512
         self.carrier(self.random.uniform(low, high), self.random.random())
 
-    def offset_of(self, delay):
-        """Search offset o at which the pilot of a burst with this delay starts."""
-        return round((delay / (1 << self.d) + 13) / 2)
-
     def delay_for(self, offset, fraction=0.0):
         """clk_fe delay that puts the pilot start near search offset o."""
         return int(((2 * offset + fraction - 13) * (1 << self.d)))

@@ -148,9 +148,6 @@ class Modem:
         self.telegram = None
         self.detector = Detector()
 
-    def host_reset(self):
-        """The packets in flight are the scenario's to mark as losable."""
-
     def fe_reset(self):
         self.fe_inputs_i = []
         self.fe_inputs_q = []
