@@ -13,21 +13,24 @@ CHECK_EARLY = signoff run signoff/fellhorn_mdm.toml --early
 export FLOW_HOOKS := $(CURDIR)/tools/hooks.tcl
 
 # ==================================================================
-# equivalence of the synthesized netlist with the RTL
+# equivalence with the RTL
 # ==================================================================
 
 # eqcheck refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder on files one level down.
+# The placed netlist is proved with scan_en held low and without the
+# scan outputs, which the RTL ties low.
 EQUIV_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+EQUIV_LIBS  := ['$(EQUIV_CELLS)'$(foreach sram,$(SRAMS),, 'lib/$(sram).lib')]
 
-$(BUILD)/equiv/synth.yaml: $(BUILD)/synth/$(TOP).v $(SRAM_LIBS)
+define equiv_job
 	@mkdir -p $(@D)
 	@{ echo "input_paths:"; \
-	   echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
-	   echo "  - ['synth/$(TOP).v', 'synth/reference.v.boxes']"; \
+	   echo "  - ['$(1)', '$(1).boxes']"; \
+	   echo "  - ['$(2)', '$(1).boxes']"; \
 	   echo "verilog_design1_top: '$(TOP)'"; \
 	   echo "verilog_design2_top: '$(TOP)'"; \
-	   echo "liberty_files: ['$(EQUIV_CELLS)'$(foreach sram,$(SRAMS),, 'lib/$(sram).lib')]"; \
+	   echo "liberty_files: $(EQUIV_LIBS)"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
@@ -35,8 +38,26 @@ $(BUILD)/equiv/synth.yaml: $(BUILD)/synth/$(TOP).v $(SRAM_LIBS)
 	   echo "control_rule: off"; \
 	   echo "hints: ['synth/stages']"; \
 	   echo "threads: $(FLOW_THREADS)"; \
-	   echo "budget_wall_s: 900"; } > $@
+	   echo "budget_wall_s: 900"; \
+	   $(3) } > $@
+endef
 
-.PHONY: equiv
-equiv: $(BUILD)/equiv/synth.yaml
-	cd $(realpath $(BUILD)) && eqcheck --config equiv/synth.yaml > equiv/synth.log 2>&1; status=$$?; tail -1 equiv/synth.log; exit $$status
+$(BUILD)/equiv/synth.yaml: $(BUILD)/synth/$(TOP).v $(SRAM_LIBS)
+	$(call equiv_job,synth/reference.v,synth/$(TOP).v,)
+
+$(BUILD)/equiv/place/reference.v: $(BUILD)/synth/inputs.sha $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	gatesyn ref --top $(TOP) --lib $(EQUIV_CELLS) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) --remove-port scan_out -o $@ $(RTL) > $(@D)/reference.log 2>&1
+
+$(BUILD)/equiv/place/$(TOP).v: $(BUILD)/place/$(TOP).odb
+	@mkdir -p $(@D)
+	sed -e '/^    scan_in,$$/{N;s/scan_in,\n    scan_out);/scan_in);/}' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(BUILD)/place/$(TOP).v > $@
+
+$(BUILD)/equiv/place.yaml: $(BUILD)/equiv/place/reference.v $(BUILD)/equiv/place/$(TOP).v
+	$(call equiv_job,equiv/place/reference.v,equiv/place/$(TOP).v,echo "constants: {scan_en: 0}";)
+
+.PHONY: equiv equiv-synth equiv-place
+equiv: equiv-synth equiv-place
+
+equiv-synth equiv-place: equiv-%: $(BUILD)/equiv/%.yaml
+	cd $(realpath $(BUILD)) && eqcheck --config equiv/$*.yaml > equiv/$*.log 2>&1; status=$$?; tail -1 equiv/$*.log | cut -c1-160; exit $$status
