@@ -10,8 +10,8 @@ decodes the telegram. In the uplink it encodes, interleaves and
 GMSK-modulates a telegram into bursts on hopped carriers.
 
 The block is built in sky130 with the sky130_fd_sc_hd library at 78.0 MHz,
-as one flat level named ``fellhorn_mdm`` of about 36,000 standard cells and
-six SRAM macros. The ports, packets and registers are specified in the
+as one flat level named ``fellhorn_mdm`` of about 36,000 standard cells as
+planned and six SRAM macros. The ports, packets and registers are specified in the
 Fellhorn-MDM Interface document. The bit-exact behaviour of each unit is
 given in the unit sections (Front End, Capture, Correlator, Detector,
 Decoder, Transmit and Control).
@@ -543,8 +543,9 @@ IRQ_STATUS), the parser, the builder, the scheduler, the clock controller
 and the FIFO pointers and synchronizers. The egress FIFO holds
 64 x 33 = 2,112 storage flops, more than the whole allowance at the few
 thousand gated flops expected, so its storage is clocked by gclk_decoder
-and only its pointers and control stay ungated. The gated share is
-reported by the clock report of the layout flow.
+and only its pointers and control stay ungated. The first synthesis
+confirms this (section 8.2). The gated share is reported by the clock
+report of the layout flow.
 
 
 ==================
@@ -557,21 +558,25 @@ reported by the clock report of the layout flow.
 The outline is a 1.6:1 rectangle with the long side east-west, at a
 starting utilization of 45%. Utilization counts the area of standard
 cells, taps and macros over the core area. The table below derives the
-core size from the synthesized cell area and the macros.
+core size from the planned cell area and the macros, and gives the same
+figures for the first synthesis of the full design at LANES = 4.
 
-==========================================  ==================
-Item                                        Area (mm2)
-==========================================  ==================
-standard cells, about 36,000                about 0.42
-capture buffers and LLR store, 3 x 0.2845   0.854
-survivors, 2 x 0.1907                       0.381
-telegram store                              0.203
-total                                       about 1.86
-core at 45% utilization                     about 4.13
-==========================================  ==================
+==========================================  ==============  ==============
+Item (mm2)                                  Plan            First
+                                                            synthesis
+==========================================  ==============  ==============
+standard cells                              about 0.42      0.531
+capture buffers and LLR store, 3 x 0.2845   0.854           0.854
+survivors, 2 x 0.1907                       0.381           0.381
+telegram store                              0.203           0.203
+total                                       about 1.86      1.969
+core at 45% utilization, taps included      about 4.13      4.63
+core, um                                    2,570 x 1,610   2,721 x 1,700
+==========================================  ==============  ==============
 
-A 1.6:1 core of that area measures about 2,570 um by 1,610 um. The outline
-is fixed at RTL freeze from the synthesized area.
+The floorplan derives the core from the synthesized area in the same way,
+with taps counted, and adds a margin of 10.12 um on every side for the
+macro rings. The outline is fixed at RTL freeze from the synthesized area.
 
 7.2 Macro placement
 ===================
@@ -613,7 +618,7 @@ narrower than 14 um is removed.
 
 The pins are placed on the edges given by the data flow, on met3 on the
 east and west edges and on met2 on the north and south edges. The next
-table lists them.
+table lists them, with the spans of the first synthesized outline.
 
 =======  ==============================================  ======  ==========================
 Edge     Ports                                           Pins    Span
@@ -621,9 +626,9 @@ Edge     Ports                                           Pins    Span
 south    clk_core, 20 to 40 um from the southwest        20      below the southwest
          corner, then rst_core_n, test_mode, scan_en,            buffer
          scan_in and scan_out
-west     clk_fe, rst_fe_n, fe_*                          59      about 650 um between the
+west     clk_fe, rst_fe_n, fe_*                          59      about 750 um between the
                                                                  capture buffers
-east     clk_host, rst_host_n, host_*                    72      about 740 um between the
+east     clk_host, rst_host_n, host_*                    72      about 830 um between the
                                                                  telegram store and
                                                                  survivor 1
 north    mcu_wake, mcu_irq                               2       east of survivor 1, above
@@ -639,7 +644,7 @@ above met1. Each SRAM has a met4 and met5 ring joined to the core straps,
 with met5 straps across the macro to its met4 supply pins. Signals route
 on met1 to met4. The met5 straps run out to the east and west edges,
 where they form the block's supply pins, so no point is more than half the
-width, about 1,285 um, from a feed. Static IR drop is limited to 3% of the
+width, about 1,360 um, from a feed. Static IR drop is limited to 3% of the
 supply on each rail, 48 mV at 1.60 V, with 5 mW assumed for each SRAM.
 The limit applies from the block's supply pins, and the chip grid's own
 drop to those pins is budgeted at the chip level.
@@ -661,25 +666,30 @@ wires and scan muxes, and every multiplier wider than 8 x 8 is pipelined.
 8.2 Size
 ========
 
-The planned size by unit is given below in thousands of cells at
-LANES = 4.
+The size by unit is given below in thousands of cells at LANES = 4, as
+planned and as first synthesized.
 
-====================  ===============
-Unit                  Cells (k)
-====================  ===============
-correlator bank       15.5 (3.5 per lane)
-decoder               9.1
-detector              6.3
-front end             5.0
-control, host bridge  3.0
-transmit              1.0
-capture               0.4
-total                 about 40
-====================  ===============
+====================  ===================  ==================
+Unit                  Plan                 First synthesis
+====================  ===================  ==================
+correlator bank       15.5 (3.5 per lane)  12.7
+decoder               9.1                  14.0
+detector              6.3                  7.6
+front end             5.0                  4.2
+control               3.0 with the bridge  2.9
+host bridge                                8.1
+transmit              1.0                  0.8
+capture               0.4                  0.6
+total                 about 40             51.1
+====================  ===================  ==================
 
-LANES is set after the first synthesis, within 3 to 6, to come nearest
-36,000 placed cells, and the search must still fit the gap at that value.
-The synthesized count is capped at 72,000 cells.
+The plan left out the egress FIFO, whose 2,112 storage flops and read
+multiplexer make up most of the host bridge. The first synthesis has
+9,791 flops, 8,079 of them on clk_core, so at most 1,211 clk_core flops
+may stay ungated, which confirms that the FIFO storage must be gated
+(section 6.3). LANES is set within 3 to 6 to come nearest 36,000 placed
+cells, and the search must still fit the gap at that value. The
+synthesized count is capped at 72,000 cells.
 
 
 =======================
