@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# ci.mk  checks run on every landing
+# ------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_LOG         := $(BUILD)/ci
+
+CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault
+
+.PHONY: ci $(CI_STEPS)
+
+# ==================================================================
+# all steps
+# ==================================================================
+
+# Every step runs even after one has failed, so that a landing shows
+# all of its faults at once. The summary gives each step's time.
+ci:
+	@mkdir -p $(CI_LOG)
+	@rm -f $(CI_LOG)/steps.txt
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
+	  printf "%-20s %-4s %6d s\n" $$step $$verdict $$(( $$(date +%s) - start )) >> $(CI_LOG)/steps.txt; \
+	done; \
+	echo "==== summary"; \
+	cat $(CI_LOG)/steps.txt; \
+	! grep -q FAIL $(CI_LOG)/steps.txt
+
+# ==================================================================
+# function
+# ==================================================================
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# ==================================================================
+# flow through placement from a clean build
+# ==================================================================
+
+ci-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/lib $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equiv
+	$(MAKE) --no-print-directory place
+
+# Constraints in both modes, macros and supplies of the placed DEF
+ci-placed:
+	@mkdir -p $(CI_LOG)
+	@status=0; \
+	for mode in func shift; do \
+	  layout=$$([ $$mode = func ] && echo 1 || echo 0); \
+	  echo "openroad -exit -no_init scripts/check_placed.tcl ($$mode)"; \
+	  CHECK_DEF=$(BUILD)/place/$(TOP).def CHECK_SDC=constraints/$$mode.sdc CHECK_LAYOUT=$$layout CHECK_LIB_DIR=$(BUILD)/lib \
+	    openroad -exit -no_init scripts/check_placed.tcl > $(CI_LOG)/placed_$$mode.log 2>&1 || status=1; \
+	  grep -h "^FAIL\|^note\|^check_placed\|^Error" $(CI_LOG)/placed_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv-place
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
+
+# ==================================================================
+# floorplan and scan targets
+# ==================================================================
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def
+
+# The check must fail on a placement with a turned macro and a moved pin.
+ci-floorplan-fault:
+	python3 tests/floorplan/misplaced.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def \
+	  --output $(CI_LOG)/misplaced.def
