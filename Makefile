@@ -101,3 +101,4 @@ pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$
 .PHONY: early
 early: $(BUILD)/place/$(TOP).def
 	$(CHECK_EARLY) $<
+include ci.mk
