@@ -51,10 +51,12 @@ report_checks -scenes ss -path_delay max -group_path_count 20 -endpoint_path_cou
   -fields {slew cap fanout} -format full_clock_expanded > $reports/worst_paths.rpt
 report_checks -scenes ff -path_delay min -group_path_count 20 -format end > $reports/hold.rpt
 
-# clock arrival at the five region gates and the spread over the sinks
+# enable paths of the five region gates, with the clock's arrival at each
+set gate_report $reports/gate_paths.rpt
+file delete -force $gate_report
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
-  report_checks -scenes ss -path_delay max -through [get_pins -of_objects $gate -filter "direction == input"] \
-    -format full_clock_expanded -group_path_count 1 >> $reports/gate_paths.rpt
+  report_checks -scenes ss -path_delay max -to [get_pins -of_objects $gate -filter "name == GATE"] \
+    -format full_clock_expanded >> $gate_report
 }
 
 write_db  $build/cts/$top.odb
