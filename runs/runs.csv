@@ -2,3 +2,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 001,sram-ring,floorplan,,,,,,,met5 side on the SRAM rings cut the core grid off the macros (PSM-0069)
 002,first-placement,place,-5.88,-185.76,0.04,,,2139724,clk_core +1.68; only the egress FIFO to host_m_axis crossing fails
 003,registered-host-output,place,0.83,0.00,0.05,,,2169093,egress FIFO read data now registered on clk_host; estimates from the max extraction rules
+004,first-clock-tree,cts,0.99,0.00,0.10,,,,stock tree: clk_core insertion 3.62-3.92 ns and gate arrivals 1.40-2.28 ns miss their targets
