@@ -45,6 +45,7 @@ module fellhorn_mdm_tb;
   localparam int MAX_SEARCH_CYCLES  = 80000;
   localparam int MAX_COMBINE_CYCLES = 4;
   localparam int DRAIN_CYCLES       = 4000;
+  localparam int CHANNEL_LEAD       = 12;
   localparam int ERROR_LIMIT        = 8;
 
   // ------------------------------------------------------------------
@@ -174,6 +175,9 @@ module fellhorn_mdm_tb;
   logic        seq_restarted;
   logic        expect_close;
   logic        core_reset_seen;
+  logic        offer_pending;
+  logic [31:0] offer_data;
+  logic        offer_last;
   int          search_cycles_max;
   int          combine_cycles_max;
 
@@ -216,6 +220,10 @@ module fellhorn_mdm_tb;
   logic        rx_on_previous;
   logic        tx_on_previous;
   logic        retune_seen_previous;
+  logic [7:0]  channel_previous;
+  int          channel_staged;
+  logic        channel_reported;
+  int          quiet_cycles;
 
   task automatic fail(input string message);
     if (error_count < ERROR_LIMIT)
@@ -534,6 +542,7 @@ module fellhorn_mdm_tb;
   always @(posedge clk_host) begin
     if (!started) begin
       packet_length      = 0;
+      offer_pending      = 1'b0;
       packets_received   = 0;
       words_received     = 0;
       packet_index       = 0;
@@ -549,6 +558,7 @@ module fellhorn_mdm_tb;
     end else if (!rst_host_n) begin
       // The host itself restarts: a partly received packet is abandoned.
       packet_length = 0;
+      offer_pending = 1'b0;
       seq_resync    = 1'b1;
       skip_lost();
       if (host_m_axis_tvalid !== 1'b0)
@@ -568,6 +578,17 @@ module fellhorn_mdm_tb;
       end else begin
         core_reset_seen = 1'b0;
       end
+      // an offered word stays until it is taken
+      if (offer_pending && rst_core_n && !core_reset_seen &&
+          (host_m_axis_tvalid !== 1'b1 || host_m_axis_tdata !== offer_data || host_m_axis_tlast !== offer_last))
+        fail($sformatf("egress word %08h (tlast %b) was withdrawn or changed before it was taken: valid %b data %08h tlast %b",
+                       offer_data, offer_last, host_m_axis_tvalid, host_m_axis_tdata, host_m_axis_tlast));
+      offer_pending = host_m_axis_tvalid === 1'b1 && !host_m_axis_tready && rst_core_n;
+      offer_data    = host_m_axis_tdata;
+      offer_last    = host_m_axis_tlast;
+      if (host_m_axis_tvalid === 1'b1 && rst_core_n && !expect_close && mcu_wake !== 1'b1)
+        fail("mcu_wake is low while the egress stream offers a word");
+
       if (host_m_axis_tvalid === 1'b1 && host_m_axis_tready) begin
         words_received++;
         if (expect_close) begin
@@ -909,6 +930,10 @@ module fellhorn_mdm_tb;
       rx_on_previous      = 1'b0;
       tx_on_previous      = 1'b0;
       retune_seen_previous = 1'b0;
+      channel_previous     = 8'h00;
+      channel_staged       = 0;
+      channel_reported     = 1'b0;
+      quiet_cycles         = 0;
     end else begin
 
       // outputs under reset
@@ -950,7 +975,28 @@ module fellhorn_mdm_tb;
           radio_event(RADIO_RETUNE, fe_channel);
           cycles_since_retune = 0;
         end
+        if (fe_retune === 1'b1 && retune_seen_previous)
+          fail("fe_retune is high for more than one cycle");
+        // The channel may be staged one control step (64 clk_core cycles)
+        // ahead of its retune pulse, but no further.
+        if (fe_channel !== channel_previous && fe_retune !== 1'b1 && quiet_cycles > 8) begin
+          channel_staged = 1;
+        end else if (channel_staged > 0 && fe_retune === 1'b1) begin
+          if (channel_staged > CHANNEL_LEAD && !channel_reported) begin
+            fail($sformatf("fe_channel changed to %0d %0d clk_fe cycles before its retune pulse", fe_channel,
+                           channel_staged));
+            channel_reported = 1'b1;
+          end
+          channel_staged = 0;
+        end else if (channel_staged > 0) begin
+          channel_staged++;
+        end
       end
+      if (rst_fe_n && rst_core_n)
+        quiet_cycles++;
+      else
+        quiet_cycles = 0;
+      channel_previous     = fe_channel;
       cycles_since_retune++;
       retune_seen_previous = fe_retune === 1'b1;
       rx_on_previous       = fe_rx_on === 1'b1;
@@ -979,6 +1025,8 @@ module fellhorn_mdm_tb;
     if (started && rst_core_n && rst_host_n) begin
       if ($isunknown({mcu_irq, mcu_wake}))
         fail("mcu_irq or mcu_wake is unknown");
+      if (mcu_irq === 1'b1 && mcu_wake !== 1'b1)
+        fail("mcu_wake is low while mcu_irq is high");
     end
   end
 
