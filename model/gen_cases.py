@@ -236,9 +236,11 @@ def telegram(seed, length):
 # ------------------------------------------------------------------
 
 def workload():
-    case = Case("workload", seed=11, rx_gap=40000, tx_gap=2000)
+    # The gap keeps its service value, so that each search must end before
+    # the next window at any lane count.
+    case = Case("workload", seed=11, rx_gap=80000, tx_gap=2000)
     case.figures = 1
-    case.configure([(DECIM, 2), (RX_GAP, 40000), (TX_GAP, 2000), (IRQ_ENABLE, 7)])
+    case.configure([(DECIM, 2), (RX_GAP, 80000), (TX_GAP, 2000), (IRQ_ENABLE, 7)])
     case.send(config_read([DECIM, RX_GAP, TX_GAP, SEARCH_COUNT]))
     case.wait_all()
 
