@@ -54,15 +54,25 @@ mcu_irq             out   1      clk_core    north  interrupt to the MCU subsyst
 ==================  ====  =====  ==========  =====  ==========================================
 
 The ports are timed against the budgets below, counted from the mean
-clock arrival at the port registers.
+clock arrival at the port registers, with a minimum delay of zero. The
+scan budgets are 20% of the chain's clock period.
 
-==========================  ========  ==============  ===============
-Interface                   Clock     Input delay     Output delay
-==========================  ========  ==============  ===============
-fe_*                        clk_fe    46 ns           46 ns
-host_*                      clk_host  15 ns           15 ns
-mcu_wake, mcu_irq           clk_core                  6.4 ns
-==========================  ========  ==============  ===============
+==========================  =================  ==============  ===============
+Interface                   Clock              Input delay     Output delay
+==========================  =================  ==============  ===============
+fe_*                        clk_fe             46 ns           46 ns
+host_*                      clk_host           15 ns           15 ns
+mcu_wake, mcu_irq           clk_core                           6.4 ns
+scan_in, scan_out 0 to 5    clk_core           2.564 ns        2.564 ns
+scan_in, scan_out 6         clk_fe             20.5 ns         20.5 ns
+scan_in, scan_out 7         clk_host           6.25 ns         6.25 ns
+scan_en                     clk_core           2.564 ns
+==========================  =================  ==============  ===============
+
+In the shift mode the clk_core budgets count from scan_clk. The reset
+pins and test_mode are asynchronous, and their paths are bounded to
+12.0 ns with no hold check. Every input is taken to be driven by a
+sky130_fd_sc_hd__buf_4 and every output to drive 0.020 pF.
 
 
 =================================
