@@ -104,9 +104,15 @@ zero. The modulator tables are given in the Front End section.
 2.3 Radio control
 =================
 
-fe_channel changes only with a one-cycle pulse of fe_retune. It is valid
-in the cycle of the pulse and holds until the next pulse. fe_rx_on and
-fe_tx_on change as given in section 5. During and after a front-end reset
+fe_channel holds the channel of the next hop, and fe_retune pulses for
+one cycle when the radio is to tune to it. fe_channel takes a new value
+only while no receive window is open and no burst is being sent, at the
+latest in the cycle of the pulse for that hop, and holds from the pulse
+until the next hop. It can lead its pulse: the channel of the first
+burst of a transmission is set when the TX_START is taken, ahead of the
+encoding, and other changes lead their pulse by up to 64 clk_core cycles.
+The radio must therefore tune only at the pulse. fe_rx_on and fe_tx_on
+change as given in section 5. During and after a front-end reset
 the outputs are fe_channel = 0, fe_rx_on = 0, fe_tx_on = 0 and
 fe_retune = 0. A core reset forces fe_rx_on, fe_tx_on, fe_retune and
 fe_tx_valid low within three clk_fe cycles and leaves fe_channel as it
