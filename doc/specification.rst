@@ -242,8 +242,8 @@ The receive schedule of one telegram is given below. Burst k uses channel
    last window the receiver is turned off.
 #. Each stored burst is searched, detected if found, combined and then
    reported, in burst order.
-#. After the last burst has been combined the Viterbi decoder runs and the
-   telegram is sent.
+#. After the last burst has been combined and reported, the Viterbi
+   decoder runs and the telegram is sent.
 
 The search of each burst must end within the retune gap that follows its
 window, 80,000 cycles counted from the window's 512th sample to the
@@ -284,9 +284,9 @@ gap until the bins are covered. In the last pass, lanes whose bin lies
 above the last bin still run, but the sorter ignores their results. Each
 lane sums two coherent segments of 18 taps, adds their magnitudes and
 registers its metric before the peak sorter, which takes the lanes'
-results one at a time in the 36 cycles between results. The sorter keeps the best four candidates
-and declares the burst not found when the best metric is under the
-threshold scaled from the mean metric. The Correlator section gives the
+results one at a time in the 36 cycles between results. The sorter keeps
+the best four candidates and declares the burst not found when the best
+metric is under the threshold scaled from the mean metric. The Correlator section gives the
 derotation, the segments and the metric.
 
 The search budget follows from the number of passes, ceil(64 / LANES).
