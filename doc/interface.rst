@@ -95,8 +95,9 @@ the front end or the core is in reset.
 
 While a burst is sent, the front end drives one 10-bit I/Q pair in every
 clk_fe cycle with fe_tx_valid high. A burst lasts 84 symbol periods of
-2^(d+2) clk_fe cycles: a ramp-up period, the 80 burst bits, and three
-periods in the last of which the amplitude ramps down. fe_tx_valid is
+2^(d+2) clk_fe cycles. The first period ramps the amplitude up, the next
+80 carry the burst bits, and the amplitude ramps down in the last of the
+three periods that follow. fe_tx_valid is
 high for exactly 84 x 2^(d+2) cycles per burst (344,064 at d = 10) and
 only while fe_tx_on is high. Outside a burst fe_tx_i and fe_tx_q are
 zero. The modulator tables are given in the Front End section.
@@ -108,7 +109,7 @@ fe_channel holds the channel of the next hop, and fe_retune pulses for
 one cycle when the radio is to tune to it. fe_channel takes a new value
 only while no receive window is open and no burst is being sent, at the
 latest in the cycle of the pulse for that hop, and holds from the pulse
-until the next hop. It can lead its pulse: the channel of the first
+until the next hop. It can lead its pulse. The channel of the first
 burst of a transmission is set when the TX_START is taken, ahead of the
 encoding, and other changes lead their pulse by up to 64 clk_core cycles.
 The radio must therefore tune only at the pulse. fe_rx_on and fe_tx_on
@@ -136,11 +137,11 @@ Bits       Field   Meaning
 31:24      type    packet type
 23:16      arg     argument of the type, ignored on ingress except in
                    TELEGRAM_UPLOAD
-15:8       seq     egress: running count of packets written to the egress FIFO,
-                   0 after core reset, dropped packets take no number.
-                   ingress: ignored
-7:0        count   egress: number of payload words that follow.
-                   ingress: ignored, tlast delimits the packet
+15:8       seq     running count of egress packets written to the egress FIFO,
+                   0 after core reset, dropped packets take no number,
+                   ignored on ingress
+7:0        count   number of payload words that follow an egress header,
+                   ignored on ingress, where tlast delimits the packet
 =========  ======  ==============================================================
 
 3.2 Packet types

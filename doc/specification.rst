@@ -26,7 +26,7 @@ Decoder, Transmit and Control).
 
 A telegram of L bytes (1 to 84) is coded with a rate-1/3, K = 7
 convolutional code, interleaved and spread over N bursts (1 to 255) on
-carriers that hop from burst to burst. Each burst carries 80 symbols: a
+carriers that hop from burst to burst. Each burst carries 80 symbols, a
 pilot of 36 symbols followed by 44 coded bits. When 44 N exceeds the number
 of coded bits, bits repeat across bursts and the receiver adds their soft
 values. The main coding sizes follow from the largest telegram.
@@ -538,9 +538,9 @@ At least 85% of clk_core flops must sit behind a regional gate, so the
 ungated flops may be at most 0.15 / 0.85, about 17.6%, of the gated ones.
 Configuration registers are placed in the region that they configure.
 Only control and the core side of the host bridge stay on the ungated
-clock: the control registers (DECIM, RX_GAP, TX_GAP, IRQ_ENABLE and
-IRQ_STATUS), the parser, the builder, the scheduler, the clock controller
-and the FIFO pointers and synchronizers. The egress FIFO holds
+clock. These are the control registers (DECIM, RX_GAP, TX_GAP, IRQ_ENABLE
+and IRQ_STATUS), the parser, the builder, the scheduler, the clock
+controller and the FIFO pointers and synchronizers. The egress FIFO holds
 64 x 33 = 2,112 storage flops, more than the whole allowance at the few
 thousand gated flops expected, so its storage is clocked by gclk_decoder
 and only its pointers and control stay ungated. The first synthesis
