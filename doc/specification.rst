@@ -558,11 +558,11 @@ report of the layout flow.
 The outline is a 1.6:1 rectangle with the long side east-west, at a
 starting utilization of 45%. Utilization counts the area of standard
 cells, taps and macros over the core area. The table below derives the
-core size from the planned cell area and the macros, and gives the same
+core size from the estimated cell area and the macros, and gives the same
 figures for the first synthesis of the full design at LANES = 4.
 
 ==========================================  ==============  ==============
-Item (mm2)                                  Plan            First
+Item (mm2)                                  Estimate        First
                                                             synthesis
 ==========================================  ==============  ==============
 standard cells                              about 0.42      0.531
@@ -667,10 +667,10 @@ wires and scan muxes, and every multiplier wider than 8 x 8 is pipelined.
 ========
 
 The size by unit is given below in thousands of cells at LANES = 4, as
-planned and as first synthesized.
+estimated and as first synthesized.
 
 ====================  ===================  ==================
-Unit                  Plan                 First synthesis
+Unit                  Estimate             First synthesis
 ====================  ===================  ==================
 correlator bank       15.5 (3.5 per lane)  12.7
 decoder               9.1                  14.0
@@ -683,7 +683,7 @@ capture               0.4                  0.6
 total                 about 40             51.1
 ====================  ===================  ==================
 
-The plan left out the egress FIFO, whose 2,112 storage flops and read
+The estimate left out the egress FIFO, whose 2,112 storage flops and read
 multiplexer make up most of the host bridge. The first synthesis has
 9,791 flops, 8,079 of them on clk_core, so at most 1,211 clk_core flops
 may stay ungated, which confirms that the FIFO storage must be gated
