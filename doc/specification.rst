@@ -10,11 +10,11 @@ decodes the telegram. In the uplink it encodes, interleaves and
 GMSK-modulates a telegram into bursts on hopped carriers.
 
 The block is built in sky130 with the sky130_fd_sc_hd library at 78.0 MHz,
-as one flat level named ``fellhorn_mdm`` of about 36,000 standard cells as
-planned and six SRAM macros. The ports, packets and registers are specified in the
-Fellhorn-MDM Interface document. The bit-exact behaviour of each unit is
-given in the unit sections (Front End, Capture, Correlator, Detector,
-Decoder, Transmit and Control).
+as one flat level named ``fellhorn_mdm`` with six SRAM macros and a target
+of about 36,000 standard cells. The ports, packets and registers are
+specified in the Fellhorn-MDM Interface document. The bit-exact behaviour
+of each unit is given in the unit sections (Front End, Capture,
+Correlator, Detector, Decoder, Transmit and Control).
 
 
 ====================
