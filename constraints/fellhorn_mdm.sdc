@@ -61,8 +61,9 @@ set_timing_derate -cell_delay -early 0.90 $sram_cells
 # ==================================================================
 
 # The macros' address and mask pins carry a 0.04 ns limit that no
-# cell meets. The same 0.5 ns limit as on their other inputs is set
-# here, and sign-off holds those pins to it.
+# cell meets, and sign-off holds them to this limit instead. It is the
+# 0.5 ns of the macros' other inputs. SDC sets no limit on a pin, so it
+# covers the whole design, where the cells' own limits are looser.
 set_max_transition 0.500 [current_design]
 
 # ==================================================================
