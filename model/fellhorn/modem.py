@@ -155,12 +155,10 @@ class Modem:
         self.emit_event(FE_RESET_ABORT)
 
     # Egress packets
-    def emit(self, kind, arg, payload, flags=None, losable=False):
+    def emit(self, kind, arg, payload, flags=None):
         words = [header(kind, arg, self.seq, len(payload))] + list(payload)
         word_flags = list(flags) if flags else [0] * len(words)
         word_flags[-1] |= FLAG_LAST
-        if losable:
-            word_flags[0] |= FLAG_LOSABLE
         if kind == TELEGRAM:
             word_flags[0] |= FLAG_PROTECTED
         self.packets.append(list(zip(word_flags, words)))
@@ -177,7 +175,11 @@ class Modem:
         self.packets[index][0] = (flags | FLAG_LOSABLE, word)
 
     def drop(self, index):
-        """A packet that was dropped and counted, for a reset that cut it."""
+        """A packet that was dropped and counted, for a reset that cut it.
+
+        The interrupt status bit that its emission set is left as it is, so
+        a run reads IRQ_STATUS only after clearing it again.
+        """
         del self.packets[index]
         self.dropped += 1
 
