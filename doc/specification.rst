@@ -14,7 +14,7 @@ as one flat level named ``fellhorn_mdm`` with six SRAM macros and a target
 of about 36,000 standard cells. The ports, packets and registers are
 specified in the Fellhorn-MDM Interface document. The bit-exact behaviour
 of each unit is given in the unit sections (Front End, Capture,
-Correlator, Detector, Decoder, Transmit and Control).
+Correlator Bank, Detector, Decoder, Transmit and Control).
 
 
 ====================
@@ -286,14 +286,14 @@ lane sums two coherent segments of 18 taps, adds their magnitudes and
 registers its metric before the peak sorter, which takes the lanes'
 results one at a time in the 36 cycles between results. The sorter keeps
 the best four candidates and declares the burst not found when the best
-metric is under the threshold scaled from the mean metric. The Correlator section gives the
-derotation, the segments and the metric.
+metric is under the threshold scaled from the mean metric. The Correlator
+Bank section gives the derotation, the segments and the metric.
 
 The search budget follows from the number of passes, ceil(64 / LANES).
 The table below gives, at each accepted lane count, the cycles of the
 passes, the overhead that each pass may add within the 80,000-cycle gap
 (the margin divided by the passes), and the search as built, which takes
-passes x 3,456 + 29 + LANES cycles (the Correlator section).
+passes x 3,456 + 29 + LANES cycles (the Correlator Bank section).
 
 =======  ======  ===========  ===================  ==============  ============
 LANES    Passes  Passes       Overhead allowed     Search as       Margin
@@ -741,7 +741,7 @@ A self-checking run at the service ratio d = 10 (run service) with
 full-scale input over two bursts and the gap between them covers the
 52-bit decimator and the gap of 9.77 sample periods. It takes too long for
 CI and is run by ``make d10``. The unit testbenches of the Correlator
-section cover LANES = 3 to 6 against the model.
+Bank section cover LANES = 3 to 6 against the model.
 
 The testbench also asserts that no macro is selected while its region's
 clock is off. Short scripts of the project cover a scan shift simulation
