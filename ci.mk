@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES  ?=
+SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
 CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault
@@ -33,7 +35,7 @@ ci:
 # ==================================================================
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # ==================================================================
 # flow through placement from a clean build
@@ -60,7 +62,7 @@ ci-equiv:
 	$(MAKE) --no-print-directory equiv-place
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
 
 # ==================================================================
 # floorplan and scan targets
