@@ -54,6 +54,31 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_checks -scenes ff -path_delay min -group_path_count 20 -format end > $reports/hold.rpt
 hook place_reports
 
+# clk_core flops behind the region gates
+set block [ord::get_db_block]
+set gate_report [open $reports/clock_gating.rpt w]
+set gated 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set flops 0
+  set gated_clock [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
+  foreach iterm [$gated_clock getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      incr flops
+    }
+  }
+  puts $gate_report [format "%-28s %6d flops" [get_full_name $gate] $flops]
+  incr gated $flops
+}
+set free 0
+foreach iterm [[$block findNet clk_core] getITerms] {
+  if {[[$iterm getInst] findITerm SCD] ne "NULL"} {
+    incr free
+  }
+}
+puts $gate_report [format "%-28s %6d flops" "ungated" $free]
+puts $gate_report [format "%-28s %6.1f %%" "behind a gate" [expr {100.0 * $gated / ($gated + $free)}]]
+close $gate_report
+
 write_db  $build/place/$top.odb
 write_def $build/place/$top.def
 write_verilog $build/place/$top.v
