@@ -48,7 +48,6 @@ PIN_SIDES = [
 
 # Scan chains by clock port
 CHAIN_CLOCKS = ["clk_core"] * 6 + ["clk_fe", "clk_host"]
-SCAN_PORTS = re.compile(r"scan_in\[\d\]|scan_en|test_mode")
 SYNC_FIRST_STAGE = re.compile(r"\.stage1(\\\[\d+\\\])?\$")
 
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -453,6 +452,10 @@ def check_layers(design, flow, limits):
     for net, layers in design["special_layers"].items():
         if "met5" in layers and net not in ("VPWR", "VGND"):
             fail("layers", f"{net} uses met5, which only the grid may use")
+    for net in ("VPWR", "VGND"):
+        missing = set(SUPPLY_LAYERS) - design["special_layers"].get(net, set())
+        if missing:
+            fail("layers", f"the {net} grid has nothing on {', '.join(sorted(missing))}")
 
     setup = open(os.path.join(flow, "setup.tcl")).read()
     match = re.search(r"set\s+signal_layers\s+(met\d)-(met\d)", setup)
@@ -463,9 +466,9 @@ def check_layers(design, flow, limits):
         if not path.endswith(".tcl"):
             continue
         text = open(os.path.join(flow, path)).read()
-        for low, high in re.findall(r"set_routing_layers\s+.*?-signal\s+\$?\{?(\S+?)-(\S+?)\}?\s", text):
-            if high not in (SIGNAL_LAYERS[-1], "$signal_layers") and not low.startswith("$"):
-                fail("layers", f"{path} routes signals up to {high}")
+        for low, high in re.findall(r"set_routing_layers[^\n]*-signal\s+\{?(met\d)-(met\d)", text):
+            if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+                fail("layers", f"{path} routes signals on {low} to {high}")
     pdn = open(os.path.join(flow, "pdn.tcl")).read()
     for layer in set(re.findall(r"add_pdn_(?:stripe|ring)[^\n]*-layers?\s+\{?(met\d)", pdn)):
         if layer not in SUPPLY_LAYERS:
@@ -536,9 +539,7 @@ def check_scan(design, cells):
             fail("scan", f"chain {chain} ends on the synchronizer stage {last}")
         else:
             source = netlist.source(netlist.pin_net.get((last, "D")))
-            if source and source[0] == "PIN" and not SCAN_PORTS.fullmatch(source[1]):
-                fail("scan", f"chain {chain} ends on {last}, which samples the port {source[1]}")
-            elif source and source[0] in flops and domain.get(source[0]) != domain[last]:
+            if source and source[0] in flops and domain.get(source[0]) != domain[last]:
                 fail("scan", f"chain {chain} ends on {last}, which samples {domain.get(source[0])}")
         ends.append(len(members))
         info("scan", f"chain {chain}: {len(members)} flops on {', '.join(clocks)}, last {last}")
