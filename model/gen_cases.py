@@ -82,6 +82,7 @@ class Case:
         self.fe_access = 0
         self.minimum_drops = 0
         self.search_limit = 0
+        self.tx_burst = 0
         self.time_ns = 0.0
 
     # Stimulus
@@ -158,12 +159,14 @@ class Case:
         self.time_ns += self.search_time(self.modem.registers[SEARCH_COUNT]) + 100000.0
         return result
 
-    def transmit(self, count, base, step, during=None):
+    def transmit(self, count, base, step, during=None, abort=None):
         words = tx_start(count, base, step)
         for word_index, word in enumerate(words):
             self.command(OP_WORD, word, 1 if word_index == 1 else 0)
-        self.modem.tx_start(words[1:], during)
-        self.time_ns += count * (self.tx_gap / 8 + self.modem.burst_cycles() + 64) * FE_PERIOD_NS
+        # burst length of the last transmission, where the testbench resumes after a reset
+        self.tx_burst = self.modem.burst_cycles()
+        self.time_ns += count * (self.tx_gap / 8 + self.tx_burst + 64) * FE_PERIOD_NS
+        self.modem.tx_start(words[1:], during, abort)
 
     # Files
     def write(self, watchdog_us=None):
@@ -198,7 +201,7 @@ class Case:
             self.figures,
             max(self.tx_gap // 8 - 4, 0),
             self.fe_access,
-            self.modem.burst_cycles(),
+            self.tx_burst,
             self.minimum_drops,
             self.search_limit,
         ]
@@ -495,7 +498,7 @@ def backpressure():
 
 
 def reset_core():
-    case = Case("reset_core", seed=81, rx_gap=20000)
+    case = Case("reset_core", seed=81, rx_gap=20000, tx_gap=2000)
     setting = [(DECIM, 2), (RX_GAP, 20000), (SEARCH_FIRST, 0), (SEARCH_COUNT, 64)]
     case.configure(setting)
     case.send(telegram_upload(telegram(14, 12)))
@@ -530,6 +533,20 @@ def reset_core():
     case.configure(setting + [(SEARCH_FIRST, 28), (SEARCH_COUNT, 3)])
     case.bursts(second, 2, bins=(28, 3), noise=600.0)
     case.receive(2, 8, 61, 2, second)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+
+    # a core reset in the middle of a transmitted burst
+    case.configure([(DECIM, 2), (TX_GAP, 2000)])
+    case.send(telegram_upload(telegram(29, 10)))
+
+    def stop_transmission():
+        case.wait_radio()
+        case.wait_cycles(600)
+        case.reset(RESET_CORE, 0, 40)
+
+    case.transmit(2, 33, 4, stop_transmission, abort=(0, "core"))
+    case.wait_cycles(100)
+    case.send(config_read([DECIM, TX_GAP]))
     case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
     return case
 
@@ -617,6 +634,17 @@ def reset_fe():
     zero_i, zero_q = case.channel.zero_segment()
     case.segment(zero_i, zero_q)
     case.receive(1, 1, 50, 0, None, check=False)
+    case.wait_all()
+
+    # an fe reset in the middle of a transmitted burst
+    def stop_transmission():
+        case.wait_radio()
+        case.wait_cycles(600)
+        case.reset(RESET_FE, 0, 40)
+
+    case.transmit(2, 60, 1, stop_transmission, abort=(0, "fe"))
+    case.wait_all()
+    case.send(config_read([DECIM, TX_GAP]))
     case.wait_all()
     return case
 

@@ -215,6 +215,7 @@ module fellhorn_mdm_tb;
   int          radio_index;
   int          tx_index;
   int          tx_burst_cycles;
+  logic        tx_cut;
   int          cycles_since_retune;
   int          core_reset_cycles;
   logic        rx_on_previous;
@@ -930,6 +931,7 @@ module fellhorn_mdm_tb;
       rx_on_previous      = 1'b0;
       tx_on_previous      = 1'b0;
       retune_seen_previous = 1'b0;
+      tx_cut               = 1'b0;
       channel_previous     = 8'h00;
       channel_staged       = 0;
       channel_reported     = 1'b0;
@@ -1001,6 +1003,16 @@ module fellhorn_mdm_tb;
       retune_seen_previous = fe_retune === 1'b1;
       rx_on_previous       = fe_rx_on === 1'b1;
       tx_on_previous       = fe_tx_on === 1'b1;
+
+      // A reset cuts the burst in flight, and the next burst is compared
+      // from its start once the reset is over.
+      if (!rst_core_n || !rst_fe_n) begin
+        tx_cut = 1'b1;
+      end else if (tx_cut) begin
+        tx_cut = 1'b0;
+        if (tx_index % tx_burst_cycles != 0)
+          tx_index += tx_burst_cycles - tx_index % tx_burst_cycles;
+      end
 
       // transmit samples
       if (fe_tx_valid === 1'b1) begin

@@ -376,7 +376,7 @@ class Modem:
         return self.emit(BURST_REPORT, k, payload, flags)
 
     # Transmit
-    def tx_start(self, payload, during=None):
+    def tx_start(self, payload, during=None, abort=None):
         if len(payload) != 1:
             self.emit_event(BAD_PACKET)
             return
@@ -389,9 +389,12 @@ class Modem:
         if self.telegram is None:
             self.emit_event(START_REJECTED)
             return
-        self.transmit(count, base, step, during)
+        self.transmit(count, base, step, during, abort)
 
-    def transmit(self, count, base, step, during=None):
+    def transmit(self, count, base, step, during=None, abort=None):
+        """One transmission. abort = (k, reset) ends it with a core or fe
+        reset while burst k is sent. The samples of that burst are listed
+        whole, because the testbench stops comparing at the reset."""
         self.active = "tx"
         d = self.registers[0x01]
         for k in range(count):
@@ -399,6 +402,16 @@ class Modem:
             self.radio.append((TX_ON, 0))
             bits = transmit.burst_bits(self.telegram, k)
             self.tx_samples += frontend.gmsk_modulate(bits, d)
+            if abort is not None and k == abort[0]:
+                if during:
+                    during()
+                self.active = None
+                if abort[1] == "core":
+                    self.radio.append((TX_OFF, 0))
+                    self.core_reset()
+                else:
+                    self.fe_reset()
+                return
             self.radio.append((TX_OFF, 0))
         if during:
             during()
