@@ -1,0 +1,101 @@
+# ------------------------------------------------------------------
+# checks.mk  scan, reset, clock and utilization checks
+# ------------------------------------------------------------------
+
+include tools/simulate.mk
+
+CHECKS := $(BUILD)/checks
+KIT    := $(PDK_ROOT)/sky130A/libs.ref
+
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+            $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+SRAM_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).v)
+
+# The latest stage that has been built
+latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(stage)/$(TOP).$(1)))),$(BUILD)/place/$(TOP).$(1))
+
+.PHONY: checks scan-check x-check clock-report util-check
+.PHONY: checks-fault scan-check-fault x-check-fault clock-report-fault util-check-fault
+
+checks: scan-check x-check clock-report util-check
+
+checks-fault: scan-check-fault x-check-fault clock-report-fault util-check-fault
+
+# A fault target passes only when its check fails on the bad input
+define expect_failure
+	@if $(1); then echo "$(2): passed a bad input"; exit 1; else echo "$(2): failed on the bad input, as it must"; fi
+endef
+
+# ==================================================================
+# scan shift
+# ==================================================================
+
+SCAN_NETLIST  ?= $(call latest,v)
+SCAN_FLOW_LOG ?= $(BUILD)/place/place.log
+
+# Traces the chains, writes the testbench and flushes every chain
+# A run passes only on its own pass line, because the simulator exits
+# 0 after a failing testbench too.
+scan_shift = rm -f $(2)/simulation.log \
+	&& python3 scripts/scan_shift.py --netlist $(1) --lef $(CELL_LEF) --flow-log $(SCAN_FLOW_LOG) --testbench $(2)/scan_shift_tb.sv \
+	&& { $(SIMULATE) scan_shift_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $(1) $(2)/scan_shift_tb.sv > $(2)/simulation.log 2>&1; \
+	     grep "^scan_shift:" $(2)/simulation.log; grep -q "^scan_shift: passed" $(2)/simulation.log; }
+
+scan-check:
+	@mkdir -p $(CHECKS)/scan
+	@echo "scan_shift: $(SCAN_NETLIST)"
+	@$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan)
+
+scan-check-fault:
+	@mkdir -p $(CHECKS)/scan-fault
+	python3 tests/scan/stuck_scan_enable.py --netlist $(SCAN_NETLIST) --output $(CHECKS)/scan-fault/$(TOP).v
+	$(call expect_failure,$(call scan_shift,$(CHECKS)/scan-fault/$(TOP).v,$(CHECKS)/scan-fault),scan-check)
+
+# ==================================================================
+# four-state reset
+# ==================================================================
+
+XCHECK_NETLIST ?= $(BUILD)/synth/$(TOP).v
+
+x-check:
+	@sh scripts/xcheck.sh $(CHECKS)/xcheck rtl $(XCHECK_NETLIST)
+
+x-check-fault:
+	python3 tests/xcheck/unreset_interrupt.py --rtl rtl --output $(CHECKS)/xcheck-fault/rtl
+	$(call expect_failure,sh scripts/xcheck.sh $(CHECKS)/xcheck-fault $(CHECKS)/xcheck-fault/rtl,x-check)
+
+# ==================================================================
+# clock targets
+# ==================================================================
+
+# The routed stages are timed on the SPEF beside their database
+CLOCK_DESIGN ?= $(or $(firstword $(wildcard $(foreach stage,final route cts,$(BUILD)/$(stage)/$(TOP).odb))),$(BUILD)/cts/$(TOP).odb)
+CLOCK_SPEF   ?= $(firstword $(wildcard $(dir $(CLOCK_DESIGN))$(TOP)*ss*.spef $(dir $(CLOCK_DESIGN))$(TOP).spef))
+
+clock_report = CLOCK_DESIGN=$(1) CLOCK_SPEF=$(2) CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SDC=constraints/func.sdc \
+	  $(LAYOUT) scripts/clock_report.tcl > $(3) 2>&1; status=$$?; \
+	sed -n '/^clock_report: FAIL/p; /^---/,$$p' $(3); exit $$status
+
+clock-report: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)/clock
+	@$(call clock_report,$(CLOCK_DESIGN),$(CLOCK_SPEF),$(CHECKS)/clock/clock_report.log)
+
+clock-report-fault: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)/clock-fault
+	python3 tests/clock/missing_gate.py --design $(BUILD)/cts/$(TOP).def --output $(CHECKS)/clock-fault/$(TOP).def
+	$(call expect_failure,($(call clock_report,$(CHECKS)/clock-fault/$(TOP).def,,$(CHECKS)/clock-fault/clock_report.log)),clock-report)
+
+# ==================================================================
+# utilization
+# ==================================================================
+
+UTIL_FLOORPLAN ?= $(BUILD)/floorplan/$(TOP).def
+UTIL_LATER     ?= $(wildcard $(foreach stage,place cts route final,$(BUILD)/$(stage)/$(TOP).def))
+
+util-check:
+	@python3 scripts/utilization.py --floorplan $(UTIL_FLOORPLAN) --later $(UTIL_LATER) --lef $(CELL_LEF)
+
+util-check-fault:
+	@mkdir -p $(CHECKS)/util-fault
+	python3 tests/utilization/crowded_core.py --floorplan $(UTIL_FLOORPLAN) --output $(CHECKS)/util-fault/$(TOP).def
+	$(call expect_failure,python3 scripts/utilization.py --floorplan $(CHECKS)/util-fault/$(TOP).def --lef $(CELL_LEF),util-check)

@@ -1,0 +1,278 @@
+# ------------------------------------------------------------------
+# clock_report.tcl  clk_core arrivals, skew and gated share
+# ------------------------------------------------------------------
+
+# Inputs from the environment: CLOCK_DESIGN (a database, or a DEF read
+# over the kit's LEF), CLOCK_SPEF (optional, else wires are estimated
+# from the placement), CLOCK_LIB_DIR (the SRAM timing views) and
+# CLOCK_SDC (the functional constraints).
+set design   $::env(CLOCK_DESIGN)
+set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set lib_dir  $::env(CLOCK_LIB_DIR)
+set sdc      $::env(CLOCK_SDC)
+
+set failures 0
+proc fail {text} {
+  incr ::failures
+  puts "clock_report: FAIL $text"
+}
+
+foreach file [concat $design $sdc $spef] {
+  if {![file readable $file]} {
+    puts "clock_report: FAIL $file is missing"
+    exit 1
+  }
+}
+
+# ==================================================================
+# design at the slow corner
+# ==================================================================
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set sram_masters {
+  sky130_sram_2kbyte_1rw1r_32x512_8
+  sky130_sram_1kbyte_1rw1r_32x256_8
+  sky130_sram_1kbyte_1rw1r_8x1024_8
+}
+
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+  read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+  foreach master $sram_masters {
+    read_lef $kit/sky130_sram_macros/lef/$master.lef
+  }
+  read_def $design
+}
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach master $sram_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Estimates use the flow's wire settings and its timing hook, which
+# points the estimate at the slow corner's extraction rules.
+if {$spef ne ""} {
+  read_spef $spef
+  set wires "extracted ([file tail $spef])"
+} else {
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock  -layer met4
+  set ::rc_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+    if {[info commands hook_timing] ne ""} {
+      hook_timing
+    }
+  }
+  estimate_parasitics -placement
+  set wires "estimated from the placement"
+}
+
+# ==================================================================
+# clock sinks and their root
+# ==================================================================
+
+# Walks back from a clock net through buffers, inverters and clock
+# gates to the input port, and gives the nearest gate on the way.
+set buffer_pattern {^sky130_fd_sc_hd__(clk)?(buf|inv|bufbuf|bufinv|dlygate|clkdlybuf|dlymetal)\w*_\d+$}
+proc clock_root {net {depth 0}} {
+  global root_of buffer_pattern
+  if {[info exists root_of($net)]} {
+    return $root_of($net)
+  }
+  set root {undriven ""}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [list [$bterm getName] ""]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || $depth >= 64} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+      set input [[$inst findITerm CLK] getNet]
+      set gate  [regsub {\.u_cell$} [$inst getName] ""]
+    } elseif {[regexp $buffer_pattern $master]} {
+      set input [[$inst findITerm A] getNet]
+      set gate  ""
+    } else {
+      set root [list "$master [$inst getName]" ""]
+      continue
+    }
+    if {$input eq "NULL"} {
+      set root [list "open input of [$inst getName]" ""]
+      continue
+    }
+    lassign [clock_root $input [expr {$depth + 1}]] port upper_gate
+    set root [list $port [expr {$gate ne "" ? $gate : $upper_gate}]]
+  }
+  set root_of($net) $root
+  return $root
+}
+
+set block [ord::get_db_block]
+set flops {}
+set srams {}
+set gates {}
+set other 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[string match sky130_fd_sc_hd__sdlclkp_* $name]} {
+    lappend gates $inst
+    continue
+  }
+  if {[$master isBlock]} {
+    set pin [$inst findITerm clk0]
+  } elseif {[regexp {^sky130_fd_sc_hd__(s?df|s?edf|dl[xr])\w*_\d+$} $name]} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+      set pin [$inst findITerm GATE]
+    }
+  } else {
+    continue
+  }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    fail "[$inst getName] has no clock net"
+    continue
+  }
+  lassign [clock_root [$pin getNet]] port gate
+  if {$port ne "clk_core"} {
+    if {$port ni {clk_fe clk_host}} {
+      incr other
+      if {$other <= 5} {
+        puts "clock_report: note [$inst getName] is clocked from $port"
+      }
+    }
+    continue
+  }
+  if {[$master isBlock]} {
+    lappend srams [list $inst $pin $gate]
+  } else {
+    lappend flops [list $inst $pin $gate]
+  }
+}
+
+# ==================================================================
+# arrivals
+# ==================================================================
+
+proc arrival {iterm which} {
+  set pin [sta::db_to_sta_pin $iterm]
+  set value [get_property $pin arrival_${which}_rise]
+  if {![string is double -strict $value]} {
+    fail "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return 0.0
+  }
+  return $value
+}
+
+set latest  ""
+set earliest ""
+foreach sink [concat $flops $srams] {
+  lassign $sink inst pin gate
+  set value [arrival $pin max]
+  if {$latest eq "" || $value > [lindex $latest 0]} {
+    set latest [list $value [$inst getName]]
+  }
+  if {$earliest eq "" || $value < [lindex $earliest 0]} {
+    set earliest [list $value [$inst getName]]
+  }
+}
+
+# ==================================================================
+# figures against the targets
+# ==================================================================
+
+set rows {}
+proc row {figure measured target pass} {
+  global rows failures
+  if {!$pass} {
+    incr failures
+  }
+  lappend rows [list $figure $measured $target [expr {$pass ? "PASS" : "FAIL"}]]
+}
+
+# A gate passes when both its early and its late arrival lie in the window
+foreach name {gate_capture gate_correlator gate_detector gate_decoder gate_transmit} {
+  set inst [$block findInst $name.u_cell]
+  if {$inst eq "NULL"} {
+    row "Arrival at $name" "missing" "1.20 to 1.60 ns" 0
+    continue
+  }
+  set pin   [$inst findITerm CLK]
+  set early [arrival $pin min]
+  set late  [arrival $pin max]
+  row "Arrival at $name" [format "%.2f to %.2f ns" $early $late] "1.20 to 1.60 ns" \
+    [expr {$early >= 1.2 && $late <= 1.6}]
+}
+
+set sink_count [expr {[llength $flops] + [llength $srams]}]
+if {$sink_count == 0} {
+  fail "no clk_core flops or SRAM clocks found"
+  set latest   {0.0 none}
+  set earliest {0.0 none}
+}
+row "Insertion delay" [format "%.2f ns" [lindex $latest 0]] "at most 3.50 ns" [expr {[lindex $latest 0] <= 3.5}]
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+row "Skew" [format "%.2f ns" $skew] "at most 0.60 ns" [expr {$skew <= 0.6}]
+
+# Only the five region gates count, each by its instance name
+set region_gates {gate_capture gate_correlator gate_detector gate_decoder gate_transmit}
+set gated 0
+foreach name $region_gates {
+  set behind($name) 0
+}
+foreach sink $flops {
+  set gate [lindex $sink 2]
+  if {$gate in $region_gates} {
+    incr gated
+    incr behind($gate)
+  } elseif {$gate ne ""} {
+    lappend stray($gate) [[lindex $sink 0] getName]
+  }
+}
+foreach gate [array names stray] {
+  fail "[llength $stray($gate)] flops sit behind $gate, which is no region gate"
+}
+set share [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : 0.0}]
+row "Flops behind a region gate" [format "%.1f %%" $share] "at least 85 %" [expr {$share >= 85.0}]
+
+# ==================================================================
+# table
+# ==================================================================
+
+set rule [string repeat - 78]
+puts ""
+puts $rule
+puts "clk_core at ss_100C_1v60 with OCV derates, wires $wires"
+puts "design [file tail $design]"
+puts $rule
+puts [format "%-30s %-18s %-18s %s" Figure Measured Target Result]
+puts $rule
+foreach item $rows {
+  puts [format "%-30s %-18s %-18s %s" {*}$item]
+}
+puts $rule
+puts [format "Sinks            %d flops and %d SRAM clocks, %d flops behind a gate" \
+  [llength $flops] [llength $srams] $gated]
+puts "Flops by gate    [join [lmap name $region_gates {format "%s %d" [string range $name 5 end] $behind($name)}] {, }]"
+puts [format "Latest sink      %.3f ns  %s" {*}$latest]
+puts [format "Earliest sink    %.3f ns  %s" {*}$earliest]
+puts "Sink arrivals are late (max) arrivals of the rising edge, skew is"
+puts "their spread, and a gate is given with its early and late arrival."
+puts $rule
+
+if {$failures} {
+  puts "clock_report: $failures failed"
+  exit 1
+}
+puts "clock_report: passed"
+exit 0
