@@ -102,3 +102,4 @@ pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$
 early: $(BUILD)/place/$(TOP).def
 	$(CHECK_EARLY) $<
 include ci.mk
+include checks.mk
