@@ -20,15 +20,12 @@ module fellhorn_mdm_xcheck_tb;
   logic        rst_host_n;
 
   wire  [7:0]  scan_out;
-  wire  [9:0]  fe_tx_i;
-  wire  [9:0]  fe_tx_q;
   wire         fe_tx_valid;
   wire         fe_rx_on;
   wire         fe_tx_on;
   wire  [7:0]  fe_channel;
   wire         fe_retune;
   wire         host_s_axis_tready;
-  wire  [31:0] host_m_axis_tdata;
   wire         host_m_axis_tvalid;
   wire         host_m_axis_tlast;
   wire         mcu_wake;
@@ -55,8 +52,8 @@ module fellhorn_mdm_xcheck_tb;
     .fe_rx_i            (12'd0),
     .fe_rx_q            (12'd0),
     .fe_rx_valid        (1'b0),
-    .fe_tx_i            (fe_tx_i),
-    .fe_tx_q            (fe_tx_q),
+    .fe_tx_i            (),
+    .fe_tx_q            (),
     .fe_tx_valid        (fe_tx_valid),
     .fe_rx_on           (fe_rx_on),
     .fe_tx_on           (fe_tx_on),
@@ -68,7 +65,7 @@ module fellhorn_mdm_xcheck_tb;
     .host_s_axis_tvalid (1'b0),
     .host_s_axis_tlast  (1'b0),
     .host_s_axis_tready (host_s_axis_tready),
-    .host_m_axis_tdata  (host_m_axis_tdata),
+    .host_m_axis_tdata  (),
     .host_m_axis_tvalid (host_m_axis_tvalid),
     .host_m_axis_tlast  (host_m_axis_tlast),
     .host_m_axis_tready (1'b1),
@@ -183,7 +180,7 @@ module fellhorn_mdm_xcheck_tb;
     rst_host_n = 1'b1;
     wait_fe(SETTLE);
 
-    if (unknown)
+    if (unknown != 0)
       $display("xcheck: FAIL, %0d of %0d samples with an unknown control output", unknown, samples);
     else
       $display("xcheck: passed, %0d samples", samples);
