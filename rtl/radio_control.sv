@@ -57,7 +57,9 @@ module radio_control (
   // ------------------------------------------------------------------
 
   // The control fields are stable before either toggle moves, so a
-  // change of either one samples them all. The decimation is also
+  // change of either one samples them all. The channel alone waits
+  // for a retune request, because the radio may only see it change
+  // together with the fe_retune pulse. The decimation is also
   // taken once after a front-end reset, because control keeps its
   // DECIM register, and during a core reset, which returns DECIM to
   // its reset value without necessarily moving a toggle.
@@ -75,8 +77,10 @@ module radio_control (
       decim     <= ctl_decim;
     end else begin
       fe_retune <= toggle_changed[1];
-      if (|toggle_changed) begin
+      if (toggle_changed[1]) begin
         fe_channel <= ctl_channel;
+      end
+      if (|toggle_changed) begin
         fe_rx_on   <= ctl_rx_on;
         fe_tx_on   <= ctl_tx_on;
         decim      <= ctl_decim;
