@@ -13,14 +13,14 @@ each failed there.
 
 The table lists what each check printed on the build of run 004.
 
-================  ========================================  ==========================  ======  =======
-Target            Input                                     Figure                      Result  Time
-================  ========================================  ==========================  ======  =======
-make scan-check   placed, stitched netlist                  8 chains, 9,872 flops       pass    10 s
-make x-check      RTL and synthesized netlist               no unknown control output   pass    1 s
-make clock-report clock tree database, estimated wires      5 of 8 figures missed       FAIL    14 s
-make util-check   floorplan DEF                             45.00 %                     pass    3 s
-================  ========================================  ==========================  ======  =======
+==================  ===========================  ==========================  ======  ======
+Target              Input                        Figure                      Result  Time
+==================  ===========================  ==========================  ======  ======
+make scan-check     placed, stitched netlist     8 chains, 9,872 flops       pass    10 s
+make x-check        RTL, synthesized netlist     no unknown control output   pass    1 s
+make clock-report   clock tree database          5 of 8 figures missed       FAIL    14 s
+make util-check     floorplan DEF                45.00 %                     pass    3 s
+==================  ===========================  ==========================  ======  ======
 
 The scan check traced the chains from the netlist, found the lengths that
 placement reports, and flushed 0011 repeated past each chain's length and
@@ -61,13 +61,29 @@ The report gives late arrivals of the rising edge at the slow corner with
 the constraints' derates. A gate passes when its early and its late
 arrival both lie in the window, and the skew is the spread of the late
 arrivals over the 8,124 sinks. The wires are estimated as the flow
-estimates them, from the slow corner's extraction rules. With the
-technology LEF's layer values instead, the same tree reads 2.92 to
-3.23 ns at the sinks (a spread of 0.31 ns, close to the 0.30 ns that the
-tree builder printed). The estimate alone thus moves the insertion delay
-by more than 1 ns, and only the routed database with its SPEF can settle
-these figures. Utilization at the floorplan equals the
-floorplan's own design area report (2,074,768 um2 over 4,610,322 um2).
+estimates them, from the slow corner's extraction rules. Read by OpenROAD
+from the DEF, with the technology LEF's layer values for the wires, the
+same tree gives quite different figures, listed below. Its spread of
+0.31 ns is close to the 0.30 ns that the tree builder printed.
+
+==========================  =================  =================
+Figure                      Extraction rules   LEF layer values
+==========================  =================  =================
+Arrival at gate_capture     2.24 to 2.48 ns    1.66 to 1.83 ns
+Arrival at gate_correlator  1.86 to 2.06 ns    1.39 to 1.53 ns
+Arrival at gate_detector    1.85 to 2.05 ns    1.38 to 1.53 ns
+Arrival at gate_decoder     1.40 to 1.54 ns    1.06 to 1.18 ns
+Arrival at gate_transmit    2.29 to 2.53 ns    1.68 to 1.85 ns
+Insertion delay             4.16 ns            3.23 ns
+Skew                        0.09 ns            0.31 ns
+Checks failed               5                  3
+==========================  =================  =================
+
+The wire estimate alone thus moves the insertion delay by about 0.9 ns,
+and only the routed database with its SPEF can settle these figures. The
+OpenROAD run took 60 s, most of it in the wire estimate.
+
+Utilization at the floorplan equals the floorplan's own design area report (2,074,768 um2 over 4,610,322 um2).
 After placement it is 47.05 % and after the clock tree 47.29 %.
 
 2. Bad inputs
@@ -85,8 +101,9 @@ make clock-report-fault  DEF copy with gate_decoder renamed               gate_d
 make util-check-fault    floorplan DEF copy without its top 375 rows      56.28 %
 =======================  ===============================================  =====================================================
 
-Every check also fails on a missing input file and on a line of the
-netlist or DEF that it cannot parse.
+Every check also fails on a missing input file, and the scan and
+utilization checks fail on a line of the netlist or DEF that they cannot
+parse.
 
 3. Not checked
 ==============

@@ -164,9 +164,18 @@ foreach inst [$block getInsts] {
 # arrivals
 # ==================================================================
 
+# The timer's pins of every clock input, by their database terminal
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0]] {
+  set sta_pin([sta::sta_to_db_pin $pin]) $pin
+}
+
 proc arrival {iterm which} {
-  set pin [sta::db_to_sta_pin $iterm]
-  set value [get_property $pin arrival_${which}_rise]
+  global sta_pin
+  if {![info exists sta_pin($iterm)]} {
+    fail "the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return 0.0
+  }
+  set value [get_property $sta_pin($iterm) arrival_${which}_rise]
   if {![string is double -strict $value]} {
     fail "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     return 0.0
@@ -180,10 +189,10 @@ foreach sink [concat $flops $srams] {
   lassign $sink inst pin gate
   set value [arrival $pin max]
   if {$latest eq "" || $value > [lindex $latest 0]} {
-    set latest [list $value [$inst getName]]
+    set latest [list $value [string map {\\ ""} [$inst getName]]]
   }
   if {$earliest eq "" || $value < [lindex $earliest 0]} {
-    set earliest [list $value [$inst getName]]
+    set earliest [list $value [string map {\\ ""} [$inst getName]]]
   }
 }
 
