@@ -107,11 +107,10 @@ zero. The modulator tables are given in the Front End section.
 
 fe_channel holds the channel of the next hop, and fe_retune pulses for
 one cycle when the radio is to tune to it. fe_channel takes a new value
-only in the cycle of the fe_retune pulse for that hop, and holds from
-the pulse until the next hop, so the radio can take the channel with the
-pulse. fe_rx_on and fe_tx_on
-change as given in section 5. During and after a front-end reset
-the outputs are fe_channel = 0, fe_rx_on = 0, fe_tx_on = 0 and
+only in the cycle of the fe_retune pulse for that hop and holds until the
+next pulse, so the radio can take the channel with the pulse. fe_rx_on
+and fe_tx_on change as given in section 5. During and after a front-end
+reset the outputs are fe_channel = 0, fe_rx_on = 0, fe_tx_on = 0 and
 fe_retune = 0. A core reset forces fe_rx_on, fe_tx_on, fe_retune and
 fe_tx_valid low within three clk_fe cycles and leaves fe_channel as it
 was.

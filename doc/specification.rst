@@ -275,8 +275,9 @@ place only in a cycle where both regions' clocks are enabled.
 4.2 Correlator bank and search budget
 =====================================
 
-The bank has LANES lanes (4 planned, 3 to 6 accepted) that share one sample
-per cycle from the full buffer, each lane with its own frequency bin. The
+The bank has LANES lanes (3 as built, 3 to 6 accepted) that share one
+sample per cycle from the full buffer, each lane with its own frequency
+bin. The
 sample is registered at the buffer's read port and again in a broadcast
 stage before it fans out to the lanes. A pass covers LANES bins at all 96
 offsets by 36 pilot taps, 3,456 cycles. Passes follow each other without a
@@ -306,9 +307,10 @@ LANES    Passes  Passes       Overhead allowed     Search as       Margin
 =======  ======  ===========  ===================  ==============  ============
 
 Without idle lanes the cost would be 221,184 / LANES cycles (73,728 to
-36,864). LANES = 3 is the binding case, and the fixed overhead of 32
-cycles at that count stays far below the 3,968 cycles allowed. A search
-that has to wait for the previous one counts its wait too.
+36,864). LANES = 3, the value built, is the binding case, and the fixed
+overhead of 32 cycles at that count stays far below the 3,968 cycles
+allowed. A search that has to wait for the previous one counts its wait
+too.
 
 4.3 Detector
 ============
@@ -545,7 +547,10 @@ controller and the FIFO pointers and synchronizers. The egress FIFO holds
 thousand gated flops expected, so its storage is clocked by gclk_decoder
 and only its pointers and control stay ungated. The first synthesis
 confirms this (section 8.2). The gated share is reported by the clock
-report of the layout flow.
+report of the layout flow, which gives 92.4% (7,500 of 8,118 clk_core
+flops) on the first clock tree at LANES = 4. The flops behind each gate
+are 175 for capture, 1,929 for the correlator, 1,339 for the detector,
+3,874 for the decoder and 183 for transmit.
 
 
 ==================
@@ -688,8 +693,10 @@ multiplexer make up most of the host bridge. The first synthesis has
 9,791 flops, 8,079 of them on clk_core, so at most 1,211 clk_core flops
 may stay ungated, which confirms that the FIFO storage must be gated
 (section 6.3). LANES is set within 3 to 6 to come nearest 36,000 placed
-cells, and the search must still fit the gap at that value. The
-synthesized count is capped at 72,000 cells.
+cells, and the search must still fit the gap at that value. Each lane
+takes about 2,300 cells, so LANES = 3 comes nearest, and its search of
+76,064 cycles fits the gap. The synthesized count is capped at 72,000
+cells.
 
 
 =======================
