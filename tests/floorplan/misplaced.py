@@ -44,7 +44,8 @@ def main():
              "--floorplan", arguments.floorplan]
     print(" ".join(check))
     result = subprocess.run(check, capture_output=True, text=True)
-    print(result.stdout, end="")
+    for line in result.stdout.splitlines():
+        print(f"  | {line}")
     missed = [pattern for pattern in EXPECTED if not re.search(pattern, result.stdout)]
     if result.returncode != 1 or missed:
         print(f"misplaced: the check returned {result.returncode} and missed {len(missed)} faults")
