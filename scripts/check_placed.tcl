@@ -2,8 +2,7 @@
 # check_placed.tcl  constraints, macros and supplies of a placed DEF
 # ------------------------------------------------------------------
 
-# Run in OpenROAD with CHECK_DEF (the placed DEF), CHECK_SDC (one mode's
-# constraints) and CHECK_LAYOUT (1 to check macros and supplies too).
+# placed DEF, one mode's SDC, and whether to check the layout too
 set def    $::env(CHECK_DEF)
 set sdc    $::env(CHECK_SDC)
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT)}]
