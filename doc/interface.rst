@@ -213,10 +213,11 @@ jammed is erased.
 3.4 Telegram
 ============
 
-After the last burst of a reception has been combined, the decoder runs
-and one TELEGRAM packet carries the decoded bytes with arg = L. Its first
-payload word holds bursts_received, the number of bursts combined that were
-not erased, and bursts_erased, the number of bursts erased. A reception
+After the last burst of a reception has been combined and reported, the
+decoder runs and one TELEGRAM packet carries the decoded bytes with
+arg = L. Its first payload word holds bursts_received, the number of
+bursts that were not erased, and bursts_erased, the number of bursts
+erased, counted whether or not their reports were dropped. A reception
 aborted by a reset sends no telegram.
 
 3.5 Events
