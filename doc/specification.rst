@@ -498,7 +498,14 @@ gate_transmit     transmit      telegram store, encoder, interleaver, framing
 ================  ============  ==============================================
 
 The ungated part of clk_core clocks control and the core side of the host
-bridge. It is balanced with the regional trees to the same insertion delay.
+bridge, 618 flops on the first clock tree. The targets divide the
+insertion delay of 3.5 ns into the trunk, at most 1.6 ns to a gate, and a
+regional tree of at most 1.9 ns to its farthest sink. The ungated sinks
+have no gate to absorb the trunk's spread and must reach the same
+insertion delay within the skew of 0.6 ns, so control is placed beside the
+hub. The first clock tree had control by the east edge, 2.7 mm from the
+clock pin, and the tree builder balanced every region against it, which
+took the insertion delay to 4.16 ns and four gates beyond 1.6 ns.
 
 6.2 Region enables
 ==================
@@ -612,9 +619,9 @@ start of the trunk. The detector is placed in the centre. Survivor 1
 stands 100 um from the east edge, which leaves a strip for control and the
 north pins, and survivor 0 stands 200 um west of it, east of the centre.
 The Viterbi array sits between and below them, above the LLR store. The
-LLR store stands 60 um west of the telegram store. Transmit, the host
-bridge and control are placed by the east edge, with the clock controller
-at the hub. Macros stand at least 60 um apart. Rows keep a halo of 10 um
+LLR store stands 60 um west of the telegram store. Transmit and the host
+bridge are placed by the east edge, and control, with the clock
+controller, beside the hub (section 6.1). Macros stand at least 60 um apart. Rows keep a halo of 10 um
 from every macro for its supply ring and pin access, and a row piece
 narrower than 14 um is removed.
 
