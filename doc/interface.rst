@@ -88,7 +88,9 @@ high. The decimator advances on valid inputs only and delivers one sample
 every 2^d valid inputs, where d is the DECIM register. The scheduler counts
 time in clk_core cycles, so the transceiver must assert fe_rx_valid in
 every clk_fe cycle while fe_rx_on is high. Samples are not captured while
-the front end or the core is in reset.
+the front end or the core is in reset. The decimation phase counts valid
+inputs from the front-end reset, and the first four decimated samples
+after that reset, or after a change of d, carry the filter's settling.
 
 2.2 Transmit samples
 ====================
