@@ -175,9 +175,10 @@ set low  [expr {[[$telegram getBBox] yMax] / 1000.0 + $macro_halo}]
 set high [expr {[[$survivor1 getBBox] yMin] / 1000.0 - $macro_halo}]
 set_io_pin_constraint -pin_names $pins_host -region right:$low-$high
 
-# wake and interrupt on the north edge above the control
-set low  [expr {[[$survivor1 getBBox] xMax] / 1000.0 + $macro_halo}]
-set high [expr {$core_right - $macro_halo}]
+# wake and interrupt on the north edge above the control, which sits
+# at the clock hub in the core's centre, west of survivor 0
+set high [expr {[[$survivor0 getBBox] xMin] / 1000.0 - $macro_halo}]
+set low  [expr {$high - 100.0}]
 set_io_pin_constraint -pin_names [get_ports mcu_*] -region top:$low-$high
 
 # clk_core near the southwest corner, test and reset pins beside it

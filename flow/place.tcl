@@ -12,6 +12,44 @@ hook place
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # ==================================================================
+# clock hub
+# ==================================================================
+
+# The clock trunk ends at a hub in the core's centre. The five region
+# gates and control, with its clock controller, are held in a fence
+# there, so that the ungated flops and every gate see the trunk's own
+# delay and the enable wires stay short. The fence is sized for half
+# density.
+set block [ord::get_db_block]
+set hub_members {}
+set hub_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match u_control.* [$inst getName]] || [string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} {
+    lappend hub_members $inst
+    set hub_area [expr {$hub_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core [$block getCoreArea]
+set hub_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set hub_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set hub_half [expr {sqrt($hub_area / 0.5) / 2}]
+set site_step 460
+set row_step  2720
+set hub_left   [expr {[$core xMin] + $site_step * int(($hub_x - $hub_half - [$core xMin]) / $site_step)}]
+set hub_right  [expr {[$core xMin] + $site_step * int(($hub_x + $hub_half - [$core xMin]) / $site_step)}]
+set hub_bottom [expr {[$core yMin] + $row_step * int(($hub_y - $hub_half - [$core yMin]) / $row_step)}]
+set hub_top    [expr {[$core yMin] + $row_step * int(($hub_y + $hub_half - [$core yMin]) / $row_step)}]
+set hub_region [odb::dbRegion_create $block hub]
+odb::dbBox_create $hub_region $hub_left $hub_bottom $hub_right $hub_top
+set hub_group [odb::dbGroup_create $hub_region hub]
+foreach inst $hub_members {
+  $hub_group addInst $inst
+}
+puts [format "hub: %d cells in a fence from (%.1f, %.1f) to (%.1f, %.1f) um" [llength $hub_members] \
+  [expr {$hub_left / 1000.0}] [expr {$hub_bottom / 1000.0}] [expr {$hub_right / 1000.0}] [expr {$hub_top / 1000.0}]]
+
+# ==================================================================
 # first placement and scan chains
 # ==================================================================
 
@@ -31,6 +69,13 @@ global_placement -density 0.55 -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
+detailed_placement
+
+# Legalizing moves the new buffers out of the hub's fence, which leaves
+# slew limits broken on the long nets out of it, so the limits are
+# repaired once more and the new cells legalized.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 
