@@ -22,15 +22,28 @@ source [file join [file dirname [info script]] fellhorn_mdm.sdc]
 # test inputs
 # ==================================================================
 
-# scan enable
-set_input_delay  {*}[at_mean_arrival clk_core] -max 2.564 [get_ports scan_en]
-set_input_delay  {*}[at_mean_arrival clk_core] -min 0.0   [get_ports scan_en]
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 
-# test mode
-set_input_delay 0.0 -clock clk_core [get_ports test_mode]
+  # Sign-off holds the test inputs at their service values in this
+  # mode. The layout flow leaves them free, so that it also times and
+  # repairs the shift paths that scan_en opens.
+  set_case_analysis 0 [get_ports test_mode]
+  # scan enable held low in service
+  set_case_analysis 0 [get_ports scan_en]
 
-# test_mode is set once by the test controller and never toggles in
-# service. Its paths through the reset bypass are bounded like the
-# resets and have no hold check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode]
-set_false_path -hold -from [get_ports test_mode]
+} else {
+
+  # scan enable
+  set_input_delay  {*}[at_mean_arrival clk_core] -max 2.564 [get_ports scan_en]
+  set_input_delay  {*}[at_mean_arrival clk_core] -min 0.0   [get_ports scan_en]
+
+  # test mode
+  set_input_delay 0.0 -clock clk_core [get_ports test_mode]
+
+  # test_mode is set once by the test controller and never toggles in
+  # service. Its paths through the reset bypass are bounded like the
+  # resets and have no hold check.
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+
+}
