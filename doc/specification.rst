@@ -478,9 +478,10 @@ without the 0.04 ns limit so that repair can proceed.
 clk_core enters on the south edge within 150 um of the southwest corner,
 far from most loads, because the chip's PLL sits off that corner. A
 planned, buffered trunk runs from the pin along the channel below the
-southwest capture buffer to a hub near the centre of the core. The five
-regional clock gates and the clock controller are placed at the hub, and
-each gate drives the tree of its own region. The gates are integrated
+southwest capture buffer to a hub in the centre of the core. The five
+regional clock gates and control, with its clock controller, are held in
+a fence at the hub, sized for half density, and each gate drives the tree
+of its own region. The gates are integrated
 clock gates (sky130_fd_sc_hd__sdlclkp) whose test enable is scan_en. The
 table below lists the regions.
 
@@ -502,8 +503,8 @@ bridge, 618 flops on the first clock tree. The targets divide the
 insertion delay of 3.5 ns into the trunk, at most 1.6 ns to a gate, and a
 regional tree of at most 1.9 ns to its farthest sink. The ungated sinks
 have no gate to absorb the trunk's spread and must reach the same
-insertion delay within the skew of 0.6 ns, so control is placed beside the
-hub. The first clock tree had control by the east edge, 2.7 mm from the
+insertion delay within the skew of 0.6 ns, so control is placed in the
+hub's fence. The first clock tree had control by the east edge, 2.7 mm from the
 clock pin, and the tree builder balanced every region against it, which
 took the insertion delay to 4.16 ns and four gates beyond 1.6 ns.
 
@@ -615,15 +616,15 @@ u_telegram_store       southeast corner              MX      north and west
 The two capture buffers face the front-end logic between them and the
 correlator bank to their east. The southwest buffer stands on a channel of
 about 100 um above the south edge that carries the clk_core pin and the
-start of the trunk. The detector is placed in the centre. Survivor 1
-stands 100 um from the east edge, which leaves a strip for control and the
-north pins, and survivor 0 stands 200 um west of it, east of the centre.
-The Viterbi array sits between and below them, above the LLR store. The
-LLR store stands 60 um west of the telegram store. Transmit and the host
-bridge are placed by the east edge, and control, with the clock
-controller, beside the hub (section 6.1). Macros stand at least 60 um apart. Rows keep a halo of 10 um
-from every macro for its supply ring and pin access, and a row piece
-narrower than 14 um is removed.
+start of the trunk. The detector, control and the five gates share the
+centre, with control and the gates in a fence at the clock hub. Survivor 1
+stands 100 um from the east edge, and survivor 0 stands 200 um west of it,
+east of the centre. The Viterbi array sits between and below them, above
+the LLR store. The LLR store stands 60 um west of the telegram store.
+Transmit and the host bridge are placed by the east edge. Macros stand at
+least 60 um apart. Rows keep a halo of 10 um from every macro for its
+supply ring and pin access, and a row piece narrower than 14 um is
+removed.
 
 7.3 Pins
 ========
@@ -643,8 +644,8 @@ west     clk_fe, rst_fe_n, fe_*                          59      about 750 um be
 east     clk_host, rst_host_n, host_*                    72      about 830 um between the
                                                                  telegram store and
                                                                  survivor 1
-north    mcu_wake, mcu_irq                               2       east of survivor 1, above
-                                                                 control
+north    mcu_wake, mcu_irq                               2       100 um west of survivor
+                                                                 0, above the hub
 =======  ==============================================  ======  ==========================
 
 7.4 Power grid
