@@ -70,7 +70,9 @@ scan_en                     clk_core           2.564 ns
 ==========================  =================  ==============  ===============
 
 In the shift mode the clk_core budgets count from scan_clk, and chains 0
-to 5 get 8.0 ns, 20% of its 40 ns period. The reset
+to 5 get 8.0 ns, 20% of its 40 ns period. The scan_en budget serves the
+layout flow only, because sign-off holds scan_en and test_mode constant in
+each mode. The reset
 pins and test_mode are asynchronous, and their paths are bounded to
 12.0 ns with no hold check. Every input is taken to be driven by a
 sky130_fd_sc_hd__buf_4 and every output to drive 0.020 pF.

@@ -129,9 +129,11 @@ front-end reset         clk_fe to core     two-flop synchronizer
 2.2 Modes
 =========
 
-The sign-off modes are ``func`` and ``shift``. In ``shift``, test_mode and
-scan_en are held at 1 and the clock on the clk_core pin is scan_clk at
-25 MHz. There are eight scan chains. Chains 0 to 5 shift on clk_core, chain
+The sign-off modes are ``func`` and ``shift``. In ``func``, test_mode and
+scan_en are held at 0. In ``shift`` they are held at 1 and the clock on
+the clk_core pin is scan_clk at 25 MHz. The layout flow leaves the two
+inputs free in ``func``, so that it also times and repairs the shift
+paths that scan_en opens. There are eight scan chains. Chains 0 to 5 shift on clk_core, chain
 6 on clk_fe and chain 7 on clk_host, so no chain mixes clocks and none needs
 a lockup latch. The scan_en pin is also the test enable of the five clock
 gates, so every gated flop shifts. In test_mode the reset synchronizers are
