@@ -2,10 +2,12 @@
 Fellhorn-MDM Interface
 ########################
 
-This document specifies what is seen at the ports of ``fellhorn_mdm``: the
-signals, the packets on the two host streams, the registers, the order of
-events on the radio control outputs, and the outcome wherever two requests
-meet on one resource. The design behind the ports is described in the
+The ports of ``fellhorn_mdm`` form four interfaces. The RF transceiver
+connects on the west edge, the host streams of the MCU subsystem on the
+east edge, wake and interrupt on the north edge, and the core clock,
+reset and test pins on the south edge. The host controls the block with
+packets on the ingress stream, and every result comes back as a packet on
+the egress stream. The design behind the ports is described in the
 Fellhorn-MDM Specification.
 
 
@@ -197,7 +199,7 @@ P1-4  13:7     candidate offset o (0 to 95), pilot start at window sample 2 o
 P1-4  6:1      candidate bin b (0 to 63), frequency (b - 32) x 512 phase units per
                symbol
 P1-4  0        zero
-P5    31:16    phase of the burst, unsigned, full circle = 2^16
+P5    31:16    phase at the pilot start, unsigned, full circle = 2^16
 P5    15:0     frequency, signed, phase units per symbol
 P6    31:14    search_cycles, clk_core cycles from the window's 512th sample to the
                sorter's result, saturating, zero for an overrun
@@ -210,9 +212,9 @@ P1 to P4 hold the four best candidates in rank order and are zero where
 the search found fewer. Candidates are ranked by the key {metric,
 63 - bin, 95 - offset}, larger first, so no two rank equal. P5 is zero when
 the burst was not found or overran. For a jammed burst P5 holds the phase
-and frequency that it would have been demodulated with. For an overrun burst found, jammed and
-every candidate are zero and erased is 1. A burst that is not found or
-jammed is erased.
+and frequency that it would have been demodulated with. For an overrun
+burst found, jammed and every candidate are zero and erased is 1. A burst
+that is not found or jammed is erased.
 
 3.4 Telegram
 ============
