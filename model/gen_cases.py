@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fellhorn import channel as channel_model
+from fellhorn import detect
 from fellhorn import modem as modem_model
 from fellhorn import transmit
 from fellhorn.modem import Modem, config_read, config_write, rx_start, telegram_upload, tx_start
@@ -397,6 +398,12 @@ def uplink_reject():
     case.wait_all()
     case.transmit(1, 77, 0)
     case.wait_all()
+
+    # four full uploads back to back, which the ingress FIFO must hold back
+    for number in range(4):
+        case.send(telegram_upload(telegram(40 + number, 84)))
+    case.transmit(1, 78, 0)
+    case.wait_all()
     return case
 
 
@@ -408,22 +415,49 @@ def same_word():
     case.bursts(downlink, 4, bins=(40, 3), noise=900.0)
     case.receive(4, 4, 200, 9, downlink)
     case.wait_all()
+
+    # A weak signal keeps the LLRs away from saturation, so that the
+    # matched filter, the scaling and the branch metrics reach the telegram.
+    weak = telegram(30, 4)
+    case.bursts(weak, 3, bins=(40, 3), noise=240.0, amplitude=200.0)
+    result = case.receive(3, 4, 201, 9, weak)
+    if max(abs(llr) for burst in result["results"] for llr in burst["llrs"]) >= 127:
+        raise SystemExit("same_word: the weak bursts saturate their LLRs")
+    case.wait_all()
     return case
 
 
-def missing_jammed():
+def missing_jammed_case(jam_threshold):
     case = Case("missing_jammed", seed=51, rx_gap=64)
-    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 20), (SEARCH_COUNT, 3)])
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 20), (SEARCH_COUNT, 3),
+                    (JAM_THRESHOLD, jam_threshold)])
     case.wait_all()
     downlink = telegram(11, 8)
-    special = {2: {"present": False}, 5: {"jammer": 1800.0, "amplitude": 600.0}}
+    special = {2: {"present": False}, 5: {"jammer": 1800.0, "amplitude": 250.0, "noise": 100.0}}
     case.bursts(downlink, 8, bins=(20, 3), noise=500.0, special=special)
     result = case.receive(8, 8, 90, 250, downlink)
+    case.wait_all()
+    return case, result
+
+
+def missing_jammed():
+    # The jam threshold is set just under the jammed burst's ratio of data
+    # to pilot magnitude, so that any error in either sum flips the verdict.
+    _, probe = missing_jammed_case(32)
+    jammed = probe["results"][5]
+    start = 2 * ((jammed["cand"][0] >> 7) & 0x7F)
+    words = jammed["window"]
+    pilot = sum(detect.magnitude(words[start + 4 * n]) for n in range(detect.PILOT_SYMBOLS))
+    data = sum(detect.magnitude(words[start + 4 * n])
+               for n in range(detect.PILOT_SYMBOLS, detect.PILOT_SYMBOLS + detect.DATA_SYMBOLS))
+    threshold = (144 * data - 1) // (11 * pilot)
+    if not 20 <= threshold <= 255:
+        raise SystemExit("missing_jammed: jam threshold %d out of range" % threshold)
+    case, result = missing_jammed_case(threshold)
     verdicts = [(r["found"], r["jammed"]) for r in result["results"]]
     expected = [(0, 0) if k == 2 else (1, 1) if k == 5 else (1, 0) for k in range(8)]
     if verdicts != expected:
         raise SystemExit("missing_jammed: the model's verdicts %s are not the intended ones" % verdicts)
-    case.wait_all()
     return case
 
 

@@ -196,6 +196,7 @@ module fellhorn_mdm_tb;
   logic        skip_packet;
   logic        finishing;
   int          drain_count;
+  int          ingress_stalls;
 
   // receive segments
   int          segments_started;
@@ -631,6 +632,7 @@ module fellhorn_mdm_tb;
       skip_packet        = 1'b0;
       finishing          = 1'b0;
       drain_count        = 0;
+      ingress_stalls     = 0;
       tready_mode        = 0;
       tready_limit       = 0;
       core_reset_request <= 1'b0;
@@ -666,6 +668,9 @@ module fellhorn_mdm_tb;
           fe_reset_request   <= 1'b0;
         end
       end
+
+      if (host_s_axis_tvalid && host_s_axis_tready === 1'b0 && rst_host_n && rst_core_n)
+        ingress_stalls++;
 
       // transfer of the presented word
       if (!rst_host_n || !rst_core_n) begin
@@ -802,8 +807,8 @@ module fellhorn_mdm_tb;
       $display("FIGURE combine_word_cycles %0d", combine_cycles_max);
     end
     if (error_count == 0) begin
-      $display("packets %0d, radio events %0d, transmit samples %0d, segments %0d", packet_index, radio_index,
-               tx_index, segments_done);
+      $display("packets %0d, radio events %0d, transmit samples %0d, segments %0d, ingress stall cycles %0d",
+               packet_index, radio_index, tx_index, segments_done, ingress_stalls);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", error_count);
