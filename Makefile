@@ -95,6 +95,7 @@ $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 
 $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+	convert $@ -resize 900x -colors 32 $@
 
 pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$(TOP).png
 

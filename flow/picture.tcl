@@ -11,7 +11,7 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 read_def $::env(PICTURE_DEF)
 
 # cells and macros only, without the supply rails that would hide them
-save_image -width 800 \
+save_image -width 1400 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \
