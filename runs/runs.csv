@@ -3,5 +3,5 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 002,first-placement,place,-5.88,-185.76,0.04,,,2139724,clk_core +1.68; only the egress FIFO to host_m_axis crossing fails
 003,registered-host-output,place,0.83,0.00,0.05,,,2169093,egress FIFO read data now registered on clk_host; estimates from the max extraction rules
 004,first-clock-tree,cts,0.99,0.00,0.10,,,,stock tree: clk_core insertion 3.62-3.92 ns and gate arrivals 1.40-2.28 ns miss their targets
-005,clock-hub,place,0.55,0.00,0.05,,,2144899,three lanes; control and gates fenced at the hub; 47990 synthesized cells
-005,clock-hub,cts,0.54,0.00,0.10,,,,insertion 3.76-4.09 ns and gate arrivals 1.19-2.55 ns still miss
+006,clock-hub,place,0.55,0.00,0.05,,,2144899,three lanes; control and gates fenced at the hub; 47990 synthesized cells
+006,clock-hub,cts,0.54,0.00,0.10,,,,insertion 3.76-4.09 ns and gate arrivals 1.19-2.55 ns still miss

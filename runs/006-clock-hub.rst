@@ -1,5 +1,5 @@
 ==========================================
-005  Three lanes and the clock hub
+006  Three lanes and the clock hub
 ==========================================
 
 The correlator bank now has three lanes, which took synthesis to 47,990
@@ -39,7 +39,7 @@ Legalizing moves the new repair buffers out of the fence, so the flow now
 repairs slew once more after legalizing and legalizes the new cells. The
 wake and interrupt pins above the hub shortened mcu_irq's path. Both
 faults are gone, and every group meets with ideal clocks. The worst ends
-are in 005-worst-paths.txt, the placed layout in 005-place.png.
+are in 006-worst-paths.txt, the placed layout in 006-place.png.
 
 =================================  ==============  ==============
 Figure (three lanes)               without hub     with hub
