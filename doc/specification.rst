@@ -501,14 +501,18 @@ gate_transmit     transmit      telegram store, encoder, interleaver, framing
 ================  ============  ==============================================
 
 The ungated part of clk_core clocks control and the core side of the host
-bridge, 618 flops on the first clock tree. The targets divide the
+bridge, about 620 flops. The targets divide the
 insertion delay of 3.5 ns into the trunk, at most 1.6 ns to a gate, and a
 regional tree of at most 1.9 ns to its farthest sink. The ungated sinks
 have no gate to absorb the trunk's spread and must reach the same
 insertion delay within the skew of 0.6 ns, so control is placed in the
 hub's fence. The first clock tree had control by the east edge, 2.7 mm from the
 clock pin, and the tree builder balanced every region against it, which
-took the insertion delay to 4.16 ns and four gates beyond 1.6 ns.
+took the insertion delay to 4.16 ns and four gates beyond 1.6 ns. The
+decoder's tree is the longest below its gate, because the region reaches
+from the hub to the Viterbi array, the LLR store and the egress FIFO
+storage by the east edge, so it must be built first and the other
+regions balanced against it within the 1.9 ns.
 
 6.2 Region enables
 ==================
@@ -555,12 +559,9 @@ and IRQ_STATUS), the parser, the builder, the scheduler, the clock
 controller and the FIFO pointers and synchronizers. The egress FIFO holds
 64 x 33 = 2,112 storage flops, more than the whole allowance at the few
 thousand gated flops expected, so its storage is clocked by gclk_decoder
-and only its pointers and control stay ungated. The first synthesis
+and only its pointers and control stay ungated. The synthesis
 confirms this (section 8.2). The gated share is reported by the clock
-report of the layout flow, which gives 92.4% (7,500 of 8,118 clk_core
-flops) on the first clock tree at LANES = 4. The flops behind each gate
-are 175 for capture, 1,929 for the correlator, 1,339 for the detector,
-3,874 for the decoder and 183 for transmit.
+report of the layout flow, which gives 92.1% at LANES = 3.
 
 
 ==================
@@ -574,19 +575,19 @@ The outline is a 1.6:1 rectangle with the long side east-west, at a
 starting utilization of 45%. Utilization counts the area of standard
 cells, taps and macros over the core area. The table below derives the
 core size from the estimated cell area and the macros, and gives the same
-figures for the first synthesis of the full design at LANES = 4.
+figures for the synthesis at LANES = 3.
 
 ==========================================  ==============  ==============
-Item (mm2)                                  Estimate        First
-                                                            synthesis
+Item (mm2)                                  Estimate        Synthesis,
+                                                            3 lanes
 ==========================================  ==============  ==============
-standard cells                              about 0.42      0.531
+standard cells                              about 0.42      0.497
 capture buffers and LLR store, 3 x 0.2845   0.854           0.854
 survivors, 2 x 0.1907                       0.381           0.381
 telegram store                              0.203           0.203
-total                                       about 1.86      1.969
-core at 45% utilization, taps included      about 4.13      4.63
-core, um                                    2,570 x 1,610   2,721 x 1,700
+total                                       about 1.86      1.935
+core at 45% utilization, taps included      about 4.13      4.55
+core, um                                    2,570 x 1,610   2,697 x 1,686
 ==========================================  ==============  ==============
 
 The floorplan derives the core from the synthesized area in the same way,
@@ -633,7 +634,7 @@ removed.
 
 The pins are placed on the edges given by the data flow, on met3 on the
 east and west edges and on met2 on the north and south edges. The next
-table lists them, with the spans of the first synthesized outline.
+table lists them, with the spans of the three-lane outline.
 
 =======  ==============================================  ======  ==========================
 Edge     Ports                                           Pins    Span
@@ -641,9 +642,9 @@ Edge     Ports                                           Pins    Span
 south    clk_core, 20 to 40 um from the southwest        20      below the southwest
          corner, then rst_core_n, test_mode, scan_en,            buffer
          scan_in and scan_out
-west     clk_fe, rst_fe_n, fe_*                          59      about 750 um between the
+west     clk_fe, rst_fe_n, fe_*                          59      about 730 um between the
                                                                  capture buffers
-east     clk_host, rst_host_n, host_*                    72      about 830 um between the
+east     clk_host, rst_host_n, host_*                    72      about 820 um between the
                                                                  telegram store and
                                                                  survivor 1
 north    mcu_wake, mcu_irq                               2       100 um west of survivor
@@ -659,7 +660,7 @@ above met1. Each SRAM has a met4 and met5 ring joined to the core straps,
 with met5 straps across the macro to its met4 supply pins. Signals route
 on met1 to met4. The met5 straps run out to the east and west edges,
 where they form the block's supply pins, so no point is more than half the
-width, about 1,360 um, from a feed. Static IR drop is limited to 3% of the
+width, about 1,350 um, from a feed. Static IR drop is limited to 3% of the
 supply on each rail, 48 mV at 1.60 V, with 5 mW assumed for each SRAM.
 The limit applies from the block's supply pins, and the chip grid's own
 drop to those pins is budgeted at the chip level.
@@ -681,32 +682,32 @@ wires and scan muxes, and every multiplier wider than 8 x 8 is pipelined.
 8.2 Size
 ========
 
-The size by unit is given below in thousands of cells at LANES = 4, as
-estimated and as first synthesized.
+The size by unit is given below in thousands of cells, as estimated at
+LANES = 4 and as synthesized at LANES = 3.
 
 ====================  ===================  ==================
-Unit                  Estimate             First synthesis
+Unit                  Estimate, 4 lanes    Synthesis, 3 lanes
 ====================  ===================  ==================
-correlator bank       15.5 (3.5 per lane)  12.7
+correlator bank       15.5 (3.5 per lane)  10.0
 decoder               9.1                  14.0
 detector              6.3                  7.6
 front end             5.0                  4.2
-control               3.0 with the bridge  2.9
-host bridge                                8.1
+control               3.0 with the bridge  2.8
+host bridge                                7.9
 transmit              1.0                  0.8
 capture               0.4                  0.6
-total                 about 40             51.1
+total                 about 40             48.0
 ====================  ===================  ==================
 
 The estimate left out the egress FIFO, whose 2,112 storage flops and read
-multiplexer make up most of the host bridge. The first synthesis has
-9,791 flops, 8,079 of them on clk_core, so at most 1,211 clk_core flops
-may stay ungated, which confirms that the FIFO storage must be gated
-(section 6.3). LANES is set within 3 to 6 to come nearest 36,000 placed
-cells, and the search must still fit the gap at that value. Each lane
-takes about 2,300 cells, so LANES = 3 comes nearest, and its search of
-76,064 cycles fits the gap. The synthesized count is capped at 72,000
-cells.
+registers make up most of the host bridge. The synthesis has 9,544 flops,
+7,790 of them on clk_core, so at most 1,168 clk_core flops may stay
+ungated, which confirms that the FIFO storage must be gated (section
+6.3). LANES is set within 3 to 6 to come nearest 36,000 placed cells, and
+the search must still fit the gap at that value. The first synthesis at
+LANES = 4 gave 51,063 cells, about 2,300 cells per lane, so LANES = 3
+comes nearest, and its search of 76,064 cycles fits the gap. The
+synthesized count is capped at 72,000 cells.
 
 
 =======================
