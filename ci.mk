@@ -35,7 +35,7 @@ ci:
 # ==================================================================
 
 ci-signoff:
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # ==================================================================
 # flow through placement from a clean build
