@@ -21,13 +21,14 @@ export BUILD_DIR := $(BUILD)
 export SDC_FUNC  := constraints/func.sdc
 export FLOW_THREADS
 
-.PHONY: synth floorplan place cts pictures FORCE
+.PHONY: synth floorplan place cts route pictures FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
+route:     $(BUILD)/route/$(TOP).odb
 
 # ==================================================================
 # content hashes
@@ -54,6 +55,9 @@ $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/sca
 	$(stamp)
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).def flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).def flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 # ==================================================================
@@ -89,6 +93,10 @@ $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -30 $(BUILD)/cts/cts.log; exit 1)
 	@grep -h "CTS-0901\|^worst slack\|^tns" $(BUILD)/cts/cts.log || true
 
+$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v &: $(BUILD)/route/inputs.sha
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -30 $(BUILD)/route/route.log; exit 1)
+	@grep -h "^global route:\|^detailed route:\|^worst slack\|^tns\|GRT-0096\|DRT-0199" $(BUILD)/route/route.log || true
+
 # ==================================================================
 # pictures and early checks
 # ==================================================================
@@ -97,7 +105,7 @@ $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
 	convert $@ -resize 900x -colors 32 $@
 
-pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$(TOP).png
+pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$(TOP).png $(BUILD)/route/$(TOP).png
 
 .PHONY: early
 early: $(BUILD)/place/$(TOP).def
