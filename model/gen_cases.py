@@ -477,6 +477,24 @@ def overrun():
     case.receive(6, 4, 7, 1, downlink)
     case.modem.overrun = set()
     case.wait_all()
+
+    # An fe reset while burst 0 is searched: the search goes on after the
+    # abort, and its report comes before the event. It ends the run, because
+    # the decimation phase after an fe reset is not modelled.
+    case.configure([(RX_GAP, 20000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
+    searched = telegram(31, 8)
+    case.channel.random_carrier(30, 3)
+    burst = case.channel.random_burst(noise=600.0)
+    i_samples, q_samples = case.channel.segment(transmit.burst_bits(searched, 0), burst)
+    case.segment(i_samples, q_samples, extra=20000 // 8)
+    windows_closed = len(case.segment_extra)
+
+    def reset_in_search():
+        case.command(OP_WAIT_SEGMENTS, windows_closed)
+        case.reset(RESET_FE, 400, 40)
+
+    case.receive(2, 8, 120, 7, searched, hooks={1: reset_in_search}, abort=(1, "fe"))
+    case.wait_all()
     return case
 
 
