@@ -23,18 +23,24 @@ module peak_sorter #(
 );
 
   localparam int INDEX_BITS = $clog2(LANES);
+  localparam int SLOTS      = 2 ** INDEX_BITS;
 
   // ------------------------------------------------------------------
   // Lane scan
   // ------------------------------------------------------------------
 
-  logic                  scanning;
-  logic                  scan_final;
-  logic [INDEX_BITS-1:0] scan_index;
-  logic [6:0]            group_bin;
-  logic [6:0]            group_offset;
-  logic [6:0]            scan_bin;
-  logic                  scan_last;
+  logic                   scanning;
+  logic                   scan_final;
+  logic [INDEX_BITS-1:0]  scan_index;
+  logic [6:0]             group_bin;
+  logic [6:0]             group_offset;
+  logic [6:0]             scan_bin;
+  logic                   scan_last;
+  logic [SLOTS-1:0][17:0] slot_metric;
+
+  // Pad the lanes with zero metrics up to a power of two, so that no
+  // value of the scan index reads past the last lane.
+  assign slot_metric = (SLOTS * 18)'(lane_metric);
 
   assign scan_bin  = group_bin + 7'(scan_index);
   assign scan_last = scan_index == INDEX_BITS'(LANES - 1);
@@ -92,7 +98,7 @@ module peak_sorter #(
 
   always_ff @(posedge clk) begin
     if (scanning) begin
-      entry_key <= {lane_metric[scan_index], ~scan_bin[5:0], ~group_offset};
+      entry_key <= {slot_metric[scan_index], ~scan_bin[5:0], ~group_offset};
     end
   end
 
