@@ -424,6 +424,19 @@ def same_word():
     if max(abs(llr) for burst in result["results"] for llr in burst["llrs"]) >= 127:
         raise SystemExit("same_word: the weak bursts saturate their LLRs")
     case.wait_all()
+
+    # Faint bursts at a small LLR shift keep every LLR below 16 in size, so
+    # that one step more or less in any of them moves the decoded bits.
+    # Four bursts carry only 176 of the 594 coded bits.
+    case.configure([(LLR_SHIFT, 9)])
+    faint = telegram(32, 24)
+    case.bursts(faint, 4, bins=(40, 3), noise=2.0, amplitude=3.0)
+    result = case.receive(4, 24, 202, 9, faint, check=False)
+    if not all(burst["found"] for burst in result["results"]):
+        raise SystemExit("same_word: a faint burst is not found")
+    if max(abs(llr) for burst in result["results"] for llr in burst["llrs"]) >= 16:
+        raise SystemExit("same_word: the faint bursts give large LLRs")
+    case.wait_all()
     return case
 
 
