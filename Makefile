@@ -21,7 +21,7 @@ export BUILD_DIR := $(BUILD)
 export SDC_FUNC  := constraints/func.sdc
 export FLOW_THREADS
 
-.PHONY: synth floorplan place cts route pictures FORCE
+.PHONY: synth floorplan place cts route final gds pictures FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth/$(TOP).v
@@ -29,6 +29,8 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
 route:     $(BUILD)/route/$(TOP).odb
+final:     $(BUILD)/final/$(TOP).odb
+gds:       $(BUILD)/final/$(TOP).gds
 
 # ==================================================================
 # content hashes
@@ -60,6 +62,9 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).def flow/cts.tcl $(LAYOUT_SCRIPTS
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).def flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).def flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+
 # ==================================================================
 # SRAM timing views
 # ==================================================================
@@ -69,6 +74,14 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).def flow/route.tcl $(LAYOUT_SCRIP
 $(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# Run-time copies that give every SRAM input the gate area of a small
+# cell's input, so that the antenna checks see the wires into them.
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lef)
+
+$(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # ==================================================================
 # stages
@@ -96,6 +109,25 @@ $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v &: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -30 $(BUILD)/route/route.log; exit 1)
 	@grep -h "^global route:\|^detailed route:\|^worst slack\|^tns\|GRT-0096\|DRT-0199" $(BUILD)/route/route.log || true
+
+$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v &: $(BUILD)/final/inputs.sha
+	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || (tail -30 $(BUILD)/final/finish.log; exit 1)
+	@grep -h "^final:\|^worst slack\|^tns\|^wiring faults\|^Design area" $(BUILD)/final/finish.log || true
+
+# ==================================================================
+# GDS
+# ==================================================================
+
+KIT_REF    := $(PDK_ROOT)/sky130A/libs.ref
+LAYER_MAP  := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+STREAM_LEF := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+              $(foreach sram,$(SRAMS),$(KIT_REF)/sky130_sram_macros/lef/$(sram).lef)
+STREAM_GDS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT_REF)/sky130_sram_macros/gds/$(sram).gds)
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream.py
+	python3 flow/stream.py --def $< --map $(LAYER_MAP) --lef $(STREAM_LEF) --gds $(STREAM_GDS) --top $(TOP) --output $@ \
+	  > $(BUILD)/final/stream.log 2>&1 || (tail -20 $(BUILD)/final/stream.log; exit 1)
+	@grep -h "^stream:" $(BUILD)/final/stream.log
 
 # ==================================================================
 # pictures and early checks
