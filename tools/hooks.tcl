@@ -21,3 +21,14 @@ proc hook_place_reports {} {
 proc hook_timing {} {
   set_extraction_rules_file $::rc_rules(ss)
 }
+
+# ==================================================================
+# final checks
+# ==================================================================
+
+# Opens by metal alone, and the router's own rule check of the whole
+# finished layout
+proc hook_finish_checks {} {
+  puts "wiring faults: [check_wiring]"
+  drt::check_drc -output_file $::build/final/drc.rpt
+}
