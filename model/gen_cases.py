@@ -30,6 +30,7 @@ OP_TREADY = 0x08
 OP_EXPECT_PINS = 0x09
 OP_WAIT_RADIO = 0x0A
 OP_WAIT_IRQ = 0x0B
+OP_RESET_TIMED = 0x0C
 OP_END = 0x0F
 
 RESET_CORE = 0
@@ -113,6 +114,10 @@ class Case:
 
     def reset(self, domain, delay, length):
         self.command(OP_RESET, (delay << 16) | length, domain)
+
+    def reset_timed(self, domain, delay, length):
+        """A reset whose delay and length count clk_core cycles."""
+        self.command(OP_RESET_TIMED, (delay << 16) | length, domain)
 
     def configure(self, pairs):
         self.send(config_write(pairs))
@@ -493,7 +498,7 @@ def overrun():
 
     # An fe reset while burst 0 is searched: the search goes on after the
     # abort, and its report comes before the event. It ends the run, because
-    # the decimation phase after an fe reset is not modelled.
+    # the decimation phase after an fe reset is not specified.
     case.configure([(RX_GAP, 20000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
     searched = telegram(31, 8)
     case.channel.random_carrier(30, 3)
@@ -711,6 +716,19 @@ def reset_fe():
     case.wait_all()
     case.send(config_read([DECIM, TX_GAP]))
     case.wait_all()
+
+    # An fe reset at every core cycle around the end of the shortest gap.
+    # Each one comes before fe_tx_on would rise, so each transmission is
+    # aborted with its retune alone on the radio outputs.
+    case.send(telegram_upload(telegram(33, 1)))
+    case.configure([(TX_GAP, 64)])
+    for delay in range(20, 57):
+        def reset_in_gap():
+            case.wait_radio()
+            case.reset_timed(RESET_FE, delay, 20)
+
+        case.transmit(1, delay, 0, reset_in_gap, abort=(0, "fe", "gap"))
+        case.wait_all()
     return case
 
 

@@ -28,6 +28,7 @@ module fellhorn_mdm_tb;
   localparam logic [7:0] OP_EXPECT_PINS   = 8'h09;
   localparam logic [7:0] OP_WAIT_RADIO    = 8'h0A;
   localparam logic [7:0] OP_WAIT_IRQ      = 8'h0B;
+  localparam logic [7:0] OP_RESET_TIMED   = 8'h0C;
   localparam logic [7:0] OP_END           = 8'h0F;
 
   localparam logic [15:0] FLAG_LAST      = 16'h0001;
@@ -191,6 +192,13 @@ module fellhorn_mdm_tb;
   int          reset_domain;
   logic        reset_pending;
   logic        reset_active;
+  logic        timed_go;
+  logic        timed_seen;
+  int          timed_domain;
+  int          timed_delay;
+  int          timed_length;
+  int          timed_state;
+  int          timed_count;
   logic        releasing;
   logic        host_held;
   logic        skip_packet;
@@ -320,6 +328,7 @@ module fellhorn_mdm_tb;
   logic core_reset_request;
   logic host_reset_request;
   logic fe_reset_request;
+  logic [2:0] timed_request;
   logic started;
 
   assign test_mode = 1'b0;
@@ -334,9 +343,9 @@ module fellhorn_mdm_tb;
 
   // Reset pins follow the requests of the host sequencer, so that a
   // reset starts and ends at a known point of the stimulus.
-  assign rst_core_n = started && !core_reset_request;
-  assign rst_host_n = started && !host_reset_request;
-  assign rst_fe_n   = started && !fe_reset_request;
+  assign rst_core_n = started && !core_reset_request && !timed_request[0];
+  assign rst_host_n = started && !host_reset_request && !timed_request[1];
+  assign rst_fe_n   = started && !fe_reset_request && !timed_request[2];
 
   // ------------------------------------------------------------------
   // Watchdog
@@ -629,6 +638,7 @@ module fellhorn_mdm_tb;
       waiting            = 1'b0;
       reset_pending      = 1'b0;
       reset_active       = 1'b0;
+      timed_go           = 1'b0;
       skip_packet        = 1'b0;
       finishing          = 1'b0;
       drain_count        = 0;
@@ -762,6 +772,14 @@ module fellhorn_mdm_tb;
               reset_length  = int'(command[15:0]);
               command_index++;
             end
+            OP_RESET_TIMED: begin
+              host_s_axis_tvalid <= 1'b0;
+              timed_domain = int'(command[39:32]);
+              timed_delay  = int'(command[31:16]);
+              timed_length = int'(command[15:0]);
+              timed_go     = !timed_go;
+              command_index++;
+            end
             OP_TREADY: begin
               host_s_axis_tvalid <= 1'b0;
               tready_mode  = int'(command[39:32]);
@@ -787,13 +805,47 @@ module fellhorn_mdm_tb;
       // end of the run
       if (finishing) begin
         if (packet_index >= packet_total && radio_index >= radio_count && tx_index >= tx_count &&
-            segments_done >= segment_count && !reset_pending && !reset_active) begin
+            segments_done >= segment_count && !reset_pending && !reset_active && timed_state == 0) begin
           drain_count++;
         end else begin
           drain_count = 0;
         end
         if (drain_count >= DRAIN_CYCLES)
           finish_run();
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reset pulses timed in clk_core cycles
+  // ------------------------------------------------------------------
+
+  // A reset that must meet one state of a schedule is placed to the core
+  // cycle, which the host clock cannot resolve.
+  always @(posedge clk_core) begin
+    if (!started) begin
+      timed_seen    = 1'b0;
+      timed_state   = 0;
+      timed_count   = 0;
+      timed_request <= 3'b000;
+    end else if (timed_go != timed_seen) begin
+      timed_seen  = timed_go;
+      timed_state = 1;
+      timed_count = timed_delay;
+    end else if (timed_state == 1) begin
+      if (timed_count > 0) begin
+        timed_count--;
+      end else begin
+        timed_state = 2;
+        timed_count = timed_length;
+        timed_request[timed_domain] <= 1'b1;
+      end
+    end else if (timed_state == 2) begin
+      if (timed_count > 0) begin
+        timed_count--;
+      end else begin
+        timed_state = 0;
+        timed_request <= 3'b000;
       end
     end
   end

@@ -394,11 +394,22 @@ class Modem:
     def transmit(self, count, base, step, during=None, abort=None):
         """One transmission. abort = (k, reset) ends it with a core or fe
         reset while burst k is sent. The samples of that burst are listed
-        whole, because the testbench stops comparing at the reset."""
+        whole, because the testbench stops comparing at the reset.
+        abort = (k, reset, "gap") puts the reset in the gap after the
+        retune for burst k, before fe_tx_on rises."""
         self.active = "tx"
         d = self.registers[0x01]
         for k in range(count):
             self.radio.append((RETUNE, (base + k * step) & 0xFF))
+            if abort is not None and k == abort[0] and abort[2:] == ("gap",):
+                if during:
+                    during()
+                self.active = None
+                if abort[1] == "core":
+                    self.core_reset()
+                else:
+                    self.fe_reset()
+                return
             self.radio.append((TX_ON, 0))
             bits = transmit.burst_bits(self.telegram, k)
             self.tx_samples += frontend.gmsk_modulate(bits, d)
