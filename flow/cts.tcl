@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# cts.tcl  clock trees, propagated timing and repair
+# cts.tcl  clock trunk, regional trees and repair
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -9,22 +9,189 @@ load_timing
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ==================================================================
-# clock trees
+# hub and region gates
 # ==================================================================
 
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
+set gate_clock_pins {}
+set hub_x 0
+set hub_y 0
+foreach gate $gate_cells {
+  set iterm [[$block findInst [get_full_name $gate]] findITerm CLK]
+  lassign [pin_centre $iterm] x y
+  set hub_x [expr {$hub_x + $x / [llength $gate_cells]}]
+  set hub_y [expr {$hub_y + $y / [llength $gate_cells]}]
+  lappend gate_clock_pins [get_full_name $gate]/CLK
+}
+
+# ==================================================================
+# trunk
+# ==================================================================
+
+set trunk_cell    sky130_fd_sc_hd__clkbuf_16
+set trunk_stages  2
+
+# The ungated flops hang on a root buffer of their own at the hub, so
+# that the trunk's last stage drives only the gates and that buffer.
+set free_loads {}
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+  if {[get_full_name $pin] ni $gate_clock_pins} {
+    lappend free_loads $pin
+  }
+}
+set um [expr {1.0 / $dbu}]
+set free_root [insert_buffer -buffer_cell $trunk_cell -load_pins $free_loads -location [list [expr {$hub_x * $um}] [expr {$hub_y * $um}]] \
+  -buffer_name clock_free -net_name clock_free]
+set free_net [get_full_name [get_nets -of_objects [get_pins -of_objects $free_root -filter "direction == output"]]]
+
+# The trunk runs up from the pin into the channel below the southwest
+# capture buffer, east along it, and north to the hub.
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set core [$block getCoreArea]
+set channel_top [$core yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] <= $port_x && [$box xMax] >= $port_x} {
+    set channel_top [expr {min($channel_top, [$box yMin])}]
+  }
+}
+set channel_y [expr {([$core yMin] + $channel_top) / 2}]
+set trunk_points [list \
+  [list $port_x [expr {[$core yMin] + 2720}]] \
+  [list $port_x $channel_y] \
+  [list $hub_x  $channel_y] \
+  [list $hub_x  $hub_y]]
+
+proc point_along {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to   x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step} {
+      set share [expr {$step > 0 ? $distance / double($step) : 0.0}]
+      return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $points end]
+}
+
+set length 0
+foreach from [lrange $trunk_points 0 end-1] to [lrange $trunk_points 1 end] {
+  set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+puts [format "trunk: %.0f um from the pin to the hub at (%.1f, %.1f) um, %d stages" \
+  [expr {$length * $um}] [expr {$hub_x * $um}] [expr {$hub_y * $um}] $trunk_stages]
+
+# Buffers go in from the hub back to the pin, each after the port.
+set trunk_nets {}
+set trunk_insts {}
+for {set stage $trunk_stages} {$stage >= 0} {incr stage -1} {
+  lassign [point_along $trunk_points [expr {$length * $stage / double($trunk_stages)}]] x y
+  set inst [insert_buffer -buffer_cell $trunk_cell -net clk_core -location [list [expr {$x * $um}] [expr {$y * $um}]] \
+    -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]
+  lappend trunk_insts $inst
+}
+foreach inst $trunk_insts {
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+}
+
+# The trunk keeps its own buffers, routed wide on the thick layers
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+  set_net_routing -layers met3-met4 [get_nets $net]
+}
+set_dont_touch $trunk_insts
+set_dont_touch [get_nets $trunk_nets]
+
+# ==================================================================
+# regional trees
+# ==================================================================
+
+set region_nets {}
+foreach gate $gate_cells {
+  lappend region_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+}
+set tree_nets [concat $free_net $region_nets]
+foreach port {clk_fe clk_host} {
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
+}
 set cts_options [list \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable \
-  -balance_levels]
+  -sink_clustering_size 64 \
+  -max_slew 0.45 \
+  -clk_nets $tree_nets]
 hook cts
 clock_tree_synthesis {*}$cts_options
 
-# The port budgets count from the mean arrival at the registers, which
-# exists only now, so the constraints are read again over the tree.
 set ::clock_tree_built 1
 load_timing
+
+# ==================================================================
+# region balance
+# ==================================================================
+
+# The regional trees are built apart, so each region is delayed at its
+# root until its latest sink comes within one stage of the latest one
+# in the design.
+proc latest_arrival {net} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^sky130_fd_sc_hd__clk(buf|inv)_} [get_property $cell ref_name]]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set latest [expr {max($latest, [latest_arrival [get_full_name [get_nets -of_objects $output]]])}]
+    } else {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+proc root_net {driver_pin} {
+  return [get_full_name [get_nets -of_objects [get_pins $driver_pin]]]
+}
+
+set region_drivers [list [get_full_name [get_pins -of_objects $free_root -filter "direction == output"]]]
+foreach gate $gate_cells {
+  lappend region_drivers [get_full_name $gate]/GCLK
+}
+set delay_cells {}
+set delay_cell sky130_fd_sc_hd__clkbuf_8
+set delay_step 0.25
+estimate_parasitics -placement
+foreach driver $region_drivers {
+  set latest($driver) [latest_arrival [root_net $driver]]
+}
+set target [tcl::mathfunc::max {*}[lmap driver $region_drivers {set latest($driver)}]]
+foreach driver $region_drivers {
+  set added 0
+  while {$target - $latest($driver) > $delay_step} {
+    set location [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]] getLocation]
+    lappend delay_cells [insert_buffer -buffer_cell $delay_cell -net [root_net $driver] \
+      -location [list [expr {[lindex $location 0] * $um}] [expr {[lindex $location 1] * $um}]] \
+      -buffer_name clock_delay -net_name clock_delay]
+    estimate_parasitics -placement
+    set latest($driver) [latest_arrival [root_net $driver]]
+    incr added
+  }
+  puts [format "balance: %-30s %d stages, latest sink %.3f ns" $driver $added $latest($driver)]
+}
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
 
 # ==================================================================
 # repair over the tree
@@ -54,7 +221,7 @@ report_checks -scenes ff -path_delay min -group_path_count 20 -format end > $rep
 # enable paths of the five region gates, with the clock's arrival at each
 set gate_report $reports/gate_paths.rpt
 file delete -force $gate_report
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+foreach gate $gate_cells {
   report_checks -scenes ss -path_delay max -to [get_pins -of_objects $gate -filter "name == GATE"] \
     -format full_clock_expanded >> $gate_report
 }
