@@ -14,6 +14,7 @@ export SYNTH_KEEP
 
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lef)
 
 include tools/tools.mk
 
@@ -30,7 +31,7 @@ place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
 route:     $(BUILD)/route/$(TOP).odb
 final:     $(BUILD)/final/$(TOP).odb
-gds:       $(BUILD)/final/$(TOP).gds
+gds:       $(BUILD)/final/$(TOP).gds $(SRAM_LEFS)
 
 # ==================================================================
 # content hashes
@@ -77,8 +78,6 @@ $(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8
 
 # Run-time copies that give every SRAM input the gate area of a small
 # cell's input, so that the antenna checks see the wires into them.
-SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lef)
-
 $(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@

@@ -2,8 +2,12 @@
 # fellhorn_mdm.toml  sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = "signoff/fellhorn_mdm.limits.toml"
-design  = "design.json"
+include  = "signoff/fellhorn_mdm.limits.toml"
+design   = "design.json"
+
+# Six SRAMs and 48,000 cells on a flat die of 4.6 mm2 take several
+# times the tools' default time.
+patience = 3
 
 # Layout stage judged (final, or place and cts while working)
 [vars]
@@ -43,14 +47,83 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef   = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef   = "build/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+lef   = "build/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+# The address and mask inputs carry a 0.04 ns slew limit in the
+# macros' Liberty that no cell of the kit meets. They are held to the
+# SDC's 0.5 ns, the limit of the macros' other inputs.
+[[timing.macro_pin]]
+name   = ["u_capture.u_capture_buffer0.u_macro/addr0[*]", "u_capture.u_capture_buffer0.u_macro/addr1[*]",
+          "u_capture.u_capture_buffer0.u_macro/wmask0[*]",
+          "u_capture.u_capture_buffer1.u_macro/addr0[*]", "u_capture.u_capture_buffer1.u_macro/addr1[*]",
+          "u_capture.u_capture_buffer1.u_macro/wmask0[*]",
+          "u_decoder.u_llr_store.u_macro/addr0[*]", "u_decoder.u_llr_store.u_macro/addr1[*]",
+          "u_decoder.u_llr_store.u_macro/wmask0[*]",
+          "u_decoder.u_survivor0.u_macro/addr0[*]", "u_decoder.u_survivor0.u_macro/addr1[*]",
+          "u_decoder.u_survivor0.u_macro/wmask0[*]",
+          "u_decoder.u_survivor1.u_macro/addr0[*]", "u_decoder.u_survivor1.u_macro/addr1[*]",
+          "u_decoder.u_survivor1.u_macro/wmask0[*]",
+          "u_transmit.u_telegram_store.u_macro/addr0[*]", "u_transmit.u_telegram_store.u_macro/addr1[*]",
+          "u_transmit.u_telegram_store.u_macro/wmask0[*]"]
+reason = "the SRAM views set a 0.04 ns input slew limit on address and mask pins that no cell of the kit meets; the SDC holds them to 0.5 ns, as the macros' other inputs"
+
+# ==================================================================
+# power
+# ==================================================================
+
+# The grid is fed only at the block's met5 pins, where each row of the
+# met5 grid meets the east and west edges.
+[power]
+sources.VPWR = [
+  ["met5",    0.80,   58.48], ["met5",    0.80,  106.08], ["met5",    0.80,  153.68], ["met5",    0.80,  201.28],
+  ["met5",    0.80,  248.88], ["met5",    0.80,  296.48], ["met5",    0.80,  344.08], ["met5",    0.80,  391.68],
+  ["met5",    0.80,  439.28], ["met5",    0.80,  486.88], ["met5",    0.80,  534.48], ["met5",    0.80,  582.08],
+  ["met5",    0.80,  629.68], ["met5",    0.80,  677.28], ["met5",    0.80,  724.88], ["met5",    0.80,  772.48],
+  ["met5",    0.80,  820.08], ["met5",    0.80,  867.68], ["met5",    0.80,  915.28], ["met5",    0.80,  962.88],
+  ["met5",    0.80, 1010.48], ["met5",    0.80, 1058.08], ["met5",    0.80, 1105.68], ["met5",    0.80, 1153.28],
+  ["met5",    0.80, 1200.88], ["met5",    0.80, 1248.48], ["met5",    0.80, 1296.08], ["met5",    0.80, 1343.68],
+  ["met5",    0.80, 1391.28], ["met5",    0.80, 1438.88], ["met5",    0.80, 1486.48], ["met5",    0.80, 1534.08],
+  ["met5",    0.80, 1581.68], ["met5",    0.80, 1629.28], ["met5",    0.80, 1676.88],
+  ["met5", 2716.42,   58.48], ["met5", 2716.42,  106.08], ["met5", 2716.42,  153.68], ["met5", 2716.42,  201.28],
+  ["met5", 2716.42,  248.88], ["met5", 2716.42,  296.48], ["met5", 2716.42,  344.08], ["met5", 2716.42,  391.68],
+  ["met5", 2716.42,  439.28], ["met5", 2716.42,  486.88], ["met5", 2716.42,  534.48], ["met5", 2716.42,  582.08],
+  ["met5", 2716.42,  629.68], ["met5", 2716.42,  677.28], ["met5", 2716.42,  724.88], ["met5", 2716.42,  772.48],
+  ["met5", 2716.42,  820.08], ["met5", 2716.42,  867.68], ["met5", 2716.42,  915.28], ["met5", 2716.42,  962.88],
+  ["met5", 2716.42, 1010.48], ["met5", 2716.42, 1058.08], ["met5", 2716.42, 1105.68], ["met5", 2716.42, 1153.28],
+  ["met5", 2716.42, 1200.88], ["met5", 2716.42, 1248.48], ["met5", 2716.42, 1296.08], ["met5", 2716.42, 1343.68],
+  ["met5", 2716.42, 1391.28], ["met5", 2716.42, 1438.88], ["met5", 2716.42, 1486.48], ["met5", 2716.42, 1534.08],
+  ["met5", 2716.42, 1581.68], ["met5", 2716.42, 1629.28], ["met5", 2716.42, 1676.88],
+]
+sources.VGND = [
+  ["met5",    0.80,   34.68], ["met5",    0.80,   82.28], ["met5",    0.80,  129.88], ["met5",    0.80,  177.48],
+  ["met5",    0.80,  225.08], ["met5",    0.80,  272.68], ["met5",    0.80,  320.28], ["met5",    0.80,  367.88],
+  ["met5",    0.80,  415.48], ["met5",    0.80,  463.08], ["met5",    0.80,  510.68], ["met5",    0.80,  558.28],
+  ["met5",    0.80,  605.88], ["met5",    0.80,  653.48], ["met5",    0.80,  701.08], ["met5",    0.80,  748.68],
+  ["met5",    0.80,  796.28], ["met5",    0.80,  843.88], ["met5",    0.80,  891.48], ["met5",    0.80,  939.08],
+  ["met5",    0.80,  986.68], ["met5",    0.80, 1034.28], ["met5",    0.80, 1081.88], ["met5",    0.80, 1129.48],
+  ["met5",    0.80, 1177.08], ["met5",    0.80, 1224.68], ["met5",    0.80, 1272.28], ["met5",    0.80, 1319.88],
+  ["met5",    0.80, 1367.48], ["met5",    0.80, 1415.08], ["met5",    0.80, 1462.68], ["met5",    0.80, 1510.28],
+  ["met5",    0.80, 1557.88], ["met5",    0.80, 1605.48], ["met5",    0.80, 1653.08],
+  ["met5", 2716.42,   34.68], ["met5", 2716.42,   82.28], ["met5", 2716.42,  129.88], ["met5", 2716.42,  177.48],
+  ["met5", 2716.42,  225.08], ["met5", 2716.42,  272.68], ["met5", 2716.42,  320.28], ["met5", 2716.42,  367.88],
+  ["met5", 2716.42,  415.48], ["met5", 2716.42,  463.08], ["met5", 2716.42,  510.68], ["met5", 2716.42,  558.28],
+  ["met5", 2716.42,  605.88], ["met5", 2716.42,  653.48], ["met5", 2716.42,  701.08], ["met5", 2716.42,  748.68],
+  ["met5", 2716.42,  796.28], ["met5", 2716.42,  843.88], ["met5", 2716.42,  891.48], ["met5", 2716.42,  939.08],
+  ["met5", 2716.42,  986.68], ["met5", 2716.42, 1034.28], ["met5", 2716.42, 1081.88], ["met5", 2716.42, 1129.48],
+  ["met5", 2716.42, 1177.08], ["met5", 2716.42, 1224.68], ["met5", 2716.42, 1272.28], ["met5", 2716.42, 1319.88],
+  ["met5", 2716.42, 1367.48], ["met5", 2716.42, 1415.08], ["met5", 2716.42, 1462.68], ["met5", 2716.42, 1510.28],
+  ["met5", 2716.42, 1557.88], ["met5", 2716.42, 1605.48], ["met5", 2716.42, 1653.08],
+]
 
 # ==================================================================
 # ports
