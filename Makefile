@@ -22,7 +22,7 @@ export BUILD_DIR := $(BUILD)
 export SDC_FUNC  := constraints/func.sdc
 export FLOW_THREADS
 
-.PHONY: synth floorplan place cts route final gds pictures FORCE
+.PHONY: synth floorplan place cts route final gds views pictures FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth/$(TOP).v
@@ -127,6 +127,33 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream.py
 	python3 flow/stream.py --def $< --map $(LAYER_MAP) --lef $(STREAM_LEF) --gds $(STREAM_GDS) --top $(TOP) --output $@ \
 	  > $(BUILD)/final/stream.log 2>&1 || (tail -20 $(BUILD)/final/stream.log; exit 1)
 	@grep -h "^stream:" $(BUILD)/final/stream.log
+
+# ==================================================================
+# hand-off views
+# ==================================================================
+
+# Timing views are written from copies of the constraints without the
+# input drivers, whose cell would be counted into every arc of the
+# view. The SDC of each mode is written from the full constraints.
+HANDOFF := $(BUILD)/handoff
+VIEW_CONSTRAINTS := $(HANDOFF)/constraints
+
+$(VIEW_CONSTRAINTS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+view = BUILD_DIR=$(BUILD) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_OUTPUTS="$(4)" \
+	$(LAYOUT) flow/views.tcl > $(HANDOFF)/views_$(1)_$(2)_$(5).log 2>&1 || (tail -20 $(HANDOFF)/views_$(1)_$(2)_$(5).log; exit 1)
+
+views: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds flow/views.tcl $(foreach sdc,$(SDC),$(VIEW_CONSTRAINTS)/$(notdir $(sdc)))
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	$(call view,ss,func,$(VIEW_CONSTRAINTS)/func.sdc,spef lib lef,view)
+	$(call view,tt,func,$(VIEW_CONSTRAINTS)/func.sdc,spef lib,view)
+	$(call view,ff,func,$(VIEW_CONSTRAINTS)/func.sdc,spef lib,view)
+	$(call view,ss,func,constraints/func.sdc,sdc,sdc)
+	$(call view,ss,shift,constraints/shift.sdc,sdc,sdc)
+	@ls -1 $(HANDOFF)
 
 # ==================================================================
 # pictures and early checks
