@@ -156,6 +156,46 @@ views: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds flow/views.tcl $(fore
 	@ls -1 $(HANDOFF)
 
 # ==================================================================
+# sign-off
+# ==================================================================
+
+SIGNOFF_THREADS := 8
+
+.PHONY: signoff test d10
+
+# The whole sign-off run, then the project's own checks. Every step
+# runs even after one has failed, so that a run shows all its misses.
+signoff: gds views
+	@status=0; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory d10 || status=1; \
+	exit $$status
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# ==================================================================
+# long run at the service decimation
+# ==================================================================
+
+D10 := $(BUILD)/d10
+BENCH_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).v) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+
+$(D10)/bench: $(RTL) tb/fellhorn_mdm_tb.sv $(BENCH_MODELS)
+	@mkdir -p $(D10)
+	verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal \
+	  -Mdir $(D10)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(RTL) $(BENCH_MODELS) > $(D10)/build.log 2>&1 \
+	  || (tail -20 $(D10)/build.log; exit 1)
+
+# The simulator exits 0 after a failing testbench too, so the run
+# passes only on the bench's own pass line.
+d10: $(D10)/bench
+	$(D10)/bench +test=service > $(D10)/service.log 2>&1; \
+	grep "^FIGURE\|^BENCH" $(D10)/service.log; \
+	grep -q "^BENCH PASS" $(D10)/service.log
+
+# ==================================================================
 # pictures and early checks
 # ==================================================================
 
