@@ -453,7 +453,14 @@ def missing_jammed_case(jam_threshold):
     downlink = telegram(11, 8)
     special = {2: {"present": False}, 5: {"jammer": 1800.0, "amplitude": 250.0, "noise": 100.0}}
     case.bursts(downlink, 8, bins=(20, 3), noise=500.0, special=special)
-    result = case.receive(8, 8, 90, 250, downlink)
+
+    # The read's word stays in the parser while bursts 3 to 7 are detected,
+    # and its address is the threshold's, without a write.
+    def read_threshold():
+        case.wait_all()
+        case.send(config_read([JAM_THRESHOLD]))
+
+    result = case.receive(8, 8, 90, 250, downlink, hooks={(2, "after"): read_threshold})
     case.wait_all()
     return case, result
 
