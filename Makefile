@@ -22,7 +22,7 @@ export BUILD_DIR := $(BUILD)
 export SDC_FUNC  := constraints/func.sdc
 export FLOW_THREADS
 
-.PHONY: synth floorplan place cts route final gds views pictures FORCE
+.PHONY: synth floorplan place cts route eco final gds views pictures FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth/$(TOP).v
@@ -30,6 +30,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 place:     $(BUILD)/place/$(TOP).odb
 cts:       $(BUILD)/cts/$(TOP).odb
 route:     $(BUILD)/route/$(TOP).odb
+eco:       $(BUILD)/eco/$(TOP).odb
 final:     $(BUILD)/final/$(TOP).odb
 gds:       $(BUILD)/final/$(TOP).gds $(SRAM_LEFS)
 
@@ -63,7 +64,10 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).def flow/cts.tcl $(LAYOUT_SCRIPTS
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).def flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).def flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).def flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).def flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 # ==================================================================
@@ -108,6 +112,10 @@ $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v &: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -30 $(BUILD)/route/route.log; exit 1)
 	@grep -h "^global route:\|^detailed route:\|^worst slack\|^tns\|GRT-0096\|DRT-0199" $(BUILD)/route/route.log || true
+
+$(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def &: $(BUILD)/eco/inputs.sha
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
+	@grep -h "^eco\|^worst slack\|^tns\|DRT-0199" $(BUILD)/eco/eco.log || true
 
 $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v &: $(BUILD)/final/inputs.sha
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || (tail -30 $(BUILD)/final/finish.log; exit 1)

@@ -4,11 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set stage_in $build/route
-if {[info exists ::env(FINISH_FROM)]} {
-  set stage_in $::env(FINISH_FROM)
-}
-read_db $stage_in/$top.odb
+read_db $build/eco/$top.odb
 set ::clock_tree_built 1
 load_timing
 

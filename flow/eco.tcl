@@ -1,0 +1,115 @@
+# ------------------------------------------------------------------
+# eco.tcl  antenna diodes added on the routed database
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/route/$top.odb
+set ::clock_tree_built 1
+load_timing
+
+set reports $build/eco
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# ==================================================================
+# diodes by sink pin
+# ==================================================================
+
+# Sign-off's antenna check does not count a diode's own gate area,
+# which the router's repair does, so nets that already have one diode
+# can still break the side-area ratio on met4. Each listed pin gets
+# the diodes that raise its limit above the ratio found, with one to
+# spare. The tie-off of capture buffer 1's port 1 select sits 411 um
+# below the macro, because no row fits between the macro and the core's
+# north edge, and its met4 wire needs the most.
+set diode_master sky130_fd_sc_hd__diode_2
+set diode_pins {
+  u_capture.u_capture_buffer1.u_macro/csb1              50
+  u_capture.u_capture_buffer1.u_macro/din0[27]           2
+  u_capture.sample_register[16]$_DFFE_PP_/SCD            2
+}
+
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $diode_master]
+
+# Cells that are there now stay where they are; only the new diodes
+# are legalized.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+set added 0
+set touched {}
+foreach {pin count} $diode_pins {
+  set separator [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "eco: warning, no instance for $pin"
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+  set net [$iterm getNet]
+
+  # Diodes start at the net's driver, where the rows are.
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lassign [[$driver getInst] getLocation] x y
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set name eco_antenna_${added}
+    set cell [odb::dbInst_create $block $diode $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm DIODE] connect $net
+    incr added
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched [$net getName]
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts [format "eco: %d diodes on %d nets (%s)" $added [llength $touched] [join $touched ", "]]
+global_route -end_incremental
+
+# ==================================================================
+# detailed route of the touched nets
+# ==================================================================
+
+detailed_route \
+  -bottom_routing_layer met1 \
+  -top_routing_layer met4 \
+  -output_drc $reports/drc.rpt \
+  -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+write_db  $reports/$top.odb
+write_def $reports/$top.def
+
+# ==================================================================
+# reports
+# ==================================================================
+
+foreach corner {ss ff} {
+  extract_parasitics -ext_model_file $rc_rules($corner)
+  write_spef $reports/$top.$corner.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $reports/$top.$corner.spef
+}
+puts "eco:"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
