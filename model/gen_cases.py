@@ -77,6 +77,7 @@ class Case:
         self.tx_gap = tx_gap
         self.commands = []
         self.segment_extra = []
+        self.segment_gap = []
         self.samples = []
         self.drop_mode = 0
         self.tready_seed = seed
@@ -129,13 +130,20 @@ class Case:
         self.command(OP_EXPECT_PINS, value)
 
     # Radio segments
-    def segment(self, i_samples, q_samples, extra=0, model=True):
-        """Queues one receive segment for the bench and, normally, the model."""
+    def segment(self, i_samples, q_samples, extra=0, model=True, gap=(0, 0)):
+        """Queues one receive segment for the bench and, normally, the model.
+
+        gap = (delay, length): `length` zero samples follow the segment
+        after `delay` clk_fe cycles, while the radio waits for the next
+        window.
+        """
         if model:
-            self.modem.deliver(i_samples, q_samples)
+            self.modem.deliver(i_samples, q_samples, gap[1])
         for index in range(0, len(i_samples), self.hold):
             self.samples.append(((q_samples[index] & 0xFFF) << 12) | (i_samples[index] & 0xFFF))
         self.segment_extra.append(extra)
+        self.segment_gap.append(gap)
+        self.channel.idle(gap[1])
         self.time_ns += (len(i_samples) + extra + self.rx_gap / 8 + 64) * FE_PERIOD_NS
 
     def bursts(self, data, count, bins=(0, 64), noise=700.0, amplitude=1000.0, special=None, extras=None):
@@ -210,6 +218,7 @@ class Case:
             self.tx_burst,
             self.minimum_drops,
             self.search_limit,
+            1 if any(length for _, length in self.segment_gap) else 0,
         ]
         files = {
             "setup.hex": ["%08x" % value for value in setup],
@@ -218,6 +227,8 @@ class Case:
             "radio.hex": radio,
             "tx.hex": tx,
             "segments.hex": ["%08x" % value for value in self.segment_extra],
+            "gaps.hex": (["%04x%04x" % gap for gap in self.segment_gap]
+                         if any(length for _, length in self.segment_gap) else []),
             "rx.hex": ["%06x" % value for value in self.samples],
         }
         for name, lines in files.items():
@@ -402,6 +413,19 @@ def uplink_reject():
     case.receive(3, 6, 40, 3, downlink, hooks={0: during_reception})
     case.wait_all()
     case.transmit(1, 77, 0)
+    case.wait_all()
+
+    # Bursts whose pilots sit on the search's offset grid, so that the phase
+    # tracker's prediction is kept. Zero samples in each gap, while the
+    # radio stays on, count in the time base of the next prediction.
+    tracked = telegram(34, 4)
+    case.channel.random_carrier(30, 3)
+    for k in range(4):
+        burst = case.channel.random_burst(noise=200.0)
+        burst.delay = case.channel.delay_for(20 + 15 * k)
+        i_samples, q_samples = case.channel.segment(transmit.burst_bits(tracked, k), burst)
+        case.segment(i_samples, q_samples, gap=(1600, 256) if k < 3 else (0, 0))
+    case.receive(4, 4, 60, 2, tracked)
     case.wait_all()
 
     # four full uploads back to back, which the ingress FIFO must hold back

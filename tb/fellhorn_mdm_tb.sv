@@ -125,6 +125,7 @@ module fellhorn_mdm_tb;
   logic [19:0] tx_expected  [TX_DEPTH];
   logic [23:0] rx_samples   [RX_DEPTH];
   logic [31:0] segment_hold [SEGMENT_DEPTH];
+  logic [31:0] segment_gap  [SEGMENT_DEPTH];
   logic [31:0] setup        [SETUP_DEPTH];
 
   string test_name;
@@ -146,6 +147,7 @@ module fellhorn_mdm_tb;
   int    minimum_drops;
   int    search_limit;
   int    drops_total;
+  int    gap_samples;
 
   int    packet_start [PACKET_DEPTH];
   int    packet_total;
@@ -219,6 +221,9 @@ module fellhorn_mdm_tb;
   logic        streaming;
   logic        retune_previous;
   logic        fe_was_reset;
+  int          gap_wait;
+  int          gap_left;
+  logic        gap_drive;
 
   // radio control and transmit samples
   int          radio_index;
@@ -271,6 +276,7 @@ module fellhorn_mdm_tb;
     tx_burst_cycles  = int'(setup[14]) > 0 ? int'(setup[14]) : 1;
     minimum_drops    = int'(setup[15]);
     search_limit     = int'(setup[16]) > 0 ? int'(setup[16]) : MAX_SEARCH_CYCLES;
+    gap_samples      = int'(setup[17]);
     if (ingress_count == 0) begin
       $display("BENCH FAIL no case tests/cases/%s", test_name);
       $finish;
@@ -284,6 +290,10 @@ module fellhorn_mdm_tb;
       $readmemh({"tests/cases/", test_name, "/tx.hex"}, tx_expected, 0, tx_count - 1);
     if (segment_count > 0) begin
       $readmemh({"tests/cases/", test_name, "/segments.hex"}, segment_hold, 0, segment_count - 1);
+      for (int i = 0; i < segment_count; i++)
+        segment_gap[i] = '0;
+      if (gap_samples != 0)
+        $readmemh({"tests/cases/", test_name, "/gaps.hex"}, segment_gap, 0, segment_count - 1);
       $readmemh({"tests/cases/", test_name, "/rx.hex"}, rx_samples, 0, segment_count * segment_samples - 1);
     end
     packet_total = 0;
@@ -882,6 +892,8 @@ module fellhorn_mdm_tb;
       retune_previous  = 1'b0;
       fe_was_reset     = 1'b0;
       access_count     = 0;
+      gap_wait         = 0;
+      gap_left         = 0;
       fe_rx_valid      <= 1'b0;
       fe_rx_i          <= '0;
       fe_rx_q          <= '0;
@@ -894,6 +906,8 @@ module fellhorn_mdm_tb;
       retunes_pending = 0;
       retune_previous = 1'b0;
       fe_was_reset    = 1'b1;
+      gap_wait        = 0;
+      gap_left        = 0;
       fe_rx_valid     <= 1'b0;
     end else begin
       // only retunes for a reception start a segment
@@ -904,6 +918,15 @@ module fellhorn_mdm_tb;
       if (fe_was_reset) begin
         fe_was_reset = 1'b0;
         access_count = fe_access_cycles;
+      end
+
+      // zero samples in the gap after a segment, while the radio stays on
+      gap_drive = 1'b0;
+      if (gap_wait > 0) begin
+        gap_wait--;
+      end else if (gap_left > 0) begin
+        gap_left--;
+        gap_drive = 1'b1;
       end
 
       if (access_count > 0) begin
@@ -924,10 +947,16 @@ module fellhorn_mdm_tb;
         stream_count--;
         if (stream_count == 0) begin
           streaming = 1'b0;
+          gap_wait  = int'(segment_gap[segments_started - 1][31:16]);
+          gap_left  = int'(segment_gap[segments_started - 1][15:0]);
           segments_done++;
         end
       end else if (settling) begin
-        fe_rx_valid <= 1'b0;
+        fe_rx_valid <= gap_drive;
+        if (gap_drive) begin
+          fe_rx_i <= '0;
+          fe_rx_q <= '0;
+        end
         if (settle_count > 0) begin
           settle_count--;
         end else begin
@@ -941,7 +970,11 @@ module fellhorn_mdm_tb;
           end
         end
       end else begin
-        fe_rx_valid <= 1'b0;
+        fe_rx_valid <= gap_drive;
+        if (gap_drive) begin
+          fe_rx_i <= '0;
+          fe_rx_q <= '0;
+        end
         if (retunes_pending > 0) begin
           retunes_pending--;
           settling     = 1'b1;

@@ -110,6 +110,10 @@ class Channel:
         self.time += cycles
         return i_samples, q_samples
 
+    def idle(self, cycles):
+        """Valid clk_fe cycles outside a segment, which the carrier runs on through."""
+        self.time += cycles
+
     def zero_segment(self):
         cycles = segment_samples(self.d)
         self.time += cycles

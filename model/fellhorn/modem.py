@@ -258,12 +258,14 @@ class Modem:
         self.telegram = None
 
     # Receive
-    def deliver(self, segment_i, segment_q):
-        self.segments.append((list(segment_i), list(segment_q)))
+    def deliver(self, segment_i, segment_q, gap=0):
+        """Queues a segment, and `gap` zero inputs that follow its window
+        while the radio stays on, outside any window."""
+        self.segments.append((list(segment_i), list(segment_q), gap))
 
     def run_segment(self):
         """Feeds the next queued segment to the CIC and returns its window."""
-        segment_i, segment_q = self.segments.pop(0)
+        segment_i, segment_q, gap = self.segments.pop(0)
         d = self.registers[0x01]
         before = len(self.decimated)
         self.fe_inputs_i += segment_i
@@ -274,6 +276,11 @@ class Modem:
         window = outputs[before:before + WINDOW]
         if len(window) < WINDOW:
             raise ValueError("a segment must give at least 512 decimated samples")
+        if gap:
+            self.fe_inputs_i += [0] * gap
+            self.fe_inputs_q += [0] * gap
+            self.decimated = frontend.cic_decimate(self.fe_inputs_i, self.fe_inputs_q,
+                                                   [1] * len(self.fe_inputs_i), d)
         words = [((q & 0xFFFF) << 16) | (i & 0xFFFF) for i, q in window]
         return words, before
 
