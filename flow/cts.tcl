@@ -51,7 +51,6 @@ foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == inpu
 set um [expr {1.0 / $dbu}]
 set free_root [insert_buffer -buffer_cell $trunk_cell -load_pins $free_loads -location [list [expr {$hub_x * $um}] [expr {$hub_y * $um}]] \
   -buffer_name clock_free -net_name clock_free]
-set free_net [get_full_name [get_nets -of_objects [get_pins -of_objects $free_root -filter "direction == output"]]]
 
 # The trunk runs up from the pin into the channel below the southwest
 # capture buffer, east along it, and north to the hub.
@@ -119,19 +118,137 @@ set_dont_touch [get_nets $trunk_nets]
 # regional trees
 # ==================================================================
 
-set region_nets {}
-foreach gate $gate_cells {
-  lappend region_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+# Each region gets a planned tree below its gate: leaves of at most 32
+# sinks, branches of 8 leaves, and roots of 4 branches beside the gate.
+# The tree builder's own trees were two levels deeper, which took the
+# decoder's sinks to 4.3 ns.
+set tree_cell   sky130_fd_sc_hd__clkbuf_16
+set leaf_size   32
+set branch_size 8
+set root_size   4
+
+# A buffer first stands at the centroid of its loads and is then moved
+# half the way toward its driver. That shortens the shared wires of the
+# upper stages, which set the decoder's latest arrival.
+set pull_share  0.5
+
+proc pin_point {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set tree_nets [concat $free_net $region_nets]
+
+# Splits {pin x y} items into 2^levels groups of equal count, each time
+# across the longer side
+proc split_groups {items levels} {
+  if {$levels == 0 || [llength $items] < 2} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1] [expr {$levels - 1}]] \
+                 [split_groups [lrange $sorted $half end] [expr {$levels - 1}]]]
+}
+
+# Puts one buffer in front of each group, at its centroid or at a given
+# point, and returns the buffers' inputs as new items
+proc buffer_groups {groups name {point ""}} {
+  global tree_cell um planned
+  set inputs {}
+  foreach group $groups {
+    if {$point eq ""} {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+    } else {
+      lassign $point x y
+    }
+    set inst [insert_buffer -buffer_cell $tree_cell -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list [expr {$x * $um}] [expr {$y * $um}]] -buffer_name $name -net_name $name]
+    set planned([get_full_name $inst]) 1
+    lappend inputs [list [get_full_name [get_pins -of_objects $inst -filter "direction == input"]] $x $y]
+  }
+  return $inputs
+}
+
+proc log2_ceil {value} {
+  return [expr {$value > 1 ? int(ceil(log($value) / log(2))) : 0}]
+}
+
+proc pull_toward {driver share} {
+  global planned anchored
+  lassign [pin_point [get_pins $driver]] driver_x driver_y
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![info exists planned([get_full_name $cell])]} {
+      continue
+    }
+    if {[info exists anchored([get_full_name $cell])]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {int($x + $share * ($driver_x - $x))}] [expr {int($y + $share * ($driver_y - $y))}]
+    pull_toward [get_full_name [get_pins -of_objects $cell -filter "direction == output"]] $share
+  }
+}
+
+proc plan_tree {driver name with_roots} {
+  global leaf_size branch_size root_size pull_share anchored
+  set items {}
+  set macro_pins {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macro_pins [list [get_full_name $pin] {*}[pin_point $pin]]
+    } else {
+      lappend items [list [get_full_name $pin] {*}[pin_point $pin]]
+    }
+  }
+  set sinks [expr {[llength $items] + [llength $macro_pins]}]
+
+  # An SRAM clock pin has a leaf of its own beside it, which stays there
+  set leaf_levels [log2_ceil [expr {$sinks / double($leaf_size)}]]
+  set items [buffer_groups [split_groups $items $leaf_levels] ${name}_leaf]
+  foreach macro_pin $macro_pins {
+    set leaf [lindex [buffer_groups [list [list $macro_pin]] ${name}_leaf] 0]
+    set anchored([get_full_name [get_cells -of_objects [get_pins [lindex $leaf 0]]]]) 1
+    lappend items $leaf
+  }
+  set branch_levels [expr {$leaf_levels - [log2_ceil $branch_size]}]
+  if {$branch_levels > 0} {
+    set items [buffer_groups [split_groups $items $branch_levels] ${name}_branch]
+  }
+  set roots 0
+  if {$with_roots} {
+    set root_levels [log2_ceil [expr {[llength $items] / double($root_size)}]]
+    set items [buffer_groups [split_groups $items $root_levels] ${name}_root [pin_point [get_pins $driver]]]
+    set roots [llength $items]
+  }
+  pull_toward $driver $pull_share
+
+  puts [format "tree: %-10s %5d sinks, %3d leaves, %2d branches, %d roots" $name $sinks \
+    [expr {1 << $leaf_levels}] [expr {$branch_levels > 0 ? 1 << $branch_levels : 0}] $roots]
+}
+
+# The ungated flops hang below their own root at the hub
+set free_driver [get_full_name [get_pins -of_objects $free_root -filter "direction == output"]]
+plan_tree $free_driver free 0
+foreach gate $gate_cells {
+  set name [string map {gate_ "" .u_cell ""} [get_full_name $gate]]
+  plan_tree [get_full_name $gate]/GCLK $name 1
+}
+set_dont_touch [get_cells [array names planned]]
+
+# The two other clocks get the tree builder's own trees
+set tree_nets {}
 foreach port {clk_fe clk_host} {
   lappend tree_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
 }
 set cts_options [list \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size 64 \
-  -max_slew 0.45 \
   -clk_nets $tree_nets]
 hook cts
 clock_tree_synthesis {*}$cts_options
@@ -164,7 +281,7 @@ proc root_net {driver_pin} {
   return [get_full_name [get_nets -of_objects [get_pins $driver_pin]]]
 }
 
-set region_drivers [list [get_full_name [get_pins -of_objects $free_root -filter "direction == output"]]]
+set region_drivers [list $free_driver]
 foreach gate $gate_cells {
   lappend region_drivers [get_full_name $gate]/GCLK
 }
