@@ -310,6 +310,12 @@ if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
 }
 
+# The hand-built nets are marked as clock nets, as the tree builder
+# marks its own, so that the router and the pictures treat them alike.
+foreach cell [concat $trunk_insts [get_cells [array names planned]] [get_cells [array names anchored]] $delay_cells] {
+  [[sta::sta_to_db_pin [get_pins -of_objects $cell -filter "direction == output"]] getNet] setSigType CLOCK
+}
+
 # ==================================================================
 # repair over the tree
 # ==================================================================
