@@ -32,3 +32,14 @@ proc hook_finish_checks {} {
   puts "wiring faults: [check_wiring]"
   drt::check_drc -output_file $::build/final/drc.rpt
 }
+
+# ==================================================================
+# clock trunk
+# ==================================================================
+
+# The trunk's nets stay on met3 and met4, the thick signal layers
+proc hook_clock_trunk {} {
+  foreach net $::trunk_nets {
+    set_net_routing -layers met3-met4 [get_nets $net]
+  }
+}
