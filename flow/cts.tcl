@@ -105,12 +105,13 @@ foreach inst $trunk_insts {
   lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
 }
 
-# The trunk keeps its own buffers, routed wide on the thick layers
+# The trunk keeps its own buffers and is routed at double width and
+# spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
-  set_net_routing -layers met3-met4 [get_nets $net]
 }
+hook clock_trunk
 set_dont_touch $trunk_insts
 set_dont_touch [get_nets $trunk_nets]
 
