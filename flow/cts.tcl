@@ -12,8 +12,8 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
+proc pin_point {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -26,17 +26,20 @@ set gate_clock_pins {}
 set hub_x 0
 set hub_y 0
 foreach gate $gate_cells {
-  set iterm [[$block findInst [get_full_name $gate]] findITerm CLK]
-  lassign [pin_centre $iterm] x y
+  set pin [get_full_name $gate]/CLK
+  lassign [pin_point [get_pins $pin]] x y
   set hub_x [expr {$hub_x + $x / [llength $gate_cells]}]
   set hub_y [expr {$hub_y + $y / [llength $gate_cells]}]
-  lappend gate_clock_pins [get_full_name $gate]/CLK
+  lappend gate_clock_pins $pin
 }
 
 # ==================================================================
 # trunk
 # ==================================================================
 
+# Two stages after the pin's own buffer put the gates at 1.25 ns early
+# and 1.38 ns late on the routed layout. A third stage would add about
+# 0.17 ns to every sink.
 set trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set trunk_stages  2
 
@@ -49,8 +52,8 @@ foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == inpu
   }
 }
 set um [expr {1.0 / $dbu}]
-set free_root [insert_buffer -buffer_cell $trunk_cell -load_pins $free_loads -location [list [expr {$hub_x * $um}] [expr {$hub_y * $um}]] \
-  -buffer_name clock_free -net_name clock_free]
+set free_root [insert_buffer -buffer_cell $trunk_cell -load_pins $free_loads \
+  -location [list [expr {$hub_x * $um}] [expr {$hub_y * $um}]] -buffer_name clock_free -net_name clock_free]
 
 # The trunk runs up from the pin into the channel below the southwest
 # capture buffer, east along it, and north to the hub.
@@ -65,8 +68,9 @@ foreach inst [$block getInsts] {
   }
 }
 set channel_y [expr {([$core yMin] + $channel_top) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_points [list \
-  [list $port_x [expr {[$core yMin] + 2720}]] \
+  [list $port_x [expr {[$core yMin] + $row_height}]] \
   [list $port_x $channel_y] \
   [list $hub_x  $channel_y] \
   [list $hub_x  $hub_y]]
@@ -133,11 +137,6 @@ set root_size   4
 # upper stages, which set the decoder's latest arrival.
 set pull_share  0.5
 
-proc pin_point {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Splits {pin x y} items into 2^levels groups of equal count, each time
 # across the longer side
 proc split_groups {items levels} {
@@ -183,10 +182,7 @@ proc pull_toward {driver share} {
   lassign [pin_point [get_pins $driver]] driver_x driver_y
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {![info exists planned([get_full_name $cell])]} {
-      continue
-    }
-    if {[info exists anchored([get_full_name $cell])]} {
+    if {![info exists planned([get_full_name $cell])] || [info exists anchored([get_full_name $cell])]} {
       continue
     }
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
@@ -309,12 +305,6 @@ foreach driver $region_drivers {
 }
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
-}
-
-# The hand-built nets are marked as clock nets, as the tree builder
-# marks its own, so that the router and the pictures treat them alike.
-foreach cell [concat $trunk_insts [get_cells [array names planned]] [get_cells [array names anchored]] $delay_cells] {
-  [[sta::sta_to_db_pin [get_pins -of_objects $cell -filter "direction == output"]] getNet] setSigType CLOCK
 }
 
 # ==================================================================
