@@ -6,7 +6,7 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,clock-hub,place,0.55,0.00,0.05,,,2144899,three lanes; control and gates fenced at the hub; 47990 synthesized cells
 006,clock-hub,cts,0.54,0.00,0.10,,,,insertion 3.76-4.09 ns and gate arrivals 1.19-2.55 ns still miss
 010,clock-trunk,cts,0.60,0.00,0.10,,,,two-stage trunk to the hub and one builder tree per region: gates 1.23-1.36 ns and skew 0.24 ns pass; insertion 4.29 ns misses
-010,clock-trunk,route,1.26,0.00,0.10,3,0,,routed: gates 1.26-1.40 ns, skew 0.23 ns, insertion 4.55 ns
+010,clock-trunk,route,1.26,0.00,0.10,2,0,,routed: gates 1.26-1.40 ns, skew 0.23 ns, insertion 4.55 ns
 011,clock-egress-fence,place,0.80,0.00,0.05,,,,egress storage fenced beside the hub: latest decoder sink 3.88 ns against 3.67 ns without; not adopted
 012,clock-planned-trees,cts,1.40,0.00,0.10,,,,planned trees: insertion 3.45 ns and skew 0.52 ns pass; gates read 1.18-1.31 ns before routing
 012,clock-planned-trees,route,1.41,0.00,0.10,3,0,,routed: gates 1.25-1.39 ns, insertion 3.46 ns, skew 0.48 ns; every clock figure passes
