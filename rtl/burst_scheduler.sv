@@ -381,7 +381,9 @@ module burst_scheduler (
   // ----------------------------------------------------------------
 
   // Changes close together are merged into one toggle. After a
-  // front-end reset everything is sent again.
+  // front-end reset everything is sent again, but only a full holdoff
+  // after the reset ends, because the front end ignores toggles until
+  // its synchronizer has filled and would lose a retune sent earlier.
   assign publish = holdoff == 6'd0 && !fe_reset
                    && (retune_pending || republish_pending
                        || channel != ctl_channel || rx_on != ctl_rx_on
@@ -423,6 +425,8 @@ module burst_scheduler (
         if (retune_pending) begin
           ctl_retune_toggle <= ~ctl_retune_toggle;
         end
+      end else if (fe_reset) begin
+        holdoff <= HOLDOFF;
       end else if (holdoff != 6'd0) begin
         holdoff <= holdoff - 6'd1;
       end
