@@ -82,11 +82,23 @@ class Case:
         self.drop_mode = 0
         self.tready_seed = seed
         self.figures = 0
-        self.fe_access = 0
+        self.access_cycles = 0
         self.minimum_drops = 0
         self.search_limit = 0
         self.tx_burst = 0
         self.time_ns = 0.0
+
+    # Zero inputs from the first clk_fe cycle after each fe reset. The
+    # first of them falls on the front end's reset synchronizer and is
+    # not counted by the decimator.
+    @property
+    def fe_access(self):
+        return self.access_cycles
+
+    @fe_access.setter
+    def fe_access(self, cycles):
+        self.access_cycles = cycles
+        self.modem.fe_restart_inputs = max(cycles - 1, 0)
 
     # Stimulus
     def command(self, op, data=0, aux=0):
@@ -744,6 +756,13 @@ def reset_fe():
         case.reset(RESET_FE, 0, 40)
 
     case.transmit(2, 60, 1, stop_transmission, abort=(0, "fe"))
+    case.wait_all()
+
+    # A reception started while that reset is still asserted. Its first
+    # retune reaches the radio only after the reset.
+    late_downlink = telegram(31, 1)
+    case.bursts(late_downlink, 1, bins=(30, 3), noise=600.0)
+    case.receive(1, 1, 120, 7, late_downlink)
     case.wait_all()
     case.send(config_read([DECIM, TX_GAP]))
     case.wait_all()

@@ -136,6 +136,7 @@ class Modem:
         self.fe_inputs_i = []
         self.fe_inputs_q = []
         self.decimated = []
+        self.fe_restart_inputs = 0
         self.active = None
         self.core_reset()
 
@@ -149,9 +150,12 @@ class Modem:
         self.detector = Detector()
 
     def fe_reset(self):
-        self.fe_inputs_i = []
-        self.fe_inputs_q = []
-        self.decimated = []
+        # Zero inputs that the radio gives right after the reset move the
+        # decimation phase, so they are kept as the decimator counts them
+        self.fe_inputs_i = [0] * self.fe_restart_inputs
+        self.fe_inputs_q = [0] * self.fe_restart_inputs
+        self.decimated = frontend.cic_decimate(self.fe_inputs_i, self.fe_inputs_q,
+                                               [1] * self.fe_restart_inputs, self.registers[0x01])
         self.emit_event(FE_RESET_ABORT)
 
     # Egress packets
