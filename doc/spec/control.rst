@@ -253,8 +253,12 @@ pending. A pending retune also inverts ctl_retune_toggle in that cycle.
 After an update the next one waits 64 cycles, about eight clk_fe cycles,
 so that the front end's synchronizer never sees two toggles merge.
 Changes within that time are merged into one update. Updates are held
-while the front end is in reset, and one update is sent when the reset
-ends, so that the front end takes the current values again.
+while the front end is in reset, and one update is sent 63 cycles after
+control sees the reset end, so that the front end takes the current
+values again. The front end ignores toggles until its synchronizer has
+filled, three clk_fe edges after its own reset ends, and an update sent
+earlier, with the retune of a schedule started during the reset, would be
+lost.
 
 3.4 Front-end reset
 ===================
@@ -269,8 +273,8 @@ not busy, so that the bursts already captured are reported, and then
 raises FE_RESET_ABORT and returns to idle. A window that is open when
 the reset starts receives no more samples, and capture drops it after
 its silence time. A schedule started while the front-end reset is
-asserted is not aborted. Its first retune is published after the reset
-ends, and its gap is counted from there.
+asserted is not aborted. Its first retune is published with the update
+that follows the reset (section 3.3), and its gap is counted from there.
 
 
 =======================
