@@ -356,7 +356,7 @@ START_REJECTED, and the running schedule goes on unchanged. A TX_START
 with no valid uploaded telegram also yields START_REJECTED. A start
 packet of the wrong length or with a bad field is BAD_PACKET, even while a
 schedule runs. A schedule started while the front-end reset is asserted
-goes on, and its first retune is sent when that reset ends. The stored
+goes on, and its first retune is sent 64 clk_core cycles after that reset ends, once the front end's synchronizers have filled. The stored
 telegram becomes invalid when the payload of a new upload starts and valid
 again when that upload ends whole, so a cut or wrong-length upload leaves
 no telegram to send. A valid telegram can be sent more than once.
