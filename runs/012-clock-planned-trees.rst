@@ -80,8 +80,26 @@ left. Marking the planned nets as clock nets was tried and taken back,
 because the estimate then read the trunk 0.1 ns faster than the routed
 layout, while the routed figures did not change.
 
-The margins are small: 40 ps on the insertion delay, 50 ps on the early
-arrival at the gates and 0.12 ns on the skew. At the tree stage the
+The same scripts on a second placement, from a newer synthesis whose
+hub came 43 um lower and whose trunk was 2,041 um long, gave the
+following routed figures. The gates then had only 30 ps to spare, and the
+tree stage's estimate of the skew was 0.59 ns.
+
+=============================  ================  ================
+Figure                         Tree stage        Routed
+=============================  ================  ================
+Arrival at the gates           1.17 to 1.29 ns   1.23 to 1.36 ns
+Insertion delay                3.33 ns           3.32 ns
+Skew                           0.59 ns           0.51 ns
+WNS, setup, slow corner        +0.54 ns          +0.92 ns
+Hold, fast corner              +0.10 ns          +0.10 ns
+=============================  ================  ================
+
+The margins are small: on the first placement 40 ps on the insertion
+delay, 50 ps on the early arrival at the gates and 0.12 ns on the skew.
+The gates' arrival follows the trunk's length, because the stage count
+is fixed, and the skew follows the regions' own spread, because the
+balance adds whole stages of about 0.25 ns. At the tree stage the
 estimate reads the gates 0.07 ns earlier than the routed layout, so the
 clock report there shows the early arrival at 1.18 ns, under the window,
 and only the routed figures pass. A third trunk stage would clear the
