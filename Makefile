@@ -176,7 +176,7 @@ SIGNOFF_THREADS := 8
 signoff: gds views
 	@status=0; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory d10 || status=1; \
 	exit $$status
 
