@@ -236,7 +236,6 @@ foreach gate $gate_cells {
   set name [string map {gate_ "" .u_cell ""} [get_full_name $gate]]
   plan_tree [get_full_name $gate]/GCLK $name 1
 }
-set_dont_touch [get_cells [array names planned]]
 
 # The two other clocks get the tree builder's own trees
 set tree_nets {}
@@ -303,6 +302,23 @@ foreach driver $region_drivers {
   }
   puts [format "balance: %-30s %d stages, latest sink %.3f ns" $driver $added $latest($driver)]
 }
+
+# Within a region the leaves near the gate come early. A leaf whose
+# latest sink lies more than a stage ahead of the design's latest gets
+# the stages it lacks in front of it, which bounds the skew by the
+# regions' far ends and not their near ones.
+estimate_parasitics -placement
+foreach leaf [lsort [array names planned -regexp {_leaf}]] {
+  set output [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
+  set stages [expr {int(($target - [latest_arrival [get_full_name [get_nets -of_objects $output]]]) / $delay_step)}]
+  lassign [[[ord::get_db_block] findInst $leaf] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    lappend delay_cells [insert_buffer -buffer_cell $delay_cell \
+      -load_pins [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] \
+      -location [list [expr {$x * $um}] [expr {$y * $um}]] -buffer_name clock_delay -net_name clock_delay]
+  }
+}
+set_dont_touch [get_cells [array names planned]]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
 }
