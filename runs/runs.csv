@@ -10,3 +10,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,clock-egress-fence,place,0.80,0.00,0.05,,,,egress storage fenced beside the hub: latest decoder sink 3.88 ns against 3.67 ns without; not adopted
 012,clock-planned-trees,cts,1.40,0.00,0.10,,,,planned trees: insertion 3.45 ns and skew 0.52 ns pass; gates read 1.18-1.31 ns before routing
 012,clock-planned-trees,route,1.41,0.00,0.10,3,0,,routed: gates 1.25-1.39 ns, insertion 3.46 ns, skew 0.48 ns; every clock figure passes
+013,clock-leaf-balance,route,1.42,0.00,0.10,2,0,,delay stages in front of early leaves: skew 0.48 to 0.28 ns; insertion 3.44 ns and gates 1.25-1.39 ns unchanged
