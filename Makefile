@@ -64,7 +64,7 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).def flow/cts.tcl $(LAYOUT_SCRIPTS
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).def flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).def flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).def $(BUILD)/eco/antenna.rpt flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).def flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
@@ -112,6 +112,13 @@ $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v &: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (tail -30 $(BUILD)/route/route.log; exit 1)
 	@grep -h "^global route:\|^detailed route:\|^worst slack\|^tns\|GRT-0096\|DRT-0199" $(BUILD)/route/route.log || true
+
+# Antenna check of the routed layout, whose misses the ECO mends
+$(BUILD)/eco/antenna.rpt: $(BUILD)/route/$(TOP).def flow/antenna.tcl $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	ANTENNA_DEF=$< ANTENNA_REPORT=$@ ANTENNA_MACRO_LEFS="$(SRAM_LEFS)" $(ANTENNA_CHECK) flow/antenna.tcl > $(@D)/antenna.log 2>&1 \
+	  || (tail -20 $(@D)/antenna.log; rm -f $@; exit 1)
+	@grep -h "^antenna:" $(@D)/antenna.log
 
 $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def &: $(BUILD)/eco/inputs.sha
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)

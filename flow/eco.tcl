@@ -16,18 +16,37 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # ==================================================================
 
 # Sign-off's antenna check does not count a diode's own gate area,
-# which the router's repair does, so nets that already have one diode
-# can still break the side-area ratio on met4. Each listed pin gets
-# the diodes that raise its limit above the ratio found, with one to
-# spare. The tie-off of capture buffer 1's port 1 select sits 411 um
-# below the macro, because no row fits between the macro and the core's
-# north edge, and its met4 wire needs the most.
+# which the router's repair does, so a net that already has a diode can
+# still break a ratio, most often the side-area ratio of a long met4
+# wire into an SRAM pin that no row stands near. Each pin that the
+# check of the routed layout lists gets the diodes that raise its limit
+# above the ratio found, with one to spare. A diode_2 adds 0.4347 um2
+# of diffusion, and the limits grow by 400 (side area) and 36 (area)
+# per um2 of it, up to 22.5 um2.
 set diode_master sky130_fd_sc_hd__diode_2
-set diode_pins {
-  u_capture.u_capture_buffer1.u_macro/csb1              50
-  u_capture.u_capture_buffer1.u_macro/din0[27]           2
-  u_capture.sample_register[16]$_DFFE_PP_/SCD            2
+set diode_area   0.4347
+set diode_limit  51
+set slope(side)  400.0
+set slope(area)  36.0
+
+set diodes_for [dict create]
+set report [open $build/eco/antenna.rpt]
+set pin ""
+set ratio 0.0
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    set pin [string map {\\ ""} $pin]
+  } elseif {[regexp {(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> ratio]} {
+  } elseif {[regexp {Required ratio:\s+([0-9.]+) \((\w+)[^)]*\) \(VIOLATED\)} $line -> limit kind]} {
+    set kind [expr {$kind eq "Side" ? "side" : "area"}]
+    set count [expr {int(ceil(($ratio - $limit) / ($slope($kind) * $diode_area))) + 1}]
+    set count [expr {min($count, $diode_limit)}]
+    if {![dict exists $diodes_for $pin] || [dict get $diodes_for $pin] < $count} {
+      dict set diodes_for $pin $count
+    }
+  }
 }
+close $report
 
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $diode_master]
@@ -43,7 +62,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set added 0
 set touched {}
-foreach {pin count} $diode_pins {
+foreach {pin count} $diodes_for {
   set separator [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
   if {$inst eq "NULL"} {
