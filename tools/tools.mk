@@ -8,6 +8,7 @@ FLOW_THREADS ?= 8
 SYNTHESIZE = SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
 LAYOUT     = laypnr -exit -no_init
 PICTURE    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+ANTENNA_CHECK = openroad -no_init -exit -threads $(FLOW_THREADS)
 CHECK_EARLY = signoff run signoff/fellhorn_mdm.toml --early
 
 export FLOW_HOOKS := $(CURDIR)/tools/hooks.tcl
