@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl  antenna diodes added on the routed database
+# eco.tcl  antenna and npc repairs on the routed database
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -91,6 +91,31 @@ foreach {pin count} $diodes_for {
   }
   lappend touched [$net getName]
 }
+# ==================================================================
+# npc spacing beside and2_0
+# ==================================================================
+
+# and2_0 next to some small cells (buf_1, clkbuf_1, o21ai_0, o21ai_1)
+# breaks npc.2, which only the kit's rule deck sees. and2_1 has the
+# same footprint and an npc shape that passes beside them, so every
+# and2_0 is swapped and its nets are routed again.
+set weak   [[ord::get_db] findMaster sky130_fd_sc_hd__and2_0]
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $weak} {
+    $inst swapMaster $strong
+    incr swapped
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "eco: $swapped and2_0 cells swapped to and2_1"
+
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
