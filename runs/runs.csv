@@ -11,3 +11,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,clock-planned-trees,cts,1.40,0.00,0.10,,,,planned trees: insertion 3.45 ns and skew 0.52 ns pass; gates read 1.18-1.31 ns before routing
 012,clock-planned-trees,route,1.41,0.00,0.10,3,0,,routed: gates 1.25-1.39 ns, insertion 3.46 ns, skew 0.48 ns; every clock figure passes
 013,clock-leaf-balance,route,1.42,0.00,0.10,2,0,,delay stages in front of early leaves: skew 0.48 to 0.28 ns; insertion 3.44 ns and gates 1.25-1.39 ns unchanged
+014,first-signoff,signoff,1.38,0.00,0.10,2,19,2159492,sign-off FAIL: 3 antenna nets (worst 10989 vs 2774 on met4); 19 npc.2; clock slew 252 ps at tt; gatesim final uplink_reject; insertion 4.55 ns
