@@ -221,7 +221,7 @@ $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$(TOP).png $(BUILD)/route/$(TOP).png
 
 .PHONY: early
-early: $(BUILD)/place/$(TOP).def
+early: $(BUILD)/place/$(TOP).def $(SRAM_LEFS)
 	$(CHECK_EARLY) $<
 include ci.mk
 include checks.mk

@@ -61,7 +61,8 @@ ci-placed:
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-place
 
-ci-early:
+# Sign-off reads the SRAM abstracts from the copies with gate area
+ci-early: $(SRAM_LEFS)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
 
 # ==================================================================
