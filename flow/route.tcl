@@ -17,12 +17,12 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 # The SRAM views give their inputs no gate area, so the antenna check
 # would pass long wires into them that break the rule in the GDS. Each
-# signal input gets the gate area of a small cell's input, here and in
-# the run-time LEF copies that sign-off reads.
+# input gets the gate area of a small cell's input, here and in the
+# run-time LEF copies that sign-off reads.
 set sram_gate_area 0.06
 foreach master $sram_masters {
   foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
       if {![$mterm hasDefaultAntennaModel]} {
         $mterm createDefaultAntennaModel
       }
