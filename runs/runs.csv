@@ -12,3 +12,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,clock-planned-trees,route,1.41,0.00,0.10,3,0,,routed: gates 1.25-1.39 ns, insertion 3.46 ns, skew 0.48 ns; every clock figure passes
 013,clock-leaf-balance,route,1.42,0.00,0.10,2,0,,delay stages in front of early leaves: skew 0.48 to 0.28 ns; insertion 3.44 ns and gates 1.25-1.39 ns unchanged
 014,first-signoff,signoff,1.38,0.00,0.10,2,19,2159492,sign-off FAIL: 3 antenna nets (worst 10989 vs 2774 on met4); 19 npc.2; clock slew 252 ps at tt; gatesim final uplink_reject; insertion 4.55 ns
+015,eco-signoff,signoff,1.26,0.00,0.10,2,0,2154863,sign-off FAIL on clocks only: slew 211 ps at tt on 1315 pins; antenna 0; npc.2 cleared by the and2_1 swap; IR 0.21%; insertion 3.32 ns
