@@ -513,16 +513,20 @@ below the southwest capture buffer and north to the centroid of the gates'
 clock pins, about 2,100 um in all. Its last stage drives the five gates
 and one root buffer for the ungated flops. Below each gate the regional
 tree is planned by the clock script rather than by the tree builder:
-leaves of up to 32 sinks, branches of eight leaves and roots of four
-branches beside the gate, with every buffer pulled halfway towards its
-driver and each SRAM clock pin on a leaf of its own. Each region is then
+leaves of up to 16 sinks, split again where their sinks spread over more
+than 400 um, branches of eight leaves and roots of four branches beside
+the gate, with every buffer pulled halfway towards its driver and each
+SRAM clock pin on a leaf of its own. The leaf size keeps the load of a
+leaf's clkbuf_16 near 100 fF, so that the clock pins stay under 150 ps
+of slew at the typical corner. Each region is then
 given delay stages at its root, and early leaves stages in front of them,
 until the regions meet within the skew. The tree builder only builds the
 clk_fe and clk_host trees. The decoder's tree is the deepest, because its
 far branches reach the survivor macros' read registers by the north edge,
 about 1.25 mm from the gate, and it sets the insertion delay. On the
-routed layout of run 013 the gates read 1.25 to 1.39 ns, the insertion
-delay 3.44 ns and the skew 0.28 ns.
+routed layout of run 016 the gates read 1.23 to 1.36 ns, the insertion
+delay 3.43 ns and the skew 0.30 ns, and the clock-pin slew at the typical
+corner is at most 119 ps.
 
 6.2 Region enables
 ==================

@@ -123,14 +123,21 @@ set_dont_touch [get_nets $trunk_nets]
 # regional trees
 # ==================================================================
 
-# Each region gets a planned tree below its gate: leaves of at most 32
+# Each region gets a planned tree below its gate: leaves of at most 16
 # sinks, branches of 8 leaves, and roots of 4 branches beside the gate.
 # The tree builder's own trees were two levels deeper, which took the
 # decoder's sinks to 4.3 ns.
 set tree_cell   sky130_fd_sc_hd__clkbuf_16
-set leaf_size   32
+set leaf_size   16
 set branch_size 8
 set root_size   4
+
+# A leaf of 30 sinks loads its clkbuf_16 with about 150 fF, which gives
+# 150 to 170 ps at the clock pins at the typical corner, where 150 ps
+# is allowed. Leaves of 16 sinks give about 120 ps. A leaf whose sinks
+# spread over more than 400 um (half perimeter) is split again, because
+# its wire alone sets the slew.
+set leaf_span   400
 
 # A buffer first stands at the centroid of its loads and is then moved
 # half the way toward its driver. That shortens the shared wires of the
@@ -138,19 +145,23 @@ set root_size   4
 set pull_share  0.5
 
 # Splits {pin x y} items into 2^levels groups of equal count, each time
-# across the longer side
-proc split_groups {items levels} {
-  if {$levels == 0 || [llength $items] < 2} {
+# across the longer side, and goes on halving any group whose half
+# perimeter exceeds span (in database units, 0 for no limit)
+proc split_groups {items levels {span 0}} {
+  if {[llength $items] < 2 || ($levels <= 0 && $span == 0)} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$levels <= 0 && $width + $height <= $span} {
+    return [list $items]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 $half-1] [expr {$levels - 1}]] \
-                 [split_groups [lrange $sorted $half end] [expr {$levels - 1}]]]
+  return [concat [split_groups [lrange $sorted 0 $half-1] [expr {$levels - 1}] $span] \
+                 [split_groups [lrange $sorted $half end] [expr {$levels - 1}] $span]]
 }
 
 # Puts one buffer in front of each group, at its centroid or at a given
@@ -193,7 +204,7 @@ proc pull_toward {driver share} {
 }
 
 proc plan_tree {driver name with_roots} {
-  global leaf_size branch_size root_size pull_share anchored
+  global leaf_size leaf_span branch_size root_size pull_share anchored dbu
   set items {}
   set macro_pins {}
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
@@ -207,7 +218,8 @@ proc plan_tree {driver name with_roots} {
 
   # An SRAM clock pin has a leaf of its own beside it, which stays there
   set leaf_levels [log2_ceil [expr {$sinks / double($leaf_size)}]]
-  set items [buffer_groups [split_groups $items $leaf_levels] ${name}_leaf]
+  set items [buffer_groups [split_groups $items $leaf_levels [expr {$leaf_span * $dbu}]] ${name}_leaf]
+  set leaves [expr {[llength $items] + [llength $macro_pins]}]
   foreach macro_pin $macro_pins {
     set leaf [lindex [buffer_groups [list [list $macro_pin]] ${name}_leaf] 0]
     set anchored([get_full_name [get_cells -of_objects [get_pins [lindex $leaf 0]]]]) 1
@@ -226,7 +238,7 @@ proc plan_tree {driver name with_roots} {
   pull_toward $driver $pull_share
 
   puts [format "tree: %-10s %5d sinks, %3d leaves, %2d branches, %d roots" $name $sinks \
-    [expr {1 << $leaf_levels}] [expr {$branch_levels > 0 ? 1 << $branch_levels : 0}] $roots]
+    $leaves [expr {$branch_levels > 0 ? 1 << $branch_levels : 0}] $roots]
 }
 
 # The ungated flops hang below their own root at the hub
