@@ -14,3 +14,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,first-signoff,signoff,1.38,0.00,0.10,2,19,2159492,sign-off FAIL: 3 antenna nets (worst 10989 vs 2774 on met4); 19 npc.2; clock slew 252 ps at tt; gatesim final uplink_reject; insertion 4.55 ns
 015,eco-signoff,signoff,1.26,0.00,0.10,2,0,2154863,sign-off FAIL on clocks only: slew 211 ps at tt on 1315 pins; antenna 0; npc.2 cleared by the and2_1 swap; IR 0.21%; insertion 3.32 ns
 016,clock-slew,signoff,1.16,0.00,0.09,5,,2170804,leaves of 16 sinks split again past 400 um: clock slew at tt 211 to 119 ps; insertion 3.43 ns and skew 0.30 ns; clocks slack electrical pass
+017,third-signoff,signoff,1.16,0.00,0.09,5,0,2170804,sign-off FAIL: antenna 1 net (telegram store clk1 tie-off) and record (cell area and power moved); clock slew 119 ps passes; DRC 0 and LVS pass
