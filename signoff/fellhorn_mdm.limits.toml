@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000                  # twice the planned 36,000 placed cells
+cells = 48000                  # planned size, three-lane synthesis at RTL freeze
 
 # corners
 [[corner]]
@@ -89,3 +89,8 @@ max = 80000
 [[goal]]
 figure = "bench_combine_word_cycles"
 max = 4
+
+# outline at 45% utilization, fixed at RTL freeze (2,720 x 1,708 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4650000
