@@ -15,6 +15,7 @@ export SYNTH_KEEP
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lef)
+CELL_VIEW := $(BUILD)/lib/sky130_fd_sc_hd.lef
 
 include tools/tools.mk
 
@@ -50,7 +51,7 @@ endef
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(stamp)
 
-LAYOUT_SCRIPTS := flow/setup.tcl tools/hooks.tcl $(SDC) $(SRAM_LIBS)
+LAYOUT_SCRIPTS := flow/setup.tcl tools/hooks.tcl $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_VIEW)
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
@@ -86,6 +87,14 @@ $(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
+# Run-time copy of the cell views in which the antenna diode has no
+# gate area. The router's checks would count it as gate beside its
+# diffusion and pass a net that sign-off, counting the diffusion alone,
+# fails.
+$(CELL_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	sed '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
+
 # ==================================================================
 # stages
 # ==================================================================
@@ -114,9 +123,9 @@ $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v &: $
 	@grep -h "^global route:\|^detailed route:\|^worst slack\|^tns\|GRT-0096\|DRT-0199" $(BUILD)/route/route.log || true
 
 # Antenna check of the routed layout, whose misses the ECO mends
-$(BUILD)/eco/antenna.rpt: $(BUILD)/route/$(TOP).def flow/antenna.tcl $(SRAM_LEFS)
+$(BUILD)/eco/antenna.rpt: $(BUILD)/route/$(TOP).def flow/antenna.tcl $(SRAM_LEFS) $(CELL_VIEW)
 	@mkdir -p $(@D)
-	ANTENNA_DEF=$< ANTENNA_REPORT=$@ ANTENNA_MACRO_LEFS="$(SRAM_LEFS)" $(ANTENNA_CHECK) flow/antenna.tcl > $(@D)/antenna.log 2>&1 \
+	ANTENNA_DEF=$< ANTENNA_REPORT=$@ ANTENNA_CELL_LEF=$(CELL_VIEW) ANTENNA_MACRO_LEFS="$(SRAM_LEFS)" $(ANTENNA_CHECK) flow/antenna.tcl > $(@D)/antenna.log 2>&1 \
 	  || (tail -20 $(@D)/antenna.log; rm -f $@; exit 1)
 	@grep -h "^antenna:" $(@D)/antenna.log
 

@@ -10,8 +10,25 @@ link_design $top
 set block [ord::get_db_block]
 
 # ==================================================================
-# outline from the synthesized area
+# outline
 # ==================================================================
+
+# The outline was fixed at RTL freeze, from the synthesized area at
+# 45% utilization and an aspect of 1.6. A later change of the netlist
+# moves the utilization, not the outline.
+set site_width 0.46
+set row_height 2.72
+set core_sites 5869
+set core_rows  620
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+
+# Margin between die and core, wide enough for the macro rings and
+# a whole number of sites and rows
+set margin_x 10.12
+set margin_y 10.88
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 # Utilization counts standard cells, taps and macros over the core.
 # Taps take about one site in every 2 x 14 um of row outside macros.
@@ -30,26 +47,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set utilization 0.45
-set aspect      1.6
 set tap_share   [expr {0.46 / (2.0 * $tap_distance)}]
-set core_area   [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+set core_area   [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / $core_area + $tap_share}]
 
-set site_width 0.46
-set row_height 2.72
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-
-# Margin between die and core, wide enough for the macro rings and
-# a whole number of sites and rows
-set margin_x 10.12
-set margin_y 10.88
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -115,19 +118,29 @@ set macro_gap      60.0
 set viterbi_gap   200.0
 set control_strip 100.0
 
+# Every macro has its port-1 pins on the sides that face the core's
+# edges. Those pins are tied off, and a tie cell far from its pin
+# reaches it over met4, which breaks the antenna rule with no diffusion
+# on the net. So each macro keeps a strip of rows, outside its halo,
+# between it and the core's edge, where its tie cells stand beside the
+# pins. The strip is 8 rows, because the row cutter drops a strip of
+# 6 rows as lower than the 14 um that it keeps.
+set tie_strip  21.76
+set edge_gap   [expr {$macro_halo + $tie_strip}]
+
 # capture buffer 0, southwest on the clock channel, port 0 north and east
 lassign [macro_size $capture0] width height
 set top_edge [top_edge_on_grid [expr {$core_bottom + $clock_channel + $height}] up]
-place_at $capture0 $core_left [expr {$top_edge - $height}] R180
+place_at $capture0 [expr {$core_left + $edge_gap}] [expr {$top_edge - $height}] R180
 
 # capture buffer 1, northwest, port 0 south and east
 lassign [macro_size $capture1] width height
-set top_edge [top_edge_on_grid $core_top down]
-place_at $capture1 $core_left [expr {$top_edge - $height}] MY
+set top_edge [top_edge_on_grid [expr {$core_top - $edge_gap}] down]
+place_at $capture1 [expr {$core_left + $edge_gap}] [expr {$top_edge - $height}] MY
 
 # survivors on the north edge east of the centre, Viterbi array between
 lassign [macro_size $survivor1] width height
-set top_edge [top_edge_on_grid $core_top down]
+set top_edge [top_edge_on_grid [expr {$core_top - $edge_gap}] down]
 set survivor1_left [expr {$core_right - $control_strip - $width}]
 place_at $survivor1 $survivor1_left [expr {$top_edge - $height}] R0
 set survivor0_left [expr {$survivor1_left - $viterbi_gap - $width}]
@@ -138,13 +151,13 @@ if {$survivor0_left < $core_left + $core_width / 2.0} {
 
 # telegram store in the southeast corner, port 0 north and west
 lassign [macro_size $telegram] width height
-set top_edge [top_edge_on_grid [expr {$core_bottom + $height}] up]
-set telegram_left [expr {$core_right - $width}]
+set top_edge [top_edge_on_grid [expr {$core_bottom + $edge_gap + $height}] up]
+set telegram_left [expr {$core_right - $edge_gap - $width}]
 place_at $telegram $telegram_left [expr {$top_edge - $height}] MX
 
 # LLR store on the south edge west of the telegram store, port 0 north and west
 lassign [macro_size $llr] width height
-set top_edge [top_edge_on_grid [expr {$core_bottom + $height}] up]
+set top_edge [top_edge_on_grid [expr {$core_bottom + $edge_gap + $height}] up]
 place_at $llr [expr {$telegram_left - $macro_gap - $width}] [expr {$top_edge - $height}] MX
 
 # ==================================================================
@@ -153,7 +166,6 @@ place_at $llr [expr {$telegram_left - $macro_gap - $width}] [expr {$top_edge - $
 
 # Rows keep 10 um from every macro for its supply ring and pin access.
 # Pieces narrower or lower than 14 um would get no tap, so they go.
-set macro_halo 10.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14 -row_min_height 14
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
@@ -181,9 +193,10 @@ set high [expr {[[$survivor0 getBBox] xMin] / 1000.0 - $macro_halo}]
 set low  [expr {$high - 100.0}]
 set_io_pin_constraint -pin_names [get_ports mcu_*] -region top:$low-$high
 
-# clk_core near the southwest corner, test and reset pins beside it
-set_io_pin_constraint -pin_names [get_ports clk_core] -region bottom:20-40
-set_io_pin_constraint -pin_names $pins_test -region bottom:50-[expr {[[$capture0 getBBox] xMax] / 1000.0}]
+# clk_core near the southwest corner, under capture buffer 0, so that
+# the trunk starts in the channel below it. Test and reset pins follow.
+set_io_pin_constraint -pin_names [get_ports clk_core] -region bottom:60-80
+set_io_pin_constraint -pin_names $pins_test -region bottom:100-[expr {[[$capture0 getBBox] xMax] / 1000.0}]
 
 place_pins -hor_layers met3 -ver_layers met2
 

@@ -80,6 +80,82 @@ detailed_placement
 check_placement -verbose
 
 # ==================================================================
+# tie cells beside the macros
+# ==================================================================
+
+# Each tie cell that drives only pins of one macro is put in the row
+# strip beside its pins, just outside the macro's halo, and fixed, so
+# that its net stays a short stub below met4. The legalizer takes it to
+# the nearest free site.
+set tie_reach 12.0
+set dbu [$block getDefUnits]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tie_master} {
+    continue
+  }
+  set macro ""
+  set pin_x 0.0
+  set pin_y 0.0
+  set pins 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {$sink eq $output} {
+        continue
+      }
+      set owner [$sink getInst]
+      if {![[$owner getMaster] isBlock] || ($macro ne "" && $owner ne $macro)} {
+        set macro NONE
+        break
+      }
+      set macro $owner
+      set box [$sink getBBox]
+      set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr pins
+    }
+  }
+  if {$macro eq "" || $macro eq "NONE"} {
+    continue
+  }
+  set pin_x [expr {$pin_x / $pins}]
+  set pin_y [expr {$pin_y / $pins}]
+
+  # out of the macro through the side nearest the pins
+  set box [$macro getBBox]
+  set step [expr {int(($macro_halo + 1.5) * $dbu)}]
+  set sides [list \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step}] $pin_y] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $step}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $step}]]]
+  lassign [lindex [lsort -real -index 0 $sides] 0] depth x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  lappend ties [list $inst $pin_x $pin_y]
+}
+detailed_placement
+
+set longest 0.0
+foreach tie $ties {
+  lassign $tie inst pin_x pin_y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) / $dbu}]
+  set longest [expr {max($longest, $distance)}]
+  if {$distance > $macro_halo + $tie_reach} {
+    puts [format "ties: %s stands %.1f um from its pin" [$inst getName] $distance]
+  }
+}
+puts [format "ties: %d tie cells beside macro pins, the farthest %.1f um away" [llength $ties] $longest]
+check_placement -verbose
+
+# ==================================================================
 # reports at the slow corner
 # ==================================================================
 

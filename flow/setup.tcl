@@ -42,10 +42,12 @@ foreach corner {ss ff} {
   }
 }
 
+# Run-time copies of the views under build/lib count antennas as
+# sign-off does: SRAM inputs have a gate area, the diode has none.
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $build/lib/sky130_fd_sc_hd.lef
 foreach master $sram_masters {
-  read_lef $kit/sky130_sram_macros/lef/$master.lef
+  read_lef $build/lib/$master.lef
 }
 
 # ==================================================================
@@ -72,6 +74,7 @@ set tap_master    sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance  14
 set signal_layers met1-met4
 set tie_master    sky130_fd_sc_hd__conb_1
+set macro_halo    10.0
 
 # ==================================================================
 # stage hooks

@@ -18,11 +18,12 @@ UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
+DIE = (2719.98, 1708.16)
 MACRO_GAP = 60.0
 ROW_MIN = 14.0
 CLOCK_CHANNEL = (95.0, 115.0)
 CLOCK_PIN_REACH = 150.0
-EDGE_REACH = 14.0
+EDGE_REACH = 40.0
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 SUPPLY_LAYERS = ["met1", "met4", "met5"]
 
@@ -304,6 +305,8 @@ def check_outline(floorplan, placed, cells):
     info("outline", f"die {width:.1f} x {height:.1f} um, aspect {aspect:.3f}")
     if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
         fail("outline", f"aspect {aspect:.3f}, target {ASPECT} within {ASPECT_TOLERANCE:.0%}")
+    if abs(width - DIE[0]) > 0.005 or abs(height - DIE[1]) > 0.005:
+        fail("outline", f"die {width:.2f} x {height:.2f} um, frozen at {DIE[0]:.2f} x {DIE[1]:.2f} um")
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     for stage, design in (("floorplan", floorplan), ("placed", placed)):
@@ -482,8 +485,7 @@ def check_layers(design, flow, limits):
 def check_settings(flow):
     text = open(os.path.join(flow, "floorplan.tcl")).read()
     settings = {
-        "utilization":   (r"set\s+utilization\s+([\d.]+)", UTILIZATION),
-        "aspect":        (r"set\s+aspect\s+([\d.]+)", ASPECT),
+        "tie_strip":     (r"set\s+tie_strip\s+([\d.]+)", 21.76),
         "macro_gap":     (r"set\s+macro_gap\s+([\d.]+)", MACRO_GAP),
         "clock_channel": (r"set\s+clock_channel\s+([\d.]+)", 100.0),
         "row_min_width": (r"cut_rows[^\n]*-row_min_width\s+([\d.]+)", ROW_MIN),
