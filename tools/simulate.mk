@@ -13,3 +13,32 @@ SIMULATE_CELLS  = -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(KIT_VERILOG)/primit
 
 export SIMULATE
 export SIMULATE_CELLS
+
+# ==================================================================
+# register start states
+# ==================================================================
+
+# RTL runs hold the design in two states from the start value of each
+# state below. A netlist stays in four states, and only the sequential
+# tables of the cell models (flops, latches, clock gates) take the
+# start value, so its memories start unknown.
+# Two runs of two threads each go side by side.
+START_BENCH   = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top
+START_JOBS   := 2
+START_STATES := zeros ones seed1 seed2 seed3
+
+START_RTL_zeros := --two-state=0 --two-state-module $(TOP)
+START_RTL_ones  := --two-state=1 --two-state-module $(TOP)
+START_RTL_seed1 := --two-state=random:1 --two-state-module $(TOP)
+START_RTL_seed2 := --two-state=random:2 --two-state-module $(TOP)
+START_RTL_seed3 := --two-state=random:3 --two-state-module $(TOP)
+
+START_NETLIST_zeros := -initreg 0
+START_NETLIST_ones  := -initreg 1
+START_NETLIST_seed1 := -initreg random:1
+START_NETLIST_seed2 := -initreg random:2
+START_NETLIST_seed3 := -initreg random:3
+
+export START_BENCH START_JOBS START_STATES
+export START_RTL_zeros START_RTL_ones START_RTL_seed1 START_RTL_seed2 START_RTL_seed3
+export START_NETLIST_zeros START_NETLIST_ones START_NETLIST_seed1 START_NETLIST_seed2 START_NETLIST_seed3
