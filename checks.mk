@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# checks.mk  scan, reset, clock and utilization checks
+# checks.mk  scan, reset, start-state, clock and utilization checks
 # ------------------------------------------------------------------
 
 include tools/simulate.mk
@@ -14,12 +14,13 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).v)
 # The latest stage that has been built
 latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(stage)/$(TOP).$(1)))),$(BUILD)/place/$(TOP).$(1))
 
-.PHONY: checks scan-check x-check clock-report util-check
-.PHONY: checks-fault scan-check-fault x-check-fault clock-report-fault util-check-fault
+.PHONY: checks scan-check x-check start-states clock-report util-check idle-clocks
+.PHONY: checks-fault scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault
+.PHONY: start-states-rtl start-states-netlist
 
-checks: scan-check x-check clock-report util-check
+checks: scan-check x-check start-states clock-report util-check idle-clocks
 
-checks-fault: scan-check-fault x-check-fault clock-report-fault util-check-fault
+checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure
@@ -65,6 +66,41 @@ x-check-fault:
 	$(call expect_failure,sh scripts/xcheck.sh $(CHECKS)/xcheck-fault $(CHECKS)/xcheck-fault/rtl,x-check)
 
 # ==================================================================
+# register start states
+# ==================================================================
+
+# Every bench run of tb/runs.txt from all zeros, all ones and three
+# seeded random starts of the registers, on the RTL and on a netlist.
+# A register without reset whose start value reaches a port fails some
+# of these runs, which neither the RTL runs from their fixed start nor
+# the equivalence proofs can show.
+START_RTL     ?= $(RTL)
+START_NETLIST ?= $(BUILD)/final/$(TOP).v
+
+start_states = START_TOP=$(TOP)_tb START_RUNS=tb/runs.txt sh scripts/start_states.sh $(1) $(2)
+start_rtl     = $(call start_states,$(CHECKS)/start/rtl,RTL) $(BENCH_MODELS) $(START_RTL) tb/$(TOP)_tb.sv
+start_netlist = $(call start_states,$(CHECKS)/start/netlist,NETLIST) $(SIMULATE_CELLS) $(SRAM_MODELS) $(START_NETLIST) \
+	tb/$(TOP)_tb.sv
+
+start-states:
+	@status=0; \
+	$(start_rtl) || status=1; \
+	$(start_netlist) || status=1; \
+	exit $$status
+
+start-states-rtl:
+	@$(start_rtl)
+
+start-states-netlist:
+	@$(start_netlist)
+
+start-states-fault:
+	@mkdir -p $(CHECKS)/start-fault
+	python3 tests/startstate/unreset_track_gain.py --rtl rtl --output $(CHECKS)/start-fault/rtl
+	$(call expect_failure,$(call start_states,$(CHECKS)/start-fault/runs,RTL) $(BENCH_MODELS) $(CHECKS)/start-fault/rtl/*.sv \
+	  tb/$(TOP)_tb.sv,start-states)
+
+# ==================================================================
 # clock targets
 # ==================================================================
 
@@ -99,3 +135,30 @@ util-check-fault:
 	@mkdir -p $(CHECKS)/util-fault
 	python3 tests/utilization/crowded_core.py --floorplan $(UTIL_FLOORPLAN) --output $(CHECKS)/util-fault/$(TOP).def
 	$(call expect_failure,python3 scripts/utilization.py --floorplan $(CHECKS)/util-fault/$(TOP).def --lef $(CELL_LEF),util-check)
+
+# ==================================================================
+# region clocks in idle spans
+# ==================================================================
+
+# The testbench counts the gated clocks only when it is built with
+# IDLE_CLOCK_CHECK, because sign-off's runs must stay at the ports.
+IDLE_RUNS := workload idle
+
+idle_clocks = rm -rf $(2) && mkdir -p $(2) \
+	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal -DIDLE_CLOCK_CHECK \
+	     -Mdir $(2)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
+	&& status=0; for run in $(IDLE_RUNS); do \
+	     $(2)/bench +test=$$run > $(2)/$$run.log 2>&1; grep "^BENCH" $(2)/$$run.log; \
+	     grep -q "^BENCH PASS" $(2)/$$run.log || status=1; \
+	   done; exit $$status
+
+idle-clocks:
+	@$(call idle_clocks,$(RTL),$(CHECKS)/idle)
+
+# A transmit clock that never stops must fail the check
+idle-clocks-fault:
+	@rm -rf $(CHECKS)/idle-fault && mkdir -p $(CHECKS)/idle-fault/rtl
+	cp $(RTL) $(CHECKS)/idle-fault/rtl/
+	sed -i 's/assign transmit_next *= transmit_busy |/assign transmit_next = 1'"'"'b1 |/' $(CHECKS)/idle-fault/rtl/clock_controller.sv
+	grep -q "transmit_next = 1'b1" $(CHECKS)/idle-fault/rtl/clock_controller.sv
+	$(call expect_failure,($(call idle_clocks,$(addprefix $(CHECKS)/idle-fault/,$(RTL)),$(CHECKS)/idle-fault/bench)),idle-clocks)

@@ -7,7 +7,8 @@ SIGNOFF_CORES  ?=
 SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
-CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault
+CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-start-states \
+            ci-start-states-fault
 
 .PHONY: ci $(CI_STEPS)
 
@@ -76,3 +77,13 @@ ci-floorplan:
 ci-floorplan-fault:
 	python3 tests/floorplan/misplaced.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def \
 	  --output $(CI_LOG)/misplaced.def
+
+# ==================================================================
+# register start states of the RTL
+# ==================================================================
+
+ci-start-states:
+	$(MAKE) --no-print-directory start-states-rtl
+
+ci-start-states-fault:
+	$(MAKE) --no-print-directory start-states-fault

@@ -101,7 +101,8 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=reset_fe"
+      "+test=reset_fe",
+      "+test=idle"
     ],
     "timescale": "1ns/1ps"
   },

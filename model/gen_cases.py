@@ -31,6 +31,7 @@ OP_EXPECT_PINS = 0x09
 OP_WAIT_RADIO = 0x0A
 OP_WAIT_IRQ = 0x0B
 OP_RESET_TIMED = 0x0C
+OP_EXPECT_IDLE = 0x0D
 OP_END = 0x0F
 
 RESET_CORE = 0
@@ -41,6 +42,14 @@ TREADY_ALWAYS = 0
 TREADY_RANDOM = 1
 TREADY_LOW = 2
 TREADY_UNTIL = 3
+
+# regions of the gated clocks
+CAPTURE = 0x01
+CORRELATOR = 0x02
+DETECTOR = 0x04
+DECODER = 0x08
+TRANSMIT = 0x10
+ALL_REGIONS = 0x1F
 
 FE_PERIOD_NS = 102.56
 CORE_PERIOD_NS = 12.82
@@ -117,6 +126,11 @@ class Case:
 
     def wait_cycles(self, cycles):
         self.command(OP_WAIT_CYCLES, cycles)
+        self.time_ns += cycles * HOST_PERIOD_NS
+
+    def expect_idle(self, regions, cycles):
+        """No clock edge in `regions` for the next `cycles` clk_host cycles."""
+        self.command(OP_EXPECT_IDLE, cycles, regions)
         self.time_ns += cycles * HOST_PERIOD_NS
 
     def wait_radio(self, count=None):
@@ -280,7 +294,15 @@ def workload():
     case.send(telegram_upload(uplink))
     downlink = telegram(2, 20)
     case.bursts(downlink, 4, bins=(0, 64), noise=800.0)
-    case.receive(4, 20, 10, 37, downlink)
+
+    # Each report reaches the host about 16,000 cycles before the next
+    # window closes. Search, detection and combining are idle until then,
+    # and transmit stays idle with its telegram stored.
+    def between_bursts():
+        case.wait_all()
+        case.expect_idle(CORRELATOR | DETECTOR | DECODER | TRANSMIT, 3000)
+
+    case.receive(4, 20, 10, 37, downlink, hooks={(k, "after"): between_bursts for k in range(3)})
     case.wait_all()
 
     case.transmit(2, 100, 5)
@@ -477,6 +499,18 @@ def same_word():
         raise SystemExit("same_word: a faint burst is not found")
     if max(abs(llr) for burst in result["results"] for llr in burst["llrs"]) >= 16:
         raise SystemExit("same_word: the faint bursts give large LLRs")
+    case.wait_all()
+
+    # Three bursts of a 34-byte telegram leave most of the LLR store at
+    # zero, so that many path metrics tie. The decisions of step 192, made
+    # after the array has waited for the first traceback, then turn on that
+    # step's own branch differences alone.
+    case.configure([(LLR_SHIFT, 13)])
+    sparse = telegram(3, 34)
+    case.bursts(sparse, 3, bins=(40, 3), noise=600.0)
+    result = case.receive(3, 34, 203, 9, sparse, check=False)
+    if not all(burst["found"] and not burst["erased"] for burst in result["results"]):
+        raise SystemExit("same_word: a burst of the sparse telegram is lost")
     case.wait_all()
     return case
 
@@ -782,6 +816,22 @@ def reset_fe():
     return case
 
 
+def idle():
+    # After reset and configuration every region waits with its clock
+    # stopped, long enough to estimate the idle power.
+    case = Case("idle", seed=121, tx_gap=2000)
+    case.configure([(DECIM, 2), (RX_GAP, 80000), (TX_GAP, 2000), (IRQ_ENABLE, 7), (SEARCH_FIRST, 0),
+                    (SEARCH_COUNT, 64), (DETECT_THRESHOLD, 12), (JAM_THRESHOLD, 32), (LLR_SHIFT, 13),
+                    (TRACK_GAIN, 1)])
+    case.send(config_read([DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, SEARCH_COUNT, JAM_THRESHOLD]))
+    case.wait_all()
+    case.wait_cycles(100)
+    case.expect_pins(0, 0)
+    case.expect_idle(ALL_REGIONS, 64000)
+    case.expect_pins(0, 0)
+    return case
+
+
 def service():
     case = Case("service", seed=111, d=10, hold=64, rx_gap=80000)
     case.figures = 1
@@ -805,6 +855,7 @@ RUNS = {
     "reset_core": reset_core,
     "reset_host": reset_host,
     "reset_fe": reset_fe,
+    "idle": idle,
 }
 
 LONG_RUNS = {

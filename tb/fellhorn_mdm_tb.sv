@@ -29,6 +29,7 @@ module fellhorn_mdm_tb;
   localparam logic [7:0] OP_WAIT_RADIO    = 8'h0A;
   localparam logic [7:0] OP_WAIT_IRQ      = 8'h0B;
   localparam logic [7:0] OP_RESET_TIMED   = 8'h0C;
+  localparam logic [7:0] OP_EXPECT_IDLE   = 8'h0D;
   localparam logic [7:0] OP_END           = 8'h0F;
 
   localparam logic [15:0] FLAG_LAST      = 16'h0001;
@@ -48,6 +49,7 @@ module fellhorn_mdm_tb;
   localparam int DRAIN_CYCLES       = 4000;
   localparam int CHANNEL_LEAD       = 12;
   localparam int ERROR_LIMIT        = 8;
+  localparam int REGIONS            = 5;
 
   // ------------------------------------------------------------------
   // Ports of the design
@@ -207,6 +209,12 @@ module fellhorn_mdm_tb;
   logic        finishing;
   int          drain_count;
   int          ingress_stalls;
+
+  // idle spans of the region clocks
+  logic [REGIONS-1:0] idle_regions;
+  real                idle_from_ns;
+  int                 region_edges       [REGIONS] = '{default: 0};
+  int                 region_edges_start [REGIONS];
 
   // receive segments
   int          segments_started;
@@ -653,6 +661,7 @@ module fellhorn_mdm_tb;
       finishing          = 1'b0;
       drain_count        = 0;
       ingress_stalls     = 0;
+      idle_regions       = '0;
       tready_mode        = 0;
       tready_limit       = 0;
       core_reset_request <= 1'b0;
@@ -753,6 +762,24 @@ module fellhorn_mdm_tb;
               host_s_axis_tvalid <= 1'b0;
               if (segments_done >= int'(command[31:0]))
                 command_index++;
+            end
+            OP_EXPECT_IDLE: begin
+              host_s_axis_tvalid <= 1'b0;
+              if (!waiting) begin
+                waiting      = 1'b1;
+                wait_count   = int'(command[31:0]);
+                idle_regions = command[32 +: REGIONS];
+                idle_from_ns = $realtime;
+                for (int region = 0; region < REGIONS; region++)
+                  region_edges_start[region] = region_edges[region];
+              end else if (wait_count > 0) begin
+                wait_count--;
+              end else begin
+                idle_span_done();
+                waiting      = 1'b0;
+                idle_regions = '0;
+                command_index++;
+              end
             end
             OP_WAIT_STARTED: begin
               host_s_axis_tvalid <= 1'b0;
@@ -876,6 +903,51 @@ module fellhorn_mdm_tb;
       $display("BENCH FAIL %0d errors", error_count);
     end
     $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Region clocks in idle spans
+  // ------------------------------------------------------------------
+
+  function automatic string region_name(input int region);
+    case (region)
+      0:       return "capture";
+      1:       return "correlator";
+      2:       return "detector";
+      3:       return "decoder";
+      default: return "transmit";
+    endcase
+  endfunction
+
+`ifdef IDLE_CLOCK_CHECK
+  // The gated clocks have no port, so this count reads them inside the
+  // design. Sign-off builds the bench without it, because its runs must
+  // stay at the ports and also run on netlists that lack these nets.
+  localparam string CLOCK_COUNT = "region clocks counted";
+
+  logic [REGIONS-1:0] region_clock;
+
+  assign region_clock = {dut.gclk_transmit, dut.gclk_decoder, dut.gclk_detector, dut.gclk_correlator,
+                         dut.gclk_capture};
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_region_edges
+    always @(posedge region_clock[region])
+      region_edges[region]++;
+  end
+`else
+  localparam string CLOCK_COUNT = "region clocks not counted, built without IDLE_CLOCK_CHECK";
+`endif
+
+  task automatic idle_span_done;
+    int edges;
+    for (int region = 0; region < REGIONS; region++) begin
+      edges = region_edges[region] - region_edges_start[region];
+      if (idle_regions[region] && edges != 0)
+        fail($sformatf("the %s clock ticked %0d times in the idle span from %0.0f ns", region_name(region), edges,
+                       idle_from_ns));
+    end
+    $display("idle span of regions %05b from %0.0f ns to %0.0f ns, %s", idle_regions, idle_from_ns, $realtime,
+             CLOCK_COUNT);
   endtask
 
   // ------------------------------------------------------------------
