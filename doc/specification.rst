@@ -10,8 +10,8 @@ decodes the telegram. In the uplink it encodes, interleaves and
 GMSK-modulates a telegram into bursts on hopped carriers.
 
 The block is built in sky130 with the sky130_fd_sc_hd library at 78.0 MHz,
-as one flat level named ``fellhorn_mdm`` with six SRAM macros and a target
-of about 36,000 standard cells. The ports, packets and registers are
+as one flat level named ``fellhorn_mdm`` with six SRAM macros and about
+48,000 standard cells. The ports, packets and registers are
 specified in the Fellhorn-MDM Interface document. The bit-exact behaviour
 of each unit is given in the unit sections (Front End, Capture,
 Correlator Bank, Detector, Decoder, Transmit and Control).
@@ -717,11 +717,40 @@ The estimate left out the egress FIFO, whose 2,112 storage flops and read
 registers make up most of the host bridge. The synthesis has 9,544 flops,
 7,790 of them on clk_core, so at most 1,168 clk_core flops may stay
 ungated, which confirms that the FIFO storage must be gated (section
-6.3). LANES is set within 3 to 6 to come nearest 36,000 placed cells, and
-the search must still fit the gap at that value. The first synthesis at
-LANES = 4 gave 51,063 cells, about 2,300 cells per lane, so LANES = 3
-comes nearest, and its search of 76,064 cycles fits the gap. The
-synthesized count is capped at 72,000 cells.
+6.3). LANES is set within 3 to 6 to come nearest the first estimate of
+36,000 placed cells, and the search must still fit the gap at that value.
+The first synthesis at LANES = 4 gave 51,063 cells, about 2,300 cells per
+lane, so LANES = 3, the least that the range allows, comes nearest, and
+its search of 76,064 cycles fits the gap. The planned size is therefore
+corrected to 48,000 cells, the three-lane synthesis, and the synthesized
+count may reach 1.5 times that, 72,000 cells.
+
+The layout stages add cells to the synthesized netlist. The table below
+gives the count after each stage of the signed-off layout, without taps
+and fill, as ``scripts/cell_growth.py`` reads it from the saved DEFs.
+
+==============  =======  ==================================================
+Stage           Cells    Added by
+==============  =======  ==================================================
+synthesis       48,472
+floorplan       48,472   scan flops replace flops one for one
+placement       66,661   17,123 repair buffers, 146 port buffers, 4,084
+                         cells of logic rebuilt by timing repair (3,164
+                         removed)
+clock tree      67,729   1,081 clock buffers, 1,953 repair buffers, 7 hold
+                         buffers (1,973 removed)
+routing         67,801   18 hold buffers, 15 antenna diodes, 39 others
+ECO, final      67,801   no cells, 481 cells resized
+==============  =======  ==================================================
+
+Most of the growth comes from the slew limit of 0.5 ns that the
+constraints set over the whole design at the slow corner, which they do
+for the SRAMs' address and mask pins because a limit cannot be set on a
+pin. Placement buffers about 8,300 nets once each and the scan enable's
+tree takes about 1,300 buffers. With the cells' own 1.5 ns limit the
+placed count falls to about 51,600, but the clock insertion delay then
+rises to 3.53 to 3.65 ns against the 3.5 ns target, so the limit stays
+(Run Records, run 020).
 
 
 =======================
@@ -739,17 +768,19 @@ them.
 ================  ==========================================================
 Run               Case and checks
 ================  ==========================================================
-workload          a 4-burst reception with a full 64-bin search, an upload
-                  and a 2-burst transmission, interrupt and wake pins, the
-                  figures search_cycles and combine_word_cycles, activity
-                  for power
+workload          a 4-burst reception with a full 64-bin search, search,
+                  detection, decoder and transmit idle between bursts, an
+                  upload and a 2-burst transmission, interrupt and wake
+                  pins, the figures search_cycles and combine_word_cycles,
+                  activity for power
 config            reset values and writes of every register, one bad word
                   per packet, write 1 to clear, empty and bad packets,
                   header-only and wrong-length uploads
 uplink_reject     uploads and starts during a transmission and during a
                   reception, configuration packets in between
 same_word         bursts that repeat coded bits, back-to-back updates of one
-                  LLR word
+                  LLR word, a sparse store whose decisions after the first
+                  traceback rest on their own step's branch differences
 missing_jammed    a missing and a jammed burst in eight, erasure and
                   tracker coasting
 overrun           a 36-bin search with a 64-cycle gap, overrun flag and
@@ -762,6 +793,8 @@ reset_host        host reset in the middle of a report and an upload, the
                   receive path goes on, the first packet after release
 reset_fe          front-end reset inside a window, FE_RESET_ABORT, transmit
                   and receive after release
+idle              every region idle for 2 ms after reset and configuration,
+                  activity for the idle power
 ================  ==========================================================
 
 The workload run prints ``FIGURE search_cycles N``, the largest number of
