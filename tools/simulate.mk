@@ -14,6 +14,10 @@ SIMULATE_CELLS  = -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(KIT_VERILOG)/primit
 export SIMULATE
 export SIMULATE_CELLS
 
+# Activity of a run as SAIF, for power: the file, then the design's
+# instance in the testbench
+SIMULATE_ACTIVITY = --activity $(1) --activity-scope $(2)
+
 # ==================================================================
 # register start states
 # ==================================================================
