@@ -152,47 +152,28 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream.py
 	  > $(BUILD)/final/stream.log 2>&1 || (tail -20 $(BUILD)/final/stream.log; exit 1)
 	@grep -h "^stream:" $(BUILD)/final/stream.log
 
-# ==================================================================
-# hand-off views
-# ==================================================================
-
-# Timing views are written from copies of the constraints without the
-# input drivers, whose cell would be counted into every arc of the
-# view. The SDC of each mode is written from the full constraints.
-HANDOFF := $(BUILD)/handoff
-VIEW_CONSTRAINTS := $(HANDOFF)/constraints
-
-$(VIEW_CONSTRAINTS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell /d' $< > $@
-
-view = BUILD_DIR=$(BUILD) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_OUTPUTS="$(4)" \
-	$(LAYOUT) flow/views.tcl > $(HANDOFF)/views_$(1)_$(2)_$(5).log 2>&1 || (tail -20 $(HANDOFF)/views_$(1)_$(2)_$(5).log; exit 1)
-
-views: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds flow/views.tcl $(foreach sdc,$(SDC),$(VIEW_CONSTRAINTS)/$(notdir $(sdc)))
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
-	$(call view,ss,func,$(VIEW_CONSTRAINTS)/func.sdc,spef lib lef,view)
-	$(call view,tt,func,$(VIEW_CONSTRAINTS)/func.sdc,spef lib,view)
-	$(call view,ff,func,$(VIEW_CONSTRAINTS)/func.sdc,spef lib,view)
-	$(call view,ss,func,constraints/func.sdc,sdc,sdc)
-	$(call view,ss,shift,constraints/shift.sdc,sdc,sdc)
-	@ls -1 $(HANDOFF)
+include views.mk
 
 # ==================================================================
 # sign-off
 # ==================================================================
 
 SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS   :=
 
 .PHONY: signoff test d10
 
-# The whole sign-off run, then the project's own checks. Every step
-# runs even after one has failed, so that a run shows all its misses.
-signoff: gds views
+# The whole sign-off run, with the hand-off views built beside it,
+# then the project's own checks. Sign-off reads none of the views.
+# Every step runs even after one has failed, so that a run shows all
+# its misses.
+signoff: gds
 	@status=0; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	mkdir -p $(BUILD)/handoff; \
+	$(MAKE) --no-print-directory views > $(BUILD)/handoff/views.log 2>&1 & views=$$!; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
+	$(MAKE) --no-print-directory -k checks views-check || status=1; \
 	$(MAKE) --no-print-directory d10 || status=1; \
 	exit $$status
 

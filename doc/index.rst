@@ -9,6 +9,7 @@ The documents of the Fellhorn-MDM modem block are listed below.
 
    specification
    interface
+   integration
    spec/frontend
    spec/capture
    spec/correlator

@@ -8,11 +8,12 @@
 
 set top     fellhorn_mdm
 set build   $::env(BUILD_DIR)
+set handoff $::env(VIEW_HANDOFF)
+set work    $::env(VIEW_WORK)
 set corner  $::env(VIEW_CORNER)
 set mode    $::env(VIEW_MODE)
 set sdc     $::env(VIEW_SDC)
 set outputs $::env(VIEW_OUTPUTS)
-set handoff $build/handoff
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -22,12 +23,19 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set library_corner(ss) ss_100C_1v60
 set library_corner(tt) tt_025C_1v80
 set library_corner(ff) ff_n40C_1v95
-set role_of(ss) slow
-set role_of(tt) typical
-set role_of(ff) fast
-set rules_of(ss)   max
-set rules_of(tt)   nom
-set rules_of(ff)   min
+set role_of(ss)  slow
+set role_of(tt)  typical
+set role_of(ff)  fast
+set rules_of(ss) max
+set rules_of(tt) nom
+set rules_of(ff) min
+
+set fill_masters {
+  sky130_fd_sc_hd__fill_8
+  sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_1
+}
 
 # ==================================================================
 # libraries and design
@@ -39,10 +47,36 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 }
 read_db $build/final/$top.odb
 
-# The SDC picks the SRAM derate by the corner's role.
-set ::env(SIGNOFF_ROLE) $role_of($corner)
-set ::clock_tree_built 1
-read_sdc $sdc
+# ==================================================================
+# abstract, outline and netlists
+# ==================================================================
+
+# The abstract is written with every used layer closed over the die.
+# Its obstructions are redrawn afterwards, so that the signal pins at
+# the edge stay open.
+if {"lef" in $outputs} {
+  write_abstract_lef -bloat_occupied_layers $work/$top.written.lef
+
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  set um    [expr {double([$block getDbUnitsPerMicron])}]
+  set outline [open $work/$top.outline w]
+  foreach {name box} [list die $die core $core] {
+    puts $outline [format "%-5s %9.3f %9.3f %9.3f %9.3f" $name \
+      [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
+  }
+  close $outline
+}
+
+if {"netlist" in $outputs} {
+  write_verilog -remove_cells $fill_masters $handoff/$top.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_masters $handoff/$top.pg.v
+}
+
+if {[lsearch -regexp $outputs {^(spef|lib|sdc)$}] < 0} {
+  exit
+}
 
 # ==================================================================
 # parasitics
@@ -54,20 +88,44 @@ if {"spef" in $outputs} {
   write_spef $spef
 }
 read_spef $spef
+
+# ==================================================================
+# constraints
+# ==================================================================
+
+# The port budgets take their reference pins from the extracted tree,
+# so the constraints are read after the parasitics. The SDC of a mode
+# is written as sign-off reads it, with the test inputs held. The
+# timing views leave them free, as the layout flow does, so that they
+# also carry the scan and test arcs.
+set ::env(SIGNOFF_ROLE) $role_of($corner)
+if {"sdc" in $outputs} {
+  set ::env(SIGNOFF_MODE) $mode
+}
+set ::clock_tree_built 1
+read_sdc $sdc
 puts "views: $corner $mode"
 report_worst_slack -max
 report_worst_slack -min
 
 # ==================================================================
-# views
+# timing views
 # ==================================================================
 
 if {"lib" in $outputs} {
   write_timing_model -library_name ${top}_$library_corner($corner) $handoff/$top.$library_corner($corner).lib
 }
-if {"lef" in $outputs} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
-}
+
+# Port budgets go out with their reference pins resolved, and the
+# SRAM derates of this corner, so the file reads without the helper.
+# The mean clock arrival that each clock's budgets count from goes
+# beside it.
 if {"sdc" in $outputs} {
-  write_sdc -map_hpins $handoff/$top.$mode.sdc
+  write_sdc -map_hpins $handoff/$top.$mode.$library_corner($corner).sdc
+  set arrivals [open $work/$top.$mode.$library_corner($corner).arrivals w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $arrivals [format "%-6s %-13s %-9s %8.4f" $mode $library_corner($corner) $name [mean_clock_arrival $name]]
+  }
+  close $arrivals
 }

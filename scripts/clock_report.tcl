@@ -4,12 +4,14 @@
 
 # Inputs from the environment: CLOCK_DESIGN (a database, or a DEF read
 # over the kit's LEF), CLOCK_SPEF (optional, else wires are estimated
-# from the placement), CLOCK_LIB_DIR (the SRAM timing views) and
-# CLOCK_SDC (the functional constraints).
+# from the placement), CLOCK_LIB_DIR (the SRAM timing views),
+# CLOCK_SDC (the functional constraints) and CLOCK_CORNER (ss, tt or
+# ff, default ss). The targets are judged at ss alone.
 set design   $::env(CLOCK_DESIGN)
 set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set lib_dir  $::env(CLOCK_LIB_DIR)
 set sdc      $::env(CLOCK_SDC)
+set corner   [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "ss"}]
 
 set failures 0
 proc fail {text} {
@@ -24,8 +26,23 @@ foreach file [concat $design $sdc $spef] {
   }
 }
 
+set library_corner(ss) ss_100C_1v60
+set library_corner(tt) tt_025C_1v80
+set library_corner(ff) ff_n40C_1v95
+if {![info exists library_corner($corner)]} {
+  puts "clock_report: FAIL unknown corner $corner"
+  exit 1
+}
+set judged [expr {$corner eq "ss"}]
+
+# Estimates follow the slow corner's rules only
+if {!$judged && $spef eq ""} {
+  puts "clock_report: FAIL the $corner corner needs extracted parasitics"
+  exit 1
+}
+
 # ==================================================================
-# design at the slow corner
+# design at the corner
 # ==================================================================
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
@@ -45,7 +62,7 @@ if {[file extension $design] eq ".odb"} {
   }
   read_def $design
 }
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library_corner($corner).lib
 foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }
@@ -188,6 +205,7 @@ set earliest ""
 foreach sink [concat $flops $srams] {
   lassign $sink inst pin gate
   set value [arrival $pin max]
+  set sink_arrival($inst) $value
   if {$latest eq "" || $value > [lindex $latest 0]} {
     set latest [list $value [string map {\\ ""} [$inst getName]]]
   }
@@ -200,9 +218,14 @@ foreach sink [concat $flops $srams] {
 # figures against the targets
 # ==================================================================
 
+# Away from ss a row shows its figure, with no target or verdict
 set rows {}
 proc row {figure measured target pass} {
-  global rows failures
+  global rows failures judged
+  if {!$judged} {
+    lappend rows [list $figure $measured "" ""]
+    return
+  }
   if {!$pass} {
     incr failures
   }
@@ -213,12 +236,17 @@ proc row {figure measured target pass} {
 foreach name {gate_capture gate_correlator gate_detector gate_decoder gate_transmit} {
   set inst [$block findInst $name.u_cell]
   if {$inst eq "NULL"} {
+    if {!$judged} {
+      fail "$name is missing"
+    }
     row "Arrival at $name" "missing" "1.20 to 1.60 ns" 0
+    set gate_arrival($name) {}
     continue
   }
   set pin   [$inst findITerm CLK]
   set early [arrival $pin min]
   set late  [arrival $pin max]
+  set gate_arrival($name) [list $early $late]
   row "Arrival at $name" [format "%.2f to %.2f ns" $early $late] "1.20 to 1.60 ns" \
     [expr {$early >= 1.2 && $late <= 1.6}]
 }
@@ -254,6 +282,13 @@ foreach gate [array names stray] {
 set share [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : 0.0}]
 row "Flops behind a region gate" [format "%.1f %%" $share] "at least 85 %" [expr {$share >= 85.0}]
 
+# Insertion by region, ungated flops last
+foreach sink $flops {
+  lassign $sink inst pin gate
+  set region [expr {$gate eq "" ? "ungated" : $gate}]
+  lappend region_arrivals($region) $sink_arrival($inst)
+}
+
 # ==================================================================
 # table
 # ==================================================================
@@ -261,13 +296,16 @@ row "Flops behind a region gate" [format "%.1f %%" $share] "at least 85 %" [expr
 set rule [string repeat - 78]
 puts ""
 puts $rule
-puts "clk_core at ss_100C_1v60 with OCV derates, wires $wires"
+puts "clk_core at $library_corner($corner) with OCV derates, wires $wires"
 puts "design [file tail $design]"
+if {!$judged} {
+  puts "targets are judged at $library_corner(ss) only"
+}
 puts $rule
 puts [format "%-30s %-18s %-18s %s" Figure Measured Target Result]
 puts $rule
 foreach item $rows {
-  puts [format "%-30s %-18s %-18s %s" {*}$item]
+  puts [string trimright [format "%-30s %-18s %-18s %s" {*}$item]]
 }
 puts $rule
 puts [format "Sinks            %d flops and %d SRAM clocks, %d flops behind a gate" \
@@ -277,6 +315,37 @@ puts [format "Latest sink      %.3f ns  %s" {*}$latest]
 puts [format "Earliest sink    %.3f ns  %s" {*}$earliest]
 puts "Sink arrivals are late (max) arrivals of the rising edge, skew is"
 puts "their spread, and a gate is given with its early and late arrival."
+puts $rule
+
+# ==================================================================
+# regions and SRAM clock pins
+# ==================================================================
+
+puts [format "%-18s %-18s %7s %9s %10s %10s" Region "Gate arrival" Flops Share "Least" "Most"]
+puts $rule
+foreach region [concat $region_gates ungated] {
+  set gate_text ""
+  if {[info exists gate_arrival($region)] && [llength $gate_arrival($region)] == 2} {
+    set gate_text [format "%.3f to %.3f ns" {*}$gate_arrival($region)]
+  }
+  set values [expr {[info exists region_arrivals($region)] ? $region_arrivals($region) : {}}]
+  set count  [llength $values]
+  set shown  [expr {$count ? [format "%7.3f ns %7.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] : ""}]
+  puts [string trimright [format "%-18s %-18s %7d %8.1f%% %s" [regsub {^gate_} $region ""] $gate_text $count \
+    [expr {[llength $flops] ? 100.0 * $count / [llength $flops] : 0.0}] $shown]]
+}
+puts $rule
+puts [format "%-44s %-18s %10s" "SRAM clock pin" Region Arrival]
+puts $rule
+set lines {}
+foreach sink $srams {
+  lassign $sink inst pin gate
+  lappend lines [format "%-44s %-18s %7.3f ns" "[$inst getName]/[[$pin getMTerm] getName]" \
+    [expr {$gate eq "" ? "ungated" : [regsub {^gate_} $gate ""]}] $sink_arrival($inst)]
+}
+puts [join [lsort $lines] \n]
+puts $rule
+puts "Least and most are the region's earliest and latest flop arrivals."
 puts $rule
 
 if {$failures} {

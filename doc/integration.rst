@@ -1,0 +1,352 @@
+##############################
+Fellhorn-MDM Integration Notes
+##############################
+
+.. include:: generated/run.rst
+
+Fellhorn-MDM is delivered to the chip as one hard block, ``fellhorn_mdm``,
+in sky130 with the sky130_fd_sc_hd library. It has one supply pair (VPWR
+and VGND), three input clocks, three asynchronous resets and 153 signal
+pins on the four edges. The RF transceiver connects on the west edge, the
+MCU subsystem's host streams on the east edge, wake and interrupt on the
+north edge, and the core clock, reset and test pins on the south edge.
+The ports and their behaviour are specified in the Fellhorn-MDM Interface,
+and the design behind them in the Fellhorn-MDM Specification.
+
+Every table of measured figures in these notes is generated from the
+hand-off of the |handoff run| by ``make integration-tables``, and the
+generated files say so in their first line. The few figures typed into
+the text name their run.
+
+
+==============
+1. Hand-off
+==============
+
+1.1 Views
+=========
+
+``make views`` writes the views below from the final database into
+``build/handoff``. Timing views, parasitics and constraints exist once
+for each corner, named ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+
+=================================  ===========================================================
+File                               Content
+=================================  ===========================================================
+fellhorn_mdm.gds                   filled layout, merged with the kit's cells and the SRAM
+                                   layouts
+fellhorn_mdm.lef                   abstract: outline, signal and supply pins, obstructions
+fellhorn_mdm.v                     final netlist without supply pins, fill cells left out
+fellhorn_mdm.pg.v                  the same netlist with VPWR and VGND connected
+fellhorn_mdm.CORNER.lib            timing view of the block, one session for each corner
+fellhorn_mdm.CORNER.spef           extracted parasitics of the corner
+fellhorn_mdm.MODE.CORNER.sdc       constraints of func and shift, resolved, for each corner
+reports/clock.CORNER.txt           clk_core report of the extracted layout
+reports/power.workload.txt         power of the reception workload at the typical corner
+reports/power.idle.txt             power with every region idle, written by
+                                   ``make power-idle``
+reports/scan_chains.txt            scan chains traced in the final netlist
+reports/mean_arrival.txt           mean clock arrival at the registers, by clock and corner
+reports/outline.txt                die and core of the final database
+reports/sdc_readback.txt           read-back of each SDC, written by ``make views-check``
+=================================  ===========================================================
+
+Each timing view is written in a session that holds its corner alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output and would hide hold misses at the chip level. The views
+are written from copies of the constraints without ``set_driving_cell``,
+so that the input driver is not counted into every arc. The timing views
+also keep test_mode and scan_en free, as the layout flow does, so that
+they carry the scan and test arcs.
+
+1.2 Checks of the views
+=======================
+
+``make views-check`` runs two checks of the hand-off, and
+``make views-check-fault`` shows each of them failing on broken inputs.
+The view check reads the abstract and the three timing views. It fails
+unless both supply pins lie on met5 and reach the east and west edges at
+the same straps, every signal pin stands on an edge on met2 or met3,
+obstructions on met1 to met4 cover the whole core and leave every signal
+pin open, and every output's clock-to-output at 0.020 pF falls from ss to
+tt to ff. Its bad inputs are an abstract that reaches one edge only and
+has no met4 obstruction, and a slow view renamed as the fast one.
+
+The SDC read-back is described in section 4.3.
+
+
+====================
+2. Physical
+====================
+
+2.1 Outline and origin
+======================
+
+The outline and origin of the abstract and the core of the final database
+of the |handoff run| are given below. The block is placed in orientation N
+with its origin at the lower left corner of the outline.
+
+.. include:: generated/outline.rst
+
+The margin between core and outline carries the SRAM rings and the
+wiring from the pins into the core, so it is no routing channel for the
+chip.
+
+2.2 Pins
+========
+
+The signal pins of the |handoff run| are listed below by edge, from south
+to north and from west to east along each edge. The position is the centre
+of the pin along its edge. A bus whose bits stand together and in order
+takes one row, and every other bit has its own. Each pin is one rectangle
+at the edge, and its exact shape is that of the abstract. The table is
+written from the abstract by ``scripts/integration_tables.py``.
+
+.. include:: generated/pins.rst
+
+2.3 Supplies and grid
+=====================
+
+The block has one supply pair. The grid has met1 rails along the rows,
+vertical met4 straps at a pitch of 46 um and horizontal met5 straps at a
+pitch of 47.6 um, 1.6 um wide. Each met5 strap runs across the whole
+block and ends at both the east and the west edge, where it forms the
+supply pin. The supply pins of the abstract are given below.
+
+.. include:: generated/supplies.rst
+
+The chip grid must join every strap of both nets at both edges, because
+the block's static IR drop is budgeted with every strap fed at both ends.
+The limit is 3% of the supply on each rail, 48 mV at 1.60 V, counted from
+the block's supply pins, and the chip grid's own drop to those pins is
+budgeted at the chip level. The sign-off run of the run 017 layout read a
+static drop of 0.22% (3.9 mV) with the workload's power.
+
+2.4 Routing blockages
+=====================
+
+The abstract blocks li1 and met1 to met4 over the whole outline, core and
+margin alike, except a notch in front of each signal pin. A notch is the
+pin grown by the layer's spacing (0.14 um on met2, 0.3 um on met3), so
+the chip's wire can land on the pin from outside the outline and nowhere
+else. met5 holds only the supply straps, which are pins, so the abstract
+has no obstruction on met5. A chip wire on met5 over the block must keep
+its spacing from the straps.
+
+
+====================
+3. Clocks
+====================
+
+3.1 clk_core
+============
+
+clk_core enters on met2 at the south edge, beside the southwest corner. A
+two-stage trunk takes it to a hub at the core's centre, where the five
+regional clock gates and the ungated control logic sit, and a planned tree
+of each region takes it from its gate to the flops and SRAMs. The figures
+below come from the clock reports of the |handoff run| at each corner, on
+extracted wires with the sign-off derates (5% on cells and wires, late and
+early). The targets apply at ss only, where the report judges them
+(insertion at most 3.5 ns, skew at most 0.6 ns, gate arrival 1.2 to 1.6
+ns, at least 85% of the flops gated).
+
+.. include:: generated/clock_summary.rst
+
+The chip's clock budget for clk_core must allow the latest insertion
+delay of the corner. The port budgets of mcu_wake, mcu_irq and the scan
+pins start from the mean arrival of section 4.1. The arrival at each gate
+and the insertion delay of each region's flops, least and most, are given
+next.
+
+.. include:: generated/clock_regions.rst
+
+The SRAM clock pins are listed below with the region that clocks them.
+
+.. include:: generated/clock_srams.rst
+
+3.2 Clock pins in the timing views
+==================================
+
+The timing views carry the clock-tree delay from each clock pin into the
+block, least and most, as the layout tool's timing model writes it. The
+table gives it at the smallest clock transition of each view. The clock
+budget of clk_core follows the clock report of section 3.1, which counts
+the sign-off derates.
+
+.. include:: generated/clock_pins.rst
+
+
+=======================
+4. Port Timing
+=======================
+
+4.1 Budgets
+===========
+
+The ports are timed against the budgets of the Fellhorn-MDM Interface
+(section 1). A budget is counted from the mean clock arrival at the
+registers of its clock, not from the clock pin. An input delay of 15 ns
+on clk_host thus means that the input must be valid at most 15 ns after
+the clk_host edge reaches the block's host registers at their mean
+arrival. An output delay of 15 ns reserves 15 ns for the chip's path from
+the output to its own register, up to the next such edge. The constraints
+express this with a reference pin, the register clock pin nearest the
+mean at every corner, so the budgets move with the tree of the block. The
+mean arrivals are given below.
+
+.. include:: generated/mean_arrival.rst
+
+4.2 Timing views
+================
+
+The worst figures of each interface in the timing views of the |handoff
+run| are given below, with outputs loaded by 0.020 pF and every figure
+taken against the interface's clock pin. Input setup and hold are the
+latest of the interface's pins, and clock-to-output is the latest of its
+outputs.
+
+.. include:: generated/port_timing.rst
+
+The worst setup and hold slack of section 4.3 are positive in both modes
+at every corner, so the block's own part of each port path fits its
+budget. The chip checks its own part with the timing views, or with the
+hand-off netlist, SPEF and SDC.
+
+4.3 Constraints and their read-back
+===================================
+
+Each hand-off SDC holds the constraints of one mode at one corner as
+sign-off reads them. In func, test_mode and scan_en are held at 0, and in
+shift at 1, with scan_clk on the clk_core pin. Every budget that counts
+from the mean arrival carries its reference pin, and the SRAM derates are
+those of the corner (2.00 late at ss, 1.10 late at tt and ff, 0.90 early
+at each). The files use plain SDC commands on ports, pins, clocks and
+library cells only, and name no file, variable or procedure.
+
+``make views-check`` reads every hand-off SDC back in a fresh timer
+session. The session reads the hand-off netlist without supply pins, the
+kit's cell Liberty of the corner with the SRAMs' typical views, and the
+hand-off SPEF of the corner, and then the SDC. A second session of the
+same script reads the project's own constraints of the mode instead,
+with what sign-off gives them (the clock tree built, SIGNOFF_MODE set to
+the mode and SIGNOFF_ROLE to the corner's role: slow, typical or fast).
+This second session gives the flow's figures. The check passes when the
+hand-off SDC passes a text check (plain constraint commands and object
+queries only, no variable, path or helper) and its worst setup and worst
+hold slack each lie within 10 ps of the flow's. The results on the
+|handoff run| are given below.
+
+.. include:: generated/readback.rst
+
+The check is seen to fail by ``make sdc-readback-fault`` on two SDCs
+generated from the func SDC at ss: one that sources the sign-off helper
+and calls it for the budgets of clk_fe, which the text check refuses, and
+one whose budgets have lost their reference pins, which counts them from
+the clock pin and moves the worst hold slack by more than 10 ps.
+
+
+====================
+5. Resets
+====================
+
+Each clock domain has its own reset pin, active low. A reset is asserted
+asynchronously and released through two flops of its own clock, so the
+logic leaves reset on the second rising edge after the pin rises. The
+constraints bound every reset path to 12.0 ns with no hold check. What
+each reset does alone is given below, as seen at the ports.
+
+==========  =================================================================
+Reset       Effect when asserted alone
+==========  =================================================================
+rst_core_n  All clk_core logic returns to its reset values and any schedule
+            stops. Both host FIFOs are emptied, and host_s_axis_tready and
+            host_m_axis_tvalid stay low until the bridge leaves reset.
+            fe_rx_on, fe_tx_on and fe_tx_valid fall within three clk_fe
+            cycles and fe_channel keeps its value. mcu_irq and mcu_wake are
+            low, an uploaded telegram is lost and egress seq restarts at 0.
+rst_host_n  The host side of the bridge is reset and both FIFOs are emptied.
+            host_s_axis_tready and host_m_axis_tvalid stay low until it
+            leaves reset. Reception and transmission go on, and packets
+            ready in the meantime are dropped and counted.
+rst_fe_n    The fe_* outputs are low and fe_channel is 0, and samples are
+            ignored. A reception with a window still open, or a transmission
+            before its last burst, is aborted with EVENT FE_RESET_ABORT. The
+            host streams go on.
+==========  =================================================================
+
+The host bridge leaves reset only when both rst_core_n and rst_host_n are
+high, and its tready and tvalid rise no earlier than the third clk_host
+edge after that. The first cycles after each reset are given in the
+Fellhorn-MDM Interface (section 8).
+
+
+======================
+6. Test Mode and Scan
+======================
+
+test_mode is 1 in test and must be tied to 0 in service. In test mode
+the reset synchronizers are bypassed, so the reset pins reach the flops
+directly and the tester controls every reset. scan_en selects the scan
+input of every flop and is also the test enable of the five clock gates,
+so every gated flop shifts.
+
+For shift, the tester holds test_mode and scan_en at 1 and drives
+scan_clk at 25 MHz on the clk_core pin. clk_fe and clk_host shift their
+own chains at their service periods. There are eight chains, and no chain
+mixes clocks, so none needs a lockup latch. The chains of the final
+netlist of the |handoff run|, as the scan check traces them, are given
+below.
+
+.. include:: generated/scan.rst
+
+The scan ports take 20% of their chain's clock period each way (8.0 ns
+for chains 0 to 5 on scan_clk). ``make scan-check`` flushes every chain
+in simulation of the final netlist.
+
+
+====================
+7. Power
+====================
+
+Power is computed at the typical corner from the activity of a testbench
+run on the final netlist, with the func constraints and the extracted
+wires of the corner. The simulator counts the toggles of every net, and
+each net's activity is given to all pins on it. Two runs are used. The
+reception is the testbench's workload run, a reception of four bursts with
+the full 64-bin search and short idle spans between them, an upload and a
+transmission of two bursts. The idle run (``+test=idle``) configures the
+block and then waits 64,000 clk_host cycles with all five regional clocks
+stopped. That span takes up most of the run, so the run's average stands
+for the block with every region idle. The power of both runs by group, on
+the |handoff run|, is given below.
+
+.. include:: generated/power.rst
+
+With every region idle, the power is that of the clocks that no regional
+gate stops: the clk_core trunk with control and the host bridge's core
+side, and the whole clk_fe and clk_host domains. ``make power-idle``
+computes the idle report into ``reports/power.idle.txt``, and ``make
+integration-tables`` builds both reports before it writes the table.
+
+Sign-off, which simulates the workload run with its own activity
+counting, read 54.4 mW for the run 017 layout, 34.2 mW of it in the SRAMs,
+from the workload case as it stood then. The other groups agree with the
+table within a few percent, while the SRAM group of the table is far
+smaller. The cause of that difference has not been examined, so the SRAM
+share of either figure is to be taken as an estimate.
+
+
+=================================
+8. Estimates
+=================================
+
+The SRAM macros have a typical timing view only, and every figure that
+involves them is an estimate. Their arcs are derated by 2.00 late at ss
+and by 1.10 late at tt and ff, and by 0.90 early, so the setup and hold
+slack of paths into and out of the SRAMs (section 4.3) rest on these
+derates. Their share of the power (the macro group of section 7) comes
+from the typical view's tables. The clock arrivals at the SRAM clock pins
+(section 3.1) use the typical view's pin capacitance at every corner, and
+the static drop of section 2.3 counts the SRAMs' power from the same
+views.
