@@ -15,3 +15,6 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,eco-signoff,signoff,1.26,0.00,0.10,2,0,2154863,sign-off FAIL on clocks only: slew 211 ps at tt on 1315 pins; antenna 0; npc.2 cleared by the and2_1 swap; IR 0.21%; insertion 3.32 ns
 016,clock-slew,signoff,1.16,0.00,0.09,5,,2170804,leaves of 16 sinks split again past 400 um: clock slew at tt 211 to 119 ps; insertion 3.43 ns and skew 0.30 ns; clocks slack electrical pass
 017,third-signoff,signoff,1.16,0.00,0.09,5,0,2170804,sign-off FAIL: antenna 1 net (telegram store clk1 tie-off) and record (cell area and power moved); clock slew 119 ps passes; DRC 0 and LVS pass
+018,power-up-state,rtl,,,,,,,start-state sweep: RTL and run-017 netlist pass 55 of 55 runs from zeros ones seeds 1-3; run-014 gate-level miss not reproduced; no RTL change
+019,mutant-survivors,rtl,,,,,,,mutants 27 of 30 (same_word kills the branch-metric mutant); 3 equivalent by argument; idle-clock counts kill the transmit-busy mutant
+020,tie-strips,route,0.88,0.00,0.10,,0,2081959,tie cells beside macro pins (farthest 18.4 um); antenna check counts the diode as sign-off does; 67801 cells; 1.5 ns slew limit gave 51632 cells but insertion 3.56-3.72 ns so 0.5 ns kept; insertion 3.48 ns
