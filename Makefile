@@ -75,15 +75,16 @@ $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).def flow/finish.tcl $(LAYOUT_SCRI
 # SRAM timing views
 # ==================================================================
 
-# Run-time copies without the 0.04 ns slew limit on address and mask
-# pins, which no cell meets and which would stop repair.
-$(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+# Run-time copies in which the address and mask pins take the 0.5 ns
+# slew limit of the macros' other inputs in place of 0.04 ns, which no
+# cell meets and which would stop repair.
+$(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
 
 # Run-time copies that give every SRAM input the gate area of a small
 # cell's input, so that the antenna checks see the wires into them.
-$(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+$(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef Makefile
 	@mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
@@ -91,7 +92,7 @@ $(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 # gate area. The router's checks would count it as gate beside its
 # diffusion and pass a net that sign-off, counting the diffusion alone,
 # fails.
-$(CELL_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+$(CELL_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef Makefile
 	@mkdir -p $(@D)
 	sed '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
 

@@ -14,13 +14,15 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).v)
 # The latest stage that has been built
 latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(stage)/$(TOP).$(1)))),$(BUILD)/place/$(TOP).$(1))
 
-.PHONY: checks scan-check x-check start-states clock-report util-check idle-clocks
+.PHONY: checks scan-check x-check start-states clock-report util-check idle-clocks sram-slew
 .PHONY: checks-fault scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault
+.PHONY: sram-slew-fault
 .PHONY: start-states-rtl start-states-netlist
 
-checks: scan-check x-check start-states clock-report util-check idle-clocks
+checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew
 
-checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault
+checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault \
+              sram-slew-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure
@@ -120,6 +122,29 @@ clock-report-fault: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS)/clock-fault
 	python3 tests/clock/missing_gate.py --design $(BUILD)/cts/$(TOP).def --output $(CHECKS)/clock-fault/$(TOP).def
 	$(call expect_failure,($(call clock_report,$(CHECKS)/clock-fault/$(TOP).def,,$(CHECKS)/clock-fault/clock_report.log)),clock-report)
+
+# ==================================================================
+# SRAM address and mask slew
+# ==================================================================
+
+# The constraints hold the design to the cells' own 1.5 ns, and the
+# run-time SRAM views hold these pins to 0.5 ns in repair. Sign-off
+# holds the listed macro pins to the constraints' limit, so the 0.5 ns
+# is checked here on the extracted layout.
+SRAM_SLEW_LIMIT := 0.5
+
+sram_slew = SLEW_DESIGN=$(1) SLEW_SPEF=$(BUILD)/final/$(TOP).ss.spef SLEW_LIB_DIR=$(BUILD)/lib SLEW_SDC=constraints/func.sdc \
+	  SLEW_LIMIT=$(SRAM_SLEW_LIMIT) $(LAYOUT) scripts/sram_slew.tcl > $(2) 2>&1; status=$$?; \
+	sed -n '/^SRAM /,$$p' $(2); exit $$status
+
+sram-slew: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)/sram-slew
+	@$(call sram_slew,$(BUILD)/final/$(TOP).odb,$(CHECKS)/sram-slew/sram_slew.log)
+
+sram-slew-fault: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)/sram-slew-fault
+	python3 tests/sram_slew/weak_driver.py --design $(BUILD)/final/$(TOP).def --output $(CHECKS)/sram-slew-fault/$(TOP).def
+	$(call expect_failure,($(call sram_slew,$(CHECKS)/sram-slew-fault/$(TOP).def,$(CHECKS)/sram-slew-fault/sram_slew.log)),sram-slew)
 
 # ==================================================================
 # utilization

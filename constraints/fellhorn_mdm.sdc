@@ -61,10 +61,15 @@ set_timing_derate -cell_delay -early 0.90 $sram_cells
 # ==================================================================
 
 # The macros' address and mask pins carry a 0.04 ns limit that no
-# cell meets, and sign-off holds them to this limit instead. It is the
-# 0.5 ns of the macros' other inputs. SDC sets no limit on a pin, so it
-# covers the whole design, where the cells' own limits are looser.
-set_max_transition 0.500 [current_design]
+# cell meets. The layout flow's run-time copy of the SRAM views sets
+# them to 0.5 ns, the limit of the macros' other inputs, and the
+# project's own check holds them there. SDC sets no limit on a pin,
+# and 0.5 ns over the whole design cost about 16,000 buffers at the slow
+# corner, so the design keeps the cells' own 1.5 ns. No limit is set
+# on clock paths, because the tree builder takes such a limit as its
+# aim for the leaves (326 ps at 0.5 ns, against 182 ps from the
+# library), which broke the clock slew limit at the typical corner.
+set_max_transition 1.500 [current_design]
 
 # ==================================================================
 # port budgets

@@ -60,8 +60,9 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 lef   = "build/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # The address and mask inputs carry a 0.04 ns slew limit in the
-# macros' Liberty that no cell of the kit meets. They are held to the
-# SDC's 0.5 ns, the limit of the macros' other inputs.
+# macros' Liberty that no cell of the kit meets. Sign-off holds them to
+# the SDC's limit. The layout flow repairs them to 0.5 ns, the limit of
+# the macros' other inputs, and make sram-slew checks that figure.
 [[timing.macro_pin]]
 name   = ["u_capture.u_capture_buffer0.u_macro/addr0[*]", "u_capture.u_capture_buffer0.u_macro/addr1[*]",
           "u_capture.u_capture_buffer0.u_macro/wmask0[*]",
@@ -75,7 +76,7 @@ name   = ["u_capture.u_capture_buffer0.u_macro/addr0[*]", "u_capture.u_capture_b
           "u_decoder.u_survivor1.u_macro/wmask0[*]",
           "u_transmit.u_telegram_store.u_macro/addr0[*]", "u_transmit.u_telegram_store.u_macro/addr1[*]",
           "u_transmit.u_telegram_store.u_macro/wmask0[*]"]
-reason = "the SRAM views set a 0.04 ns input slew limit on address and mask pins that no cell of the kit meets; the SDC holds them to 0.5 ns, as the macros' other inputs"
+reason = "the SRAM views set a 0.04 ns input slew limit on address and mask pins that no cell of the kit meets; the layout flow repairs them to 0.5 ns, the limit of the macros' other inputs, which the project's own check make sram-slew holds on the extracted layout"
 
 # ==================================================================
 # power
