@@ -22,6 +22,26 @@ proc pin_point {pin} {
 # ==================================================================
 
 set gate_cells [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
+
+# The five gates stand in one row on the south edge of the hub's fence,
+# where the trunk comes in, west to east in the order of their regions,
+# 45 um apart. Placement leaves each gate on the fence's edge nearest its
+# region, so they spread over its whole perimeter and the trunk's last
+# net ran up to 480 um. The spacing keeps the earliest gate above 1.2 ns.
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
+set gate_step 45000
+set gate_x [expr {([$hub_box xMin] + [$hub_box xMax]) / 2 - 2 * $gate_step}]
+foreach region {capture correlator detector transmit decoder} {
+  set inst [$block findInst gate_$region.u_cell]
+  $inst setLocation $gate_x [$hub_box yMin]
+  $inst setPlacementStatus PLACED
+  incr gate_x $gate_step
+}
+detailed_placement
+foreach gate $gate_cells {
+  [$block findInst [get_full_name $gate]] setPlacementStatus FIRM
+}
+
 set gate_clock_pins {}
 set hub_x 0
 set hub_y 0
@@ -241,9 +261,13 @@ proc plan_tree {driver name with_roots} {
     $leaves [expr {$branch_levels > 0 ? 1 << $branch_levels : 0}] $roots]
 }
 
-# The ungated flops hang below their own root at the hub
+# The ungated flops hang below their own buffer at the hub. They reach
+# from the hub to the host bridge at the east edge, so their tree gets
+# roots as the regions' do. Without them the buffer drove its branches
+# over one net across half the die, and routing repair later put a
+# buffer into it, after the trees had been balanced.
 set free_driver [get_full_name [get_pins -of_objects $free_root -filter "direction == output"]]
-plan_tree $free_driver free 0
+plan_tree $free_driver free 1
 foreach gate $gate_cells {
   set name [string map {gate_ "" .u_cell ""} [get_full_name $gate]]
   plan_tree [get_full_name $gate]/GCLK $name 1
@@ -296,6 +320,11 @@ foreach gate $gate_cells {
 set delay_cells {}
 set delay_cell sky130_fd_sc_hd__clkbuf_8
 set delay_step 0.25
+
+# Estimates before routing fall about 20 ps short of the extracted
+# arrivals, so a delayed leaf aims this far below the target, which
+# keeps it under the leaf that sets the insertion delay.
+set balance_guard 0.05
 estimate_parasitics -placement
 foreach driver $region_drivers {
   set latest($driver) [latest_arrival [root_net $driver]]
@@ -322,7 +351,7 @@ foreach driver $region_drivers {
 estimate_parasitics -placement
 foreach leaf [lsort [array names planned -regexp {_leaf}]] {
   set output [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
-  set stages [expr {int(($target - [latest_arrival [get_full_name [get_nets -of_objects $output]]]) / $delay_step)}]
+  set stages [expr {int(($target - $balance_guard - [latest_arrival [get_full_name [get_nets -of_objects $output]]]) / $delay_step)}]
   lassign [[[ord::get_db_block] findInst $leaf] getLocation] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
     lappend delay_cells [insert_buffer -buffer_cell $delay_cell \
