@@ -464,10 +464,12 @@ The macros have only a typical timing view. The constraints derate their
 arcs by 2.0 late at the slow corner, the PDK's slow-to-typical ratio for
 standard cells, and every figure that rests on the macros is an estimate.
 The address and mask pins carry a 0.04 ns slew limit that no cell meets.
-They are named as macro pins in the sign-off configuration and held to a
-maximum transition of 0.5 ns in the constraints, the limit of the macros'
-other inputs, and the layout flow reads a run-time copy of the timing view
-without the 0.04 ns limit so that repair can proceed.
+They are named as macro pins in the sign-off configuration, and the layout
+flow reads a run-time copy of the timing view that sets them to 0.5 ns,
+the limit of the macros' other inputs, so that repair can proceed and
+holds them there. The constraints cannot set a limit on a pin, so the
+project's own check ``make sram-slew`` holds the 0.5 ns on the extracted
+layout.
 
 
 ========================
@@ -510,8 +512,11 @@ the skew of 0.6 ns, so control is placed in the hub's fence.
 The trunk is three clkbuf_16 stages on met3 and met4 with a rule of double
 width and spacing, from a buffer one row above the pin, along the channel
 below the southwest capture buffer and north to the centroid of the gates'
-clock pins, about 2,100 um in all. Its last stage drives the five gates
-and one root buffer for the ungated flops. Below each gate the regional
+clock pins, about 2,100 um in all. The gates stand in one row on the
+fence's south edge, where the trunk comes in, 45 um apart, so that the
+trunk's last net stays short and every gate sees the same arrival.
+The last stage drives the five gates and one buffer for the ungated
+flops, whose tree has roots as the regions' do. Below each gate the regional
 tree is planned by the clock script rather than by the tree builder:
 leaves of up to 16 sinks, split again where their sinks spread over more
 than 400 um, branches of eight leaves and roots of four branches beside
@@ -520,7 +525,9 @@ SRAM clock pin on a leaf of its own. The leaf size keeps the load of a
 leaf's clkbuf_16 near 100 fF, so that the clock pins stay under 150 ps
 of slew at the typical corner. Each region is then
 given delay stages at its root, and early leaves stages in front of them,
-until the regions meet within the skew. The tree builder only builds the
+until the regions meet within the skew. A delayed leaf aims 50 ps below
+the latest leaf, because the estimates before routing fall about 20 ps
+short of the extracted arrivals. The tree builder only builds the
 clk_fe and clk_host trees. The decoder's tree is the deepest, because its
 far branches reach the survivor macros' read registers by the north edge,
 about 1.25 mm from the gate, and it sets the insertion delay. On the
@@ -728,29 +735,27 @@ count may reach 1.5 times that, 72,000 cells.
 The layout stages add cells to the synthesized netlist. The table below
 gives the count after each stage of the signed-off layout, without taps
 and fill, as ``scripts/cell_growth.py`` reads it from the saved DEFs.
+Synthesis under the final constraints gives 46,852 cells.
 
 ==============  =======  ==================================================
 Stage           Cells    Added by
 ==============  =======  ==================================================
-synthesis       48,472
-floorplan       48,472   scan flops replace flops one for one
-placement       66,661   17,123 repair buffers, 146 port buffers, 4,084
-                         cells of logic rebuilt by timing repair (3,164
-                         removed)
-clock tree      67,729   1,081 clock buffers, 1,953 repair buffers, 7 hold
-                         buffers (1,973 removed)
-routing         67,801   18 hold buffers, 15 antenna diodes, 39 others
-ECO, final      67,801   no cells, 481 cells resized
+synthesis       46,852
+floorplan       46,852   scan flops replace flops one for one
+placement       50,433   3,613 repair buffers, 149 port buffers, 93 cells of
+                         logic rebuilt by timing repair (274 removed)
+clock tree      51,504   1,029 clock buffers, 414 cells rebuilt, 1 hold
+                         buffer (373 removed)
+routing         51,581   30 antenna diodes, 6 hold buffers, 41 others
+ECO, final      51,581   no cells, 443 cells resized
 ==============  =======  ==================================================
 
-Most of the growth comes from the slew limit of 0.5 ns that the
-constraints set over the whole design at the slow corner, which they do
-for the SRAMs' address and mask pins because a limit cannot be set on a
-pin. Placement buffers about 8,300 nets once each and the scan enable's
-tree takes about 1,300 buffers. With the cells' own 1.5 ns limit the
-placed count falls to about 51,600, but the clock insertion delay then
-rises to 3.53 to 3.65 ns against the 3.5 ns target, so the limit stays
-(Run Records, run 020).
+The stages add 10%. A slew limit of 0.5 ns over the whole design, which
+the constraints first set for the SRAMs' address and mask pins, added
+about 16,000 buffers at the slow corner (Run Records, run 020). The
+constraints keep the cells' own 1.5 ns instead, and the address and mask
+pins are held to 0.5 ns by the layout flow's run-time SRAM views and the
+project's own check.
 
 
 =======================

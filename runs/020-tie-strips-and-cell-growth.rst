@@ -2,10 +2,10 @@
 020  Tie strips, antenna counting, cell growth
 ==============================================
 
-This run record covers three changes to the layout flow made after run
-017, each judged on a full flow from synthesis to GDS (``make gds``, 8
-threads, about 3.5 minutes a run) and the clock report. The RTL is
-unchanged.
+This run record covers the changes to the constraints and the layout
+flow made after run 017, each judged on a full flow from synthesis to GDS
+(``make gds``, about 3.5 minutes a run at 8 threads) and the clock
+report. The RTL is unchanged.
 
 1. Antenna net of the telegram store
 ====================================
@@ -63,7 +63,7 @@ Figure                        Run 017          This run
 Tie cells at macro pins       83               83
 Farthest tie from its pin     431 um           18.4 um
 Antenna nets, flow's check    0 (miscounted)   0
-Antenna nets, sign-off        1                see run 021
+Antenna nets, sign-off        1                0 (run 021)
 ============================  ===============  ===============
 
 2. Outline
@@ -79,9 +79,9 @@ die to the frozen figures and the utilization to 45% within one point.
 3. Cell growth
 ==============
 
-Synthesis gives 48,472 standard cells and the routed layout 67,801,
-without taps and fill. ``scripts/cell_growth.py`` counts the cells that
-each stage adds from the saved DEFs.
+At RTL freeze synthesis gave 48,472 standard cells and the routed layout
+67,801, without taps and fill. ``scripts/cell_growth.py`` counts the
+cells that each stage adds from the saved DEFs.
 
 .. code-block:: text
 
@@ -91,51 +91,89 @@ each stage adds from the saved DEFs.
    place        66661   21353     3164              0            0           0          146          17123   4084
    cts          67729    3041     1973              0            7        1081            0           1953      0
    route        67801      72        0             15           18           0            0              4     35
-   eco          67801       0        0              0            0           0            0              0      0
 
 Placement adds most of it. Its timing-driven global placement buffers
 for slew, load and fanout and reported a repair area of +16.7%. Tracing
 each buffer back to its first driver gives about 8,300 nets with a single
-buffer, 1,263 buffers on scan_en and no other large tree, so no single
-high-fanout net is the cause. The cause is the slew limit of 0.5 ns that
-the constraints set over the whole design at the slow corner. It was put
-there for the SRAMs' address and mask pins, because SDC cannot set a limit
-on a pin, and most cells of the kit exceed it at ss with a few loads.
+buffer and 1,263 buffers on scan_en, and no other large tree, so no
+single net is the cause. The cause is the slew limit of 0.5 ns that the
+constraints set over the whole design. It was put there for the SRAMs'
+address and mask pins, because SDC cannot set a limit on a pin, and most
+cells of the kit exceed it at the slow corner with a few loads.
 
-With the cells' own 1.5 ns limit, the SRAM pins still held to 0.5 ns by
-the run-time views' default, the placed count fell to 51,632 and the
-slack stayed the same, but the clock insertion delay rose above the
-target in every variant tried.
+The constraints now keep the cells' own 1.5 ns. The run-time SRAM views give the address and mask pins
+0.5 ns in place of the kit's 0.04 ns, so repair still holds them there,
+and a new own check, ``make sram-slew``, holds them on the extracted
+layout (worst 0.35 ns). It fails on a copy of the final DEF whose SRAM
+address drivers are made delay cells (3 macros over 0.5 ns, up to
+1.23 ns). Synthesis itself drops to 46,852 cells under the looser limit.
 
-============================================  ========  ==========  ==========
-Variant                                       Cells     Insertion   Setup WNS
-============================================  ========  ==========  ==========
-0.5 ns over the design (kept)                 67,801    3.48 ns     +0.88 ns
-1.5 ns                                        51,632    3.60 ns     +1.17 ns
-1.5 ns, clock paths held to 0.5 ns                      3.56 ns     +0.96 ns
-and the five gates gathered at the hub                  3.72 ns     +1.30 ns
-and the trunk ending at the decoder's gate              3.65 ns     +1.13 ns
-and the leaves left at their sinks                      3.72 ns     +1.09 ns
-and placement density 0.65                              3.67 ns
-and placement density 0.75                              3.59 ns
-1.0 ns                                        54,234    3.60 ns
-============================================  ========  ==========  ==========
+.. code-block:: text
 
-Empty cells were not measured. The 1.0 ns figure is the tree stage's
-estimate, since its clock report was not run. The cell count of the
-1.5 ns row comes from its first run, with the clock pin still at 20-40
-um.
+   stage        cells   added  removed  antenna diode  hold buffer  clock tree  port buffer  repair buffer  logic
+   synthesis    46852
+   floorplan    46852       0        0              0            0           0            0              0      0
+   place        50433    3855      274              0            0           0          149           3613     93
+   cts          51504    1444      373              0            1        1029            0              0    414
+   route        51581      77        0             30            6           0            0             15     26
 
-The decoder's tree sets the latest arrival. With fewer cells, placement
-spreads the decoder and the hub wider: the trunk's last net grew from 188
-to 481 um, the decoder gate's output net from 47 to 88 um, and its branch
-nets from 400-760 um to 520-875 um, which adds about 0.1 ns. The 3.5 ns
-target outranks the cell count, so the 0.5 ns limit stays in this release
-and the growth is accepted with this cause. A fix needs a tree that does
-not rest on placement density, for example a decoder region held in a
-fence, which was not tried.
+With fewer cells the clock insertion delay first rose over the target.
+Placement leaves each region gate on the edge of the hub's fence nearest
+its region, and with the sparser placement they spread over the whole
+fence, so the trunk's last net grew from 188 to 481 um and the decoder
+gate's output net from 47 to 88 um. A later routing repair also put a
+buffer into the ungated tree's long root net, after the trees had been
+balanced. Four changes to the clock stage followed, each judged with the
+clock report on a full run.
 
-The figures in the table come from ``make gds`` and ``make clock-report``
-on the working tree of this record, each variant in a build folder of its
-own. The insertion delay of the kept variant has 20 ps of margin, against
-70 ps in run 017.
+=====================================================  ========  ===========  =====  ===============
+Variant                                                Cells     Insertion    Skew   Gate arrival
+=====================================================  ========  ===========  =====  ===============
+0.5 ns over the design                                 67,801    3.48 ns      0.28   1.23-1.36 ns
+1.5 ns data, 0.5 ns clock                                        3.56 ns
+and the gates in one row at the fence's centre                   3.72 ns
+and the gates on the fence's south edge, 15 um apart             3.43 ns      0.30   1.17-1.30 ns
+the same, 30 um apart                                            3.45 ns      0.30   1.20-1.33 ns
+the same, 45 um apart                                            3.45 ns      0.29   1.22-1.35 ns
+and the SRAM pins held to 0.5 ns in repair             52,051    3.47 ns      0.28   1.22-1.35 ns
+and roots for the ungated tree                                   3.46 ns      0.30   1.22-1.35 ns
+and delayed leaves aimed 50 ps under the target        52,010    3.43 ns      0.28   1.22-1.35 ns
+and no limit on clock paths                            51,581    3.42 ns      0.26   1.23-1.35 ns
+=====================================================  ========  ===========  =====  ===============
+
+The limit of 0.5 ns on clock paths was set at first so that the planned
+trees kept the limit that they were built to. The tree builder, which
+builds the clk_fe and clk_host trees, takes such a limit as the aim of
+its leaves, 326 ps at the slow corner against 182 ps from the library,
+and sign-off's clock slew check then failed at the typical corner (154
+ps against 150 ps on 91 clk_fe pins). Without it the clk_fe pins reach
+0.177 ns at the slow corner, as in run 017 (0.172 ns).
+
+Other variants missed the target and were dropped: the trunk ending at
+the decoder's gate (3.65 ns), leaves left at their sinks (3.72 ns),
+placement density 0.65 and 0.75 (3.67 and 3.59 ns) and a data limit of
+1.0 ns (3.60 ns by the tree stage's estimate). Empty cells were not
+measured. The gates on the fence's south edge put the trunk's last net
+at the row of gates, where the trunk comes in from the south, and their
+roots stand outside the crowded fence. At 15 um the earliest gate came
+at 1.17 ns, under the 1.2 ns bound, so the row is spread to 45 um.
+
+============================  ===============  ===============
+Figure                        Run 017          This record
+============================  ===============  ===============
+Synthesized cells             48,472           46,852
+Routed cells                  66,342           51,581
+Growth over synthesis         +37%             +10.1%
+Insertion delay               3.43 ns          3.42 ns
+Skew                          0.30 ns          0.26 ns
+Gate arrival                  1.23-1.36 ns     1.23-1.35 ns
+Setup WNS at the final stage  +1.16 ns         +1.07 ns
+Hold WNS at the final stage   +0.094 ns        +0.10 ns
+Worst SRAM address slew       0.41 ns          0.35 ns
+Worst clk_fe pin slew at ss   0.172 ns         0.177 ns
+============================  ===============  ===============
+
+The figures come from ``make gds``, ``make clock-report``, ``make
+sram-slew`` and ``scripts/cell_growth.py`` on the working tree of this
+record, each variant in a build folder of its own, at 4, 6 or 8 threads.
+The sign-off run on the final layout is run 021.
