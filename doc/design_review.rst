@@ -7,7 +7,8 @@ cases worked through it step by step. The table below lists every fault
 that was shown, with its failing case, its severity, the fix that the
 design takes and the test or run that covers it. Rows R1 to R7 come from
 the first check of the plan, rows C1 to C6 from a second check of the
-fixed plan.
+fixed plan, and rows C7 and C8 from the layout runs after RTL freeze,
+which changed the floorplan and the constraints of the plan.
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by
@@ -68,4 +69,15 @@ C5   d = 10 is never simulated, so an error  medium  A long self-checking run at
 C6   An ungated egress FIFO uses up the      high    The FIFO's storage is clocked by          gated share in the
      whole 15% allowance for ungated flops.          gclk_decoder, turned on for each write.   clock report
                                                      Pointers and control stay ungated.
+C7   With each macro flush with the core's   medium  Each macro keeps a strip of 8 rows        sign-off antenna
+     edge on its port-1 sides, no row lies           outside its halo toward the core's edge.  check (run 021),
+     beside those pins. Their tie cells              The tie cells of its pins are placed      tie distances in the
+     stood up to 431 um away and reached             there and fixed before routing.           placement log
+     clk1 over met4, against the antenna
+     rule.
+C8   A maximum transition in the SDC for     medium  The constraints keep the cells' own       make sram-slew,
+     the SRAM pins covers the whole design,          1.5 ns. The run-time SRAM views hold the  cell growth by stage
+     because SDC sets no limit on a pin.             address and mask pins at 0.5 ns in        (run 020)
+     At 0.5 ns it added about 16,000                 repair, and an own check holds them on
+     buffers at the slow corner (+25%).              the extracted layout.
 ===  ======================================  ======  ========================================  ====================

@@ -611,9 +611,12 @@ core at 45% utilization, taps included      about 4.13      4.55
 core, um                                    2,570 x 1,610   2,697 x 1,686
 ==========================================  ==============  ==============
 
-The floorplan derives the core from the synthesized area in the same way,
-with taps counted, and adds a margin of 10.12 um on every side for the
-macro rings. The outline is fixed at RTL freeze from the synthesized area.
+The core was derived from the synthesized area at RTL freeze in the same
+way, with taps counted, and a margin of 10.12 um on every side holds the
+macro rings. The outline is now held at those numbers, 5,869 sites by 620
+rows (2,699.74 x 1,686.40 um) in a die of 2,719.98 x 1,708.16 um, so that
+a later netlist moves the utilization and not the outline. The floorplan
+prints the utilization that results.
 
 7.2 Macro placement
 ===================
@@ -648,7 +651,13 @@ the LLR store. The LLR store stands 60 um west of the telegram store.
 Transmit and the host bridge are placed by the east edge. Macros stand at
 least 60 um apart. Rows keep a halo of 10 um from every macro for its
 supply ring and pin access, and a row piece narrower than 14 um is
-removed.
+removed. Every macro has its port-1 pins on the sides toward the core's
+edges, and those pins are tied off. Each macro therefore stands a strip
+of 8 rows (21.76 um) beyond its halo from the core's edges, and the tie
+cells of its pins are placed in that strip beside the pins and fixed
+before routing. A tie cell has no diffusion on its output, so a tie net
+that reaches its pin over met4 breaks the antenna rule, as the
+telegram store's clk1 did at 431 um.
 
 7.3 Pins
 ========
@@ -660,7 +669,7 @@ table lists them, with the spans of the three-lane outline.
 =======  ==============================================  ======  ==========================
 Edge     Ports                                           Pins    Span
 =======  ==============================================  ======  ==========================
-south    clk_core, 20 to 40 um from the southwest        20      below the southwest
+south    clk_core, 60 to 80 um from the southwest        20      below the southwest
          corner, then rst_core_n, test_mode, scan_en,            buffer
          scan_in and scan_out
 west     clk_fe, rst_fe_n, fe_*                          59      about 730 um between the
