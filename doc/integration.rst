@@ -119,8 +119,8 @@ The chip grid must join every strap of both nets at both edges, because
 the block's static IR drop is budgeted with every strap fed at both ends.
 The limit is 3% of the supply on each rail, 48 mV at 1.60 V, counted from
 the block's supply pins, and the chip grid's own drop to those pins is
-budgeted at the chip level. The sign-off run of the run 017 layout read a
-static drop of 0.22% (3.9 mV) with the workload's power.
+budgeted at the chip level. The sign-off run of run 021 read a static
+drop of 0.21% (3.8 mV) with the workload's power.
 
 2.4 Routing blockages
 =====================
@@ -330,10 +330,9 @@ computes the idle report into ``reports/power.idle.txt``, and ``make
 integration-tables`` builds both reports before it writes the table.
 
 Sign-off, which simulates the workload run with its own activity
-counting, read 54.4 mW for the run 017 layout, 34.2 mW of it in the SRAMs,
-from the workload case as it stood then. The other groups agree with the
-table within a few percent, while the SRAM group of the table is far
-smaller. The cause of that difference has not been examined, so the SRAM
+counting, read 53.4 mW for run 021, 34.2 mW of it in the SRAMs. The
+other groups agree with the table within a few percent, while the SRAM
+group of the table is far smaller. The cause of that difference has not been examined, so the SRAM
 share of either figure is to be taken as an estimate.
 
 

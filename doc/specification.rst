@@ -531,9 +531,9 @@ short of the extracted arrivals. The tree builder only builds the
 clk_fe and clk_host trees. The decoder's tree is the deepest, because its
 far branches reach the survivor macros' read registers by the north edge,
 about 1.25 mm from the gate, and it sets the insertion delay. On the
-routed layout of run 016 the gates read 1.23 to 1.36 ns, the insertion
-delay 3.43 ns and the skew 0.30 ns, and the clock-pin slew at the typical
-corner is at most 119 ps.
+routed layout of run 021 the gates read 1.22 to 1.35 ns, the insertion
+delay 3.42 ns and the skew 0.26 ns, and the clock-pin slew at the typical
+corner is at most 126 ps.
 
 6.2 Region enables
 ==================
