@@ -26,13 +26,30 @@ list of verdicts is in runs/021-signoff.txt.
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS fellhorn_mdm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Lock was not applicable in the clone, which has no locked copy beside it.
-``signoff lock`` in the working tree of the same commit passes, and the
-limits file is the locked one. Record was not applicable because the run
+Lock was not applicable in the clone, which has no locked copy beside it. Record was not applicable because the run
 wrote its figures. The equivalence check notes that 183 of 29,028
 compare points, products of the correlator lanes, rest on 20,000 random
 cycles and not on a full proof, and it compares with scan_en and
 test_mode held low.
+
+The release run followed on commit 1b7e4d9, which adds only this
+record, the figures and the documents to 4d95340, in the working tree,
+whose layout build matches the clean clone's: the final DEF and the
+netlists are the same byte for byte, and the GDS differs only in its
+time stamps (strmcmp finds no difference). The command was ``signoff
+run signoff/fellhorn_mdm.toml --release -j 10`` and took 48 minutes. It applies the release bars, under which
+no item may be open, and it compared the lock and the recorded figures.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2872 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fellhorn_mdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The commit that records this run is tagged v1.0. Its design, constraints
+and scripts are those of 4d95340.
 
 =============================  ==================  ==================
 Figure                         Run 017             Run 021

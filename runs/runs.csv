@@ -18,4 +18,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,power-up-state,rtl,,,,,,,start-state sweep: RTL and run-017 netlist pass 55 of 55 runs from zeros ones seeds 1-3; run-014 gate-level miss not reproduced; no RTL change
 019,mutant-survivors,rtl,,,,,,,mutants 27 of 30 (same_word kills the branch-metric mutant); 3 equivalent by argument; idle-clock counts kill the transmit-busy mutant
 020,tie-strips,route,0.88,0.00,0.10,,0,2081959,tie cells beside macro pins (farthest 18.4 um); antenna check counts the diode as sign-off does; 67801 cells; 1.5 ns slew limit gave 51632 cells but insertion 3.56-3.72 ns so 0.5 ns kept; insertion 3.48 ns
-021,release,signoff,1.20,0.00,0.08,,0,2082627,sign-off PASS in a clean clone of 4d95340 (28 passed); own checks pass; insertion 3.42 ns skew 0.26 ns; 51581 placed cells; antenna 0; power 53.4 mW; IR 0.21%
+021,release,signoff,1.20,0.00,0.08,,0,2082627,sign-off PASS in a clean clone of 4d95340 (28 passed) and release run PASS on 1b7e4d9 (30 passed); own checks pass; insertion 3.42 ns skew 0.26 ns; 51581 placed cells; antenna 0; power 53.4 mW; IR 0.21%
