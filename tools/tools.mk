@@ -14,3 +14,10 @@ CHECK_EARLY = signoff run signoff/fellhorn_mdm.toml --early
 export FLOW_HOOKS := $(CURDIR)/tools/hooks.tcl
 
 include tools/equiv.mk
+
+# Commands that no package gives, for the CI script's check
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tool-commands
+tool-commands:
+	@echo $(TOOL_COMMANDS)
