@@ -7,8 +7,10 @@ cases worked through it step by step. The table below lists every fault
 that was shown, with its failing case, its severity, the fix that the
 design takes and the test or run that covers it. Rows R1 to R7 come from
 the first check of the plan, rows C1 to C6 from a second check of the
-fixed plan, and rows C7 and C8 from the layout runs after RTL freeze,
-which changed the floorplan and the constraints of the plan.
+fixed plan, rows C7 and C8 from the layout runs after RTL freeze,
+which changed the floorplan and the constraints of the plan, and row C9
+from a testbench case run on release 1.0 after its sign-off, which
+changed the plan's room rule in release 1.1.
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by
@@ -80,4 +82,15 @@ C8   A maximum transition in the SDC for     medium  The constraints keep the ce
      because SDC sets no limit on a pin.             address and mask pins at 0.5 ns in        (run 020)
      At 0.5 ns it added about 16,000                 repair, and an own check holds them on
      buffers at the slow corner (+25%).              the extracted layout.
+C9   A host that holds host_m_axis_tready    high    The telegram's room is reserved from the  telegram_room run,
+     low during a reception loses the                reception's start pulse until the         run 022 (release
+     decoded telegram when a CONFIG_READ             telegram is picked or FE_RESET_ABORT      1.0), run 023
+     answer fits the free space but not              ends the reception. A CONFIG_DATA answer  (release 1.1)
+     beside the telegram's room, or when             or an EVENT is written only if that room
+     events are raised. Answers and events           remains after it, and is otherwise
+     needed only their own length.                   dropped and counted. Nothing waits, and
+                                                     the largest need, 40 words, is below the
+                                                     64-word FIFO. Release 1.1 makes the
+                                                     change as a functional ECO on the 1.0
+                                                     layout.
 ===  ======================================  ======  ========================================  ====================

@@ -192,8 +192,9 @@ P0    29       erased, the burst added nothing to the LLR store
 P0    28       overrun, no buffer was free when the window opened
 P0    27:24    zero
 P0    23:16    channel of the burst
-P0    15:0     dropped, packets dropped for lack of room or during a host reset
-               since the previous report was written (saturating at 65,535)
+P0    15:0     dropped, packets dropped for lack of room (section 7) or during a
+               host reset since the previous report was written (saturating at
+               65,535)
 P1-4  31:14    candidate metric, 18 bits unsigned, saturating
 P1-4  13:7     candidate offset o (0 to 95), pilot start at window sample 2 o
 P1-4  6:1      candidate bin b (0 to 63), frequency (b - 32) x 512 phase units per
@@ -386,16 +387,19 @@ read the last word.
 ======================================
 
 The egress FIFO holds 64 words of data and tlast. A packet is written
-whole or not at all, with the free space checked before its first word. A
-BURST_REPORT (8 words with its header) is written only if the space left
-after it still holds the TELEGRAM packet of the running reception,
-2 + ceil(L/4) words. Every other packet needs only its own length. A
-packet that does not fit is dropped and counted, and the count is carried
-in the dropped field of the next report that is written. The receive path
-never waits for the host. Control sees the host's reads through a
-synchronizer, about three clk_core cycles late, so the free space that it
-checks is never more than the true free space and can be a few words
-less.
+whole or not at all, with the free space checked before its first word.
+While a reception runs, the room of its TELEGRAM packet, 2 + ceil(L/4)
+words, is reserved. A BURST_REPORT (8 words with its header), a
+CONFIG_DATA answer (1 + registers asked) or an EVENT (1 word) is then
+written only if the space left after it still holds that room. The
+TELEGRAM packet needs only its own length, and so does every packet
+outside a reception. Section 9 gives the exact start and end of the
+reservation. A packet that does not fit is dropped and counted, and the
+count is carried in the dropped field of the next report that is written.
+No packet waits for room, and the receive path never waits for the host.
+Control sees the host's reads through a synchronizer, about three
+clk_core cycles late, so the free space that it checks is never more than
+the true free space and can be a few words less.
 
 When several packets are ready in the same cycle they are written in the
 order CONFIG_DATA, TELEGRAM, BURST_REPORT, EVENT. Packets are never
@@ -403,6 +407,9 @@ interleaved on the egress stream. Pending events are written in the order
 of their codes, lowest first, and an event that is raised again before its
 first instance has been written yields one EVENT packet only. A packet
 whose header has been written is completed before the next one starts.
+
+Release 1.0 reserved the room against reports only, and CONFIG_DATA and
+EVENT packets needed only their own length.
 
 
 =============================
@@ -479,10 +486,27 @@ running region                     at once. It takes effect at the region's next
                                    keeps the values of 0x20 to 0x22 that it took with its job.
                                    RX_GAP and TX_GAP apply from the next gap, DECIM from the
                                    next reception or transmission.
-reports against telegrams in the   Room rule and priority of section 7. A report that would
-egress FIFO                        leave too little room for the running telegram is dropped
-                                   and counted, the telegram is written ahead of a report in
-                                   the same cycle.
+reports, answers and events        Room rule and priority of section 7. The room is reserved
+against the telegram's room in     from the reception's start pulse, one or two clk_core cycles
+the egress FIFO                    after its RX_START is accepted, until its TELEGRAM packet is
+                                   picked for writing, whether it is then written or dropped.
+                                   The reservation also ends when the reception ends in
+                                   FE_RESET_ABORT, and at a core reset. An answer or event
+                                   picked before the start pulse needs only its own length.
+                                   Words already in the FIFO at the start pulse hold their
+                                   space until the host reads them, so the telegram can still be
+                                   dropped if the host leaves them unread. A dropped answer
+                                   completes its CONFIG_READ as a written one does, and the
+                                   parser goes on with the next ingress packet. The host sees
+                                   such drops only in the dropped field of the next report
+                                   written, so a drop after a reception's last report is carried
+                                   by the first report of the next reception. No order of host
+                                   reads, stalls and resets blocks the stream for good, because
+                                   no packet waits for room, the reservation always ends, and
+                                   the largest need, 17 + 23 = 40 words (a 16-register answer
+                                   beside the room of an 84-byte telegram), is below the 64
+                                   words of the FIFO. A host that reads the stream therefore
+                                   always gets packets through.
 capture against a held buffer      Capture never writes a held buffer. A window that opens with
                                    no free buffer stores nothing, and its burst is reported
                                    with overrun, erased and zero candidates.

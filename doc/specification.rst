@@ -410,11 +410,14 @@ configuration reads, schedules receive and transmit, builds the egress
 packets, and drives mcu_irq and mcu_wake. The host bridge holds two
 asynchronous FIFOs of 33 bits (data and tlast), 16 words for ingress and
 64 words for egress. A packet enters the egress FIFO whole or not at all.
-A burst report is accepted only if room for the running reception's whole
-telegram packet remains after it, so unread reports never cost the
-telegram. With a stalled host, five reports (40 words) can wait while the
-23 words of an 84-byte telegram still fit. The Control section gives the
-parser, the builder and the scheduler.
+From the start of a reception until its telegram packet is picked, a
+burst report, a CONFIG_DATA answer or an event is accepted only if room
+for that whole telegram packet remains after it, so unread packets never
+cost the telegram. With a stalled host, five reports (40 words) can wait
+while the 23 words of an 84-byte telegram still fit. Release 1.0 held only
+the reports to this rule (Design Review, row C9), and release 1.1 adds
+the answers and events as an ECO on the 1.0 layout. The Control section
+gives the parser, the builder and the scheduler.
 
 
 =================
@@ -801,6 +804,10 @@ overrun           a 36-bin search with a 64-cycle gap, overrun flag and
                   erasure, later bursts still decode
 backpressure      egress tready low for ten bursts, then random, drop counts,
                   every delivered packet whole, telegram kept
+telegram_room     release 1.1 only: a register read answer and two events
+                  that fit the stalled egress FIFO but not beside the
+                  running telegram's room, dropped and counted, both
+                  telegrams kept
 reset_core        core reset during a search, a register read and an upload,
                   the first packet after release
 reset_host        host reset in the middle of a report and an upload, the

@@ -155,13 +155,18 @@ the sources below in this order and takes the first that is ready.
 Packet      Ready when                                     Room needed (words)
 ==========  =============================================  =====================
 CONFIG_DATA the parser holds a complete CONFIG_READ        1 + registers asked
+                                                           + R
 TELEGRAM    the decoder offers a byte (byte_valid)         2 + ceil(L/4)
 BURST       the detector offers a result and the decoder   8 + 2 + ceil(L/4)
 REPORT      has combined more bursts than were reported
-EVENT       an event flag is set                           1
+EVENT       an event flag is set                           1 + R
 ==========  =============================================  =====================
 
-L is the length of the running reception. The free space is the FIFO
+L is the length of the running reception. R is the telegram's room,
+2 + ceil(L/4), while the register telegram_owed is set, and 0 otherwise.
+telegram_owed is set by rx_start and cleared when a telegram is picked
+(written or dropped), by FE_RESET_ABORT and by the core reset. Release
+1.0 has no telegram_owed and takes R as 0. The free space is the FIFO
 depth less the words between the write pointer and the read pointer as
 last seen through the synchronizer, so it is never more than the true
 free space. A packet whose room is not free is dropped at once: a
