@@ -153,6 +153,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream.py
 	  > $(BUILD)/final/stream.log 2>&1 || (tail -20 $(BUILD)/final/stream.log; exit 1)
 	@grep -h "^stream:" $(BUILD)/final/stream.log
 
+include eco.mk
 include views.mk
 
 # ==================================================================
@@ -168,18 +169,23 @@ SIGNOFF_FLAGS   :=
 # then the project's own checks. Sign-off reads none of the views.
 # Every step runs even after one has failed, so that a run shows all
 # its misses.
-signoff: gds
+signoff: gds eco1
 	@status=0; \
 	mkdir -p $(BUILD)/handoff; \
 	$(MAKE) --no-print-directory views > $(BUILD)/handoff/views.log 2>&1 & views=$$!; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
-	$(MAKE) --no-print-directory -k checks views-check || status=1; \
-	$(MAKE) --no-print-directory d10 || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks views-check || status=1; \
+	$(MAKE) --no-print-directory eco1-case || status=1; \
+	$(MAKE) --no-print-directory d10 D10_RTL="$(ECO_RTL)" || status=1; \
 	exit $$status
 
-test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+test: eco1-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
+	signoff run $(ECO_CONFIG) --only lock,design,bench || status=1; \
+	exit $$status
 
 # ==================================================================
 # long run at the service decimation
@@ -188,10 +194,12 @@ test:
 D10 := $(BUILD)/d10
 BENCH_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).v) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 
-$(D10)/bench: $(RTL) tb/fellhorn_mdm_tb.sv $(BENCH_MODELS)
+D10_RTL ?= $(RTL)
+
+$(D10)/bench: $(D10_RTL) tb/fellhorn_mdm_tb.sv $(BENCH_MODELS)
 	@mkdir -p $(D10)
 	verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal \
-	  -Mdir $(D10)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(RTL) $(BENCH_MODELS) > $(D10)/build.log 2>&1 \
+	  -Mdir $(D10)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(D10_RTL) $(BENCH_MODELS) > $(D10)/build.log 2>&1 \
 	  || (tail -20 $(D10)/build.log; exit 1)
 
 # The simulator exits 0 after a failing testbench too, so the run

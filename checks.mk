@@ -59,9 +59,10 @@ scan-check-fault:
 # ==================================================================
 
 XCHECK_NETLIST ?= $(BUILD)/synth/$(TOP).v
+XCHECK_RTL     ?= rtl
 
 x-check:
-	@sh scripts/xcheck.sh $(CHECKS)/xcheck rtl $(XCHECK_NETLIST)
+	@sh scripts/xcheck.sh $(CHECKS)/xcheck $(XCHECK_RTL) $(XCHECK_NETLIST)
 
 x-check-fault:
 	python3 tests/xcheck/unreset_interrupt.py --rtl rtl --output $(CHECKS)/xcheck-fault/rtl
@@ -78,11 +79,13 @@ x-check-fault:
 # the equivalence proofs can show.
 START_RTL     ?= $(RTL)
 START_NETLIST ?= $(BUILD)/final/$(TOP).v
+START_TB      ?= tb/$(TOP)_tb.sv
+START_RUNS    ?= tb/runs.txt
 
-start_states = START_TOP=$(TOP)_tb START_RUNS=tb/runs.txt sh scripts/start_states.sh $(1) $(2)
-start_rtl     = $(call start_states,$(CHECKS)/start/rtl,RTL) $(BENCH_MODELS) $(START_RTL) tb/$(TOP)_tb.sv
+start_states = START_TOP=$(TOP)_tb START_RUNS=$(START_RUNS) sh scripts/start_states.sh $(1) $(2)
+start_rtl     = $(call start_states,$(CHECKS)/start/rtl,RTL) $(BENCH_MODELS) $(START_RTL) $(START_TB)
 start_netlist = $(call start_states,$(CHECKS)/start/netlist,NETLIST) $(SIMULATE_CELLS) $(SRAM_MODELS) $(START_NETLIST) \
-	tb/$(TOP)_tb.sv
+	$(START_TB)
 
 start-states:
 	@status=0; \
@@ -132,14 +135,15 @@ clock-report-fault: $(SRAM_LIBS)
 # holds the listed macro pins to the constraints' limit, so the 0.5 ns
 # is checked here on the extracted layout.
 SRAM_SLEW_LIMIT := 0.5
+SRAM_SLEW_FINAL ?= $(BUILD)/final/$(TOP)
 
-sram_slew = SLEW_DESIGN=$(1) SLEW_SPEF=$(BUILD)/final/$(TOP).ss.spef SLEW_LIB_DIR=$(BUILD)/lib SLEW_SDC=constraints/func.sdc \
+sram_slew = SLEW_DESIGN=$(1) SLEW_SPEF=$(SRAM_SLEW_FINAL).ss.spef SLEW_LIB_DIR=$(BUILD)/lib SLEW_SDC=constraints/func.sdc \
 	  SLEW_LIMIT=$(SRAM_SLEW_LIMIT) $(LAYOUT) scripts/sram_slew.tcl > $(2) 2>&1; status=$$?; \
 	sed -n '/^SRAM /,$$p' $(2); exit $$status
 
 sram-slew: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS)/sram-slew
-	@$(call sram_slew,$(BUILD)/final/$(TOP).odb,$(CHECKS)/sram-slew/sram_slew.log)
+	@$(call sram_slew,$(SRAM_SLEW_FINAL).odb,$(CHECKS)/sram-slew/sram_slew.log)
 
 sram-slew-fault: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS)/sram-slew-fault
@@ -168,17 +172,19 @@ util-check-fault:
 # The testbench counts the gated clocks only when it is built with
 # IDLE_CLOCK_CHECK, because sign-off's runs must stay at the ports.
 IDLE_RUNS := workload idle
+IDLE_RTL  ?= $(RTL)
+IDLE_TB   ?= tb/fellhorn_mdm_tb.sv
 
 idle_clocks = rm -rf $(2) && mkdir -p $(2) \
 	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal -DIDLE_CLOCK_CHECK \
-	     -Mdir $(2)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
+	     -Mdir $(2)/obj -o ../bench $(IDLE_TB) $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
 	&& status=0; for run in $(IDLE_RUNS); do \
 	     $(2)/bench +test=$$run > $(2)/$$run.log 2>&1; grep "^BENCH" $(2)/$$run.log; \
 	     grep -q "^BENCH PASS" $(2)/$$run.log || status=1; \
 	   done; exit $$status
 
 idle-clocks:
-	@$(call idle_clocks,$(RTL),$(CHECKS)/idle)
+	@$(call idle_clocks,$(IDLE_RTL),$(CHECKS)/idle)
 
 # A transmit clock that never stops must fail the check
 idle-clocks-fault:
