@@ -3,11 +3,12 @@
 # ------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_CONFIG     := signoff/$(TOP)_eco1.toml
 SIGNOFF_CORES  ?=
 SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
-CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-start-states \
+CI_STEPS := ci-signoff ci-signoff-eco1 ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-start-states \
             ci-start-states-fault
 
 .PHONY: ci $(CI_STEPS)
@@ -37,6 +38,11 @@ ci:
 
 ci-signoff:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The ECO's bench, coverage and mutants run on its patched sources
+ci-signoff-eco1:
+	$(MAKE) --no-print-directory eco1-sources
+	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
 # ==================================================================
 # flow through placement from a clean build
