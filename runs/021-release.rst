@@ -48,8 +48,10 @@ no item may be open, and it compared the lock and the recorded figures.
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS fellhorn_mdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The commit that records this run is tagged v1.0. Its design, constraints
-and scripts are those of 4d95340.
+Release 1.0 is commit 9cc6150, which records this run. Its design,
+constraints and scripts are those of 4d95340. An earlier version of this
+record named a tag v1.0, which the repository does not hold, so the
+release is named by its commit.
 
 =============================  ==================  ==================
 Figure                         Run 017             Run 021
