@@ -120,7 +120,8 @@ the block's static IR drop is budgeted with every strap fed at both ends.
 The limit is 3% of the supply on each rail, 48 mV at 1.60 V, counted from
 the block's supply pins, and the chip grid's own drop to those pins is
 budgeted at the chip level. The sign-off run of run 021 read a static
-drop of 0.21% (3.8 mV) with the workload's power.
+drop of 0.21% (3.8 mV) with the workload's power as sign-off counts it,
+which includes the SRAM allowance of section 7.
 
 2.4 Routing blockages
 =====================
@@ -330,15 +331,32 @@ computes the idle report into ``reports/power.idle.txt``, and ``make
 integration-tables`` builds both reports before it writes the table.
 
 Sign-off, which simulates the workload run with its own activity
-counting, read 53.4 mW for run 021, 34.2 mW of it in the SRAMs. The
-other groups agree with the table within a few percent, while the SRAM
-group of the table is far smaller. The cause of that difference has not been examined, so the SRAM
-share of either figure is to be taken as an estimate.
+counting, read 53.4 mW for run 021, 34.2 mW of it in the SRAMs. The other
+groups agree with the table within a few percent. The SRAM figures differ
+because they count different things. Sign-off adds 5.0 mW to each of the
+six SRAM instances, the SRAM power that the Fellhorn-MDM Specification
+(section 7.4) assumes for IR analysis and that the power table of the
+locked sign-off limits holds. That accounts for 30 mW of the 34.2 mW. The
+rest, about 4.2 mW in run 021, is the macros' own internal and switching
+power from their typical views at the workload's activity, and this is
+what the macro group of the table counts.
+
+For the reception, the chip's power budget should take the total of the
+table's reception column, which comes from the hand-off power report. It
+is the block's own estimate, and its SRAM share rests on the typical-only
+views. The sign-off figure carries
+the 30 mW allowance for IR analysis and is a deliberately pessimistic
+bound for the grid, not an estimate of the block's power. With every
+region idle, the budget should take the idle report, 7.2 mW at tt in
+run 021.
 
 
 =================================
-8. Estimates
+8. Estimates and Limits
 =================================
+
+8.1 SRAM views
+==============
 
 The SRAM macros have a typical timing view only, and every figure that
 involves them is an estimate. Their arcs are derated by 2.00 late at ss
@@ -348,4 +366,23 @@ derates. Their share of the power (the macro group of section 7) comes
 from the typical view's tables. The clock arrivals at the SRAM clock pins
 (section 3.1) use the typical view's pin capacitance at every corner, and
 the static drop of section 2.3 counts the SRAMs' power from the same
-views.
+views, with the 5.0 mW per instance assumed for IR analysis added.
+
+8.2 Spare cells
+===============
+
+The block contains no spare cells, so a change to its logic after
+tape-out cannot be made in the metal layers alone and needs a full mask
+set. This is a known limit of release 1.x.
+
+
+=================================
+9. Changes from Release 1.0
+=================================
+
+Release 1.1 changes no port, pin shape, pin order, outline or timing
+budget. The only change seen at the ports is the egress room rule of the
+Fellhorn-MDM Interface (section 7), which now reserves the room of the
+running reception's telegram against CONFIG_DATA answers and EVENT
+packets as well as against reports. The change is made as a functional
+ECO on the 1.0 layout. For the figures of release 1.1, see run 023.
