@@ -243,14 +243,12 @@ def read_verilog(path):
 # simulation
 # ==================================================================
 
-def random_words(name, uniform):
+def random_words(name):
     seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
     generator = np.random.default_rng(seed)
     words = generator.integers(0, 2 ** 63, size=(3, WORDS), dtype=np.uint64) * np.uint64(2) \
         + generator.integers(0, 2, size=(3, WORDS), dtype=np.uint64)
     value = words[0].copy()
-    if not uniform:
-        return value
     # Biased words: each block leans towards 0 or 1 by the name's hash
     for block in range(UNIFORM_WORDS, WORDS, 8):
         lean = (seed >> (block // 8)) & 3
@@ -345,7 +343,7 @@ class Design:
                             stack.append((source[0], False))
         return order
 
-    def simulate(self, uniform=True, salt=""):
+    def simulate(self, salt=""):
         values = {}
         zero = np.zeros(WORDS, dtype=np.uint64)
         one = ~zero
@@ -353,7 +351,7 @@ class Design:
             if name in self.constants:
                 values[net] = one if self.constants[name] else zero
             else:
-                values[net] = random_words(salt + name, uniform)
+                values[net] = random_words(salt + name)
         self.evaluate(values, self.order, zero, one)
         return values
 
