@@ -48,3 +48,9 @@ max    = 20
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The new cells' nets, the nets whose loads moved, and the neighbours'
+# wires that the router moves to make room: hundreds, not thousands
+[[goal]]
+figure = "nets_rerouted"
+max    = 500
