@@ -52,7 +52,7 @@ $(VIEWS)/constraints/%.sdc: constraints/%.sdc
 	sed '/^set_driving_cell /d' $< > $@
 
 view = @mkdir -p $(HANDOFF) $(VIEWS); \
-	BUILD_DIR=$(BUILD) VIEW_HANDOFF=$(HANDOFF) VIEW_WORK=$(VIEWS) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_OUTPUTS="$(4)" \
+	BUILD_DIR=$(BUILD) VIEW_DESIGN=$(FINAL).odb VIEW_HANDOFF=$(HANDOFF) VIEW_WORK=$(VIEWS) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_OUTPUTS="$(4)" \
 	$(LAYOUT) flow/views.tcl > $(VIEWS)/$(5).log 2>&1 || (tail -20 $(VIEWS)/$(5).log; exit 1); \
 	echo "views: $(5)"; grep -h "^worst slack" $(VIEWS)/$(5).log || true
 

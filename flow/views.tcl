@@ -45,7 +45,7 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library_corner($corner).
 foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
   read_liberty $build/lib/$master.lib
 }
-read_db $build/final/$top.odb
+read_db $::env(VIEW_DESIGN)
 
 # ==================================================================
 # abstract, outline and netlists
