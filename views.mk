@@ -154,16 +154,25 @@ check_views = python3 scripts/check_views.py --lef $(1) --outline $(REPORTS)/out
 
 TIMING_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP).$(corner).lib)
 
-check-views: $(HANDOFF)/$(TOP).lef $(REPORTS)/outline.txt $(TIMING_VIEWS) scripts/check_views.py
+# The hand-off netlist must be the one that the release's layout stage
+# wrote, which shows that the views come from that release's database.
+check_netlist = if cmp -s $(1) $(FINAL).v; then echo "check_views: $(1) equals $(FINAL).v"; \
+	else echo "check_views: FAIL, $(1) is not the netlist of $(FINAL)"; exit 1; fi
+
+check-views: $(HANDOFF)/$(TOP).lef $(REPORTS)/outline.txt $(TIMING_VIEWS) $(HANDOFF)/$(TOP).v scripts/check_views.py
+	@$(call check_netlist,$(HANDOFF)/$(TOP).v)
 	@$(call check_views,$(HANDOFF)/$(TOP).lef,$(TIMING_VIEWS))
 
-# An abstract that reaches one edge only and leaves met4 open, and a
-# fast view that carries the slow clock-to-output
+# An abstract that reaches one edge only and leaves met4 open, a fast
+# view that carries the slow clock-to-output, and a hand-off netlist
+# that lacks cells of the layout
 check-views-fault: $(HANDOFF)/$(TOP).lef $(REPORTS)/outline.txt $(TIMING_VIEWS)
 	@mkdir -p $(VIEWS)/fault
 	python3 tests/views/broken_views.py --lef $(HANDOFF)/$(TOP).lef --slow $(HANDOFF)/$(TOP).ss_100C_1v60.lib --output $(VIEWS)/fault
 	$(call expect_failure,$(call check_views,$(VIEWS)/fault/$(TOP).lef,$(TIMING_VIEWS)),check-views)
 	$(call expect_failure,$(call check_views,$(HANDOFF)/$(TOP).lef,$(filter-out %ff_n40C_1v95.lib,$(TIMING_VIEWS)) $(VIEWS)/fault/$(TOP).ff_n40C_1v95.lib),check-views)
+	sed '/telegram_owed\|^ sky130_fd_sc_hd__conb_1 /d' $(HANDOFF)/$(TOP).v > $(VIEWS)/fault/$(TOP).v
+	$(call expect_failure,($(call check_netlist,$(VIEWS)/fault/$(TOP).v)),check-views)
 
 # ==================================================================
 # SDC read-back

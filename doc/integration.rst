@@ -119,7 +119,7 @@ The chip grid must join every strap of both nets at both edges, because
 the block's static IR drop is budgeted with every strap fed at both ends.
 The limit is 3% of the supply on each rail, 48 mV at 1.60 V, counted from
 the block's supply pins, and the chip grid's own drop to those pins is
-budgeted at the chip level. The sign-off run of run 021 read a static
+budgeted at the chip level. The sign-off run of run 023 read a static
 drop of 0.21% (3.8 mV) with the workload's power as sign-off counts it,
 which includes the SRAM allowance of section 7.
 
@@ -331,13 +331,13 @@ computes the idle report into ``reports/power.idle.txt``, and ``make
 integration-tables`` builds both reports before it writes the table.
 
 Sign-off, which simulates the workload run with its own activity
-counting, read 53.4 mW for run 021, 34.2 mW of it in the SRAMs. The other
+counting, read 53.4 mW for run 023, 34.2 mW of it in the SRAMs. The other
 groups agree with the table within a few percent. The SRAM figures differ
 because they count different things. Sign-off adds 5.0 mW to each of the
 six SRAM instances, the SRAM power that the Fellhorn-MDM Specification
 (section 7.4) assumes for IR analysis and that the power table of the
 locked sign-off limits holds. That accounts for 30 mW of the 34.2 mW. The
-rest, about 4.2 mW in run 021, is the macros' own internal and switching
+rest, about 4.2 mW in run 023, is the macros' own internal and switching
 power from their typical views at the workload's activity, and this is
 what the macro group of the table counts.
 
@@ -348,7 +348,7 @@ views. The sign-off figure carries
 the 30 mW allowance for IR analysis and is a deliberately pessimistic
 bound for the grid, not an estimate of the block's power. With every
 region idle, the budget should take the idle report, 7.2 mW at tt in
-run 021.
+run 023.
 
 
 =================================
