@@ -39,10 +39,11 @@ ci:
 ci-signoff:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# The ECO's bench, coverage and mutants run on its patched sources
+# The ECO's bench and coverage run on its patched sources. Its mutants
+# run in the whole sign-off, which keeps CI within its 20 minutes.
 ci-signoff-eco1:
 	$(MAKE) --no-print-directory eco1-sources
-	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench,coverage
 
 # ==================================================================
 # flow through placement from a clean build

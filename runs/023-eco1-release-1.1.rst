@@ -183,8 +183,10 @@ views writes for, and the views and their checks were built again
 4.1 Views of release 1.1
 ------------------------
 
-After the fix, ``make views views-check`` ran again in the working tree,
-whose ECO layout is the same file as the clone's (their DEFs are equal).
+After the fix (commit 89087b2), ``make views views-check`` ran again in
+the clone's build folder and in the working tree, whose ECO layout is
+the same file (their DEFs are equal). Both passed, and their hand-off
+netlists are equal.
 The hand-off netlist now holds the new register and equals the ECO's
 final netlist, which check-views now compares, so that views
 written from another database fail it (check-views-fault shows that
@@ -208,6 +210,29 @@ power report gives 23.55 mW for the workload and 7.18 mW idle at tt
 (23.54 and 7.17 in run 021). The integration notes' generated tables
 were written again from these views (``make integration-tables RUN="run
 023"``).
+
+4.2 Release run
+---------------
+
+``signoff run signoff/fellhorn_mdm_eco1.toml --release -j 10`` on commit
+981d6de, which records this run, in the working tree (whose layouts equal
+the clone's), gave SIGNOFF PASS with nothing open. It compared the lock
+and the figures that the clone's run recorded, and ran beside a CI run of
+the same commit.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3195 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fellhorn_mdm-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (.ci/run with an empty HOME in a fresh clone) passed on c54f570 in
+18 min 18 s beside the clone's sign-off run, and on 981d6de in 23 min
+24 s beside the release run, of which the ECO's step took 372 s with its
+mutants. Since then the ECO's CI step runs lock, design, bench and
+coverage (30 s), and its mutants run in the whole sign-off only.
 
 5. Before and after
 ===================

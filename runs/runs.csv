@@ -20,4 +20,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,tie-strips,route,0.88,0.00,0.10,,0,2081959,tie cells beside macro pins (farthest 18.4 um); antenna check counts the diode as sign-off does; 67801 cells; 1.5 ns slew limit gave 51632 cells but insertion 3.56-3.72 ns so 0.5 ns kept; insertion 3.48 ns
 021,release,signoff,1.20,0.00,0.08,,0,2082627,sign-off PASS in a clean clone of 4d95340 (28 passed) and release run PASS on 1b7e4d9 (30 passed); own checks pass; insertion 3.42 ns skew 0.26 ns; 51581 placed cells; antenna 0; power 53.4 mW; IR 0.21%
 022,telegram-room-case,rtl,,,,,,,telegram_room fails on release 1.0 RTL and final netlist: both 84-byte telegrams dropped and counted after a register answer and two events took their room
-023,eco1-release-1.1,signoff,0.62,0.00,0.08,,0,2083327,ECO 1 on the routed 1.0 database: 89 cells added 9 removed 0 moved 208 nets rerouted; sign-off PASS for release 1.0 (29 passed) and ECO 1 (30 passed) in a clean clone of c54f570; own checks pass on the ECO layout
+023,eco1-release-1.1,signoff,0.62,0.00,0.08,,0,2083327,ECO 1 on the routed 1.0 database: 89 cells added 9 removed 0 moved 208 nets rerouted; sign-off PASS for release 1.0 (29 passed) and ECO 1 (30 passed) in a clean clone of c54f570; own checks pass on the ECO layout; release run PASS on 981d6de (31 passed)
