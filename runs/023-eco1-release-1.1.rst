@@ -232,7 +232,8 @@ CI (.ci/run with an empty HOME in a fresh clone) passed on c54f570 in
 18 min 18 s beside the clone's sign-off run, and on 981d6de in 23 min
 24 s beside the release run, of which the ECO's step took 372 s with its
 mutants. Since then the ECO's CI step runs lock, design, bench and
-coverage (30 s), and its mutants run in the whole sign-off only.
+coverage, and its mutants run in the whole sign-off only. CI then passed
+on ebc4fb3 in 10 min 30 s with nothing beside it, the ECO's step in 27 s.
 
 5. Before and after
 ===================
