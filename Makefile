@@ -169,23 +169,18 @@ SIGNOFF_FLAGS   :=
 # then the project's own checks. Sign-off reads none of the views.
 # Every step runs even after one has failed, so that a run shows all
 # its misses.
-signoff: gds eco1
+signoff: gds
 	@status=0; \
 	mkdir -p $(BUILD)/handoff; \
 	$(MAKE) --no-print-directory views > $(BUILD)/handoff/views.log 2>&1 & views=$$!; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
-	$(MAKE) --no-print-directory -k eco1-checks views-check || status=1; \
-	$(MAKE) --no-print-directory eco1-case || status=1; \
-	$(MAKE) --no-print-directory d10 D10_RTL="$(ECO_RTL)" || status=1; \
+	$(MAKE) --no-print-directory -k checks views-check || status=1; \
+	$(MAKE) --no-print-directory d10 || status=1; \
 	exit $$status
 
-test: eco1-sources
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
-	signoff run $(ECO_CONFIG) --only lock,design,bench || status=1; \
-	exit $$status
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # ==================================================================
 # long run at the service decimation

@@ -193,3 +193,42 @@ idle-clocks-fault:
 	sed -i 's/assign transmit_next *= transmit_busy |/assign transmit_next = 1'"'"'b1 |/' $(CHECKS)/idle-fault/rtl/clock_controller.sv
 	grep -q "transmit_next = 1'b1" $(CHECKS)/idle-fault/rtl/clock_controller.sv
 	$(call expect_failure,($(call idle_clocks,$(addprefix $(CHECKS)/idle-fault/,$(RTL)),$(CHECKS)/idle-fault/bench)),idle-clocks)
+
+# ==================================================================
+# cases against release 1.1
+# ==================================================================
+
+# Release 1.1's cases are written by its own copy of the sources, the
+# model of its commit with the patches that the commit keeps in eco/.
+# Every case folder written there must be here and equal, file for
+# file. Runs added since have no counterpart there. The check needs the
+# repository's history.
+CASES_RELEASE := 981d6de
+CASES_CHECK   := $(CHECKS)/cases
+
+compare_cases = status=0; \
+	for run in $$(ls $(2)); do \
+	  [ -d $(2)/$$run ] || continue; \
+	  if diff -rq $(1)/$$run $(2)/$$run > /dev/null 2>&1; then echo "cases: $$run equals release 1.1"; \
+	  else echo "cases: FAIL $$run differs from release 1.1"; diff -rq $(1)/$$run $(2)/$$run | head -5; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: cases-check cases-check-fault
+$(CASES_CHECK)/release/written: tests/cases/README.rst
+	rm -rf $(CASES_CHECK)/release
+	mkdir -p $(CASES_CHECK)/release
+	git archive $(CASES_RELEASE) model rtl tb tests/cases/README.rst eco | tar -x -C $(CASES_CHECK)/release
+	cd $(CASES_CHECK)/release && for patch in eco/*.patch; do patch -s -p1 < $$patch || exit 1; done
+	cd $(CASES_CHECK)/release && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+cases-check: $(CASES_CHECK)/release/written
+	@$(call compare_cases,tests/cases,$(CASES_CHECK)/release/tests/cases)
+
+# One sample of one case changed in a copy must fail the comparison
+cases-check-fault: $(CASES_CHECK)/release/written
+	@rm -rf $(CASES_CHECK)/changed
+	@cp -r tests/cases $(CASES_CHECK)/changed
+	@sed -i '3s/^\(.\)/\1\1/' $(CASES_CHECK)/changed/workload/ingress.hex
+	$(call expect_failure,($(call compare_cases,$(CASES_CHECK)/changed,$(CASES_CHECK)/release/tests/cases)),cases-check)

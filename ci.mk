@@ -3,12 +3,11 @@
 # ------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-ECO_CONFIG     := signoff/$(TOP)_eco1.toml
 SIGNOFF_CORES  ?=
 SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
-CI_STEPS := ci-signoff ci-signoff-eco1 ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-start-states \
+CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-start-states \
             ci-start-states-fault
 
 .PHONY: ci $(CI_STEPS)
@@ -38,12 +37,6 @@ ci:
 
 ci-signoff:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-
-# The ECO's bench and coverage run on its patched sources. Its mutants
-# run in the whole sign-off, which keeps CI within its 20 minutes.
-ci-signoff-eco1:
-	$(MAKE) --no-print-directory eco1-sources
-	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench,coverage
 
 # ==================================================================
 # flow through placement from a clean build

@@ -102,7 +102,8 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_fe",
-      "+test=idle"
+      "+test=idle",
+      "+test=telegram_room"
     ],
     "timescale": "1ns/1ps"
   },

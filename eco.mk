@@ -1,24 +1,27 @@
 # ------------------------------------------------------------------
-# eco.mk  ECO 1 on the routed release 1.0 database
+# eco.mk  functional ECO on the routed database
 # ------------------------------------------------------------------
 
-# Release 1.0's sources, constraints and layout scripts stay as they
-# are. The ECO applies its patches to a copy of the sources, synthesizes
-# the copy, and patches the routed 1.0 database with the new logic.
-ECO         := $(BUILD)/eco1
+# The released sources, constraints and layout scripts stay as they
+# are. An ECO's RTL and test changes are patches in eco/, which make
+# applies to a copy of the sources; the copy is synthesized, and the
+# routed database is patched with the new logic. With no patch in eco/
+# the targets below have nothing to apply.
+ECO         := $(BUILD)/functional_eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED  := $(RTL) tb/$(TOP)_tb.sv tb/runs.txt model/gen_cases.py $(wildcard model/fellhorn/*.py) tests/cases/README.rst
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_CASES   := telegram_room
+ECO_CASES   ?=
+ECO_PREFIX  ?= eco
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-patch eco1-layout
+.PHONY: functional-eco functional-eco-sources functional-eco-synth functional-eco-patch functional-eco-layout
 
-eco1:         $(ECO)/final/$(TOP).gds
-eco1-sources: $(ECO_SRC)/ready
-eco1-synth:   $(ECO)/synth/$(TOP).v
-eco1-patch:   $(ECO)/patch/patch.tcl
-eco1-layout:  $(ECO)/final/$(TOP).def
+functional-eco:         $(ECO)/final/$(TOP).gds
+functional-eco-sources: $(ECO_SRC)/ready
+functional-eco-synth:   $(ECO)/synth/$(TOP).v
+functional-eco-patch:   $(ECO)/patch/patch.tcl
+functional-eco-layout:  $(ECO)/final/$(TOP).def
 
 # ==================================================================
 # patched copy of the sources
@@ -27,8 +30,8 @@ eco1-layout:  $(ECO)/final/$(TOP).def
 $(ECO)/src.sha: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 	$(stamp)
 
-# The copy holds every case, so that the patched testbench reads the
-# release 1.0 runs and the new ones from one folder.
+# The copy holds every case, so that a patched testbench reads the
+# released runs and the new ones from one folder.
 $(ECO_SRC)/ready: $(ECO)/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
@@ -36,7 +39,7 @@ $(ECO_SRC)/ready: $(ECO)/src.sha
 	cp -r tests/cases $(ECO_SRC)/tests/
 	rm -rf $(ECO_SRC)/model/fellhorn/__pycache__
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	cd $(ECO_SRC) && python3 model/gen_cases.py $(ECO_CASES) > gen_cases.log
+	$(if $(ECO_CASES),cd $(ECO_SRC) && python3 model/gen_cases.py $(ECO_CASES) > gen_cases.log)
 	touch $@
 
 # ==================================================================
@@ -55,7 +58,7 @@ $(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha $(ECO_SRC)/ready
 # patch of the routed database
 # ==================================================================
 
-# Connectivity of the routed 1.0 database in its own names
+# Connectivity of the routed database in its own names
 $(ECO)/patch/routed.txt: $(BUILD)/final/$(TOP).def flow/eco_netlist.tcl
 	@mkdir -p $(@D)
 	ECO_START=$(BUILD)/final/$(TOP).odb ECO_CONNECTIVITY=$@ $(LAYOUT) flow/eco_netlist.tcl > $(@D)/netlist.log 2>&1 \
@@ -66,7 +69,7 @@ $(ECO)/patch/routed.txt: $(BUILD)/final/$(TOP).def flow/eco_netlist.tcl
 $(ECO)/patch/patch.tcl: $(ECO)/patch/routed.txt $(ECO)/synth/$(TOP).v flow/eco_patch.py $(SRAM_LEFS)
 	python3 flow/eco_patch.py --routed $(ECO)/patch/routed.txt --synthesized $(ECO)/synth/$(TOP).v \
 	  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(SRAM_LEFS) \
-	  --hold scan_en test_mode --ignore 'scan_out*' --prefix eco1 --tcl $@ --report $(@D)/patch.txt \
+	  --hold scan_en test_mode --ignore 'scan_out*' --prefix $(ECO_PREFIX) --tcl $@ --report $(@D)/patch.txt \
 	  > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; rm -f $@; exit 1)
 	@grep -v "^eco_patch:" $(@D)/patch.log
 
@@ -78,7 +81,7 @@ $(ECO)/final/inputs.sha: $(ECO)/patch/patch.tcl $(BUILD)/final/$(TOP).def flow/e
 	$(stamp)
 
 $(ECO)/final/$(TOP).odb $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).v &: $(ECO)/final/inputs.sha
-	ECO_START=$(BUILD)/final/$(TOP).odb ECO_PATCH=$(ECO)/patch/patch.tcl ECO_OUTPUT=$(ECO)/final \
+	ECO_START=$(BUILD)/final/$(TOP).odb ECO_PREFIX=$(ECO_PREFIX) ECO_PATCH=$(ECO)/patch/patch.tcl ECO_OUTPUT=$(ECO)/final \
 	  $(LAYOUT) flow/eco_functional.tcl > $(ECO)/final/eco.log 2>&1 || (tail -30 $(ECO)/final/eco.log; exit 1)
 	@grep -h "^eco\|^worst slack\|^tns\|DRT-0199\|^Design area" $(ECO)/final/eco.log || true
 
@@ -86,38 +89,6 @@ $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).def flow/stream.py
 	python3 flow/stream.py --def $< --map $(LAYER_MAP) --lef $(STREAM_LEF) --gds $(STREAM_GDS) --top $(TOP) --output $@ \
 	  > $(ECO)/final/stream.log 2>&1 || (tail -20 $(ECO)/final/stream.log; exit 1)
 	@grep -h "^stream:" $(ECO)/final/stream.log
-
-# ==================================================================
-# the failing case of the ECO
-# ==================================================================
-
-# The run that the ECO adds must fail on release 1.0, on its RTL and on
-# its final netlist, with the telegram dropped, and pass on the ECO's
-# RTL and final netlist. The simulator exits 0 after a failing bench,
-# so each run is judged by its own lines.
-ECO_CASE := $(ECO)/case
-ECO_CASE_RUN := +test=telegram_room
-
-eco_case = $(SIMULATE) fellhorn_mdm_tb $(1) $(ECO_SRC)/tb/fellhorn_mdm_tb.sv $(ECO_CASE_RUN) > $(ECO_CASE)/$(2).log 2>&1; \
-	grep "^BENCH" $(ECO_CASE)/$(2).log | sed 's/^/$(2): /'
-
-.PHONY: eco1-case
-eco1-case: $(ECO_SRC)/ready $(BUILD)/final/$(TOP).v $(ECO)/final/$(TOP).v
-	@mkdir -p $(ECO_CASE)
-	@status=0; \
-	$(call eco_case,$(BENCH_MODELS) $(RTL),release-1.0-rtl); \
-	$(call eco_case,$(SIMULATE_CELLS) $(SRAM_MODELS) $(BUILD)/final/$(TOP).v,release-1.0-netlist); \
-	$(call eco_case,$(BENCH_MODELS) $(ECO_RTL),eco1-rtl); \
-	$(call eco_case,$(SIMULATE_CELLS) $(SRAM_MODELS) $(ECO)/final/$(TOP).v,eco1-netlist); \
-	for view in release-1.0-rtl release-1.0-netlist; do \
-	  grep -q "^BENCH FAIL.*(TELEGRAM) was dropped although the room rule protects it" $(ECO_CASE)/$$view.log \
-	    || { echo "eco1-case: $$view does not drop the telegram"; status=1; }; \
-	done; \
-	for view in eco1-rtl eco1-netlist; do \
-	  grep -q "^BENCH PASS" $(ECO_CASE)/$$view.log && ! grep -q "^BENCH FAIL" $(ECO_CASE)/$$view.log \
-	    || { echo "eco1-case: $$view fails the run"; status=1; }; \
-	done; \
-	exit $$status
 
 # ==================================================================
 # the project's own checks on the ECO
@@ -131,8 +102,8 @@ ECO_CHECKS := CHECKS=$(ECO)/checks \
 	CLOCK_DESIGN=$(ECO)/final/$(TOP).odb CLOCK_SPEF=$(ECO)/final/$(TOP).ss.spef \
 	SRAM_SLEW_FINAL=$(ECO)/final/$(TOP) UTIL_LATER="$(ECO)/final/$(TOP).def" IDLE_RTL="$(ECO_RTL)"
 
-.PHONY: eco1-checks
-eco1-checks: $(ECO)/final/$(TOP).def $(ECO)/synth/$(TOP).v $(ECO_SRC)/ready
+.PHONY: functional-eco-checks
+functional-eco-checks: $(ECO)/final/$(TOP).def $(ECO)/synth/$(TOP).v $(ECO_SRC)/ready
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)
 
 # ==================================================================
@@ -144,5 +115,5 @@ $(ECO)/final/eco_area.png: $(ECO)/final/$(TOP).def $(BUILD)/final/$(TOP).def flo
 	  --lef $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach sram,$(SRAMS),$(KIT_REF)/sky130_sram_macros/lef/$(sram).lef) \
 	  --output $@
 
-.PHONY: eco1-picture
-eco1-picture: $(ECO)/final/eco_area.png
+.PHONY: functional-eco-picture
+functional-eco-picture: $(ECO)/final/eco_area.png

@@ -2,18 +2,9 @@
 # views.mk  hand-off views, their reports and checks
 # ------------------------------------------------------------------
 
-# The hand-off is that of the latest release, 1.1, whose layout is
-# ECO 1 on the 1.0 database. RELEASE=1.0 writes release 1.0's views.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-HANDOFF := $(BUILD)/handoff-1.0
-VIEWS   := $(BUILD)/views-1.0
-FINAL   := $(BUILD)/final/$(TOP)
-else
 HANDOFF := $(BUILD)/handoff
 VIEWS   := $(BUILD)/views
-FINAL   := $(BUILD)/eco1/final/$(TOP)
-endif
+FINAL   := $(BUILD)/final/$(TOP)
 REPORTS := $(HANDOFF)/reports
 
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -804,7 +804,7 @@ overrun           a 36-bin search with a 64-cycle gap, overrun flag and
                   erasure, later bursts still decode
 backpressure      egress tready low for ten bursts, then random, drop counts,
                   every delivered packet whole, telegram kept
-telegram_room     release 1.1 only: a register read answer and two events
+telegram_room     from release 1.1 on: a register read answer and two events
                   that fit the stalled egress FIFO but not beside the
                   running telegram's room, dropped and counted, both
                   telegrams kept
@@ -857,4 +857,32 @@ clk_core flops behind a regional gate       at least 85%
 static IR drop                              at most 3% per rail
 search, window's 512th sample to result     at most 80,000 cycles
 combiner                                    at most 4 cycles per word
+reception power, workload run, typical      at most 21.2 mW
+idle power, idle run, typical               at most 4.3 mW
 ==========================================  ===================================
+
+The two power targets apply from release 2.0 on. They are taken from the
+hand-off power report at tt_025C_1v80 on the testbench's workload and
+idle runs, with activity on every pin, and they stand 10% and 40% below
+release 1.1's 23.55 mW and 7.18 mW. Sign-off's own power figure adds 5.0 mW
+for each SRAM for the IR analysis, so its goals are the targets plus 30 mW.
+
+
+=========================
+11. Freeze Record
+=========================
+
+The RTL is frozen at each release. Every later change to rtl/ is listed
+below with its reason.
+
+=======  ========  ==========================  ==========================================
+Release  Commit    Files                       Reason
+=======  ========  ==========================  ==========================================
+1.0      8ca1196   every file                  RTL freeze with the synthesized, macro and
+                                               die areas
+1.1      981d6de   packet_builder.sv, as a     the running reception's telegram room is
+                   patch on a copy (ECO 1)     kept free against answers and events
+                                               (Design Review, row C9)
+2.0      see git   packet_builder.sv           ECO 1 folded into the sources, unchanged
+                                               from release 1.1's patch
+=======  ========  ==========================  ==========================================

@@ -402,7 +402,7 @@ report_checks -scenes ss -path_delay max -group_path_count 20 -endpoint_path_cou
   -fields {slew cap fanout} -format full_clock_expanded > $reports/worst_paths.rpt
 report_checks -scenes ff -path_delay min -group_path_count 20 -format end > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_checks -through [get_nets eco1_*] -scenes ss -path_delay max -group_path_count 10 -format end \
+report_checks -through [get_nets $::env(ECO_PREFIX)_*] -scenes ss -path_delay max -group_path_count 10 -format end \
   > $reports/new_paths.rpt
-report_checks -through [get_nets eco1_*] -scenes ff -path_delay min -group_path_count 10 -format end \
+report_checks -through [get_nets $::env(ECO_PREFIX)_*] -scenes ff -path_delay min -group_path_count 10 -format end \
   >> $reports/new_paths.rpt

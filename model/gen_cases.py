@@ -644,6 +644,62 @@ def backpressure():
     return case
 
 
+def telegram_room():
+    case = Case("telegram_room", seed=131, rx_gap=64)
+    case.drop_mode = 1
+    case.minimum_drops = 3
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 45), (SEARCH_COUNT, 3)])
+    case.wait_all()
+    dump = [0x00, DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, SEARCH_FIRST, SEARCH_COUNT, DETECT_THRESHOLD,
+            JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN, 0x30, 0x31, 0x32, 0x33, 0x34]
+
+    # Answers of 17 and 8 words fill the stalled FIFO before the start, so
+    # that the report of an 84-byte reception leaves 31 words free. A
+    # 9-word answer then fits, but not beside the telegram's 23 words.
+    case.configure([(IRQ_STATUS, 7), (IRQ_ENABLE, 4)])
+    case.command(OP_TREADY, 0, TREADY_LOW)
+    case.send(config_read(dump))
+    case.send(config_read(dump[:7]))
+    first = telegram(35, 84)
+    case.bursts(first, 1, bins=(45, 3), noise=600.0)
+
+    def read_in_room():
+        case.command(OP_WAIT_IRQ, 1)
+        case.send(config_read(dump[:8]))
+
+    # The host stays stalled while the telegram is decoded (about 700
+    # clk_host cycles), so that the next start cannot meet this reception.
+    case.receive(1, 84, 17, 0, first, hooks={(0, "after"): read_in_room}, check=False)
+    case.wait_cycles(2000)
+    case.command(OP_TREADY, 0, TREADY_ALWAYS)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+
+    # Answers of 17 and 16 words leave exactly the telegram's room after
+    # the report, so neither event raised behind it fits.
+    case.configure([(IRQ_STATUS, 7)])
+    case.command(OP_TREADY, 0, TREADY_LOW)
+    case.send(config_read(dump))
+    case.send(config_read(dump[:15]))
+    second = telegram(36, 84)
+    case.bursts(second, 1, bins=(45, 3), noise=600.0)
+
+    def events_in_room():
+        case.command(OP_WAIT_IRQ, 1)
+        case.send(rx_start(1, 1, 0, 0))
+        case.send([modem_model.header(0x09, 0, 0, 0)])
+
+    case.receive(1, 84, 18, 0, second, hooks={(0, "after"): events_in_room}, check=False)
+    case.wait_cycles(2000)
+    case.command(OP_TREADY, 0, TREADY_ALWAYS)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 3)
+
+    # the next report carries the count of the events
+    short = telegram(37, 1)
+    case.bursts(short, 1, bins=(45, 3), noise=600.0)
+    case.receive(1, 1, 19, 0, short)
+    return case
+
+
 def reset_core():
     case = Case("reset_core", seed=81, rx_gap=20000, tx_gap=2000)
     setting = [(DECIM, 2), (RX_GAP, 20000), (SEARCH_FIRST, 0), (SEARCH_COUNT, 64)]
@@ -852,6 +908,7 @@ RUNS = {
     "missing_jammed": missing_jammed,
     "overrun": overrun,
     "backpressure": backpressure,
+    "telegram_room": telegram_room,
     "reset_core": reset_core,
     "reset_host": reset_host,
     "reset_fe": reset_fe,
