@@ -17,3 +17,11 @@ stage = "final"
 synth = "build/synth/fellhorn_mdm.v"
 def   = "build/$stage/fellhorn_mdm.def"
 gds   = "build/final/fellhorn_mdm.gds"
+
+# Reception power of the workload run at the typical corner. Sign-off's
+# figure carries 5.0 mW for each of the six SRAMs for the IR analysis,
+# which the specification's target leaves out.
+[[goal]]
+figure = "reception_power_mw"
+value  = "power_mw - 30.0"
+max    = 21.2

@@ -3,7 +3,13 @@
 # ------------------------------------------------------------------
 
 include = ["signoff/fellhorn_mdm.toml"]
-name    = "fellhorn_mdm"
+name    = "fellhorn_mdm-idle"
 
 [power]
 workload = "test=idle"
+
+# Idle power at the typical corner, less the SRAM allowance as above
+[[goal]]
+figure = "idle_power_mw"
+value  = "power_mw - 30.0"
+max    = 4.3
