@@ -20,7 +20,7 @@ HANDOFF_REPORTS := $(foreach corner,$(CORNERS),$(REPORTS)/clock.$(corner).txt) $
                    $(REPORTS)/outline.txt $(REPORTS)/mean_arrival.txt $(REPORTS)/power.workload.txt $(REPORTS)/power.idle.txt
 
 .PHONY: views views-check views-check-fault check-views check-views-fault sdc-readback sdc-readback-fault
-.PHONY: power-idle integration-tables
+.PHONY: power-idle power-breakdown integration-tables
 
 views: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@ls -1 $(HANDOFF) $(REPORTS)
@@ -136,6 +136,15 @@ $(REPORTS)/power.%.txt: $(POWER)/%.saif $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).tt
 
 # Power with every region idle, from the testbench's idle run
 power-idle: $(REPORTS)/power.idle.txt
+
+# Power of each clock tree and unit, from the power reports' inputs
+$(REPORTS)/power_breakdown.%.txt: $(POWER)/%.saif $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).tt_025C_1v80.spef scripts/power_breakdown.tcl scripts/power_report.tcl $(SDC)
+	@mkdir -p $(@D)
+	POWER_NETLIST=$(HANDOFF)/$(TOP).v POWER_SPEF=$(HANDOFF)/$(TOP).tt_025C_1v80.spef POWER_ACTIVITY=$< POWER_RUN=$* POWER_BREAKDOWN=$@ \
+	  $(LAYOUT) scripts/power_breakdown.tcl > $(POWER)/$*.breakdown.log 2>&1 || (tail -20 $(POWER)/$*.breakdown.log; exit 1)
+	@cat $@
+
+power-breakdown: $(REPORTS)/power_breakdown.workload.txt $(REPORTS)/power_breakdown.idle.txt
 
 # ==================================================================
 # view checks
