@@ -10,7 +10,10 @@ the first check of the plan, rows C1 to C6 from a second check of the
 fixed plan, rows C7 and C8 from the layout runs after RTL freeze,
 which changed the floorplan and the constraints of the plan, and row C9
 from a testbench case run on release 1.0 after its sign-off, which
-changed the plan's room rule in release 1.1.
+changed the plan's room rule in release 1.1. Rows P1 to P6 come from a
+check of the release 2.0 plan (local clock gates and spare cells), and
+rows G1 onwards from a check of the local gates' groups and enables
+(Fellhorn-MDM Specification, section 6.4) before their RTL was written.
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by
@@ -93,4 +96,64 @@ C9   A host that holds host_m_axis_tready    high    The telegram's room is rese
                                                      64-word FIFO. Release 1.1 makes the
                                                      change as a functional ECO on the 1.0
                                                      layout.
+P1   Release 1.1's 23.55 mW of reception     high    The reception target is at most 21.2 mW   power breakdown of
+     is 8.53 sequential, 3.57                        (10% less), in line with the idle         run 024, hand-off
+     combinational, 7.28 clock and 4.17              target. The capture buffers' SRAM         power reports and
+     macro. The decoder region is on for             clocks join the gated groups, because     sign-off's power
+     about 1,300 of over 400,000 workload            their views charge every edge.            goals of the
+     cycles, so gating inside it saves                                                         release run
+     little, and the planned 18.8 mW
+     reception target is out of reach.
+P2   A local gate cannot stand in for a      high    Each local gate is budgeted as the gate   clock report of
+     leaf driver. sdlclkp_4 meets 150 ps             plus a leaf buffer, about 0.3 ns, taken   every layout (local
+     only up to about 47 fF, against 59 fF           out of the delay stages at its region's   gate arrivals),
+     for a 33-flop word, and at ss it                root. No local gate goes into the         sign-off's clocks
+     takes 0.62 ns at 100 fF. Decoder                decoder region, and the egress FIFO       and clock-pin slew
+     sinks reach 3.42 ns, so a gate in a             storage is not gated.                     checks
+     decoder leaf breaks 3.5 ns.
+P3   An enable forced on during reset        medium  A local gate's enable is its group's      equivalence of the
+     loads FIFO words and the parser's               load condition alone, with no reset       final netlist with
+     word register, which have no reset              term.                                     release 1.1's RTL
+     and hold their value in release                                                           (make equiv-release)
+     1.1, so about 2,640 flops differ.                                                         and its fault target
+P4   Restarting the front end at             medium  Only the CIC's comb and output registers  locked runs with
+     RX_START cannot meet the CIC's                  are gated, by their own load step. The    short gaps (overrun,
+     16-input response within the 64-cycle           input registers, decimation count and     same_word,
+     gap, and any input missed while                 step flops stay ungated.                  missing_jammed,
+     stopped shifts the decimation phase                                                       backpressure,
+     and every later sample.                                                                   reset_host),
+                                                                                               equivalence
+P5   One percent of spare cells, 47          medium  About 150 groups on a 140 um pitch, so    spare counts and
+     groups at a 253 um pitch, leaves                every point has one within about 100 um,  largest distance in
+     points 179 um from a group, and                 and a cluster in the hub fence sized for  the CI floorplan
+     control's share, about three groups,            a fix of ECO 1's size.                    check, Integration
+     cannot carry a fix of ECO 1's size                                                        Notes
+     (81 cells, a 7-bit add-and-compare
+     and a register).
+P6   Gating the parser and builder while     low     Every group is gated by its own load      equivalence of the
+     a packet is in flight drops the                 condition, as P3 requires.                final netlist with
+     header word register and the                                                              release 1.1's RTL
+     header-state clear of the read count,
+     which load while no packet is in
+     flight.
+G1   The local gates' saving was given       high    The saving is restated in mW from the     power breakdown of
+     in flop clock edges only. At the                measured idle breakdown of the folded     run 024 (before),
+     plan's own loads (about 6 fF a flop,            sources: every idle milliwatt is clock    hand-off power
+     20 fJ a cycle) the 57 x 10^9 edges              pin and tree power, about 6.0 uW a flop   reports and
+     saved per second give 1.2 mW, short             on the ungated clk_core tree, so the      power breakdown of
+     of the 2.9 mW that the idle target              groups save about 3.8 mW (Specification,  the release run,
+     needs.                                          section 6.4).                             sign-off goals
+G2   Each SRAM gate was to drive its         medium  Each SRAM gate drives its macro's clock   clock report
+     macro's clock pin in place of the               pin through a leaf buffer of its own,     (capture buffer
+     pin's clkbuf_16 leaf, against the               budgeted as the flop groups' are.         clock pins),
+     plan's own limit of about 47 fF for                                                       sign-off's
+     sdlclkp_4 at 150 ps, with no load                                                         clock-pin slew
+     given for the pin and its wire.                                                           check
+G3   With the SRAM gate in capture, the      medium  The gate stands inside the SRAM wrapper   equivalence of the
+     wrapper's read-data register is                 and clocks the macro's clock pin alone.   final netlist with
+     clocked behind it. A read in cycle t            The read-data registers stay on           release 1.1's RTL,
+     with no access in t + 1 blocks edge             gclk_capture.                             workload and
+     t + 2, so the register never takes                                                        missing_jammed
+     the word, and the last read of every                                                      runs
+     search is lost.
 ===  ======================================  ======  ========================================  ====================

@@ -461,7 +461,7 @@ cycle:
   three uses never overlap.
 
 Read data of port 0 is valid after the falling clock edge, so the wrapper
-registers it beside the macro, on the macro's own gated clock, and data is
+registers it beside the macro, on the macro's regional clock, and data is
 valid to the logic after the second rising edge that follows the access.
 The macros have only a typical timing view. The constraints derate their
 arcs by 2.0 late at the slow corner, the PDK's slow-to-typical ratio for
@@ -585,7 +585,175 @@ controller and the FIFO pointers and synchronizers. The egress FIFO holds
 thousand gated flops expected, so its storage is clocked by gclk_decoder
 and only its pointers and control stay ungated. The synthesis
 confirms this (section 8.2). The gated share is reported by the clock
-report of the layout flow, which gives 92.1% at LANES = 3.
+report of the layout flow, which gives 92.1% at LANES = 3. The local
+gates of section 6.4 sit below the regional gates and leave this share as
+it is.
+
+6.4 Local gates
+===============
+
+Release 2.0 adds local clock gates below the regional gates to cut the
+power of reception and idle. A local gate is an instance of the clock_gate
+wrapper with scan_en on its test enable, and it clocks a group of
+registers. Its enable is the group's load condition and nothing else, that
+is the OR of every condition under which a register of the group loads, in
+the cycle in which that register's select takes the load. It has no reset
+term, because the groups without a reset would then load during reset
+where release 1.1 holds them, and no timing exception. Every register
+keeps its own select, so no register changes what it holds or when. Groups
+of fewer than about 16 flops are not gated. The table below lists the
+groups, 33 gates with 1,836 flops and the two capture buffers behind them,
+and the tree that each gate hangs on. The flops are counted from the
+register widths and agree with the synthesized netlist, except in the
+capture sample group, where synthesis keeps 22 of the 32 bits of
+sample_count and window_start and the table gives the 85 that remain.
+
+========================  =================  ================  =====  =====  ==========================================
+Group                     Module             Gate hangs on     Gates  Flops  Enable
+========================  =================  ================  =====  =====  ==========================================
+gate_ingress_word         async_fifo         clk_host tree     16     528    write_accept and write_binary[3:0] equal
+                          (u_ingress_fifo)                                   to the word's index
+gate_egress_output        host_bridge        clk_host tree     1      32     egress_take
+gate_ingress_register     host_bridge        ungated clk_core  1      33     ingress_take
+gate_config               control_registers  ungated clk_core  1      41     write_enable and write_address from 1 to 4
+gate_parser_word          packet_parser      ungated clk_core  1      36     ingress_valid and ingress_ready
+gate_upload               packet_parser      ungated clk_core  1      34     upload_begin or store_write
+gate_read_buffer          packet_parser      ungated clk_core  1      128    read_store
+gate_schedule             burst_scheduler    ungated clk_core  1      59     rx_command or tx_command, or window_seen
+                                                                             in RX_WINDOW, or burst_seen in TX_BURST
+gate_builder_word         packet_builder     ungated clk_core  1      41     the output word's load, given below
+gate_telegram_bytes       packet_builder     ungated clk_core  1      33     pick_telegram, or byte_take and byte_valid
+gate_burst_counters       packet_builder     ungated clk_core  1      32     rx_start or report_pop
+gate_comb_low             cic_decimator      clk_fe tree       1      262    low_active
+gate_comb_high            cic_decimator      clk_fe tree       1      260    high_active
+gate_cic_output           cic_decimator      clk_fe tree       1      33     output_load
+gate_capture_sample       capture            gclk_capture      1      85     sample_strobe
+gate_capture_buffer0, 1   capture            gclk_capture      2      macro  buffer_select[0], buffer_select[1]
+gate_detector_job         detector           gclk_detector     1      199    job_accept
+========================  =================  ================  =====  =====  ==========================================
+
+The ingress FIFO storage is an array written by index in async_fifo, which
+the egress FIFO shares, so the sixteen word gates go into the ingress
+instance alone. Their enable uses write_accept, which includes not
+write_full as the storage write does. Note that this enable starts at the
+host_s_axis_tvalid port, whose 15 ns input delay leaves about 15 ns for
+the path. host_m_axis_tdata loads only at egress_take, because the
+cut-packet branch after a bridge reset leaves the data flops as they are.
+A write to address 5 (the IRQ_STATUS clear) loads no register of gate_config
+and is left out of its enable. The parser's word register (word_data,
+word_last and the three class bits) takes every word, headers included, so
+its enable is the FIFO handshake and not a packet-in-flight term (Design
+Review, row P6). In gate_upload, upload_word_done and upload_end both
+imply store_write, and upload_begin or store_write therefore covers every
+branch of the upload counters and of telegram_valid and telegram_length.
+The CONFIG_READ buffer (16 x 8) takes one gate, since a gate per entry
+would clock only 8 flops, and each entry keeps its address select. The
+scheduler's burst settings (burst_total, burst_count, channel,
+channel_step, schedule_decim, rx_length, rx_base, rx_step) load at a start
+command, and burst_count and channel also at the end of each window or
+transmitted burst.
+
+In packet_builder the output word (out_data, out_last) shares one case
+statement with state, out_valid and word_index, and sequence_number loads
+at an accepted pick, inside the output word's load. The enable of
+gate_builder_word is the OR of these terms:
+
+* pick_telegram or pick_report, which load the header word even when the
+  packet is dropped and out_valid loads 0,
+* accept and either pick_config or pick_event,
+* not flush and out_free in state CONFIG, in state REPORT with word_index
+  not 7 or detector_enable, and in state TELEGRAM with word_index 1,
+* state TELEGRAM with byte_take, byte_valid, and byte_lane 3 or
+  byte_final (byte_take also runs in TELEGRAM_DROP, where the word holds).
+
+In the front end the low-half comb ring, values and borrows load at
+low_active, the high-half ring and values at high_active, and sample_data
+with sample_toggle at output_load. Each load step has its own gate (Design
+Review, row P4). In capture, sample_register, sample_count, window_start
+and write_address load only at sample_strobe, the last two under further
+terms within it. Each SRAM gate passes an edge only in a cycle where its
+buffer is selected for a write or a read, the only edges on which the
+macro acts. It stands inside the SRAM wrapper and clocks the macro's clock
+pin alone, through a leaf buffer of its own. The wrapper's read-data
+registers stay on gclk_capture, because they load in the cycle after a
+read, when the buffer is often no longer selected. The detector's job fields (result fields, det_rd_buffer, offset,
+bin, pilot_time and the held register values) load once per burst, at
+job_accept, in three always blocks.
+
+The other registers stay on their trees. The FIFO pointers and
+synchronizers, the clock controller, state and valid registers,
+IRQ_STATUS, mcu_irq, mcu_wake and event_pending load every cycle, the
+builder's word_index in every IDLE cycle, and the parser's read_count, by
+its synchronous clear in HEADER, in nearly every idle cycle. gap_count (17
+flops, counting through every gap), the ctl_* fields with holdoff (22),
+the saturating dropped count (16) and the detector's registers 0x20 to
+0x22 (15) are small or depend on their own value. In the front end the
+input registers load every cycle and the integrators and the decimation
+count at every valid input. They stay ungated with the step flops, the
+modulator and the radio control, so that the decimation phase and every
+sample stay as they are. The capture buffers' read-data registers stay on
+gclk_capture beside their macros. The pilot estimator and tracker (425
+flops) and the jam test's scaling registers (110) also load a few times
+per burst, but they wait for the measured power breakdown, because the
+detector region runs for only a few percent of the workload run. The
+correlator lanes and the transmit units load in most cycles while their
+regions run. The decoder region takes no local gate, because its tree is
+the deepest and sets the insertion delay (3.42 ns in run 021). The egress
+FIFO storage therefore stays on gclk_decoder.
+
+sdlclkp_4 meets the 150 ps clock-pin slew at the typical corner only up to
+about 47 fF, less than a 33-flop word (about 59 fF), so each gate drives
+its group's leaf buffers. A gated flop is then one stage, about 0.3 ns at
+the slow corner, deeper than a flop on a plain leaf, and that stage is
+taken out of the delay stages at the root of the gate's tree. The targets
+for insertion delay and skew stand. On clk_host and clk_fe the tree
+builder balances the gated leaves with the others. The gated share of
+section 6.3 still counts regional gates only, and the clock report adds
+each local gate's arrival and the flops behind local gates. Unlike a
+regional enable, a local enable is the load condition of its own cycle,
+not a register. Its path ends at the gate's latch, which the clock reaches
+about 0.6 ns before the group's flops, and it must close as it is. scan_en
+opens every local gate, so the chains shift as before.
+
+The idle power of the release 1.1 function (run 024, the folded sources
+laid out with release 1.1's scripts) is all clock power: the clock pins
+of flops that load nothing, and the trees that drive them. The ungated
+clk_core tree takes 4.77 mW of the 7.11 mW (2.15 mW in 619 flops and
+2.62 mW in its buffers), clk_host 1.31 mW (629 flops) and clk_fe 0.77 mW
+(1,125 flops). Per flop that is about 6.0 uW on the ungated clk_core
+tree, 1.8 uW on clk_host and 0.6 uW on clk_fe, counting the flop's own
+clock pin and about 60% of its share of the tree, the leaf part that
+stops behind a closed gate. The next table gives the estimated idle
+saving of each group on an ungated clock from these figures, less about
+10 uW for each gate's own clock pin at 78 MHz.
+
+========================  =====  ===========  ===============
+Group                     Flops  Clock (MHz)  Saved in idle
+                                              (mW, estimate)
+========================  =====  ===========  ===============
+gate_ingress_word         528    32           0.88
+gate_egress_output        32     32           0.05
+gate_ingress_register     33     78           0.19
+gate_config               41     78           0.24
+gate_parser_word          36     78           0.21
+gate_upload               34     78           0.19
+gate_read_buffer          128    78           0.76
+gate_schedule             59     78           0.34
+gate_builder_word         41     78           0.24
+gate_telegram_bytes       33     78           0.19
+gate_burst_counters       32     78           0.18
+gate_comb_low             262    9.75         0.16
+gate_comb_high            260    9.75         0.15
+gate_cic_output           33     9.75         0.02
+total                     1,552               3.80
+========================  =====  ===========  ===============
+
+This takes the idle power to about 3.3 mW against the target of 4.3 mW.
+The same saving applies through most of the workload run. There the two
+capture buffers take 4.04 mW of SRAM power, and each is clocked by its
+gate for about 42% of a reception (its writes, its own search and its
+detection), which leaves a further 2 mW or so. The capture and detector
+groups save nothing in idle, where their regional gates are closed.
 
 
 ==================
