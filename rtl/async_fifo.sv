@@ -4,12 +4,17 @@
 
 module async_fifo #(
   parameter int WIDTH      = 33,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit WORD_GATES = 1'b0
 ) (
   // Write side
   input  logic                  write_clk,
   input  logic                  write_rst_n,
   input  logic                  storage_clk,
+  // Used only by the word gates
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  scan_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  write_enable,
   input  logic [WIDTH-1:0]      write_data,
   output logic                  write_full_next,
@@ -55,9 +60,34 @@ module async_fifo #(
 
   // The storage may run on a gated copy of the write clock; the
   // writer must only write while that copy is running.
-  always_ff @(posedge storage_clk) begin
-    if (write_accept) begin
-      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  if (WORD_GATES) begin : word_gates
+    for (genvar word = 0; word < DEPTH; word++) begin : word_slot
+      logic             word_load;
+      logic             gclk_ingress_word;
+      logic [WIDTH-1:0] word_data;
+
+      assign word_load = write_accept & (write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word));
+
+      clock_gate gate_ingress_word (
+        .clk         (storage_clk),
+        .enable      (word_load),
+        .scan_enable (scan_enable),
+        .gated_clk   (gclk_ingress_word)
+      );
+
+      always_ff @(posedge gclk_ingress_word) begin
+        if (word_load) begin
+          word_data <= write_data;
+        end
+      end
+
+      assign storage[word] = word_data;
+    end
+  end else begin : shared_clock
+    always_ff @(posedge storage_clk) begin
+      if (write_accept) begin
+        storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+      end
     end
   end
 

@@ -5,6 +5,7 @@
 module burst_scheduler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // Commands and settings
   input  logic        rx_command,
@@ -120,6 +121,9 @@ module burst_scheduler (
   logic        gap_done;
   logic        retune;
   logic        last_burst;
+  logic        burst_advance;
+  logic        schedule_load;
+  logic        gclk_schedule;
 
   // ----------------------------------------------------------------
   // Events from the regions
@@ -315,7 +319,20 @@ module burst_scheduler (
   // Burst count, channel and settings
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign burst_advance = (state == RX_WINDOW && window_seen) || (state == TX_BURST && burst_seen);
+  assign schedule_load = rx_command | tx_command | burst_advance;
+
+  // The gate also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation. Every flop keeps
+  // its own select, so none of them loads in reset.
+  clock_gate gate_schedule (
+    .clk         (clk),
+    .enable      (~rst_n | schedule_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_schedule)
+  );
+
+  always_ff @(posedge gclk_schedule or negedge rst_n) begin
     if (!rst_n) begin
       burst_total  <= 8'd0;
       burst_count  <= 8'd0;
@@ -332,7 +349,7 @@ module burst_scheduler (
       if (rx_command) begin
         rx_length <= command_length;
       end
-    end else if ((state == RX_WINDOW && window_seen) || (state == TX_BURST && burst_seen)) begin
+    end else if (burst_advance) begin
       burst_count <= burst_count + 8'd1;
       if (!last_burst) begin
         channel <= channel + channel_step;
@@ -341,7 +358,7 @@ module burst_scheduler (
   end
 
   // Report channels restart from the base that the builder keeps
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_schedule or negedge rst_n) begin
     if (!rst_n) begin
       rx_base <= 8'd0;
       rx_step <= 8'd0;

@@ -5,6 +5,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        region_enable,
   input  logic        free_clock,
 
@@ -46,6 +47,7 @@ module capture (
   logic        sample_strobe;
   logic [31:0] sample_register;
   logic [31:0] sample_count;
+  logic        gclk_capture_sample;
 
   sync_2ff u_toggle_sync (
     .clk      (clk),
@@ -58,19 +60,34 @@ module capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_seen  <= 1'b0;
-      sample_count <= '0;
+      toggle_seen <= 1'b0;
     end else begin
       toggle_seen <= toggle_synced;
-      if (sample_strobe) begin
-        sample_count <= sample_count + 32'd1;
-      end
+    end
+  end
+
+  // Sample registers, also write_address and window_start below
+  // The gate also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation. Every flop keeps
+  // its own select, so none of them loads in reset.
+  clock_gate gate_capture_sample (
+    .clk         (clk),
+    .enable      (~rst_n | sample_strobe),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_capture_sample)
+  );
+
+  always_ff @(posedge gclk_capture_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count <= '0;
+    end else if (sample_strobe) begin
+      sample_count <= sample_count + 32'd1;
     end
   end
 
   // sample_data is held from its toggle until the next one, so it is
   // stable when the synchronized toggle qualifies it here.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_capture_sample) begin
     if (sample_strobe) begin
       sample_register <= sample_data;
     end
@@ -164,7 +181,7 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_capture_sample) begin
     if (window_active & sample_strobe) begin
       write_address <= window_index;
     end
@@ -176,7 +193,7 @@ module capture (
 
   logic [31:0] window_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_capture_sample) begin
     if (window_active & sample_strobe & (window_index == 9'd0)) begin
       window_start <= sample_count;
     end
@@ -215,6 +232,8 @@ module capture (
   logic [1:0][8:0]  buffer_address;
   logic [1:0][31:0] buffer_data;
   logic [1:0]       detect_buffer_delay;
+  logic             gclk_capture_buffer0;
+  logic             gclk_capture_buffer1;
 
   // Capture writes, search reads and detector reads never meet on one
   // buffer, because each owns it in turn; writes still win.
@@ -234,8 +253,27 @@ module capture (
     end
   end
 
+  // Macro clocks
+  // A buffer's macro sees an edge only when it is selected, the only
+  // edges on which it acts. Its read-data register stays on clk,
+  // because it loads in the cycle after a read.
+  clock_gate gate_capture_buffer0 (
+    .clk         (clk),
+    .enable      (buffer_select[0]),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_capture_buffer0)
+  );
+
+  clock_gate gate_capture_buffer1 (
+    .clk         (clk),
+    .enable      (buffer_select[1]),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_capture_buffer1)
+  );
+
   sram_32x512 u_capture_buffer0 (
     .clk          (clk),
+    .macro_clock  (gclk_capture_buffer0),
     .select       (buffer_select[0]),
     .write        (buffer_write[0]),
     .byte_enable  (4'hF),
@@ -248,6 +286,7 @@ module capture (
 
   sram_32x512 u_capture_buffer1 (
     .clk          (clk),
+    .macro_clock  (gclk_capture_buffer1),
     .select       (buffer_select[1]),
     .write        (buffer_write[1]),
     .byte_enable  (4'hF),

@@ -5,6 +5,7 @@
 module cic_decimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic [3:0]  decim,
   input  logic        in_valid,
   input  logic [11:0] in_i,
@@ -48,6 +49,9 @@ module cic_decimator (
   logic [1:0] high_step;
   logic       high_active;
   logic       output_load;
+  logic       gclk_comb_low;
+  logic       gclk_comb_high;
+  logic       gclk_cic_output;
 
   // ------------------------------------------------------------------
   // Integrators
@@ -150,6 +154,23 @@ module cic_decimator (
   // cycles and the next may start in the fifth.
   assign low_active = comb_start | (low_step != 2'd0);
 
+  // Each gate of this file also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation. Every flop keeps
+  // its own select, so none of them loads in reset.
+  clock_gate gate_comb_low (
+    .clk         (clk),
+    .enable      (~rst_n | low_active),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_comb_low)
+  );
+
+  clock_gate gate_comb_high (
+    .clk         (clk),
+    .enable      (~rst_n | high_active),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_comb_high)
+  );
+
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       operand_low[c]     = (low_step == 2'd0) ? integrator_low[c][STAGES-1] : value_low[c];
@@ -160,7 +181,7 @@ module cic_decimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_comb_low or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int s = 0; s < STAGES; s++) begin
@@ -177,7 +198,7 @@ module cic_decimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_comb_high or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int s = 0; s < STAGES; s++) begin
@@ -194,12 +215,17 @@ module cic_decimator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_comb_low) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (low_active) begin
         value_low[c] <= low_difference[c][HALF-1:0];
         borrow[c]    <= low_difference[c][HALF];
       end
+    end
+  end
+
+  always_ff @(posedge gclk_comb_high) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (high_active) begin
         value_high[c] <= high_difference[c];
       end
@@ -243,7 +269,14 @@ module cic_decimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate gate_cic_output (
+    .clk         (clk),
+    .enable      (~rst_n | output_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_cic_output)
+  );
+
+  always_ff @(posedge gclk_cic_output or negedge rst_n) begin
     if (!rst_n) begin
       sample_data   <= '0;
       sample_toggle <= 1'b0;

@@ -5,6 +5,7 @@
 module control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        host_reset,
   input  logic        fe_reset,
 
@@ -154,6 +155,7 @@ module control (
     .clk                    (clk),
     .rst_n                  (rst_n),
     .flush                  (host_reset),
+    .scan_enable            (scan_enable),
     .ingress_valid          (ingress_valid),
     .ingress_data           (ingress_data),
     .ingress_last           (ingress_last),
@@ -199,6 +201,7 @@ module control (
   control_registers u_registers (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
     .write_enable     (register_write),
     .write_address    (register_address),
     .write_data       (register_data),
@@ -226,6 +229,7 @@ module control (
   burst_scheduler u_scheduler (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
     .rx_command        (rx_command),
     .tx_command        (tx_command),
     .command_count     (command_count),
@@ -288,6 +292,7 @@ module control (
     .clk                  (clk),
     .rst_n                (rst_n),
     .flush                (host_reset),
+    .scan_enable          (scan_enable),
     .decoder_enable       (decoder_enable),
     .detector_enable      (detector_enable),
     .egress_free          (egress_free),

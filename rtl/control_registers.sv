@@ -5,6 +5,7 @@
 module control_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // Writes from the parser, already checked
   input  logic        write_enable,
@@ -41,6 +42,8 @@ module control_registers (
   logic [2:0]  irq_status;
   logic [2:0]  irq_clear;
   logic        irq_pending;
+  logic        config_load;
+  logic        gclk_config;
 
   // ----------------------------------------------------------------
   // Registers
@@ -48,13 +51,26 @@ module control_registers (
 
   assign irq_clear = (write_enable && write_address == 3'd5) ? write_data[2:0] : 3'b000;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The IRQ_STATUS clear at address 5 loads none of these
+  assign config_load = write_enable && write_address >= 3'd1 && write_address <= 3'd4;
+
+  // The gate also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation. Every flop keeps
+  // its own select, so none of them loads in reset.
+  clock_gate gate_config (
+    .clk         (clk),
+    .enable      (~rst_n | config_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_config)
+  );
+
+  always_ff @(posedge gclk_config or negedge rst_n) begin
     if (!rst_n) begin
       decim      <= 4'd10;
       rx_gap     <= 17'd80000;
       tx_gap     <= 17'd80000;
       irq_enable <= 3'b000;
-    end else if (write_enable) begin
+    end else if (config_load) begin
       case (write_address)
         3'd1:    decim      <= write_data[3:0];
         3'd2:    rx_gap     <= write_data;

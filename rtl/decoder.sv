@@ -111,6 +111,7 @@ module decoder (
   // The combiner and the Viterbi reader never use the store at once
   sram_32x512 u_llr_store (
     .clk          (clk),
+    .macro_clock  (clk),
     .select       ((combiner_select | reader_select) & region_enable),
     .write        (combiner_write),
     .byte_enable  (combiner_byte_enable),

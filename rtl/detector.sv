@@ -5,6 +5,7 @@
 module detector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        region_enable,
   input  logic        free_clock,
   input  logic        cfg_write,
@@ -96,13 +97,29 @@ module detector (
     end
   end
 
+  logic job_accept;
+  logic gclk_detector_job;
+
+  assign job_accept = job_valid && job_ready;
+
+  // Job fields, also the result fields and job values below
+  // The gate also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation. Every flop keeps
+  // its own select, so none of them loads in reset.
+  clock_gate gate_detector_job (
+    .clk         (clk),
+    .enable      (~rst_n | job_accept),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_detector_job)
+  );
+
   // A burst keeps the register values that it started with
   logic [7:0] held_jam_threshold;
   logic [3:0] held_llr_shift;
   logic [2:0] held_track_gain;
 
-  always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
+  always_ff @(posedge gclk_detector_job) begin
+    if (job_accept) begin
       held_jam_threshold <= jam_threshold;
       held_llr_shift     <= llr_shift;
       held_track_gain    <= track_gain;
@@ -142,7 +159,6 @@ module detector (
 
   state_t state;
 
-  logic               job_accept;
   logic               skip;
   logic               job_held;
   logic        [6:0]  offset;
@@ -175,7 +191,6 @@ module detector (
   logic               emit_next;
 
   assign job_ready  = region_enable && (state == IDLE);
-  assign job_accept = job_valid && job_ready;
   assign emit_next  = (filter_index[1:0] == 2'd2) && (filter_index[7:2] != 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,7 +337,7 @@ module detector (
   // Job fields
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_detector_job or negedge rst_n) begin
     if (!rst_n) begin
       det_rd_buffer        <= 1'b0;
       result_found         <= 1'b0;
@@ -344,7 +359,7 @@ module detector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_detector_job) begin
     if (job_accept) begin
       offset     <= job_offset;
       bin        <= job_bin;

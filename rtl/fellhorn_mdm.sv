@@ -295,6 +295,7 @@ module fellhorn_mdm #(
   frontend u_frontend (
     .clk_fe            (clk_fe),
     .rst_n             (fe_rst_n),
+    .scan_enable       (scan_en),
     .core_reset_fe     (core_reset_fe),
     .fe_rx_i           (fe_rx_i),
     .fe_rx_q           (fe_rx_q),
@@ -327,6 +328,7 @@ module fellhorn_mdm #(
   capture u_capture (
     .clk                  (gclk_capture),
     .rst_n                (core_rst_n),
+    .scan_enable          (scan_en),
     .region_enable        (capture_enable),
     .free_clock           (clk_core),
     .sample_data          (sample_data),
@@ -403,6 +405,7 @@ module fellhorn_mdm #(
   detector u_detector (
     .clk                  (gclk_detector),
     .rst_n                (core_rst_n),
+    .scan_enable          (scan_en),
     .region_enable        (detector_enable),
     .free_clock           (clk_core),
     .cfg_write            (cfg_write),
@@ -512,6 +515,7 @@ module fellhorn_mdm #(
   control u_control (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_enable          (scan_en),
     .host_reset           (host_reset_core),
     .fe_reset             (fe_reset_core),
     .ingress_valid        (ingress_valid),
@@ -592,6 +596,7 @@ module fellhorn_mdm #(
     .clk_host           (clk_host),
     .host_rst_n         (host_rst_n),
     .host_bridge_rst_n  (host_bridge_rst_n),
+    .scan_enable        (scan_en),
     .host_s_axis_tdata  (host_s_axis_tdata),
     .host_s_axis_tvalid (host_s_axis_tvalid),
     .host_s_axis_tlast  (host_s_axis_tlast),

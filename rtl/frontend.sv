@@ -5,6 +5,7 @@
 module frontend (
   input  logic        clk_fe,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        core_reset_fe,
 
   input  logic [11:0] fe_rx_i,
@@ -80,6 +81,7 @@ module frontend (
   cic_decimator u_cic_decimator (
     .clk           (clk_fe),
     .rst_n         (rst_n),
+    .scan_enable   (scan_enable),
     .decim         (decim),
     .in_valid      (rx_valid),
     .in_i          (rx_i),

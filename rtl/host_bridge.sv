@@ -7,6 +7,7 @@ module host_bridge (
   input  logic        clk_host,
   input  logic        host_rst_n,
   input  logic        host_bridge_rst_n,
+  input  logic        scan_enable,
 
   input  logic [31:0] host_s_axis_tdata,
   input  logic        host_s_axis_tvalid,
@@ -56,6 +57,9 @@ module host_bridge (
   logic [32:0] egress_word;
   logic        egress_in_packet;
   logic        egress_close;
+
+  logic        gclk_ingress_register;
+  logic        gclk_egress_output;
 
   // ----------------------------------------------------------------
   // Host side after a bridge reset
@@ -117,11 +121,13 @@ module host_bridge (
 
   async_fifo #(
     .WIDTH      (33),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2 (4),
+    .WORD_GATES (1'b1)
   ) u_ingress_fifo (
     .write_clk       (clk_host),
     .write_rst_n     (host_bridge_rst_n),
     .storage_clk     (clk_host),
+    .scan_enable     (scan_enable),
     .write_enable    (ingress_push),
     .write_data      ({host_s_axis_tlast, host_s_axis_tdata}),
     .write_full_next (ingress_full_next),
@@ -151,7 +157,14 @@ module host_bridge (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  clock_gate gate_ingress_register (
+    .clk         (clk_core),
+    .enable      (ingress_take),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_ingress_register)
+  );
+
+  always_ff @(posedge gclk_ingress_register) begin
     if (ingress_take) begin
       ingress_last <= ingress_word[32];
       ingress_data <= ingress_word[31:0];
@@ -169,6 +182,7 @@ module host_bridge (
     .write_clk       (clk_core),
     .write_rst_n     (core_bridge_rst_n),
     .storage_clk     (gclk_decoder),
+    .scan_enable     (scan_enable),
     .write_enable    (egress_write),
     .write_data      ({egress_last, egress_data}),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -195,7 +209,6 @@ module host_bridge (
     if (!host_bridge_rst_n) begin
       host_m_axis_tvalid <= 1'b0;
       host_m_axis_tlast  <= 1'b0;
-      host_m_axis_tdata  <= 32'd0;
       egress_close       <= 1'b0;
     end else if (!host_running) begin
       host_m_axis_tvalid <= egress_in_packet;
@@ -204,11 +217,30 @@ module host_bridge (
     end else if (egress_take) begin
       host_m_axis_tvalid <= 1'b1;
       host_m_axis_tlast  <= egress_word[32];
-      host_m_axis_tdata  <= egress_word[31:0];
       egress_close       <= 1'b0;
     end else if (host_m_axis_tready) begin
       host_m_axis_tvalid <= 1'b0;
       egress_close       <= 1'b0;
+    end
+  end
+
+  // Output data
+  // egress_take includes host_running, so this select equals the one
+  // that the data had beside tvalid and tlast.
+  // The gate also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation.
+  clock_gate gate_egress_output (
+    .clk         (clk_host),
+    .enable      (~host_bridge_rst_n | egress_take),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_egress_output)
+  );
+
+  always_ff @(posedge gclk_egress_output or negedge host_bridge_rst_n) begin
+    if (!host_bridge_rst_n) begin
+      host_m_axis_tdata <= 32'd0;
+    end else if (egress_take) begin
+      host_m_axis_tdata <= egress_word[31:0];
     end
   end
 

@@ -6,6 +6,7 @@ module packet_builder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        scan_enable,
 
   // Region enables
   input  logic        decoder_enable,
@@ -117,6 +118,16 @@ module packet_builder (
   logic        packet_drop;
   logic [31:0] report_word;
 
+  logic        word_pick;
+  logic        word_fill;
+  logic        word_byte;
+  logic        builder_word_load;
+  logic        telegram_bytes_load;
+  logic        burst_counters_load;
+  logic        gclk_builder_word;
+  logic        gclk_telegram_bytes;
+  logic        gclk_burst_counters;
+
   // ----------------------------------------------------------------
   // Output register
   // ----------------------------------------------------------------
@@ -223,7 +234,19 @@ module packet_builder (
                        byte_lane == 2'd1 ? byte_data : byte_pack[15:8],
                        byte_lane == 2'd0 ? byte_data : byte_pack[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate of this file also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation. Every flop keeps
+  // its own select, so none of them loads in reset.
+  assign telegram_bytes_load = pick_telegram | (byte_take & byte_valid);
+
+  clock_gate gate_telegram_bytes (
+    .clk         (clk),
+    .enable      (~rst_n | telegram_bytes_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_telegram_bytes)
+  );
+
+  always_ff @(posedge gclk_telegram_bytes or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= 7'd0;
       byte_lane  <= 2'd0;
@@ -255,8 +278,6 @@ module packet_builder (
     if (!rst_n) begin
       state      <= IDLE;
       out_valid  <= 1'b0;
-      out_data   <= 32'd0;
-      out_last   <= 1'b0;
       word_index <= 5'd0;
     end else begin
       if (egress_write || flush) begin
@@ -268,23 +289,15 @@ module packet_builder (
           word_index <= 5'd1;
           if (pick_config && accept) begin
             out_valid <= 1'b1;
-            out_data  <= {TYPE_CONFIG_DATA, 8'd0, sequence_number, 3'd0, read_count};
-            out_last  <= read_count == 5'd0;
             state     <= read_count == 5'd0 ? IDLE : CONFIG;
           end else if (pick_telegram) begin
             out_valid <= accept;
-            out_data  <= {TYPE_TELEGRAM, 1'b0, rx_length, sequence_number, 2'd0, telegram_words - 6'd1};
-            out_last  <= 1'b0;
             state     <= accept ? TELEGRAM : TELEGRAM_DROP;
           end else if (pick_report) begin
             out_valid <= accept;
-            out_data  <= {TYPE_BURST_REPORT, reports_done, sequence_number, 8'd7};
-            out_last  <= 1'b0;
             state     <= accept ? REPORT : REPORT_DROP;
           end else if (pick_event && accept) begin
             out_valid <= 1'b1;
-            out_data  <= {TYPE_EVENT, event_code, sequence_number, 8'd0};
-            out_last  <= 1'b1;
           end
         end
 
@@ -295,8 +308,6 @@ module packet_builder (
             state <= IDLE;
           end else if (out_free) begin
             out_valid  <= 1'b1;
-            out_data   <= {read_register, read_value};
-            out_last   <= word_index == read_count;
             word_index <= word_index + 5'd1;
             if (word_index == read_count) begin
               state <= IDLE;
@@ -309,8 +320,6 @@ module packet_builder (
             state <= IDLE;
           end else if (out_free && (word_index != 5'd7 || detector_enable)) begin
             out_valid  <= 1'b1;
-            out_data   <= report_word;
-            out_last   <= word_index == 5'd7;
             word_index <= word_index + 5'd1;
             if (word_index == 5'd7) begin
               state <= IDLE;
@@ -332,15 +341,11 @@ module packet_builder (
           end else if (word_index == 5'd1) begin
             if (out_free) begin
               out_valid  <= 1'b1;
-              out_data   <= {bursts_received, bursts_erased, 16'd0};
-              out_last   <= 1'b0;
               word_index <= 5'd2;
             end
           end else if (byte_take && byte_valid) begin
             if (byte_lane == 2'd3 || byte_final) begin
               out_valid <= 1'b1;
-              out_data  <= byte_word;
-              out_last  <= byte_final;
             end
             if (byte_final) begin
               state <= IDLE;
@@ -361,11 +366,85 @@ module packet_builder (
     end
   end
 
+  // Output word
+  // A dropped pick still loads the header word, as out_valid loads 0.
+  // TELEGRAM_DROP also takes bytes, but the word holds there.
+  assign word_pick = pick_telegram | pick_report | (accept & (pick_config | pick_event));
+  assign word_fill = !flush && out_free
+                     && (state == CONFIG
+                         || (state == REPORT && (word_index != 5'd7 || detector_enable))
+                         || (state == TELEGRAM && word_index == 5'd1));
+  assign word_byte = state == TELEGRAM && byte_take && byte_valid && (byte_lane == 2'd3 || byte_final);
+
+  assign builder_word_load = word_pick | word_fill | word_byte;
+
+  clock_gate gate_builder_word (
+    .clk         (clk),
+    .enable      (~rst_n | builder_word_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_builder_word)
+  );
+
+  always_ff @(posedge gclk_builder_word or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= 32'd0;
+      out_last <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (pick_config && accept) begin
+            out_data <= {TYPE_CONFIG_DATA, 8'd0, sequence_number, 3'd0, read_count};
+            out_last <= read_count == 5'd0;
+          end else if (pick_telegram) begin
+            out_data <= {TYPE_TELEGRAM, 1'b0, rx_length, sequence_number, 2'd0, telegram_words - 6'd1};
+            out_last <= 1'b0;
+          end else if (pick_report) begin
+            out_data <= {TYPE_BURST_REPORT, reports_done, sequence_number, 8'd7};
+            out_last <= 1'b0;
+          end else if (pick_event && accept) begin
+            out_data <= {TYPE_EVENT, event_code, sequence_number, 8'd0};
+            out_last <= 1'b1;
+          end
+        end
+
+        CONFIG: begin
+          if (!flush && out_free) begin
+            out_data <= {read_register, read_value};
+            out_last <= word_index == read_count;
+          end
+        end
+
+        REPORT: begin
+          if (!flush && out_free && (word_index != 5'd7 || detector_enable)) begin
+            out_data <= report_word;
+            out_last <= word_index == 5'd7;
+          end
+        end
+
+        TELEGRAM: begin
+          if (!flush && word_index == 5'd1) begin
+            if (out_free) begin
+              out_data <= {bursts_received, bursts_erased, 16'd0};
+              out_last <= 1'b0;
+            end
+          end else if (!flush && byte_take && byte_valid) begin
+            if (byte_lane == 2'd3 || byte_final) begin
+              out_data <= byte_word;
+              out_last <= byte_final;
+            end
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
   // ----------------------------------------------------------------
   // Sequence, drops, interrupts
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_builder_word or negedge rst_n) begin
     if (!rst_n) begin
       sequence_number <= 8'd0;
     end else if (accept && (pick_config | pick_telegram | pick_report | pick_event)) begin
@@ -405,7 +484,16 @@ module packet_builder (
   // Reception counters
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign burst_counters_load = rx_start | report_pop;
+
+  clock_gate gate_burst_counters (
+    .clk         (clk),
+    .enable      (~rst_n | burst_counters_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_burst_counters)
+  );
+
+  always_ff @(posedge gclk_burst_counters or negedge rst_n) begin
     if (!rst_n) begin
       reports_done    <= 8'd0;
       report_channel  <= 8'd0;

@@ -6,6 +6,7 @@ module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        scan_enable,
 
   // Ingress FIFO
   input  logic        ingress_valid,
@@ -87,6 +88,8 @@ module packet_parser (
   logic        word_detector;
   logic        word_consume;
   logic        word_live;
+  logic        word_load;
+  logic        gclk_parser_word;
 
   logic        class_control;
   logic        class_correlator;
@@ -101,6 +104,7 @@ module packet_parser (
 
   logic [7:0]  read_buffer [READ_DEPTH];
   logic        read_store;
+  logic        gclk_read_buffer;
 
   logic [6:0]  upload_length;
   logic [6:0]  upload_last_address;
@@ -111,6 +115,8 @@ module packet_parser (
   logic        upload_word_done;
   logic        upload_begin;
   logic        upload_end;
+  logic        upload_load;
+  logic        gclk_upload;
 
   logic        header_length_bad;
   logic        telegram_valid;
@@ -150,21 +156,30 @@ module packet_parser (
   // ----------------------------------------------------------------
 
   assign ingress_ready = ~word_valid & ~flush;
+  assign word_load     = ingress_valid & ingress_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else if (flush) begin
       word_valid <= 1'b0;
-    end else if (ingress_valid && ingress_ready) begin
+    end else if (word_load) begin
       word_valid <= 1'b1;
     end else if (word_consume) begin
       word_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ingress_valid && ingress_ready) begin
+  // Header words load here too, so the gate follows the FIFO handshake
+  clock_gate gate_parser_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_parser_word)
+  );
+
+  always_ff @(posedge gclk_parser_word) begin
+    if (word_load) begin
       word_data       <= ingress_data;
       word_last       <= ingress_last;
       word_control    <= class_control;
@@ -212,7 +227,20 @@ module packet_parser (
 
   assign header_length_bad = word_arg == 8'd0 || word_arg > 8'd84;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // upload_word_done and upload_end both need store_write
+  assign upload_load = upload_begin | store_write;
+
+  // The gate also opens in reset, because a reset that is asserted from
+  // the start gives these flops no edge in simulation. Every flop keeps
+  // its own select, so none of them loads in reset.
+  clock_gate gate_upload (
+    .clk         (clk),
+    .enable      (~rst_n | upload_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_upload)
+  );
+
+  always_ff @(posedge gclk_upload or negedge rst_n) begin
     if (!rst_n) begin
       upload_length       <= 7'd0;
       upload_last_address <= 7'd0;
@@ -234,7 +262,7 @@ module packet_parser (
   end
 
   // The stored telegram counts only once its upload ended whole
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_upload or negedge rst_n) begin
     if (!rst_n) begin
       telegram_valid  <= 1'b0;
       telegram_length <= 7'd0;
@@ -252,7 +280,14 @@ module packet_parser (
 
   assign read_store = state == CONFIG_READ && word_live && read_count < 5'(READ_DEPTH);
 
-  always_ff @(posedge clk) begin
+  clock_gate gate_read_buffer (
+    .clk         (clk),
+    .enable      (read_store),
+    .scan_enable (scan_enable),
+    .gated_clk   (gclk_read_buffer)
+  );
+
+  always_ff @(posedge gclk_read_buffer) begin
     if (read_store) begin
       read_buffer[read_count[3:0]] <= word_data[31:24];
     end

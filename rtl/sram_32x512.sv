@@ -4,6 +4,7 @@
 
 module sram_32x512 (
   input  logic        clk,
+  input  logic        macro_clock,
   input  logic        select,
   input  logic        write,
   input  logic [3:0]  byte_enable,
@@ -19,7 +20,7 @@ module sram_32x512 (
 
   // Port 1 is unused: every access goes through port 0
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clock),
     .csb0   (~select),
     .web0   (~write),
     .wmask0 (byte_enable),
@@ -46,8 +47,11 @@ module sram_32x512 (
   end
 
   // Region clock check
+  // It starts at the second edge. A reset net that starts asserted
+  // acts only at the first edge in simulation, so select and the
+  // enable still hold their start values there.
   property select_needs_clock;
-    @(posedge free_clock) select |-> clock_enable;
+    @(posedge free_clock) 1'b1 |=> !select || clock_enable;
   endproperty
 
   assert property (select_needs_clock)

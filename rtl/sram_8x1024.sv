@@ -45,8 +45,11 @@ module sram_8x1024 (
   end
 
   // Region clock check
+  // It starts at the second edge. A reset net that starts asserted
+  // acts only at the first edge in simulation, so select and the
+  // enable still hold their start values there.
   property select_needs_clock;
-    @(posedge free_clock) select |-> clock_enable;
+    @(posedge free_clock) 1'b1 |=> !select || clock_enable;
   endproperty
 
   assert property (select_needs_clock)
