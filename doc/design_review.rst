@@ -12,8 +12,9 @@ which changed the floorplan and the constraints of the plan, and row C9
 from a testbench case run on release 1.0 after its sign-off, which
 changed the plan's room rule in release 1.1. Rows P1 to P6 come from a
 check of the release 2.0 plan (local clock gates and spare cells), and
-rows G1 onwards from a check of the local gates' groups and enables
-(Fellhorn-MDM Specification, section 6.4) before their RTL was written.
+rows G1 to G3 from a check of the local gates' groups and enables
+(Fellhorn-MDM Specification, section 6.4) before their RTL was written,
+and row G4 from the testbench's first runs on that RTL.
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by
@@ -156,4 +157,12 @@ G3   With the SRAM gate in capture, the      medium  The gate stands inside the 
      t + 2, so the register never takes                                                        missing_jammed
      the word, and the last read of every                                                      runs
      search is lost.
+G4   With enables exactly the load           medium  A group whose flops have an asynchronous  config,
+     conditions, a group with an                     reset also opens its gate while that      backpressure,
+     asynchronous reset sees no clock edge           reset is asserted, as the regional gates  telegram_room and
+     while a reset asserted from the start           do. Groups without a reset take no reset  reset_fe runs,
+     is held, and the simulator resets a             term, so none loads during reset (row     start-state sweep,
+     flop only at an edge. DECIM read back           P3). Every flop keeps its own select.     equivalence with
+     0 in the config run, and three more                                                       release 1.1's RTL
+     runs failed.
 ===  ======================================  ======  ========================================  ====================

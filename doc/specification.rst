@@ -595,11 +595,17 @@ it is.
 Release 2.0 adds local clock gates below the regional gates to cut the
 power of reception and idle. A local gate is an instance of the clock_gate
 wrapper with scan_en on its test enable, and it clocks a group of
-registers. Its enable is the group's load condition and nothing else, that
-is the OR of every condition under which a register of the group loads, in
-the cycle in which that register's select takes the load. It has no reset
-term, because the groups without a reset would then load during reset
-where release 1.1 holds them, and no timing exception. Every register
+registers. Its enable is the group's load condition, that is the OR of
+every condition under which a register of the group loads, in the cycle in
+which that register's select takes the load. A group whose flops have an
+asynchronous reset also opens its gate while that reset is asserted, as
+the regional gates do (section 6.2). A reset net that is asserted from the
+start gives such a flop no edge in simulation, so without the term it
+would keep its start value until its first load. A group without a reset
+(the ingress FIFO words, the ingress word register, the parser's word
+register, the CONFIG_READ buffer) takes no reset term, so that it never
+loads during reset where release 1.1 holds it. No enable carries a timing
+exception. Every register
 keeps its own select, so no register changes what it holds or when. Groups
 of fewer than about 16 flops are not gated. The table below lists the
 groups, 33 gates with 1,836 flops and the two capture buffers behind them,
@@ -1051,6 +1057,33 @@ Release  Commit    Files                       Reason
 1.1      981d6de   packet_builder.sv, as a     the running reception's telegram room is
                    patch on a copy (ECO 1)     kept free against answers and events
                                                (Design Review, row C9)
-2.0      see git   packet_builder.sv           ECO 1 folded into the sources, unchanged
+2.0      6199f8d   packet_builder.sv           ECO 1 folded into the sources, unchanged
                                                from release 1.1's patch
+2.0      c57eb18   async_fifo.sv               one local gate per ingress storage word
+                                               (parameter WORD_GATES), for clk_host idle
+                                               power
+2.0      c57eb18   host_bridge.sv              local gates on the core-side ingress word
+                                               register and the host-side output data
+2.0      c57eb18   control_registers.sv        local gate on DECIM, RX_GAP, TX_GAP and
+                                               IRQ_ENABLE, opened by writes to 1 to 4
+2.0      c57eb18   packet_parser.sv            local gates on the word register, the
+                                               upload counters and the CONFIG_READ buffer
+2.0      c57eb18   burst_scheduler.sv          local gate on the burst settings
+2.0      c57eb18   packet_builder.sv           local gates on the output word with its
+                                               sequence number, the telegram bytes and
+                                               the reception counters
+2.0      c57eb18   cic_decimator.sv            local gates on the low and high comb
+                                               halves and the output register
+2.0      c57eb18   capture.sv, sram_32x512.sv  local gates on the sample registers and on
+                                               each capture buffer's macro clock, which
+                                               the wrapper now takes apart from its
+                                               read-data registers
+2.0      c57eb18   detector.sv                 local gate on the per-burst job fields
+2.0      c57eb18   control.sv, frontend.sv,    scan enable brought to the local gates,
+                   decoder.sv,                 the LLR store's macro clock tied to its
+                   fellhorn_mdm.sv             region clock
+2.0      c57eb18   sram_32x512.sv,             the region-clock assertion starts at the
+                   sram_32x256.sv,             second edge, because a reset asserted
+                   sram_8x1024.sv              from the start acts only at the first
+                                               edge in simulation (no function)
 =======  ========  ==========================  ==========================================
