@@ -56,7 +56,7 @@ LAYOUT_SCRIPTS := flow/setup.tcl tools/hooks.tcl $(SDC) $(SRAM_LIBS) $(SRAM_LEFS
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/spares.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).def flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE

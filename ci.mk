@@ -7,7 +7,7 @@ SIGNOFF_CORES  ?=
 SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
-CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-start-states \
+CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares-fault ci-start-states \
             ci-start-states-fault
 
 .PHONY: ci $(CI_STEPS)
@@ -77,6 +77,12 @@ ci-floorplan:
 ci-floorplan-fault:
 	python3 tests/floorplan/misplaced.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def \
 	  --output $(CI_LOG)/misplaced.def
+
+# The check must fail on a placement that lacks the hub's spare cluster
+# and the western spare groups, with a spare flop on a chain.
+ci-spares-fault:
+	python3 tests/floorplan/missing_spares.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def \
+	  --output $(CI_LOG)/missing_spares.def
 
 # ==================================================================
 # register start states of the RTL

@@ -134,6 +134,96 @@ else. met5 holds only the supply straps, which are pins, so the abstract
 has no obstruction on met5. A chip wire on met5 over the block must keep
 its spacing from the straps.
 
+2.5 Spare cells
+===============
+
+The block carries groups of spare cells, so that a change of its logic
+after tape-out can be made in the contact, via and metal masks alone. A
+group stands in two adjacent rows, about 17 um wide, and holds the cells
+below. Together they form one bit of an add-and-compare with its
+register.
+
+=============================  =====  ==================================================
+Cell                           Count  Use in an add-and-compare
+=============================  =====  ==================================================
+sky130_fd_sc_hd__nor2_2        2      XOR with the a21oi, compare term
+sky130_fd_sc_hd__a21oi_1       1      XOR of a and b, with B1 on the nor2 of a and b
+sky130_fd_sc_hd__nand2_2       2      XNOR with the o21ai, compare term
+sky130_fd_sc_hd__o21ai_1       1      XNOR of x and c, with B1 on the nand2 of x and c
+sky130_fd_sc_hd__mux2_2        1      carry, c when x is 1 and a otherwise
+sky130_fd_sc_hd__inv_2         2      sum from the XNOR, polarity of a compare term
+sky130_fd_sc_hd__buf_2         1      drive of a long net
+sky130_fd_sc_hd__dfrtp_1       1      register with asynchronous reset
+sky130_fd_sc_hd__conb_1        1      tie of the group's inputs
+=============================  =====  ==================================================
+
+With x the XOR of a and b, a full-adder bit takes six of the cells (nor2,
+a21oi, nand2, o21ai, inv and mux2), and the other nand2, nor2 and inv
+form one stage of the compare tree.
+
+Every spare instance is named ``spare_g<group>_<kind>_<index>``, for
+example ``spare_g012_nand2_1``, and the tie net of a group is
+``spare_g<group>_lo``. Every input of a group, the flop's D, CLK and
+RESET_B included, is on the LO output of the group's own conb_1, and
+every output is open. RESET_B held low keeps the flop in reset, so its Q
+is a defined 0, and the tied CLK loads no clock tree. The flop is a plain
+dfrtp_1 without a scan input and is on no scan chain. The spare cells are
+placed after the first global placement, fixed in place and set
+dont_touch, so later legalization and repair leave them where they are.
+
+The groups stand on a grid of 140 um pitch over the core, 19 columns by
+12 rows. A grid point on a macro or its halo moves to the nearest rows
+within 70 um, which puts groups into the strips and channels beside the
+macros, and a point without rows in that reach is dropped. Where a row
+point is then still more than 100 um from every group, a group is added
+beside it. The placement of run 025 holds the groups below.
+
+==================================  ======
+Groups                              Count
+==================================  ======
+Hub cluster                         8
+Grid                                186
+Added at the core's edges           10
+Total                               204
+==================================  ======
+
+The 204 groups hold 2,448 cells with an area of 17,867 um2, 0.4% of the
+core. Sampled every 20 um along every row, the farthest point of the
+rows lies 99.8 um from the centre of the nearest group. The groups are
+counted below by the unit whose cells are most numerous within 70 um of
+the group.
+
+==================  ======
+Unit                Groups
+==================  ======
+hub fence           8
+u_capture           27
+u_control           6
+u_correlator        28
+u_decoder           59
+u_detector          20
+u_frontend          16
+u_host_bridge       28
+u_transmit          12
+==================  ======
+
+The hub cluster has eight groups in two columns at the centre of the hub
+fence, where control and the clock controller stand, and its cells are
+members of the fence's group. It holds eight full-adder bits and eight
+registers, which is enough for a change the size of ECO 1 (81 cells, with
+a 7-bit add-and-compare and one register).
+
+A metal-only change takes its cells from the groups nearest the logic it
+changes, by name. For each spare cell used, the inputs that the change
+needs are taken off the group's tie net and joined to their drivers, the
+inputs left unused stay on the tie net, and the output is joined to its
+loads. A spare flop must have its CLK joined to a leaf net of the tree
+that clocks the registers it works with, which is the nearest leaf of
+that region's tree below its clock gate, of the ungated tree or of the
+clk_fe or clk_host tree. Its RESET_B goes to the synchronized reset of
+the same domain. The added sink must be checked for clock slew and skew
+on that leaf, and a register added this way is not covered by scan.
+
 
 ====================
 3. Clocks
@@ -371,9 +461,14 @@ views, with the 5.0 mW per instance assumed for IR analysis added.
 8.2 Spare cells
 ===============
 
-The block contains no spare cells, so a change to its logic after
-tape-out cannot be made in the metal layers alone and needs a full mask
-set. This is a known limit of release 1.x.
+A change after tape-out can be made in the contact, via and metal masks
+alone if it fits into the spare groups of section 2.5. The placement of
+run 025 has 204 groups with 2,244 logic cells, 204 of them resettable
+flops, every row point within 100 um of a group, and eight groups in the
+hub fence. Only the cells of section 2.5 at their drive strengths are
+available, and a register added this way has no scan input. A change that
+needs more cells or other kinds needs a full mask set. Release 1.x has no
+spare cells.
 
 
 =================================

@@ -54,8 +54,10 @@ puts [format "hub: %d cells in a fence from (%.1f, %.1f) to (%.1f, %.1f) um" [ll
 # ==================================================================
 
 # Chains are stitched by the flops' places, so a quick placement that
-# ignores timing comes first.
+# ignores timing comes first. The spare groups are fixed in place
+# before the chains are stitched, and the stitcher passes over them.
 global_placement -density 0.55 -skip_io
+source [file join [file dirname [info script]] spares.tcl]
 scan_stitch_chains
 global_connect
 

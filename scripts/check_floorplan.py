@@ -51,6 +51,28 @@ PIN_SIDES = [
 CHAIN_CLOCKS = ["clk_core"] * 6 + ["clk_fe", "clk_host"]
 SYNC_FIRST_STAGE = re.compile(r"\.stage1(\\\[\d+\\\])?\$")
 
+# Spare groups: cells of each group by kind, from the instance name
+# spare_g<group>_<kind>_<index>, and the coverage of the rows
+SPARE_NAME = re.compile(r"spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_CELLS = {
+    "inv":   ("sky130_fd_sc_hd__inv_2",   2),
+    "nand2": ("sky130_fd_sc_hd__nand2_2", 2),
+    "nor2":  ("sky130_fd_sc_hd__nor2_2",  2),
+    "a21oi": ("sky130_fd_sc_hd__a21oi_1", 1),
+    "o21ai": ("sky130_fd_sc_hd__o21ai_1", 1),
+    "mux2":  ("sky130_fd_sc_hd__mux2_2",  1),
+    "buf":   ("sky130_fd_sc_hd__buf_2",   1),
+    "dfrtp": ("sky130_fd_sc_hd__dfrtp_1", 1),
+    "conb":  ("sky130_fd_sc_hd__conb_1",  1),
+}
+SPARE_GROUPS_MIN = 140
+SPARE_HUB_MIN = 6
+SPARE_REACH = 110.0
+SPARE_SAMPLE = 20.0
+UNITS = ["u_frontend", "u_capture", "u_correlator", "u_detector", "u_decoder", "u_transmit", "u_control",
+         "u_host_bridge"]
+UNIT_RADIUS = 70.0
+
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SIDE_FLIP = {
     "N":  {},
@@ -114,6 +136,7 @@ def read_def(path):
     design = {
         "die": None, "units": 1000.0, "rows": [], "components": {}, "pins": {},
         "nets": {}, "net_layers": defaultdict(set), "special_layers": defaultdict(set),
+        "regions": {}, "groups": {},
     }
     section = None
     statement = []
@@ -132,7 +155,7 @@ def read_def(path):
                     x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                     units = design["units"]
                     design["rows"].append((x / units, y / units, (x + count * step) / units))
-                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -186,6 +209,16 @@ def parse_statement(design, section, words):
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
                 design["net_layers"][name].add(words[index + 1])
+    elif section == "REGIONS":
+        numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+        design["regions"][name] = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers) - 3, 4)]
+    elif section == "GROUPS":
+        members = []
+        for word in words[2:]:
+            if word in ("+", ";"):
+                break
+            members.append(word)
+        design["groups"][name] = members
     elif section == "SPECIALNETS":
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
@@ -224,7 +257,10 @@ class Netlist:
         return self.cells.get(self.master(inst), {}).get("pins", {}).get(pin, {}).get("direction", "INPUT")
 
     def is_flop(self, inst):
-        return re.match(r"sky130_fd_sc_hd__sdf", self.master(inst)) is not None
+        return re.match(r"sky130_fd_sc_hd__sdf", self.master(inst)) is not None and not is_spare(inst)
+
+    def is_spare_flop(self, inst):
+        return is_spare(inst) and re.match(r"sky130_fd_sc_hd__s?df", self.master(inst)) is not None
 
     def through_input(self, inst):
         # buffers, inverters and clock gates pass a signal from one input
@@ -266,6 +302,10 @@ class Netlist:
         net = self.pin_net.get((inst, "CLK"))
         source = self.source(net) if net else None
         return source[1] if source and source[0] == "PIN" else None
+
+
+def is_spare(inst):
+    return SPARE_NAME.match(inst) is not None
 
 
 # ==================================================================
@@ -513,8 +553,10 @@ def check_scan(design, cells):
         net = design["pins"].get(port, {}).get("net")
         members = []
         while net is not None:
+            # a spare flop on a chain is followed through, and fails
             loads = [(inst, pin) for inst, pin in netlist.loads(net)
-                     if (inst == "PIN" and pin.startswith("scan_out")) or (inst in flops and pin == "SCD")]
+                     if (inst == "PIN" and pin.startswith("scan_out")) or (inst in flops and pin == "SCD")
+                     or (inst != "PIN" and netlist.is_spare_flop(inst) and pin in ("D", "SCD"))]
             if len(loads) != 1:
                 fail("scan", f"chain {chain} forks or stops after {len(members)} flops: {loads[:3]}")
                 break
@@ -526,8 +568,11 @@ def check_scan(design, cells):
             if inst in chained:
                 fail("scan", f"chain {chain} loops back to {inst}")
                 break
+            if is_spare(inst):
+                fail("scan", f"chain {chain} passes through the spare flop {inst}")
+            else:
+                members.append(inst)
             chained.add(inst)
-            members.append(inst)
             net = netlist.pin_net.get((inst, "Q")) or netlist.pin_net.get((inst, "Q_N"))
 
         clocks = sorted({str(domain[inst]) for inst in members})
@@ -552,6 +597,126 @@ def check_scan(design, cells):
     unclocked = sorted(name for name in flops if domain[name] not in CHAIN_CLOCKS)
     if unclocked:
         fail("scan", f"{len(unclocked)} flops have no clock port, such as {unclocked[0]}")
+
+
+def unit_of(name):
+    unit = re.split(r"[./\\]", name.lstrip("\\"), maxsplit=1)[0]
+    return unit if unit in UNITS else None
+
+
+def spare_region(x, y, hub, unit_cells):
+    # the hub fence, else the unit with most cells around the point,
+    # else the unit of the nearest cell
+    if hub and hub[0] <= x <= hub[2] and hub[1] <= y <= hub[3]:
+        return "hub"
+    column, row = int(x // UNIT_RADIUS), int(y // UNIT_RADIUS)
+    counts = defaultdict(int)
+    nearest = (float("inf"), "none")
+    for reach in (1, 3, 6, 12):
+        for near_column in range(column - reach, column + reach + 1):
+            for near_row in range(row - reach, row + reach + 1):
+                for cell_x, cell_y, unit in unit_cells.get((near_column, near_row), []):
+                    distance = ((cell_x - x) ** 2 + (cell_y - y) ** 2) ** 0.5
+                    if distance <= UNIT_RADIUS:
+                        counts[unit] += 1
+                    nearest = min(nearest, (distance, unit))
+        if counts:
+            return max(sorted(counts), key=counts.get)
+        if nearest[1] != "none":
+            return nearest[1]
+    return "none"
+
+
+def check_spares(design, cells, core):
+    netlist = Netlist(design, cells)
+    groups = defaultdict(list)
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match[1])].append((match[2], name, component))
+    if not groups:
+        fail("spares", "the placed block holds no spare cells (spare_g<group>_<kind>_<index>)")
+        return
+
+    # contents and ties
+    centres = {}
+    for group, members in sorted(groups.items()):
+        kinds = defaultdict(int)
+        tie_net = None
+        for kind, name, component in members:
+            kinds[kind] += 1
+            wanted = SPARE_CELLS.get(kind, (None, 0))[0]
+            if component["master"] != wanted:
+                fail("spares", f"{name} is a {component['master']}, {wanted} wanted")
+            if kind == "conb":
+                tie_net = netlist.pin_net.get((name, "LO"))
+        for kind, (master, count) in SPARE_CELLS.items():
+            if kinds[kind] != count:
+                fail("spares", f"group {group} has {kinds[kind]} {kind} cells, {count} wanted")
+        for kind, name, component in members:
+            for pin, data in cells[component["master"]]["pins"].items():
+                if data["direction"] != "INPUT" or data["use"] in ("POWER", "GROUND"):
+                    continue
+                net = netlist.pin_net.get((name, pin))
+                if tie_net is None or net != tie_net:
+                    fail("spares", f"{name} {pin} is on {net}, not on the LO output of its group's tie cell")
+        boxes = []
+        for kind, name, component in members:
+            if component["x"] is None:
+                fail("spares", f"{name} is not placed")
+                continue
+            width, height = cells[component["master"]]["size"]
+            boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+        if boxes:
+            centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    # regions
+    hub = design["regions"].get("hub", [None])[0]
+    if hub is None:
+        fail("spares", "the placed DEF has no hub region")
+    unit_cells = defaultdict(list)
+    for name, component in design["components"].items():
+        unit = unit_of(name)
+        if unit and component["x"] is not None:
+            key = (int(component["x"] // UNIT_RADIUS), int(component["y"] // UNIT_RADIUS))
+            unit_cells[key].append((component["x"], component["y"], unit))
+    regions = defaultdict(int)
+    quadrants = defaultdict(int)
+    hub_members = set(design["groups"].get("hub", []))
+    middle_x, middle_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+    for group, (x, y) in sorted(centres.items()):
+        region = spare_region(x, y, hub, unit_cells)
+        regions[region] += 1
+        quadrants[("north" if y >= middle_y else "south") + ("east" if x >= middle_x else "west")] += 1
+        if region == "hub":
+            outside = [name for kind, name, component in groups[group] if name not in hub_members]
+            if outside:
+                fail("spares", f"group {group} stands in the hub fence, but {outside[0]} is not in its group")
+    for region in sorted(regions, key=lambda region: (region != "hub", region)):
+        info("spares", f"{region:14s} {regions[region]:4d} group{'' if regions[region] == 1 else 's'}")
+    info("spares", "quadrants: " + ", ".join(f"{name} {quadrants[name]}"
+                                              for name in ("northwest", "northeast", "southwest", "southeast")))
+    info("spares", f"{len(centres)} groups, {sum(len(members) for members in groups.values())} cells")
+    if regions["hub"] < SPARE_HUB_MIN:
+        fail("spares", f"{regions['hub']} groups in the hub fence, at least {SPARE_HUB_MIN} wanted")
+    if len(centres) < SPARE_GROUPS_MIN:
+        fail("spares", f"{len(centres)} spare groups, at least {SPARE_GROUPS_MIN} wanted")
+
+    # largest distance from a row point to the nearest group
+    points = list(centres.values())
+    farthest = (0.0, None)
+    for x1, y, x2 in design["rows"]:
+        samples = [x1 + step * SPARE_SAMPLE for step in range(int((x2 - x1) // SPARE_SAMPLE) + 1)] + [x2]
+        for x in samples:
+            distance = min(((x - group_x) ** 2 + (y + 1.36 - group_y) ** 2) ** 0.5 for group_x, group_y in points)
+            if distance > farthest[0]:
+                farthest = (distance, (x, y + 1.36))
+    info("spares", f"farthest row point {farthest[0]:.1f} um from a group, at "
+         f"({farthest[1][0]:.1f}, {farthest[1][1]:.1f}), rows sampled every {SPARE_SAMPLE:.0f} um")
+    if farthest[0] > SPARE_REACH:
+        fail("spares", f"row point ({farthest[1][0]:.1f}, {farthest[1][1]:.1f}) is {farthest[0]:.1f} um "
+             f"from the nearest group, at most {SPARE_REACH:.0f} um wanted")
 
 
 # ==================================================================
@@ -589,6 +754,7 @@ def main():
     check_pins(placed)
     check_layers(placed, arguments.flow, limits)
     check_scan(placed, cells)
+    check_spares(placed, cells, core)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
