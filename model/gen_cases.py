@@ -700,6 +700,59 @@ def telegram_room():
     return case
 
 
+def room_start():
+    case = Case("room_start", seed=141, rx_gap=64)
+    case.drop_mode = 1
+    case.minimum_drops = 4
+    case.configure([(DECIM, 2), (RX_GAP, 64), (SEARCH_FIRST, 45), (SEARCH_COUNT, 3)])
+    case.wait_all()
+    dump = [0x00, DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, SEARCH_FIRST, SEARCH_COUNT, DETECT_THRESHOLD,
+            JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN, 0x30, 0x31, 0x32, 0x33, 0x34]
+
+    # Answers of 7, 17 and 17 words leave 23 words free, exactly the room
+    # of an 84-byte telegram. The parser waits on the last answer while
+    # the start and the packet behind it queue in the ingress FIFO, so it
+    # takes them at its full rate. The packet behind the start then
+    # reaches the builder in the first cycle that the parser allows.
+    def fill():
+        case.command(OP_TREADY, 0, TREADY_LOW)
+        case.send(config_read(dump[:6]))
+        case.send(config_read(dump))
+        case.send(config_read(dump))
+
+    # The host stays stalled until the telegram is out, about 4,100
+    # clk_host cycles after the window closes, so the report is dropped too
+    def decoded():
+        case.command(OP_WAIT_SEGMENTS, len(case.segment_extra))
+        case.wait_cycles(8000)
+        case.command(OP_TREADY, 0, TREADY_ALWAYS)
+
+    # A register read with no address: its 1-word answer fits alone, but
+    # not beside the room
+    fill()
+    first = telegram(38, 84)
+    case.bursts(first, 1, bins=(45, 3), noise=600.0)
+    case.receive(1, 84, 21, 0, first, hooks={0: lambda: case.send(config_read([]))}, check=False)
+    decoded()
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 2)
+
+    # A packet of unknown type: its BAD_PACKET event fits alone, but not
+    # beside the room
+    fill()
+    second = telegram(39, 84)
+    case.bursts(second, 1, bins=(45, 3), noise=600.0)
+    case.receive(1, 84, 22, 0, second, hooks={0: lambda: case.send([modem_model.header(0x09, 0, 0, 0)])},
+                 check=False)
+    decoded()
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 4)
+
+    # the next report carries the count of both receptions
+    short = telegram(44, 1)
+    case.bursts(short, 1, bins=(45, 3), noise=600.0)
+    case.receive(1, 1, 23, 0, short)
+    return case
+
+
 def reset_core():
     case = Case("reset_core", seed=81, rx_gap=20000, tx_gap=2000)
     setting = [(DECIM, 2), (RX_GAP, 20000), (SEARCH_FIRST, 0), (SEARCH_COUNT, 64)]
@@ -909,6 +962,7 @@ RUNS = {
     "overrun": overrun,
     "backpressure": backpressure,
     "telegram_room": telegram_room,
+    "room_start": room_start,
     "reset_core": reset_core,
     "reset_host": reset_host,
     "reset_fe": reset_fe,

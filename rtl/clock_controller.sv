@@ -101,4 +101,55 @@ module clock_controller (
     end
   end
 
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  // Each gate closes in the cycle after its region's last request. The
+  // sampled rst_n keeps the edge that releases the reset out, because
+  // the enables still load 1 there.
+  /* verilator lint_off SYNCASYNCNET */
+  property capture_stops;
+    @(posedge clk) disable iff (!rst_n)
+      rst_n && !(capture_busy | correlator_busy | detector_busy | receiving | window_request)
+      |=> !capture_enable;
+  endproperty
+
+  property correlator_stops;
+    @(posedge clk) disable iff (!rst_n)
+      rst_n && !(correlator_busy | cap_job_valid | cfg_request_correlator) |=> !correlator_enable;
+  endproperty
+
+  property detector_stops;
+    @(posedge clk) disable iff (!rst_n)
+      rst_n && !(detector_busy | job_valid | cfg_request_detector | rx_start_request) |=> !detector_enable;
+  endproperty
+
+  property decoder_stops;
+    @(posedge clk) disable iff (!rst_n)
+      rst_n && !(decoder_busy | burst_valid | llr_valid | rx_start_request | decode_request | egress_request)
+      |=> !decoder_enable;
+  endproperty
+
+  property transmit_stops;
+    @(posedge clk) disable iff (!rst_n)
+      rst_n && !(transmit_busy | store_request | transmit_request) |=> !transmit_enable;
+  endproperty
+
+  assert property (capture_stops)
+    else $error("clock_controller: capture clock on with no request");
+
+  assert property (correlator_stops)
+    else $error("clock_controller: correlator clock on with no request");
+
+  assert property (detector_stops)
+    else $error("clock_controller: detector clock on with no request");
+
+  assert property (decoder_stops)
+    else $error("clock_controller: decoder clock on with no request");
+
+  assert property (transmit_stops)
+    else $error("clock_controller: transmit clock on with no request");
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule
