@@ -19,10 +19,10 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 .PHONY: sram-slew-fault
 .PHONY: start-states-rtl start-states-netlist
 
-checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew
+checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check
 
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault \
-              sram-slew-fault
+              sram-slew-fault room-start-fault cases-check-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure
@@ -176,7 +176,7 @@ IDLE_RTL  ?= $(RTL)
 IDLE_TB   ?= tb/fellhorn_mdm_tb.sv
 
 idle_clocks = rm -rf $(2) && mkdir -p $(2) \
-	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal -DIDLE_CLOCK_CHECK \
+	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal -DIDLE_CLOCK_CHECK $(3) \
 	     -Mdir $(2)/obj -o ../bench $(IDLE_TB) $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
 	&& status=0; for run in $(IDLE_RUNS); do \
 	     $(2)/bench +test=$$run > $(2)/$$run.log 2>&1; grep "^BENCH" $(2)/$$run.log; \
@@ -186,13 +186,48 @@ idle_clocks = rm -rf $(2) && mkdir -p $(2) \
 idle-clocks:
 	@$(call idle_clocks,$(IDLE_RTL),$(CHECKS)/idle)
 
-# A transmit clock that never stops must fail the check
+# A transmit clock that never stops must fail the check by its clock
+# count. The clock controller's own assertions would stop the run first,
+# so the bad copy is built without them.
 idle-clocks-fault:
 	@rm -rf $(CHECKS)/idle-fault && mkdir -p $(CHECKS)/idle-fault/rtl
 	cp $(RTL) $(CHECKS)/idle-fault/rtl/
 	sed -i 's/assign transmit_next *= transmit_busy |/assign transmit_next = 1'"'"'b1 |/' $(CHECKS)/idle-fault/rtl/clock_controller.sv
 	grep -q "transmit_next = 1'b1" $(CHECKS)/idle-fault/rtl/clock_controller.sv
-	$(call expect_failure,($(call idle_clocks,$(addprefix $(CHECKS)/idle-fault/,$(RTL)),$(CHECKS)/idle-fault/bench)),idle-clocks)
+	$(call expect_failure,($(call idle_clocks,$(addprefix $(CHECKS)/idle-fault/,$(RTL)),$(CHECKS)/idle-fault/bench,--no-assert)),idle-clocks)
+	@grep -h "transmit clock ticked" $(CHECKS)/idle-fault/bench/*.log | head -2
+
+# ==================================================================
+# room reservation at the reception's start
+# ==================================================================
+
+# room_start is a thirteenth run, beyond the twelve that sign-off's
+# bench takes, so it runs here on the RTL and on the final netlist. The
+# simulator exits 0 after a failing bench, so each run is judged by the
+# bench's own lines.
+ROOM_START := $(CHECKS)/room_start
+ROOM_RTL   ?= $(RTL)
+
+room_start_rtl = rm -rf $(2) && mkdir -p $(2) \
+	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal \
+	     -Mdir $(2)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
+	&& $(2)/bench +test=room_start > $(2)/rtl.log 2>&1; grep "^BENCH" $(2)/rtl.log; grep -q "^BENCH PASS" $(2)/rtl.log
+
+.PHONY: room-start room-start-fault
+room-start: $(BUILD)/final/$(TOP).v
+	@$(call room_start_rtl,$(ROOM_RTL),$(ROOM_START)/rtl)
+	@$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $< tb/fellhorn_mdm_tb.sv +test=room_start \
+	  > $(ROOM_START)/netlist.log 2>&1; grep "^BENCH" $(ROOM_START)/netlist.log | sed 's/^/netlist: /'; \
+	grep -q "^BENCH PASS" $(ROOM_START)/netlist.log
+
+# Release 1.0's rule, which left answers out of the telegram's room,
+# must fail the run
+room-start-fault:
+	@rm -rf $(CHECKS)/room-fault && mkdir -p $(CHECKS)/room-fault/rtl
+	cp $(RTL) $(CHECKS)/room-fault/rtl/
+	sed -i 's/fits = egress_free >= 7.(config_words) + telegram_room;/fits = egress_free >= 7'"'"'(config_words);/' $(CHECKS)/room-fault/rtl/packet_builder.sv
+	! grep -q "config_words) + telegram_room" $(CHECKS)/room-fault/rtl/packet_builder.sv
+	$(call expect_failure,($(call room_start_rtl,$(addprefix $(CHECKS)/room-fault/,$(RTL)),$(CHECKS)/room-fault/bench)),room-start)
 
 # ==================================================================
 # cases against release 1.1
