@@ -21,3 +21,6 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021,release,signoff,1.20,0.00,0.08,,0,2082627,sign-off PASS in a clean clone of 4d95340 (28 passed) and release run PASS on 1b7e4d9 (30 passed); own checks pass; insertion 3.42 ns skew 0.26 ns; 51581 placed cells; antenna 0; power 53.4 mW; IR 0.21%
 022,telegram-room-case,rtl,,,,,,,telegram_room fails on release 1.0 RTL and final netlist: both 84-byte telegrams dropped and counted after a register answer and two events took their room
 023,eco1-release-1.1,signoff,0.62,0.00,0.08,,0,2083327,ECO 1 on the routed 1.0 database: 89 cells added 9 removed 0 moved 208 nets rerouted; sign-off PASS for release 1.0 (29 passed) and ECO 1 (30 passed) in a clean clone of c54f570; own checks pass on the ECO layout; release run PASS on 981d6de (31 passed)
+024,room-window,rtl,,,,,,,no answer or parser event can be picked before telegram_owed (earliest pick in its first cycle; zero margin); room_start passes and fails with the reservation one cycle late; outside the bench's twelve runs
+025,start-states-and-survivors,rtl,,,,,,,wrapper assertion from the second edge: start states 60 of 60 with none marked and Verilator seeds 94 of 100; region clock checks stop survivor 94 in every bench run but not in sign-off's mutants; mutants 26 of 30 and 18 of 20 (survivors 1 17 26 31 94 95)
+026,folded-power,route,0.91,0.00,0.09,,0,2076697,ECO 1 folded into rtl/ and laid out with release 1.1's scripts; power by clock tree: idle 7.11 mW (ungated clk_core 4.77 clk_host 1.31 clk_fe 0.77) and workload 23.25 mW (correlator 10.13 capture 5.42); insertion 3.42 ns skew 0.31 ns
