@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# cts.tcl  clock trunk, regional trees and repair
+# cts.tcl  clock trunk, region and local gate trees, repair
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -21,7 +21,7 @@ proc pin_point {pin} {
 # hub and region gates
 # ==================================================================
 
-set gate_cells [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
+set gate_cells [get_cells {gate_capture.u_cell gate_correlator.u_cell gate_decoder.u_cell gate_detector.u_cell gate_transmit.u_cell}]
 
 # The five gates stand in one row on the south edge of the hub's fence,
 # where the trunk comes in, west to east in the order of their regions,
@@ -52,6 +52,51 @@ foreach gate $gate_cells {
   set hub_y [expr {$hub_y + $y / [llength $gate_cells]}]
   lappend gate_clock_pins $pin
 }
+
+# ==================================================================
+# local gates
+# ==================================================================
+
+# Every other clock gate is a local one. A local gate on clk_core is a
+# sink of its region's planned tree, or of the ungated flops', and gets
+# a planned tree of its own. Those on clk_fe and clk_host are left to
+# the tree builder.
+#
+# Placement keeps every clock gate in the hub's fence. A local gate
+# leaves it for the centroid of its loads, unless that lies inside.
+# A gate that clocks a single SRAM thus stands beside the macro's clock
+# pin, in the place of that pin's own leaf, and drives the pin without
+# a leaf. The pin's 7 fF are far below the gate's slew limit, and the
+# stage that a gate and leaf would add is saved.
+set region_gate_names [lmap gate $gate_cells {get_full_name $gate}]
+set core_nets [concat clk_core [lmap name $region_gate_names {get_full_name [get_nets -of_objects [get_pins $name/GCLK]]}]]
+set local_gates {}
+set planned_gates {}
+set macro_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set name [get_full_name $gate]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"]
+  if {$name in $region_gate_names || [llength $loads] == 0} {
+    continue
+  }
+  lappend local_gates $name
+  if {[get_full_name [get_nets -of_objects [get_pins $name/CLK]]] in $core_nets} {
+    lappend planned_gates $name
+    if {[llength $loads] == 1 && [[[[sta::sta_to_db_pin $loads] getInst] getMaster] isBlock]} {
+      lappend macro_gates $name
+    }
+  }
+
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [pin_point $pin] 0}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [pin_point $pin] 1}]] / [llength $loads]}]
+  set inst [$block findInst $name]
+  if {[$inst getGroup] ne "NULL" && ($x < [$hub_box xMin] || $x > [$hub_box xMax] || $y < [$hub_box yMin] || $y > [$hub_box yMax])} {
+    [$inst getGroup] removeInst $inst
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
 
 # ==================================================================
 # trunk
@@ -224,27 +269,37 @@ proc pull_toward {driver share} {
 }
 
 proc plan_tree {driver name with_roots} {
-  global leaf_size leaf_span branch_size root_size pull_share anchored dbu
+  global leaf_size leaf_span branch_size root_size gate_fanout pull_share anchored planned_gates gate_depth dbu
   set items {}
   set macro_pins {}
+  set gate_pins {}
+  set top_gates 0
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend macro_pins [list [get_full_name $pin] {*}[pin_point $pin]]
+    } elseif {[info exists gate_depth($cell)]} {
+      incr top_gates
+    } elseif {$cell in $planned_gates} {
+      lappend gate_pins [list [get_full_name $pin] {*}[pin_point $pin]]
     } else {
       lappend items [list [get_full_name $pin] {*}[pin_point $pin]]
     }
   }
-  set sinks [expr {[llength $items] + [llength $macro_pins]}]
+  set sinks [expr {[llength $items] + [llength $macro_pins] + [llength $gate_pins] + $top_gates}]
 
-  # An SRAM clock pin has a leaf of its own beside it, which stays there
+  # An SRAM clock pin has a leaf of its own beside it, which stays
+  # there. A local gate with leaves alone below it takes a leaf's place,
+  # and one with more stays on the driver's net.
   set leaf_levels [log2_ceil [expr {$sinks / double($leaf_size)}]]
   set items [buffer_groups [split_groups $items $leaf_levels [expr {$leaf_span * $dbu}]] ${name}_leaf]
-  set leaves [expr {[llength $items] + [llength $macro_pins]}]
+  set leaves [expr {[llength $items] + [llength $macro_pins] + [llength $gate_pins]}]
   foreach macro_pin $macro_pins {
     set leaf [lindex [buffer_groups [list [list $macro_pin]] ${name}_leaf] 0]
     set anchored([get_full_name [get_cells -of_objects [get_pins [lindex $leaf 0]]]]) 1
     lappend items $leaf
   }
+  set items [concat $items $gate_pins]
   set branch_levels [expr {$leaf_levels - [log2_ceil $branch_size]}]
   if {$branch_levels > 0} {
     set items [buffer_groups [split_groups $items $branch_levels] ${name}_branch]
@@ -254,11 +309,30 @@ proc plan_tree {driver name with_roots} {
     set root_levels [log2_ceil [expr {[llength $items] / double($root_size)}]]
     set items [buffer_groups [split_groups $items $root_levels] ${name}_root [pin_point [get_pins $driver]]]
     set roots [llength $items]
+  } elseif {[llength $items] > $gate_fanout} {
+    set items [buffer_groups [list $items] ${name}_root [pin_point [get_pins $driver]]]
+    set roots 1
   }
   pull_toward $driver $pull_share
 
   puts [format "tree: %-10s %5d sinks, %3d leaves, %2d branches, %d roots" $name $sinks \
     $leaves [expr {$branch_levels > 0 ? 1 << $branch_levels : 0}] $roots]
+  return [expr {1 + ($branch_levels > 0) + ($roots > 0)}]
+}
+
+# Below a local gate, leaves alone. A gate that would drive more than
+# four leaves or branches drives one buffer beside it instead, because
+# sdlclkp_4 took 1.1 ns to drive the twelve leaves of the capture sample
+# group. Every local gate hangs on its region's own net, beside the
+# roots, and its flops then see no more stages than the region's
+# others; the leaf balance pads them. Placed lower, the capture sample
+# and detector job groups set the insertion delay at 3.6 ns, and the
+# control gates on leaves of the ungated tree at 3.57 ns.
+set gate_fanout 4
+foreach gate $planned_gates {
+  if {$gate ni $macro_gates} {
+    set gate_depth($gate) [plan_tree $gate/GCLK [regsub -all {[^A-Za-z0-9]+} [string map {.u_cell ""} $gate] _] 0]
+  }
 }
 
 # The ungated flops hang below their own buffer at the hub. They reach
@@ -273,17 +347,29 @@ foreach gate $gate_cells {
   plan_tree [get_full_name $gate]/GCLK $name 1
 }
 
-# The two other clocks get the tree builder's own trees
+# The two other clocks get the tree builder's own trees. A net behind
+# a clock gate gets a tree only when it is listed, and a clock's tree
+# allows for the time behind its gates only when their trees already
+# stand. Built in one call, the gated flops of clk_host came 0.9 ns
+# after the others, so the gated nets go first in a call of their own.
+set gated_nets {}
+foreach gate $local_gates {
+  if {$gate ni $planned_gates} {
+    lappend gated_nets [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
+  }
+}
 set tree_nets {}
 foreach port {clk_fe clk_host} {
   lappend tree_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
 }
 set cts_options [list \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -clk_nets $tree_nets]
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]
 hook cts
-clock_tree_synthesis {*}$cts_options
+if {[llength $gated_nets]} {
+  clock_tree_synthesis {*}$cts_options -clk_nets $gated_nets
+}
+clock_tree_synthesis {*}$cts_options -clk_nets $tree_nets
 
 set ::clock_tree_built 1
 load_timing
@@ -294,12 +380,13 @@ load_timing
 
 # The regional trees are built apart, so each region is delayed at its
 # root until its latest sink comes within one stage of the latest one
-# in the design.
+# in the design. The walk goes on through local gates, so a region
+# with local gates gets fewer stages.
 proc latest_arrival {net} {
   set latest 0.0
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {[regexp {^sky130_fd_sc_hd__clk(buf|inv)_} [get_property $cell ref_name]]} {
+    if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|sdlclkp)_} [get_property $cell ref_name]]} {
       set output [get_pins -of_objects $cell -filter "direction == output"]
       set latest [expr {max($latest, [latest_arrival [get_full_name [get_nets -of_objects $output]]])}]
     } else {
@@ -347,15 +434,23 @@ foreach driver $region_drivers {
 # Within a region the leaves near the gate come early. A leaf whose
 # latest sink lies more than a stage ahead of the design's latest gets
 # the stages it lacks in front of it, which bounds the skew by the
-# regions' far ends and not their near ones.
+# regions' far ends and not their near ones. A gate in front of an SRAM
+# counts as a leaf.
 estimate_parasitics -placement
+set leaf_inputs {}
 foreach leaf [lsort [array names planned -regexp {_leaf}]] {
-  set output [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
+  lappend leaf_inputs [get_full_name [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]]
+}
+foreach gate $macro_gates {
+  lappend leaf_inputs $gate/CLK
+}
+foreach input $leaf_inputs {
+  set cell [get_cells -of_objects [get_pins $input]]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
   set stages [expr {int(($target - $balance_guard - [latest_arrival [get_full_name [get_nets -of_objects $output]]]) / $delay_step)}]
-  lassign [[[ord::get_db_block] findInst $leaf] getLocation] x y
+  lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
-    lappend delay_cells [insert_buffer -buffer_cell $delay_cell \
-      -load_pins [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] \
+    lappend delay_cells [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $input] \
       -location [list [expr {$x * $um}] [expr {$y * $um}]] -buffer_name clock_delay -net_name clock_delay]
   }
 }

@@ -16,7 +16,8 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # ==================================================================
 
 # The clock trunk ends at a hub in the core's centre. The five region
-# gates and control, with its clock controller, are held in a fence
+# gates and control, with its clock controller and its local gates, are
+# held in a fence
 # there, so that the ungated flops and every gate see the trunk's own
 # delay and the enable wires stay short. The fence is sized for half
 # density.
@@ -25,7 +26,7 @@ set hub_members {}
 set hub_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match u_control.* [$inst getName]] || [string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} {
+  if {[string match u_control.* [$inst getName]] || [regexp {^gate_[a-z]+\.u_cell$} [$inst getName]]} {
     lappend hub_members $inst
     set hub_area [expr {$hub_area + double([$master getWidth]) * [$master getHeight]}]
   }
@@ -177,24 +178,40 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_checks -scenes ff -path_delay min -group_path_count 20 -format end > $reports/hold.rpt
 hook place_reports
 
-# clk_core flops behind the region gates
-set block [ord::get_db_block]
-set gate_report [open $reports/clock_gating.rpt w]
-set gated 0
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+# clk_core flops behind the region gates, through any local gate
+proc flops_behind {net} {
   set flops 0
-  set gated_clock [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
-  foreach iterm [$gated_clock getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      incr flops [flops_behind [[$inst findITerm GCLK] getNet]]
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
       incr flops
     }
   }
-  puts $gate_report [format "%-28s %6d flops" [get_full_name $gate] $flops]
+  return $flops
+}
+
+set block [ord::get_db_block]
+set gate_report [open $reports/clock_gating.rpt w]
+set gated 0
+foreach region {capture correlator detector decoder transmit} {
+  set flops [flops_behind [[[$block findInst gate_$region.u_cell] findITerm GCLK] getNet]]
+  puts $gate_report [format "%-28s %6d flops" gate_$region $flops]
   incr gated $flops
 }
 set free 0
 foreach iterm [[$block findNet clk_core] getITerms] {
-  if {[[$iterm getInst] findITerm SCD] ne "NULL"} {
+  set inst [$iterm getInst]
+  if {[regexp {^gate_[a-z]+\.u_cell$} [$inst getName]]} {
+    continue
+  }
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    incr free [flops_behind [[$inst findITerm GCLK] getNet]]
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     incr free
   }
 }

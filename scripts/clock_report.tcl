@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# clock_report.tcl  clk_core arrivals, skew and gated share
+# clock_report.tcl  clock arrivals, skew, gated share and local gates
 # ------------------------------------------------------------------
 
 # Inputs from the environment: CLOCK_DESIGN (a database, or a DEF read
@@ -93,18 +93,23 @@ if {$spef ne ""} {
 # clock sinks and their root
 # ==================================================================
 
+# The five region gates are known by their instance names. Every other
+# clock gate is a local one.
+set region_gates {gate_capture gate_correlator gate_detector gate_decoder gate_transmit}
+
 # Walks back from a clock net through buffers, inverters and clock
-# gates to the input port, and gives the nearest gate on the way.
+# gates to the input port, and gives the region gate and the nearest
+# local gate on the way.
 set buffer_pattern {^sky130_fd_sc_hd__(clk)?(buf|inv|bufbuf|bufinv|dlygate|clkdlybuf|dlymetal)\w*_\d+$}
 proc clock_root {net {depth 0}} {
-  global root_of buffer_pattern
+  global root_of buffer_pattern region_gates
   if {[info exists root_of($net)]} {
     return $root_of($net)
   }
-  set root {undriven ""}
+  set root {undriven "" ""}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
-      set root [list [$bterm getName] ""]
+      set root [list [$bterm getName] "" ""]
     }
   }
   foreach iterm [$net getITerms] {
@@ -120,15 +125,20 @@ proc clock_root {net {depth 0}} {
       set input [[$inst findITerm A] getNet]
       set gate  ""
     } else {
-      set root [list "$master [$inst getName]" ""]
+      set root [list "$master [$inst getName]" "" ""]
       continue
     }
     if {$input eq "NULL"} {
-      set root [list "open input of [$inst getName]" ""]
+      set root [list "open input of [$inst getName]" "" ""]
       continue
     }
-    lassign [clock_root $input [expr {$depth + 1}]] port upper_gate
-    set root [list $port [expr {$gate ne "" ? $gate : $upper_gate}]]
+    lassign [clock_root $input [expr {$depth + 1}]] port region local
+    if {$gate in $region_gates} {
+      set region $gate
+    } elseif {$gate ne ""} {
+      set local $gate
+    }
+    set root [list $port $region $local]
   }
   set root_of($net) $root
   return $root
@@ -139,11 +149,18 @@ set flops {}
 set srams {}
 set gates {}
 set other 0
+set local_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
   if {[string match sky130_fd_sc_hd__sdlclkp_* $name]} {
     lappend gates $inst
+    set gate [regsub {\.u_cell$} [$inst getName] ""]
+    if {$gate ni $region_gates} {
+      lappend local_gates $inst
+      incr local_flops($gate) 0
+      incr local_srams($gate) 0
+    }
     continue
   }
   if {[$master isBlock]} {
@@ -160,7 +177,14 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] has no clock net"
     continue
   }
-  lassign [clock_root [$pin getNet]] port gate
+  lassign [clock_root [$pin getNet]] port gate local
+  if {$local ne ""} {
+    if {[$master isBlock]} {
+      incr local_srams($local)
+    } else {
+      incr local_flops($local)
+    }
+  }
   if {$port ne "clk_core"} {
     if {$port ni {clk_fe clk_host}} {
       incr other
@@ -171,9 +195,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isBlock]} {
-    lappend srams [list $inst $pin $gate]
+    lappend srams [list $inst $pin $gate $local]
   } else {
-    lappend flops [list $inst $pin $gate]
+    lappend flops [list $inst $pin $gate $local]
   }
 }
 
@@ -192,8 +216,9 @@ proc arrival {iterm which} {
     fail "the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     return 0.0
   }
+  # An unclocked pin reads inf, which Tcl takes for a number
   set value [get_property $sta_pin($iterm) arrival_${which}_rise]
-  if {![string is double -strict $value]} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
     fail "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     return 0.0
   }
@@ -203,7 +228,7 @@ proc arrival {iterm which} {
 set latest  ""
 set earliest ""
 foreach sink [concat $flops $srams] {
-  lassign $sink inst pin gate
+  lassign $sink inst pin
   set value [arrival $pin max]
   set sink_arrival($inst) $value
   if {$latest eq "" || $value > [lindex $latest 0]} {
@@ -251,6 +276,20 @@ foreach name {gate_capture gate_correlator gate_detector gate_decoder gate_trans
     [expr {$early >= 1.2 && $late <= 1.6}]
 }
 
+# A local gate has no arrival window of its own. Its sinks count in the
+# insertion delay and skew.
+foreach inst $local_gates {
+  set name [regsub {\.u_cell$} [$inst getName] ""]
+  set pin  [$inst findITerm CLK]
+  if {[$pin getNet] eq "NULL"} {
+    fail "$name has no clock net"
+    set local_root($name) {none "" ""}
+  } else {
+    set local_root($name) [clock_root [$pin getNet]]
+  }
+  set local_arrival($name) [list [arrival $pin min] [arrival $pin max]]
+}
+
 set sink_count [expr {[llength $flops] + [llength $srams]}]
 if {$sink_count == 0} {
   fail "no clk_core flops or SRAM clocks found"
@@ -261,8 +300,7 @@ row "Insertion delay" [format "%.2f ns" [lindex $latest 0]] "at most 3.50 ns" [e
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 row "Skew" [format "%.2f ns" $skew] "at most 0.60 ns" [expr {$skew <= 0.6}]
 
-# Only the five region gates count, each by its instance name
-set region_gates {gate_capture gate_correlator gate_detector gate_decoder gate_transmit}
+# Flops behind a local gate below a region gate count for that region
 set gated 0
 foreach name $region_gates {
   set behind($name) 0
@@ -272,12 +310,7 @@ foreach sink $flops {
   if {$gate in $region_gates} {
     incr gated
     incr behind($gate)
-  } elseif {$gate ne ""} {
-    lappend stray($gate) [[lindex $sink 0] getName]
   }
-}
-foreach gate [array names stray] {
-  fail "[llength $stray($gate)] flops sit behind $gate, which is no region gate"
 }
 set share [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : 0.0}]
 row "Flops behind a region gate" [format "%.1f %%" $share] "at least 85 %" [expr {$share >= 85.0}]
@@ -308,13 +341,25 @@ foreach item $rows {
   puts [string trimright [format "%-30s %-18s %-18s %s" {*}$item]]
 }
 puts $rule
-puts [format "Sinks            %d flops and %d SRAM clocks, %d flops behind a gate" \
+puts [format "Sinks            %d flops and %d SRAM clocks, %d flops behind a region gate" \
   [llength $flops] [llength $srams] $gated]
 puts "Flops by gate    [join [lmap name $region_gates {format "%s %d" [string range $name 5 end] $behind($name)}] {, }]"
+foreach clock {clk_core clk_fe clk_host} {
+  set local_count($clock) 0
+  set local_total($clock) 0
+}
+foreach name [array names local_root] {
+  set clock [lindex $local_root($name) 0]
+  incr local_count($clock)
+  incr local_total($clock) $local_flops($name)
+}
+puts "Local gates      [join [lmap clock [lsort [array names local_count]] {format "%s %d" $clock $local_count($clock)}] {, }]"
+puts "Flops behind     [join [lmap clock [lsort [array names local_total]] {format "%s %d" $clock $local_total($clock)}] {, }]"
 puts [format "Latest sink      %.3f ns  %s" {*}$latest]
 puts [format "Earliest sink    %.3f ns  %s" {*}$earliest]
 puts "Sink arrivals are late (max) arrivals of the rising edge, skew is"
 puts "their spread, and a gate is given with its early and late arrival."
+puts "Flops behind are those behind a local gate, by the gate's clock."
 puts $rule
 
 # ==================================================================
@@ -346,6 +391,30 @@ foreach sink $srams {
 puts [join [lsort $lines] \n]
 puts $rule
 puts "Least and most are the region's earliest and latest flop arrivals."
+puts $rule
+
+# ==================================================================
+# local gates
+# ==================================================================
+
+puts [format "%-12s %-18s %6s %6s  %s" Tree "Gate arrival" Flops SRAMs "Local gate"]
+puts $rule
+set lines {}
+foreach name [array names local_root] {
+  lassign $local_root($name) clock region
+  if {$clock eq "clk_core"} {
+    set clock [expr {$region eq "" ? "ungated" : [regsub {^gate_} $region ""]}]
+  }
+  lappend lines [format "%-12s %-18s %6d %6d  %s" $clock [format "%.3f to %.3f ns" {*}$local_arrival($name)] \
+    $local_flops($name) $local_srams($name) [string map {\\ ""} $name]]
+}
+if {[llength $lines]} {
+  puts [join [lsort $lines] \n]
+} else {
+  puts "no local gates"
+}
+puts $rule
+puts "The tree is a clk_core gate's region, or ungated, or the gate's clock."
 puts $rule
 
 if {$failures} {
