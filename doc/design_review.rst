@@ -98,7 +98,7 @@ C9   A host that holds host_m_axis_tready    high    The telegram's room is rese
                                                      change as a functional ECO on the 1.0
                                                      layout.
 P1   Release 1.1's 23.55 mW of reception     high    The reception target is at most 21.2 mW   power breakdown of
-     is 8.53 sequential, 3.57                        (10% less), in line with the idle         run 024, hand-off
+     is 8.53 sequential, 3.57                        (10% less), in line with the idle         run 026, hand-off
      combinational, 7.28 clock and 4.17              target. The capture buffers' SRAM         power reports and
      macro. The decoder region is on for             clocks join the gated groups, because     sign-off's power
      about 1,300 of over 400,000 workload            their views charge every edge.            goals of the
@@ -138,21 +138,21 @@ P6   Gating the parser and builder while     low     Every group is gated by its
      which load while no packet is in
      flight.
 G1   The local gates' saving was given       high    The saving is restated in mW from the     power breakdown of
-     in flop clock edges only. At the                measured idle breakdown of the folded     run 024 (before),
+     in flop clock edges only. At the                measured idle breakdown of the folded     run 026 (before),
      plan's own loads (about 6 fF a flop,            sources: every idle milliwatt is clock    hand-off power
      20 fJ a cycle) the 57 x 10^9 edges              pin and tree power, about 6.0 uW a flop   reports and
      saved per second give 1.2 mW, short             on the ungated clk_core tree, so the      power breakdown of
      of the 2.9 mW that the idle target              groups save about 3.8 mW (Specification,  the release run,
      needs.                                          section 6.4).                             sign-off goals
-G2   Each SRAM gate was to drive its         medium  Each SRAM gate drives its macro's clock   clock report
-     macro's clock pin in place of the               pin through a leaf buffer of its own,     (capture buffer
-     pin's clkbuf_16 leaf, against the               budgeted as the flop groups' are.         clock pins),
+G2   Each SRAM gate was to drive its         medium  Each SRAM gate stands beside its macro    clock report
+     macro's clock pin in place of the               and drives the clock pin alone, about     (capture buffer
+     pin's clkbuf_16 leaf, against the               7 fF with its wire, well below the 47 fF  clock pins),
      plan's own limit of about 47 fF for                                                       sign-off's
      sdlclkp_4 at 150 ps, with no load                                                         clock-pin slew
      given for the pin and its wire.                                                           check
-G3   With the SRAM gate in capture, the      medium  The gate stands inside the SRAM wrapper   equivalence of the
-     wrapper's read-data register is                 and clocks the macro's clock pin alone.   final netlist with
-     clocked behind it. A read in cycle t            The read-data registers stay on           release 1.1's RTL,
+G3   With the SRAM gate in capture, the      medium  The wrapper takes the macro's clock on a  equivalence of the
+     wrapper's read-data register is                 port of its own, which the gate drives,   final netlist with
+     clocked behind it. A read in cycle t            and its read-data registers stay on       release 1.1's RTL,
      with no access in t + 1 blocks edge             gclk_capture.                             workload and
      t + 2, so the register never takes                                                        missing_jammed
      the word, and the last read of every                                                      runs

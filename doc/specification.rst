@@ -679,8 +679,10 @@ Review, row P4). In capture, sample_register, sample_count, window_start
 and write_address load only at sample_strobe, the last two under further
 terms within it. Each SRAM gate passes an edge only in a cycle where its
 buffer is selected for a write or a read, the only edges on which the
-macro acts. It stands inside the SRAM wrapper and clocks the macro's clock
-pin alone, through a leaf buffer of its own. The wrapper's read-data
+macro acts. It clocks the macro's clock pin alone and stands beside the
+macro, where the pin's own leaf buffer stood, and drives the pin directly,
+because the pin loads it with about 7 fF against the 47 fF up to which it
+keeps the slew limit. The wrapper's read-data
 registers stay on gclk_capture, because they load in the cycle after a
 read, when the buffer is often no longer selected. The detector's job fields (result fields, det_rd_buffer, offset,
 bin, pilot_time and the held register values) load once per burst, at
@@ -709,19 +711,25 @@ FIFO storage therefore stays on gclk_decoder.
 
 sdlclkp_4 meets the 150 ps clock-pin slew at the typical corner only up to
 about 47 fF, less than a 33-flop word (about 59 fF), so each gate drives
-its group's leaf buffers. A gated flop is then one stage, about 0.3 ns at
-the slow corner, deeper than a flop on a plain leaf, and that stage is
-taken out of the delay stages at the root of the gate's tree. The targets
-for insertion delay and skew stand. On clk_host and clk_fe the tree
-builder balances the gated leaves with the others. The gated share of
-section 6.3 still counts regional gates only, and the clock report adds
-each local gate's arrival and the flops behind local gates. Unlike a
+leaves of up to 16 flops, and a gate that would drive more than four
+leaves drives one buffer beside it that drives them. Driving twelve
+leaves itself, the capture sample gate took 1.1 ns. Each local gate on
+clk_core stands at the centroid of its flops and hangs on its region's
+own net beside the roots (on the ungated tree's net for control and the
+bridge), so that the gate and its buffer take the place of the root and
+branch stages and not a stage more. The leaf balance then pads the gated
+leaves like any early leaf. Hung on leaves of the ungated tree instead,
+the control gates put their flops at 3.57 ns. On clk_host and clk_fe the
+tree builder builds the gated nets first and then the clock's own tree,
+which balances the gates' inputs with the other flops. The gated share
+of section 6.3 still counts regional gates only, and the clock report
+adds each local gate's arrival and the flops behind local gates. Unlike a
 regional enable, a local enable is the load condition of its own cycle,
 not a register. Its path ends at the gate's latch, which the clock reaches
-about 0.6 ns before the group's flops, and it must close as it is. scan_en
+1 to 2 ns before the group's flops, and it must close as it is. scan_en
 opens every local gate, so the chains shift as before.
 
-The idle power of the release 1.1 function (run 024, the folded sources
+The idle power of the release 1.1 function (run 026, the folded sources
 laid out with release 1.1's scripts) is all clock power: the clock pins
 of flops that load nothing, and the trees that drive them. The ungated
 clk_core tree takes 4.77 mW of the 7.11 mW (2.15 mW in 619 flops and
