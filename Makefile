@@ -166,15 +166,22 @@ SIGNOFF_FLAGS   :=
 .PHONY: signoff test d10
 
 # The whole sign-off run, with the hand-off views built beside it,
-# then the project's own checks. Sign-off reads none of the views.
-# Every step runs even after one has failed, so that a run shows all
-# its misses.
+# then the idle power goal, the proof against release 1.1 and the
+# project's own checks. Sign-off reads none of the views. Every step
+# runs even after one has failed, so that a run shows all its misses.
+# The idle configuration is judged on its power goal, with the bench
+# and placement figures that its inherited goals read.
+IDLE_CONFIG := signoff/$(TOP)_idle.toml
+
 signoff: gds
 	@status=0; \
 	mkdir -p $(BUILD)/handoff; \
 	$(MAKE) --no-print-directory views > $(BUILD)/handoff/views.log 2>&1 & views=$$!; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	signoff run -j $(SIGNOFF_THREADS) $(IDLE_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/$(TOP)-idle \
+	  || status=1; \
 	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
+	$(MAKE) --no-print-directory equiv-release || status=1; \
 	$(MAKE) --no-print-directory -k checks views-check || status=1; \
 	$(MAKE) --no-print-directory d10 || status=1; \
 	exit $$status

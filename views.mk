@@ -17,7 +17,8 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
                  $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP).$(corner).lib $(HANDOFF)/$(TOP).$(corner).spef) \
                  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP).$(mode).$(corner).sdc))
 HANDOFF_REPORTS := $(foreach corner,$(CORNERS),$(REPORTS)/clock.$(corner).txt) $(REPORTS)/scan_chains.txt \
-                   $(REPORTS)/outline.txt $(REPORTS)/mean_arrival.txt $(REPORTS)/power.workload.txt $(REPORTS)/power.idle.txt
+                   $(REPORTS)/outline.txt $(REPORTS)/mean_arrival.txt $(REPORTS)/power.workload.txt $(REPORTS)/power.idle.txt \
+                   $(REPORTS)/power_breakdown.workload.txt $(REPORTS)/power_breakdown.idle.txt
 
 .PHONY: views views-check views-check-fault check-views check-views-fault sdc-readback sdc-readback-fault
 .PHONY: power-idle power-breakdown integration-tables
