@@ -221,6 +221,15 @@ $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 
 pictures: $(BUILD)/floorplan/$(TOP).png $(BUILD)/place/$(TOP).png $(BUILD)/cts/$(TOP).png $(BUILD)/route/$(TOP).png
 
+# Spare groups over the final layout, one marker a group
+$(BUILD)/final/spares.png: $(BUILD)/final/$(TOP).def flow/spare_picture.py
+	python3 flow/spare_picture.py --def $< --lef $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  $(foreach sram,$(SRAMS),$(KIT_REF)/sky130_sram_macros/lef/$(sram).lef) --output $@
+	convert $@ -resize 900x -colors 32 $@
+
+.PHONY: spare-picture
+spare-picture: $(BUILD)/final/spares.png
+
 .PHONY: early
 early: $(BUILD)/place/$(TOP).def $(SRAM_LEFS)
 	$(CHECK_EARLY) $<

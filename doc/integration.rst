@@ -176,7 +176,7 @@ The groups stand on a grid of 140 um pitch over the core, 19 columns by
 within 70 um, which puts groups into the strips and channels beside the
 macros, and a point without rows in that reach is dropped. Where a row
 point is then still more than 100 um from every group, a group is added
-beside it. The placement of run 025 holds the groups below.
+beside it. The placement of run 027 holds the groups below.
 
 ==================================  ======
 Groups                              Count
@@ -197,14 +197,14 @@ the group.
 Unit                Groups
 ==================  ======
 hub fence           8
-u_capture           27
-u_control           6
-u_correlator        28
+u_capture           24
+u_control           5
+u_correlator        29
 u_decoder           59
-u_detector          20
-u_frontend          16
-u_host_bridge       28
-u_transmit          12
+u_detector          22
+u_frontend          18
+u_host_bridge       25
+u_transmit          14
 ==================  ======
 
 The hub cluster has eight groups in two columns at the centre of the hub
@@ -463,7 +463,7 @@ views, with the 5.0 mW per instance assumed for IR analysis added.
 
 A change after tape-out can be made in the contact, via and metal masks
 alone if it fits into the spare groups of section 2.5. The placement of
-run 025 has 204 groups with 2,244 logic cells, 204 of them resettable
+run 027 has 204 groups with 2,244 logic cells, 204 of them resettable
 flops, every row point within 100 um of a group, and eight groups in the
 hub fence. Only the cells of section 2.5 at their drive strengths are
 available, and a register added this way has no scan input. A change that
