@@ -167,7 +167,7 @@ reason = "symbol bit set a cycle before its toggle moves, taken by the modulator
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host_bridge.u_ingress_fifo.storage", "u_host_bridge.u_egress_fifo.storage"]
+from   = ["u_host_bridge.u_ingress_fifo.word_gates.word_slot[*].word_data", "u_host_bridge.u_egress_fifo.storage"]
 reason = "FIFO words, read only at addresses that the synchronized Gray write pointer has passed"
 
 [[crossing]]
