@@ -166,7 +166,7 @@ mutant still survives there. No check at the ports can kill it without
 holding the design to its own latency (run 019).
 
 Survivors 1 and 95 are new. Both sit in code that commit c57eb18
-changed for the local clock gates, and they are not answered here.
+changed for the local clock gates, and section 5 answers them.
 
 4. Before and after
 ===================
@@ -194,7 +194,115 @@ read them. The two new survivors account for the lower mutant figures.
 The fall in branch coverage came with the local clock gates and was not
 analysed.
 
-5. Not run
+5. Survivors of the gated RTL
+=============================
+
+Each of the two survivors was applied by hand to a copy of the current
+RTL, and the copy was built with Verilator as the room-start check builds
+the bench. The twelve bench runs and room_start pass on both copies.
+Survivor 1 is not equivalent at the ports, but no case can show it while
+every reception runs at d = 2. Survivor 95 is equivalent. The
+comparisons below come from copies that also write the unit's values to
+a file. Each build took 30 s, and the 39 runs of the three builds took
+26 s on four jobs.
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/cic_decimator.sv:201: u_frontend.u_cic_decimator.ring_high is never reset
+
+The upper halves of the comb delays keep their old contents through a
+front-end reset, or their start values after power-up, and the first
+four decimated samples after the reset carry them. A sample takes comb
+bits 4d - 4 to 4d + 11 and the upper halves start at bit 26, so the
+error reaches the sample port only at d = 4 and above. One sequence that
+shows it is a reception, a front-end reset and then a reception at d = 6
+whose first window holds the first decimated samples after the reset.
+The reset_fe sequence of the bench gives this, because the radio sends
+64 zero inputs after the reset, of which the decimator counts 63, and
+no sample is delivered before the next window opens. On that window of
+zero samples the model's search over bins 30 to 32 gives four candidates
+of metric 0 for the design. With the four samples that the mutant gave
+at d = 6 in the unit testbench below, it gives a best metric of 3,436
+at offset 1, so P1 to P4 of the burst report differ.
+
+A new case could catch the mutant. It would repeat the reset_fe sequence
+at d = 6 or above, where all four settling samples fall into window 0.
+At d = 4 only the fourth does, as sample 0. The model restarts its
+decimator from zero at every front-end reset, so the case would hold the
+design's values. Note that the Interface document (section 2.1) leaves
+these four samples to the filter's settling, so such a case holds the
+design to values that the host is told not to use. A case that relies
+on power-up alone is weaker, because the error then depends on the start
+state. From all ones at d = 4 it moves only samples 1 and 3, which the
+search never reads.
+
+A testbench drives the decimator and the mutant side by side with 32
+outputs at each ratio: 8 after power-up, 8 of zero input after a reset
+that follows data, 8 more of data and 8 after a second reset. The table
+below gives the outputs that differ.
+
+=====  =====================  =====================
+d      Start from zeros       Start from all ones
+=====  =====================  =====================
+2, 3   0                      0
+4      8                      10
+5, 6   8                      12
+8      8                      12
+10     8                      8
+=====  =====================  =====================
+
+The table below lists the other runs on survivor 1.
+
+============================================  ======================================
+Run                                           Result
+============================================  ======================================
+Bench, 13 runs, start from zeros              13 passed
+Bench, 13 runs, start from all ones           13 passed
+(``+verilator+rand+reset+1``)
+Sample port against the design, 13 runs       37,743 decimated samples, all equal
+Upper comb halves against the design          8 differ, the four after each of the
+                                              two front-end resets of reset_fe
+                                              that follow received samples
+Synthesis of the mutant with d tied           no ring_high register left at d = 2
+                                              and 3, all 8 in the fan-in of
+                                              sample_data at d = 4, 5 and 10
+Bounded check against the design, d = 4       fails at step 22
+============================================  ======================================
+
+.. code-block:: text
+
+   survivor 95 (control): rtl/burst_scheduler.sv:322: 'state == TX_BURST' stuck at 1, in the logic of u_control.u_scheduler.burst_advance
+
+The mutant differs from the design only in a cycle in which burst_seen is
+high outside TX_BURST, and then in both the gate's enable and the
+registers' select. The framer raises burst_done only at the end of a
+burst begun by burst_start, at whose edge the scheduler enters TX_BURST,
+and the scheduler leaves TX_BURST only on burst_seen or on a front-end
+abort. An abort needs the front-end reset to have passed the core's
+two-flop synchronizer, and the framer's link synchronizer samples
+tx_symbol_ready at the same clk_core edges from the edge of burst_start
+on. The modulator holds that pin low until a clk_fe cycle (eight clk_core
+cycles) after the reset ends, so the link falls no later than the abort
+while a burst runs, and within two edges of an abort at the edge of
+burst_start, long before that burst could end. A burst_done just before
+the abort is still seen in TX_BURST, where the design advances as well.
+
+The argument holds with test_mode low and assumes that the two
+synchronizers resolve alike, as they do in every simulation. With
+test_mode high the reset pin bypasses the front end's synchronizer, so a
+front-end reset shorter than two clk_core cycles at the start of
+TX_BURST_START could let the framer run a whole burst in ABORT_DRAIN,
+which the mutant would count. That case was not simulated.
+
+The scheduler's outputs and registers, schedule_load included, were
+written on every change in both copies. They are equal in all 13 runs,
+and burst_seen never came outside TX_BURST. The runs end 12 bursts in
+TX_BURST and abort 38 transmit schedules, 30 of them in TX_BURST, 2 in
+TX_BURST_START and 6 in TX_GAP. The comparison was seen to fail on a copy
+whose advance leaves out the last burst, where workload still passes on
+the bench and 5 lines of the record differ.
+
+6. Not run
 ==========
 
 The start-state sweep on a netlist was not run, because netlists carry
@@ -204,3 +312,10 @@ Survivor 31 rests on reading alone, and the proof for survivor 26 is
 bounded. The capture's and the correlator bank's assertions still stop 6
 of 100 Verilator seeds at the first edge. ``make idle-clocks-fault`` no
 longer shows the idle clock count failing by itself.
+
+No formal check was made for survivor 95. On its own the scheduler takes
+burst_done as a free input, and the argument needs the framer, the clock
+controller and the front-end reset path. A bounded check of the whole
+decimator against survivor 1 at d = 2 did not finish (step 20 after 15
+minutes), so d = 2 and 3 rest on the synthesis result. No case at d = 4
+or above was written for survivor 1.
