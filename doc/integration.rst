@@ -256,6 +256,11 @@ The SRAM clock pins are listed below with the region that clocks them.
 
 .. include:: generated/clock_srams.rst
 
+The local gates below the regional gates are listed next, with their
+arrivals and the flops behind them.
+
+.. include:: generated/clock_local.rst
+
 3.2 Clock pins in the timing views
 ==================================
 
@@ -379,8 +384,8 @@ Fellhorn-MDM Interface (section 8).
 test_mode is 1 in test and must be tied to 0 in service. In test mode
 the reset synchronizers are bypassed, so the reset pins reach the flops
 directly and the tester controls every reset. scan_en selects the scan
-input of every flop and is also the test enable of the five clock gates,
-so every gated flop shifts.
+input of every flop and is also the test enable of the five regional
+clock gates and of the 33 local ones, so every gated flop shifts.
 
 For shift, the tester holds test_mode and scan_en at 1 and drives
 scan_clk at 25 MHz on the clk_core pin. clk_fe and clk_host shift their
@@ -413,6 +418,11 @@ for the block with every region idle. The power of both runs by group, on
 the |handoff run|, is given below.
 
 .. include:: generated/power.rst
+
+The power of both runs by clock tree is given below, with the part of
+each tree that is behind local gates.
+
+.. include:: generated/power_trees.rst
 
 With every region idle, the power is that of the clocks that no regional
 gate stops: the clk_core trunk with control and the host bridge's core
@@ -467,13 +477,16 @@ run 027 has 204 groups with 2,244 logic cells, 204 of them resettable
 flops, every row point within 100 um of a group, and eight groups in the
 hub fence. Only the cells of section 2.5 at their drive strengths are
 available, and a register added this way has no scan input. A change that
-needs more cells or other kinds needs a full mask set. Release 1.x has no
-spare cells.
+needs more cells or other kinds needs a full mask set. Releases 1.0 and
+1.1 have no spare cells.
 
 
 =================================
-9. Changes from Release 1.0
+9. Changes between Releases
 =================================
+
+9.1 Release 1.1
+===============
 
 Release 1.1 changes no port, pin shape, pin order, outline or timing
 budget. The only change seen at the ports is the egress room rule of the
@@ -481,3 +494,27 @@ Fellhorn-MDM Interface (section 7), which now reserves the room of the
 running reception's telegram against CONFIG_DATA answers and EVENT
 packets as well as against reports. The change is made as a functional
 ECO on the 1.0 layout. For the figures of release 1.1, see run 023.
+
+9.2 Release 2.0
+===============
+
+Release 2.0 is a new layout of the release 1.1 function. Its ports, pin
+sides, outline, supplies, modes and port budgets are those of release
+1.1, and what is seen at the ports is the same cycle for cycle. Three
+things change inside the block.
+
+* ECO 1 is part of the sources, and the layout is built from them in one
+  pass, with no patch.
+* 33 local clock gates below the regional gates stop the clocks of
+  register groups that do not load (Fellhorn-MDM Specification, section
+  6.4). The clock report gives their arrivals and the flops behind them
+  (section 3.1), and the power falls as section 7 gives.
+* 204 groups of spare cells stand over the core for metal-only changes
+  (section 2.5).
+
+Every pin keeps its place from the floorplan script, but the placement,
+the trees and the routing are new, so the timing views, the clock
+arrivals, the SPEF and the GDS of release 1.1 must not be mixed with
+those of release 2.0. The chip's clock budget for clk_core takes release
+2.0's insertion delay from section 3.1, and its power budget the
+figures of section 7.

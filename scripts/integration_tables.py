@@ -7,12 +7,14 @@ import argparse
 import os
 import re
 import sys
+import textwrap
 
 from view_files import LefError, LibertyError, arcs, cell_pins, lookup, read_lef, read_liberty
 
 TOP = "fellhorn_mdm"
 CORNERS = [("ss", "ss_100C_1v60"), ("tt", "tt_025C_1v80"), ("ff", "ff_n40C_1v95")]
 REGIONS = ["capture", "correlator", "detector", "decoder", "transmit", "ungated"]
+LOCAL_TREES = REGIONS + ["clk_fe", "clk_host"]
 SUPPLIES = ("VPWR", "VGND")
 OUTPUT_LOAD_PF = 0.020
 
@@ -182,7 +184,7 @@ def read_clock_report(path):
         match = re.match(r"^Flops behind a region gate\s+([\d.]+) %", line)
         if match:
             report["share"] = float(match.group(1))
-        match = re.match(r"^Sinks\s+(\d+) flops and (\d+) SRAM clocks, (\d+) flops behind a gate", line)
+        match = re.match(r"^Sinks\s+(\d+) flops and (\d+) SRAM clocks, (\d+) flops behind a region gate", line)
         if match:
             report["flops"], report["sram_count"], report["gated"] = (int(value) for value in match.groups())
         match = re.match(r"^(\w+)\s+(?:([\d.]+) to ([\d.]+) ns)?\s+(\d+)\s+([\d.]+)%\s*(?:([\d.]+) ns\s+([\d.]+) ns)?$", line)
@@ -236,6 +238,97 @@ def clock_tables(reports):
         srams.append([name, region] + [ns(reports[short]["srams"][index][2]) for short, corner in CORNERS])
     return (table(header, summary), table(region_header, regions),
             table(["SRAM clock pin", "Region"] + [f"{short} (ns)" for short, corner in CORNERS], srams))
+
+
+def section(path, lines, heading, name):
+    """The lines under a heading down to its rule, and the rows from
+    that rule to the next."""
+    rule = re.compile(r"^-{20,}$")
+    for index, line in enumerate(lines):
+        if re.match(heading, line):
+            start = index + 1
+            while start < len(lines) and not rule.match(lines[start]):
+                start += 1
+            end = start + 1
+            while end < len(lines) and not rule.match(lines[end]):
+                end += 1
+            if end >= len(lines):
+                raise ReportError(f"{path}: the {name} has no closing rule")
+            return lines[index + 1:start], lines[start + 1:end]
+    raise ReportError(f"{path}: no {name}")
+
+
+def counts_by_clock(path, lines, label):
+    for line in lines:
+        match = re.match(rf"^{label}\s+(\w+ \d+(, \w+ \d+)*)$", line)
+        if match:
+            return {clock: int(count) for clock, count in (item.split() for item in match.group(1).split(", "))}
+    raise ReportError(f"{path}: no {label} line of counts by clock")
+
+
+def read_local_gates(path):
+    with open(path) as text:
+        lines = text.read().splitlines()
+    gates = []
+    for line in section(path, lines, r"^Tree\s+Gate arrival\s+Flops\s+SRAMs\s+Local gate$", "local gate section")[1]:
+        match = re.match(r"^(\w+)\s+([\d.]+) to ([\d.]+) ns\s+(\d+)\s+(\d+)\s+(\S+)$", line)
+        if not match:
+            raise ReportError(f"{path}: cannot read the local gate line '{line}'")
+        tree, early, late, flops, srams, name = match.groups()
+        if tree not in LOCAL_TREES:
+            raise ReportError(f"{path}: local gate {name} on an unknown tree {tree}")
+        gates.append((tree, float(early), float(late), int(flops), int(srams), name))
+    if not gates:
+        raise ReportError(f"{path}: the local gate section is empty")
+
+    # The rows must add up to the summary lines, clock by clock
+    counts = counts_by_clock(path, lines, "Local gates")
+    behind = counts_by_clock(path, lines, "Flops behind")
+    if set(counts) != set(behind):
+        raise ReportError(f"{path}: the Local gates and Flops behind lines name different clocks")
+    for clock in counts:
+        members = [gate for gate in gates if ("clk_core" if gate[0] in REGIONS else gate[0]) == clock]
+        if len(members) != counts[clock] or sum(gate[3] for gate in members) != behind[clock]:
+            raise ReportError(f"{path}: {len(members)} local gates with {sum(gate[3] for gate in members)} flops on {clock},"
+                              f" the summary gives {counts[clock]} with {behind[clock]}")
+    if len(gates) != sum(counts.values()):
+        raise ReportError(f"{path}: {len(gates)} local gate lines for {sum(counts.values())} local gates")
+    return gates, counts, behind
+
+
+def spoken_list(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def local_gate_table(gates, counts, behind):
+    """One row a gate, with the gates of an array joined in one row."""
+    groups = {}
+    for tree, early, late, flops, srams, name in gates:
+        key = re.sub(r"\[\d+\]", "[*]", name)
+        group = groups.setdefault(key, {"tree": tree, "members": []})
+        if group["tree"] != tree:
+            raise ReportError(f"the gates of {key} hang on the {group['tree']} and {tree} trees")
+        group["members"].append((early, late, flops, srams))
+
+    rows = []
+    for tree in LOCAL_TREES:
+        for key, group in groups.items():
+            if group["tree"] != tree:
+                continue
+            members = group["members"]
+            gate = key.split(".")[-1]
+            if len(members) > 1:
+                gate = f"{gate} ({len(members)})"
+            rows.append([gate, key.split(".")[0], tree,
+                         f"{ns(min(member[0] for member in members))} to {ns(max(member[1] for member in members))}",
+                         str(sum(member[2] for member in members)), str(sum(member[3] for member in members))])
+
+    clocks = list(counts)
+    sentence = (f"The clock report counts {sum(counts.values())} local gates,"
+                f" {spoken_list([f'{counts[clock]} on {clock}' for clock in clocks])},"
+                f" with {spoken_list([f'{behind[clock]:,}' for clock in clocks])} flops behind them,"
+                f" {sum(behind.values()):,} in all.")
+    return table(["Gate", "Unit", "Tree", "Arrival, ss (ns)", "Flops", "SRAMs"], rows) + "\n" + textwrap.fill(sentence, 72) + "\n"
 
 
 # ==================================================================
@@ -321,6 +414,55 @@ def power_table(runs):
     return table(header, rows)
 
 
+def read_power_breakdown(path, run):
+    with open(path) as text:
+        lines = text.read().splitlines()
+    titles = [re.match(r"^Power of \S+ by clock tree and unit at \S+, testbench run '(\w+)'$", line) for line in lines]
+    titles = [title.group(1) for title in titles if title]
+    if titles != [run]:
+        raise ReportError(f"{path}: a breakdown of the testbench run '{run}' expected, found {titles}")
+
+    trees = []
+    units, rows = section(path, lines, r"^Tree\s+Flops\s+Sequential\s+Clock\s+Logic\s+Macro\s+Total\s+Local$",
+                          "clock tree section")
+    if len(units) != 1 or not re.match(r"^\s+mW(\s+mW){5}$", units[0]):
+        raise ReportError(f"{path}: the tree section is not in mW")
+    for line in rows:
+        match = re.match(r"^(\S+(?: \S+)?)\s+(\d+)" + r"\s+([\d.]+)" * 6 + "$", line)
+        if not match:
+            raise ReportError(f"{path}: cannot read the tree line '{line}'")
+        values = [float(value) for value in match.groups()[2:]]
+        trees.append((match.group(1), int(match.group(2)), values[4], values[5]))
+    if len(trees) < 2 or trees[-1][0] != "Total":
+        raise ReportError(f"{path}: the tree section does not end with its Total line")
+
+    # Every figure is rounded to 1 uW, so a sum may be off by that much a row
+    *parts, total = trees
+    tolerance = 0.001 * len(parts)
+    if sum(part[1] for part in parts) != total[1] \
+            or abs(sum(part[2] for part in parts) - total[2]) > tolerance \
+            or abs(sum(part[3] for part in parts) - total[3]) > tolerance:
+        raise ReportError(f"{path}: the trees do not add up to the Total line")
+    return trees
+
+
+def power_tree_table(runs):
+    first = runs[0][1]
+    for name, trees in runs[1:]:
+        if [(tree, flops) for tree, flops, total, local in trees] != [(tree, flops) for tree, flops, total, local in first]:
+            raise ReportError(f"the trees or their flops differ between the {runs[0][0]} and {name} breakdowns")
+    header = ["Tree", "Flops"]
+    for name, trees in runs:
+        header += [f"{name} (mW)", f"{name}, local (mW)"]
+    rows = []
+    for index, (tree, flops, total, local) in enumerate(first):
+        row = [{"Total": "total", "none": "no tree"}.get(tree, tree), str(flops)]
+        for name, trees in runs:
+            row += [f"{trees[index][2]:.2f}", f"{trees[index][3]:.2f}"]
+        rows.append(row)
+    return table(header, rows)
+
+
 def scan_table(path):
     rows = []
     with open(path) as text:
@@ -388,6 +530,9 @@ def main():
         libraries = {short: read_liberty(os.path.join(handoff, f"{TOP}.{corner}.lib")) for short, corner in CORNERS}
         power_runs = [("reception", read_power(os.path.join(reports, "power.workload.txt"))),
                       ("all regions idle", read_power(os.path.join(reports, "power.idle.txt")))]
+        breakdowns = [("reception", read_power_breakdown(os.path.join(reports, "power_breakdown.workload.txt"), "workload")),
+                      ("all regions idle", read_power_breakdown(os.path.join(reports, "power_breakdown.idle.txt"), "idle"))]
+        local_gates = read_local_gates(os.path.join(reports, f"clock.{CORNERS[0][1]}.txt"))
         ports, clock_pins = port_tables(libraries)
         summary, regions, srams = clock_tables(clock_reports)
         tables = {
@@ -398,9 +543,11 @@ def main():
             "clock_summary.rst": ("the clock reports", summary),
             "clock_regions.rst": ("the clock reports", regions),
             "clock_srams.rst": ("the clock reports", srams),
+            "clock_local.rst": ("the ss clock report", local_gate_table(*local_gates)),
             "port_timing.rst": ("the timing views", ports),
             "clock_pins.rst": ("the timing views", clock_pins),
             "power.rst": ("the power reports", power_table(power_runs)),
+            "power_trees.rst": ("the power breakdowns", power_tree_table(breakdowns)),
             "scan.rst": ("the scan chain trace", scan_table(os.path.join(reports, "scan_chains.txt"))),
             "mean_arrival.rst": ("the constraint sessions", arrival_table(os.path.join(reports, "mean_arrival.txt"))),
             "readback.rst": ("the SDC read-back", readback_table(os.path.join(reports, "sdc_readback.txt"))),

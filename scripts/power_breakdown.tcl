@@ -76,8 +76,9 @@ foreach net [get_nets *] {
 # Each clock is followed from its port through buffers, inverters,
 # delay cells and gates to the register and SRAM clock pins. A
 # regional gate starts its region's tree and clock_free the ungated
-# tree of clk_core. Any other gate is a local gate, whose cells stay
-# in the tree that it hangs on and are also counted as local.
+# tree of clk_core. Any other gate is a local gate, which stays with
+# its cells in the tree that it hangs on. The gate and its cells are
+# also counted as local, and the logic that they drive is not.
 set queue {}
 foreach {port tree} {clk_core trunk clk_host clk_host clk_fe clk_fe} {
   set net [get_nets -quiet -of_objects [get_ports -quiet $port]]
@@ -138,7 +139,7 @@ while {[llength $queue]} {
     }
     set clock_cell($inst) 1
     set tree_of($inst) $next_tree
-    set local_of($inst) $local
+    set local_of($inst) $next_local
     if {[info exists fanout_nets($inst)]} {
       foreach out_net $fanout_nets($inst) {
         lappend queue [list $out_net $next_tree $next_local]
@@ -155,6 +156,59 @@ foreach region $regions {
 }
 if {![info exists found(clock_free)]} {
   fail "the ungated tree's buffer clock_free is missing or not driven by the clk_core trunk"
+}
+
+# ==================================================================
+# cells behind each local gate
+# ==================================================================
+
+# Each local gate is followed again on its own, from its output
+# through buffers and delay cells to the flops and SRAMs that it
+# clocks. These cells are found apart from the Local column, so that
+# the two can be checked against each other. A gate below another
+# gate is followed from its own output, and the cells below it are
+# counted with it alone.
+set local_gates {}
+foreach inst [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set name [get_full_name $inst]
+  if {[regexp {^gate_(\w+)\.u_cell$} $name -> region] && $region in $regions} {
+    continue
+  }
+  lappend local_gates $name
+}
+
+foreach gate $local_gates {
+  if {![info exists tree_of($gate)]} {
+    fail "local gate $gate hangs on no clock tree"
+  }
+  set gate_of($gate) $gate
+  set pending [expr {[info exists fanout_nets($gate)] ? $fanout_nets($gate) : {}}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin_name $loads($net) {
+      set inst [string range $pin_name 0 [string last / $pin_name]-1]
+      switch $kind($inst) {
+        macro - flop {
+          if {![get_property [get_pins $pin_name] is_register_clock]} {
+            continue
+          }
+        }
+        gate {
+          continue
+        }
+      }
+      if {[info exists gate_of($inst)]} {
+        if {$gate_of($inst) ne $gate} {
+          fail "$inst is behind the local gates $gate_of($inst) and $gate"
+        }
+        continue
+      }
+      set gate_of($inst) $gate
+      if {$kind($inst) eq "logic" && [info exists fanout_nets($inst)]} {
+        lappend pending {*}$fanout_nets($inst)
+      }
+    }
+  }
 }
 
 # ==================================================================
@@ -181,8 +235,7 @@ set level {}
 foreach name $cells {
   if {$kind($name) in {flop macro} && ![info exists clock_cell($name)]} {
     set tree [expr {[info exists tree_of($name)] ? $tree_of($name) : "none"}]
-    set local [expr {[info exists local_of($name)] ? $local_of($name) : 0}]
-    set nearest($name) [list [list $tree [unit_of $name] $local]]
+    set nearest($name) [list [list $tree [unit_of $name]]]
     set depth($name) 0
     lappend level $name
   }
@@ -228,7 +281,6 @@ foreach name $cells {
   }
   if {![info exists nearest($name)]} {
     set tree_of($name) none
-    set local_of($name) 0
     continue
   }
   set candidates $nearest($name)
@@ -248,12 +300,6 @@ foreach name $cells {
     set tie_power [expr {$tie_power + [lindex $power($name) 3]}]
   }
   set tree_of($name) $choice
-  set local_of($name) 1
-  foreach candidate [lsearch -all -inline -index 0 $candidates $choice] {
-    if {![lindex $candidate 2]} {
-      set local_of($name) 0
-    }
-  }
 }
 
 # ==================================================================
@@ -295,6 +341,59 @@ foreach name $cells {
 }
 
 # ==================================================================
+# sums by local gate
+# ==================================================================
+
+# The word gates of one array are summed into a row of their own, so
+# gate_ingress_word stands for its 16 word slots.
+set groups_found {}
+foreach gate $local_gates {
+  set key [regsub {\.u_cell$} $gate {}]
+  set label $key
+  if {[regexp {\[\d+\]} $key]} {
+    set key [regsub -all {\[\d+\]} $key {[*]}]
+    set label [lindex [split $key .] end]
+  }
+  set tree $tree_of($gate)
+  if {![info exists members($key)]} {
+    lappend groups_found $key
+    set members($key) {}
+    set label_of($key) $label
+    set tree_of_group($key) $tree
+    set flops_of_group($key) 0
+    foreach column {sequential clock macro total} {
+      set figure(group:$key,$column) 0.0
+    }
+  }
+  if {$tree ne $tree_of_group($key)} {
+    fail "the gates of $label_of($key) hang on the $tree_of_group($key) and $tree trees"
+  }
+  lappend members($key) $gate
+  set group_of_gate($gate) $key
+}
+
+foreach column {sequential clock macro total} {
+  set figure(gates,$column) 0.0
+}
+set flops_behind_gates 0
+foreach name $cells {
+  if {![info exists gate_of($name)]} {
+    continue
+  }
+  set key $group_of_gate($gate_of($name))
+  set column [dict get {flop sequential gate clock logic clock macro macro} $kind($name)]
+  set total [lindex $power($name) 3]
+  if {$kind($name) eq "flop"} {
+    incr flops_of_group($key)
+    incr flops_behind_gates
+  }
+  foreach item [list group:$key gates] {
+    set figure($item,$column) [expr {$figure($item,$column) + $total}]
+    set figure($item,total) [expr {$figure($item,total) + $total}]
+  }
+}
+
+# ==================================================================
 # checks against the power report
 # ==================================================================
 
@@ -322,6 +421,26 @@ foreach {column group} {sequential sequential clock clock logic combinational ma
 set counted 0
 foreach tree $trees {
   incr counted $flops($tree)
+}
+
+# The local gates' rows must add up to the Local column, tree by tree
+set labels {trunk "clk_core trunk" free "clk_core ungated"}
+set local_worst 0.0
+set local_failure ""
+foreach tree $trees {
+  set summed 0.0
+  foreach key $groups_found {
+    if {$tree_of_group($key) eq $tree} {
+      set summed [expr {$summed + $figure(group:$key,total)}]
+    }
+  }
+  set difference [expr {abs($summed - $figure($tree,local))}]
+  if {$difference > $local_worst} {
+    set tree_label [expr {[dict exists $labels $tree] ? [dict get $labels $tree] : $tree}]
+    set local_worst $difference
+    set local_failure [format "the local gates on the %s tree add up to %.3f mW and its Local column to %.3f mW" \
+      $tree_label [expr {$summed * 1e3}] [expr {$figure($tree,local) * 1e3}]]
+  }
 }
 
 # Every tree below the trunk must clock some flops
@@ -355,7 +474,6 @@ lappend lines $wide
 lappend lines [format $heading Tree Flops Sequential Clock Logic Macro Total Local]
 lappend lines [format $heading "" "" mW mW mW mW mW mW]
 lappend lines $wide
-set labels {trunk "clk_core trunk" free "clk_core ungated"}
 foreach tree $trees {
   set label [expr {[dict exists $labels $tree] ? [dict get $labels $tree] : $tree}]
   lappend lines [row $label $flops($tree) [lmap column $columns {set figure($tree,$column)}]]
@@ -371,6 +489,42 @@ foreach unit [concat $units [list "clock trees" other]] {
   lappend lines [row $unit $flops($unit) [lmap column [lrange $columns 0 end-1] {set figure($unit,$column)}]]
 }
 lappend lines [row Total $counted [lmap column [lrange $columns 0 end-1] {set figure(all,$column)}]]
+lappend lines $wide
+
+# by local gate
+set gate_wide [string repeat - 110]
+set gate_heading "%-42s %-16s %6s %10s %10s %10s %10s"
+set gate_row "%-42s %-16s %6s %10.3f %10.3f %10.3f %10.3f"
+lappend lines [format $gate_heading "Local gate" Tree Flops Sequential Clock Macro Total]
+lappend lines [format $gate_heading "" "" "" mW mW mW mW]
+lappend lines $gate_wide
+if {![llength $groups_found]} {
+  lappend lines "No local clock gate in the netlist"
+}
+foreach tree $trees {
+  set keys {}
+  foreach key $groups_found {
+    if {$tree_of_group($key) eq $tree} {
+      lappend keys $key
+    }
+  }
+  set tree_label [expr {[dict exists $labels $tree] ? [dict get $labels $tree] : $tree}]
+  foreach key [lsort $keys] {
+    set label $label_of($key)
+    if {[llength $members($key)] > 1} {
+      append label " ([llength $members($key)])"
+    }
+    lappend lines [format $gate_row $label $tree_label $flops_of_group($key) \
+      {*}[lmap column {sequential clock macro total} {expr {$figure(group:$key,$column) * 1e3}}]]
+  }
+}
+if {[llength $groups_found]} {
+  lappend lines [format $gate_row Total "" $flops_behind_gates \
+    {*}[lmap column {sequential clock macro total} {expr {$figure(gates,$column) * 1e3}}]]
+}
+lappend lines $gate_wide
+lappend lines "A local gate's row holds the gate, the buffers and delay cells on its output and the flops"
+lappend lines "and SRAMs that it clocks. The rows of each tree add up to its Local column."
 lappend lines $wide
 
 # against the power report
@@ -393,6 +547,12 @@ lappend lines $wide
 
 set text [join [lmap line $lines {string trimright $line}] \n]
 puts $text
+
+# Local gates' rows that differ from the Local column by more than 0.5%
+# of its total fail
+if {$local_worst > 0.005 * $figure(all,local)} {
+  fail $local_failure
+}
 
 # A breakdown that misses more than 0.5% of the total power fails
 if {$worst > 0.5} {
