@@ -533,10 +533,11 @@ the latest leaf, because the estimates before routing fall about 20 ps
 short of the extracted arrivals. The tree builder only builds the
 clk_fe and clk_host trees. The decoder's tree is the deepest, because its
 far branches reach the survivor macros' read registers by the north edge,
-about 1.25 mm from the gate, and it sets the insertion delay. On the
-routed layout of run 021 the gates read 1.22 to 1.35 ns, the insertion
-delay 3.42 ns and the skew 0.26 ns, and the clock-pin slew at the typical
-corner is at most 126 ps.
+about 1.25 mm from the gate, and it sets the insertion delay with the
+capture sample group's far flops. On the routed layout of release 2.0
+(run 027) the gates read 1.21 to 1.34 ns, the insertion delay 3.46 ns and
+the skew 0.41 ns, and the clock-pin slew at the typical corner is at most
+142 ps. Release 1.1 read 1.22 to 1.35 ns, 3.42 ns and 0.27 ns (run 023).
 
 6.2 Region enables
 ==================
@@ -999,6 +1000,12 @@ reset_fe          front-end reset inside a window, FE_RESET_ABORT, transmit
 idle              every region idle for 2 ms after reset and configuration,
                   activity for the idle power
 ================  ==========================================================
+
+A thirteenth run, room_start, puts a register read answer and an unknown
+packet right behind the RX_START of each of two 84-byte receptions, so
+that both are taken in the first cycle of the telegram's room. Sign-off's
+bench takes at most twelve runs, so room_start runs in ``make
+room-start`` on the RTL and the final netlist.
 
 The workload run prints ``FIGURE search_cycles N``, the largest number of
 clk_core cycles from a window's 512th sample to the sorter's result, and
