@@ -181,7 +181,7 @@ signoff: gds
 	signoff run -j $(SIGNOFF_THREADS) $(IDLE_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/$(TOP)-idle \
 	  || status=1; \
 	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
-	$(MAKE) --no-print-directory equiv-release || status=1; \
+	$(MAKE) --no-print-directory equiv-release equiv-release-fault || status=1; \
 	$(MAKE) --no-print-directory -k checks views-check || status=1; \
 	$(MAKE) --no-print-directory d10 || status=1; \
 	exit $$status

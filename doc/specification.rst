@@ -1001,6 +1001,14 @@ idle              every region idle for 2 ms after reset and configuration,
                   activity for the idle power
 ================  ==========================================================
 
+Release 2.0 keeps release 1.1's function with its local clock gates
+read as load enables. ``make equiv-release`` proves the final netlist
+against the current RTL, and every changed unit against its release 1.1
+text with each local gate read as the enable of its flops, so that a
+load condition missing from an enable fails the proof. The two capture
+buffers' gates drive macro clock pins, which the proof compares as pins,
+so they are held open there and rest on the runs that read the buffers.
+
 A thirteenth run, room_start, puts a register read answer and an unknown
 packet right behind the RX_START of each of two 84-byte receptions, so
 that both are taken in the first cycle of the telegram's room. Sign-off's
