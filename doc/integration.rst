@@ -119,8 +119,8 @@ The chip grid must join every strap of both nets at both edges, because
 the block's static IR drop is budgeted with every strap fed at both ends.
 The limit is 3% of the supply on each rail, 48 mV at 1.60 V, counted from
 the block's supply pins, and the chip grid's own drop to those pins is
-budgeted at the chip level. The sign-off run of run 023 read a static
-drop of 0.21% (3.8 mV) with the workload's power as sign-off counts it,
+budgeted at the chip level. The sign-off run of run 027 read a static
+drop of 0.21% (3.7 mV) with the workload's power as sign-off counts it,
 which includes the SRAM allowance of section 7.
 
 2.4 Routing blockages
@@ -425,30 +425,39 @@ each tree that is behind local gates.
 .. include:: generated/power_trees.rst
 
 With every region idle, the power is that of the clocks that no regional
-gate stops: the clk_core trunk with control and the host bridge's core
-side, and the whole clk_fe and clk_host domains. ``make power-idle``
-computes the idle report into ``reports/power.idle.txt``, and ``make
-integration-tables`` builds both reports before it writes the table.
+gate stops: the clk_core trunk, the ungated clk_core tree of control and
+the host bridge's core side, and the clk_fe and clk_host trees. In release
+2.0 the local gates stop most of those trees' flops while they do not
+load (Fellhorn-MDM Specification, section 6.4), so the idle power fell
+from 7.1 mW to 2.5 mW and the reception from 23.2 mW to 16.2 mW against
+the folded sources laid out without them (runs 026 and 027). The capture
+buffers' gates clock each macro only in the cycles that select it, which
+takes 2.7 mW of SRAM power off the reception. ``make power-idle``
+computes the idle report into ``reports/power.idle.txt``, ``make
+power-breakdown`` the breakdowns by clock tree, unit and local gate, and
+``make integration-tables`` builds the reports before it writes the
+tables.
 
 Sign-off, which simulates the workload run with its own activity
-counting, read 53.4 mW for run 023, 34.2 mW of it in the SRAMs. The other
+counting, read 46.2 mW for run 027, 31.5 mW of it in the SRAMs. The other
 groups agree with the table within a few percent. The SRAM figures differ
 because they count different things. Sign-off adds 5.0 mW to each of the
 six SRAM instances, the SRAM power that the Fellhorn-MDM Specification
 (section 7.4) assumes for IR analysis and that the power table of the
-locked sign-off limits holds. That accounts for 30 mW of the 34.2 mW. The
-rest, about 4.2 mW in run 023, is the macros' own internal and switching
+locked sign-off limits holds. That accounts for 30 mW of the 31.5 mW. The
+rest, about 1.5 mW in run 027, is the macros' own internal and switching
 power from their typical views at the workload's activity, and this is
-what the macro group of the table counts.
+what the macro group of the table counts. Sign-off's goals on the two
+power targets take its figure less those 30 mW: 16.16 mW for the
+reception and 2.54 mW for the idle run in run 027.
 
 For the reception, the chip's power budget should take the total of the
 table's reception column, which comes from the hand-off power report. It
 is the block's own estimate, and its SRAM share rests on the typical-only
-views. The sign-off figure carries
-the 30 mW allowance for IR analysis and is a deliberately pessimistic
-bound for the grid, not an estimate of the block's power. With every
-region idle, the budget should take the idle report, 7.2 mW at tt in
-run 023.
+views. The sign-off figure carries the 30 mW allowance for IR analysis
+and is a deliberately pessimistic bound for the grid, not an estimate of
+the block's power. With every region idle, the budget should take the
+idle report, 2.5 mW at tt in run 027.
 
 
 =================================
