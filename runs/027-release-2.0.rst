@@ -123,12 +123,59 @@ register per word.
    figures: setup_slack_ns=0.90876 hold_slack_ns=0.08683 power_mw=46.163 reception_power_mw=16.163
 
 With the crossing naming the word registers (commit 12cd755), ``signoff
-run --only crossings`` passed 9 of 9. RELEASE_RUN
+run --only crossings`` passed 9 of 9. The idle configuration, judged with
+``--only bench,placement,power,goals``, passed its goal at 2.54 mW. The
+release run in a clean clone of the commit that holds this record is the
+whole ``make signoff SIGNOFF_FLAGS=--release``, and its result is added
+below when it ends.
 
 4. Own checks
 =============
 
-OWN_CHECKS
+Every own check of ``make signoff`` passed on the final layout, except
+the first form of the proof against release 1.1 (section 5). The lines
+below are from the run's log.
+
+.. code-block:: text
+
+   scan_shift: passed                      (8 chains, 9,545 scan flops)
+   rtl: xcheck: passed, 1867 samples
+   netlist: xcheck: passed, 1867 samples
+   start_states RTL: passed, 60 runs in 27 s
+   start_states NETLIST: passed, 60 runs in 227 s
+   clock_report: passed
+   utilization: passed, floorplan at 44.68%, target 45% within 1 point
+   sram_slew: passed, every address and mask pin within 0.5 ns
+   room_start: BENCH PASS on the RTL and on the final netlist
+   cases: all 13 case folders of release 1.1 equal
+   check_views: passed
+   sdc_readback: 6 hand-off SDCs within 10 ps of the project's constraints
+   d10: FIGURE search_cycles 76064, FIGURE combine_word_cycles 4, BENCH PASS
+
+The idle-clock counts (``make idle-clocks``) passed in the workload and
+idle runs with the local gates in place. The proof against release 1.1,
+run again in its two-step form after the run (``make equiv-release``),
+gave EQUIVALENT for the final netlist against the RTL and for all 17
+changed units against release 1.1, with the two capture buffers' gates
+held open, in 2 min 33 s with its fault target, and the fault target
+ended NOT-EQUIVALENT with gate_config among the suspects.
+
+.. code-block:: text
+
+   equiv-release: 17 changed files, 17 unit proofs and the final netlist, 0 failed
+   equiv-release-fault: control_registers with the fault     NOT-EQUIVALENT   exit 1 after   1 s
+
+Sign-off's own checks of function passed as well: the twelve runs on the
+RTL, and on the synthesized and final netlists from three random starts
+and from all ones (gatesim, 24 of 24). Coverage reached 98.0% of lines
+and 94.8% of branches (release 1.1: 98.1% and 96.5%), the drop coming
+with the gates' new enable terms. The mutants check caught 26 of 30 and
+18 of 20 in control, against 85% and 70%. Its survivors are 17, 26 and 31
+of release 1.1 (equivalent, run 019), 94 (the transmit clock held on,
+which the clock controller's new assertions stop in every bench run but
+which sign-off reads without assertions), and 1 and 95 of the gated RTL
+(run 025). The rtl check rests 185 of 29,033 compare points on 20,000
+random cycles, as in release 1.1.
 
 5. Attempts that failed
 =======================
