@@ -1109,4 +1109,7 @@ Release  Commit    Files                       Reason
                    sram_32x256.sv,             second edge, because a reset asserted
                    sram_8x1024.sv              from the start acts only at the first
                                                edge in simulation (no function)
+2.0      7e4c775   clock_controller.sv         assertions that each region's enable
+                                               falls in the cycle after its last
+                                               request (no function)
 =======  ========  ==========================  ==========================================
