@@ -235,7 +235,11 @@ on that leaf, and a register added this way is not covered by scan.
 clk_core enters on met2 at the south edge, beside the southwest corner. A
 two-stage trunk takes it to a hub at the core's centre, where the five
 regional clock gates and the ungated control logic sit, and a planned tree
-of each region takes it from its gate to the flops and SRAMs. The figures
+of each region takes it from its gate to the flops and SRAMs. Local clock
+gates below the regional gates, and on the clk_fe and clk_host trees,
+stop register groups that do not load, and each hangs on its tree's net
+beside the roots, so that its flops reach the same insertion delay as the
+others. The figures
 below come from the clock reports of the |handoff run| at each corner, on
 extracted wires with the sign-off derates (5% on cells and wires, late and
 early). The targets apply at ss only, where the report judges them
