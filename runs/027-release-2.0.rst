@@ -45,8 +45,8 @@ idle power, sign-off, less the      7.06 mW             2.54 mW
 SRAM allowance
 ==================================  ==================  ==================
 
-The local gates take 11 of the 16.2 mW of reception off and 4.6 of the 7.1
-mW of idle. The design area grows by 22,000 um2, 17,867 um2 of it the spare groups. The insertion delay rises by 40 ps and the skew
+The local gates take 7.0 mW off the reception power (23.2 to 16.2 mW)
+and 4.6 mW off the idle power (7.1 to 2.5 mW). The design area grows by 22,000 um2, 17,867 um2 of it the spare groups. The insertion delay rises by 40 ps and the skew
 by 100 ps, both inside their targets, and the earliest regional gate
 moved from 1.24 to 1.21 ns, 10 ps inside its window.
 
@@ -124,10 +124,37 @@ register per word.
 
 With the crossing naming the word registers (commit 12cd755), ``signoff
 run --only crossings`` passed 9 of 9. The idle configuration, judged with
-``--only bench,placement,power,goals``, passed its goal at 2.54 mW. The
-release run in a clean clone of the commit that holds this record is the
-whole ``make signoff SIGNOFF_FLAGS=--release``, and its result is added
-below when it ends.
+``--only bench,placement,power,goals``, passed its goal at 2.54 mW.
+
+Release runs
+------------
+
+Release 2.0 is commit 1ef8794. The commits after it add the results
+below and change only the run records and the README. Two release runs
+were made on it. runs/027-signoff.txt holds their
+report lines.
+
+* ``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release``
+  in a clean clone with an empty build folder, from synthesis to GDS, the
+  hand-off views, both configurations, the proof against release 1.1 and
+  the project's own checks, in 94 minutes. The main configuration gave
+  SIGNOFF PASS with 29 passed and nothing open. Its lock check was not
+  applicable, because the clone holds no copy of the locked limits, and
+  the record check passed 18 of 18 against runs/signoff.csv. The idle
+  configuration passed its goals at 2.54 mW (``--only``, so its verdict
+  is PARTIAL by design). Every own check of the run passed, with the
+  lines of section 4 and the same figures. The layout is the one of the
+  working-tree run: setup +0.90876 ns, hold +0.08683 ns and power 46.163
+  mW are equal to the last digit, and the clock report gives the same
+  figures.
+* ``signoff run -j 8 --release signoff/fellhorn_mdm.toml`` in the
+  working tree of 1ef8794, which holds the copy of the locked limits,
+  reading the clean clone's build folder, in 63 minutes: SIGNOFF PASS with
+  30 passed and nothing open, the lock check passing 3 of 3 and the
+  record 18 of 18, with the same figures.
+
+CI (``.ci/run`` in a fresh clone of 1ef8794 with an empty HOME) passed
+in 826 s, beside the clean clone's release run.
 
 4. Own checks
 =============
