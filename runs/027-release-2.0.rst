@@ -85,8 +85,11 @@ to 1.35 mW, since each is clocked only in the cycles that select it. The
 correlator region's power rose by 0.58 mW, all of it clock, because its
 leaves were padded against a later target. The local column counts the
 gates, their buffers, the flops behind them and their SRAMs. The power
-behind each gate is given in the hand-off report
-``power_breakdown.workload.txt``. The estimate of section 6.4 of the
+behind each gate is given in the hand-off reports
+``power_breakdown.workload.txt`` and ``power_breakdown.idle.txt``, whose
+copies from the clean clone's release run (section 3), with the same
+totals as this run, are runs/027-power-breakdown-workload.txt and
+runs/027-power-breakdown-idle.txt. The estimate of section 6.4 of the
 specification (3.8 mW saved in idle) compares with the measured 4.6 mW.
 
 The power by report group is given next, in mW.
