@@ -205,18 +205,20 @@ idle-clocks-fault:
 # bench takes, so it runs here on the RTL and on the final netlist. The
 # simulator exits 0 after a failing bench, so each run is judged by the
 # bench's own lines.
-ROOM_START := $(CHECKS)/room_start
-ROOM_RTL   ?= $(RTL)
+ROOM_START   := $(CHECKS)/room_start
+ROOM_RTL     ?= $(RTL)
+ROOM_NETLIST ?= $(BUILD)/final/$(TOP).v
+ROOM_TB      ?= tb/fellhorn_mdm_tb.sv
 
 room_start_rtl = rm -rf $(2) && mkdir -p $(2) \
 	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal \
-	     -Mdir $(2)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
+	     -Mdir $(2)/obj -o ../bench $(ROOM_TB) $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
 	&& $(2)/bench +test=room_start > $(2)/rtl.log 2>&1; grep "^BENCH" $(2)/rtl.log; grep -q "^BENCH PASS" $(2)/rtl.log
 
 .PHONY: room-start room-start-fault
-room-start: $(BUILD)/final/$(TOP).v
+room-start: $(ROOM_NETLIST)
 	@$(call room_start_rtl,$(ROOM_RTL),$(ROOM_START)/rtl)
-	@$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $< tb/fellhorn_mdm_tb.sv +test=room_start \
+	@$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $< $(ROOM_TB) +test=room_start \
 	  > $(ROOM_START)/netlist.log 2>&1; grep "^BENCH" $(ROOM_START)/netlist.log | sed 's/^/netlist: /'; \
 	grep -q "^BENCH PASS" $(ROOM_START)/netlist.log
 

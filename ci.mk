@@ -8,7 +8,7 @@ SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
 CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares-fault ci-start-states \
-            ci-start-states-fault
+            ci-start-states-fault ci-eco2-sources ci-eco2-bench ci-eco2-cases ci-eco2-saturation
 
 .PHONY: ci $(CI_STEPS)
 
@@ -93,3 +93,22 @@ ci-start-states:
 
 ci-start-states-fault:
 	$(MAKE) --no-print-directory start-states-fault
+
+# ==================================================================
+# release 2.1 sources
+# ==================================================================
+
+# The ECO's patches apply to a copy of release 2.0's sources, which
+# synthesizes. Its spare patch needs release 2.0's routed database,
+# which only make signoff builds.
+ci-eco2-sources:
+	$(MAKE) --no-print-directory eco2-synth
+
+ci-eco2-bench:
+	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench
+
+ci-eco2-cases:
+	$(MAKE) --no-print-directory eco2-cases-check eco2-cases-check-fault
+
+ci-eco2-saturation:
+	$(MAKE) --no-print-directory eco2-saturation eco2-saturation-fault

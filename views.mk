@@ -120,11 +120,14 @@ POWER := $(VIEWS)/power
 
 .SECONDARY: $(POWER)/workload.saif $(POWER)/idle.saif
 
-$(POWER)/%.saif: $(HANDOFF)/$(TOP).v tb/fellhorn_mdm_tb.sv $(SRAM_MODELS) tests/cases/%/setup.hex
+POWER_TB    ?= tb/fellhorn_mdm_tb.sv
+POWER_CASES ?= tests/cases
+
+$(POWER)/%.saif: $(HANDOFF)/$(TOP).v $(POWER_TB) $(SRAM_MODELS) $(POWER_CASES)/%/setup.hex
 	$(if $(SIMULATE_ACTIVITY),,$(error SIMULATE_ACTIVITY is not set: the simulator's activity option belongs in tools/simulate.mk))
 	@mkdir -p $(@D)
 	rm -f $@
-	$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $< tb/fellhorn_mdm_tb.sv +test=$* \
+	$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $< $(POWER_TB) +test=$* \
 	  $(call SIMULATE_ACTIVITY,$@,fellhorn_mdm_tb.dut) > $(POWER)/$*.log 2>&1; \
 	grep "^BENCH" $(POWER)/$*.log; grep -q "^BENCH PASS" $(POWER)/$*.log && test -s $@
 
