@@ -113,7 +113,9 @@ start-states-fault:
 CLOCK_DESIGN ?= $(or $(firstword $(wildcard $(foreach stage,final route cts,$(BUILD)/$(stage)/$(TOP).odb))),$(BUILD)/cts/$(TOP).odb)
 CLOCK_SPEF   ?= $(firstword $(wildcard $(dir $(CLOCK_DESIGN))$(TOP)*ss*.spef $(dir $(CLOCK_DESIGN))$(TOP).spef))
 
-clock_report = CLOCK_DESIGN=$(1) CLOCK_SPEF=$(2) CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SDC=constraints/func.sdc \
+CLOCK_SINKS ?=
+
+clock_report = CLOCK_DESIGN=$(1) CLOCK_SPEF=$(2) CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SDC=constraints/func.sdc CLOCK_SINKS="$(CLOCK_SINKS)" \
 	  $(LAYOUT) scripts/clock_report.tcl > $(3) 2>&1; status=$$?; \
 	sed -n '/^clock_report: FAIL/p; /^---/,$$p' $(3); exit $$status
 

@@ -151,7 +151,8 @@ ECO_RELEASE_CHECKS := scan-check x-check start-states clock-report util-check id
 .PHONY: eco2-checks
 eco2-checks: $(ECO)/final/$(TOP).def $(ECO)/final/layers.txt $(ECO)/synth/$(TOP).v $(ECO_SRC)/ready
 	@status=0; \
-	$(MAKE) --no-print-directory -k $(ECO_RELEASE_CHECKS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_RELEASE_CHECKS) $(ECO_CHECKS) \
+	  CLOCK_SINKS="$$(awk '$$1 == "connect" && $$2 ~ /^spare_.*dfrtp/ && $$3 == "CLK" { print $$2 }' $(ECO_EDITS))" || status=1; \
 	$(MAKE) --no-print-directory -k eco2-case eco2-saturation eco2-cases-check || status=1; \
 	exit $$status
 

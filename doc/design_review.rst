@@ -11,10 +11,12 @@ fixed plan, rows C7 and C8 from the layout runs after RTL freeze,
 which changed the floorplan and the constraints of the plan, and row C9
 from a testbench case run on release 1.0 after its sign-off, which
 changed the plan's room rule in release 1.1. Rows P1 to P6 come from a
-check of the release 2.0 plan (local clock gates and spare cells), and
+check of the release 2.0 plan (local clock gates and spare cells),
 rows G1 to G3 from a check of the local gates' groups and enables
 (Fellhorn-MDM Specification, section 6.4) before their RTL was written,
-and row G4 from the testbench's first runs on that RTL.
+and row G4 from the testbench's first runs on that RTL. Rows E1 to E5
+come from a check of the release 2.1 plan, a metal-only ECO on release
+2.0 that adds IRQ_STATUS bit 3 (Fellhorn-MDM Specification, section 12).
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by
@@ -165,4 +167,35 @@ G4   With enables exactly the load           medium  A group whose flops have an
      flop only at an edge. DECIM read back           P3). Every flop keeps its own select.     equivalence with
      0 in the config run, and three more                                                       release 1.1's RTL
      runs failed.
+E1   The config run writes IRQ_ENABLE = 8    high    The config run is listed as changed. Its  config run on the
+     and IRQ_STATUS = 8 as bad words. With           two bad words set bit 4 (16), and its     ECO's RTL and
+     bit 3 legal, neither raises                     cases are written again, so both          netlists, make
+     BAD_PACKET, later sequence numbers              addresses keep a rejected write.          eco2-cases-check
+     shift and no run tests the width check
+     above bit 3.
+E2   IRQ_ENABLE bit 3 clocked from           high    The spare flop joins the gate_config      clock report of the
+     gate_config's output, about 2.2 ns at           leaf that clocks IRQ_ENABLE bits 0 to 2,  ECO layout (both new
+     ss, while the group's flops sit at 3.0          and IRQ_STATUS bit 3 the ungated leaf of  sinks), sign-off's
+     to 3.3 ns behind the leaf balance,              bits 0 to 2.                              hold at ff
+     sets skew to about 1.2 ns and fails
+     hold at ff against mcu_irq and
+     mcu_wake.
+E3   Detailed routing on the routed          medium  The changed nets are routed in a scratch  sign-off's frozen
+     database moves neighbours and clock             copy of the DEF with every other net      check (via3 to
+     trunks, and a lowered top layer stops           held as special wiring and via3 blocked   met5), nets_rerouted
+     at the old guides, so via3 and met4             around the patch, then spliced back. No   goal, layer
+     change and a moved trunk can push the           new wire or via may stand on via3 and     comparison, clock
+     earliest gate (1.21 ns) out of its              up.                                       report against
+     window.                                                                                   release 2.0
+E4   The dropped counter's increment         medium  Bit 3 is set by a dropped pick or a       make eco2-saturation
+     carries its saturation test. With the           TELEGRAM cut by the flush, before the     (proof from every
+     count at 65,535 a net taken after that          saturation test. A reused net must carry  start state),
+     test sets nothing, and a dropped                exactly that function.                    equivalence of the
+     TELEGRAM gives no interrupt.                                                              ECO netlist
+E5   A host that never touches bit 3 lets a  medium  The claim is limited to runs that         make
+     TELEGRAM drop, clears IRQ_STATUS with           neither write bit 3 nor read IRQ_STATUS   eco2-cases-check
+     7 and reads it back: 0x000008, where            after a drop. Interface sections 4 and 6  against release
+     release 2.0 gave 0. The claim that              change with the model, and every changed  2.0's sources
+     runs which never write bit 3 are                run is listed with its reason.
+     unchanged does not hold.
 ===  ======================================  ======  ========================================  ====================

@@ -404,6 +404,13 @@ The scan ports take 20% of their chain's clock period each way (8.0 ns
 for chains 0 to 5 on scan_clk). ``make scan-check`` flushes every chain
 in simulation of the final netlist.
 
+Release 2.1 holds IRQ_STATUS bit 3 and IRQ_ENABLE bit 3 in spare flops
+(spare_g004_dfrtp_0 and spare_g002_dfrtp_0), which are on no chain. The
+chains and their lengths are those of release 2.0. At most 100 of about
+420,700 stuck-at pin faults of the logic (0.024%), those of the 13 cells
+of the release 2.1 patch, lose their scan path. No ATPG was run on either
+release.
+
 
 ====================
 7. Power
@@ -493,6 +500,28 @@ available, and a register added this way has no scan input. A change that
 needs more cells or other kinds needs a full mask set. Releases 1.0 and
 1.1 have no spare cells.
 
+Release 2.1 uses 13 cells of the hub cluster, as the table below gives.
+Every other input of a used group stays on the group's tie, and the 196
+groups outside the hub are untouched.
+
+==========  ======================================  ========================================
+Group       Cells used                              Function in release 2.1
+==========  ======================================  ========================================
+spare_g000  mux2                                    IRQ_STATUS bit 3 set term
+spare_g001  mux2                                    IRQ_ENABLE bit 3 load select
+spare_g002  dfrtp, mux2                             IRQ_ENABLE bit 3, read-back term
+spare_g003  mux2                                    IRQ_STATUS bit 3 clear term
+spare_g004  dfrtp, mux2                             IRQ_STATUS bit 3, read-back term
+spare_g005  mux2                                    width check of addresses 0x04 and 0x05
+spare_g006  mux2                                    CONFIG_DATA read-back of bit 3
+spare_g007  a21oi, 2 nand2, mux2                    interrupt OR, clear strobe, width check
+==========  ======================================  ========================================
+
+After release 2.1 the hub cluster keeps 6 flops, 14 nand2, 16 nor2, 7
+a21oi, 8 o21ai, 8 buf and 16 inverters, and no mux2. A later change in
+the hub that needs a mux2 must build it from nand2 and inverters or use
+the groups around the fence.
+
 
 =================================
 9. Changes between Releases
@@ -531,3 +560,17 @@ arrivals, the SPEF and the GDS of release 1.1 must not be mixed with
 those of release 2.0. The chip's clock budget for clk_core takes release
 2.0's insertion delay from section 3.1, and its power budget the
 figures of section 7.
+
+9.3 Release 2.1
+===============
+
+Release 2.1 is a metal-only ECO on release 2.0's routed database
+(Fellhorn-MDM Specification, section 12). IRQ_STATUS and IRQ_ENABLE
+gain bit 3 (DROPPED), which a dropped or cut packet sets and mcu_irq
+takes into its OR (Fellhorn-MDM Interface, sections 4 and 6). Nothing
+else changes at the ports. The base layers, the cells and their places,
+the pins and via3 to met5 are those of release 2.0, so the LEF abstract is
+unchanged. The netlist, the SPEF, the timing views and the GDS change with
+the 39 rerouted nets and must be taken from release 2.1's hand-off. The
+two new registers hang on leaves of the control unit's trees, and the
+clock figures of section 3.1 hold for both releases.

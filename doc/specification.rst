@@ -1112,4 +1112,73 @@ Release  Commit    Files                       Reason
 2.0      7e4c775   clock_controller.sv         assertions that each region's enable
                                                falls in the cycle after its last
                                                request (no function)
+2.1      33d8466   control_registers.sv,       IRQ_STATUS and IRQ_ENABLE bit 3
+                   control.sv,                 (DROPPED), set by a dropped pick or a
+                   packet_parser.sv,           TELEGRAM cut by a host reset, as a patch
+                   packet_builder.sv           on a copy made in metal alone (section 12)
 =======  ========  ==========================  ==========================================
+
+
+==================================
+12. Release 2.1 Metal-Only ECO
+==================================
+
+12.1 Function
+=============
+
+Release 2.1 adds IRQ_STATUS bit 3 (DROPPED) to release 2.0, so that a
+reception whose TELEGRAM is dropped ends with an interrupt. The bit is set
+in every cycle in which the builder drops a pick for lack of room or while
+the host side is in reset, and in the cycle in which a host reset cuts a
+TELEGRAM. That is the dropped counter's increment condition before its
+saturation test (packet_lost), so a drop at a count of 65,535 sets the bit
+too. IRQ_ENABLE and IRQ_STATUS become 4 bits wide, a write with bit 4 or
+above set stays BAD_PACKET, and mcu_irq takes bit 3 into its OR. The
+Fellhorn-MDM Interface, sections 4, 6 and 9, and the control unit's
+sections 2.2 and 2.4 change with it. Packets, report fields, events and
+radio outputs are those of release 2.0.
+
+12.2 Patch
+==========
+
+Release 2.0's sources, constraints and layout stay as they are. The RTL,
+model, test and document changes are patches in eco/ that make applies to
+a copy of the sources, and the copy is synthesized. The patch is computed
+against release 2.0's final netlist: the changed endpoints are found by
+simulation on random and structured patterns and by an exact compare of
+every endpoint that the patch reaches, and the new logic is built from the
+spare cell types alone (nand2, nor2, inv, a21oi, o21ai, mux2, buf and
+dfrtp). An existing net is read only where its function is proved to be
+the one needed. Where every load of an old net would move to one new net,
+the old net's driver moves instead, so that the loads keep their wires.
+The patch takes 13 cells in the eight hub groups.
+
+The two registers are spare flops. IRQ_STATUS bit 3 is clocked from the
+ungated control leaf of bits 0 to 2 and IRQ_ENABLE bit 3 from the
+gate_config leaf of bits 0 to 2, below the leaf balance, so that both
+arrive with their neighbours (Design Review, row E2). Their RESET_B joins
+the synchronized core reset. Neither is on a scan chain, which leaves at
+most 100 of about 420,700 stuck-at pin faults of the logic (0.024%)
+without a scan path. No cell is added, removed, moved or resized, and the
+filler cells stay.
+
+12.3 Layout and frozen masks
+============================
+
+Only the masks below via3 may change. The changed nets are routed in a
+scratch copy of the routed DEF in which every other net is special wiring,
+with via3 blocked around the patch except at the changed nets' own via3
+cuts, and with new wire kept to met1 to met3. Their wiring is then spliced
+into release 2.0's DEF. A pin that leaves a net takes with it only the
+branch that served it, down to the first shape on via3 or above. Antennas
+on new wire may be mended by routing alone. The layout has no metal fill,
+so none is redone. The layer comparison and sign-off's frozen check hold
+via3, met4, via4 and met5 to release 2.0.
+
+12.4 Targets
+============
+
+Every target of sections 10 and 6.4 stands. The ECO's own goals are no cell
+added, removed, moved or resized and at most 100 nets rerouted, and its
+[frozen] table keeps release 2.0's base layers, ports, pins, pin order,
+outline and clock tree, with the two new sinks excepted.

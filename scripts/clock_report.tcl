@@ -417,6 +417,36 @@ puts $rule
 puts "The tree is a clk_core gate's region, or ungated, or the gate's clock."
 puts $rule
 
+# ==================================================================
+# named sinks beside the flops of their leaf
+# ==================================================================
+
+# CLOCK_SINKS names flops, such as those that an ECO hangs on a leaf,
+# whose arrival is given next to the other flops of the same leaf net.
+if {[info exists ::env(CLOCK_SINKS)] && [llength $::env(CLOCK_SINKS)]} {
+  puts [format "%-28s %-10s %-22s %s" Sink Arrival "Leaf flops" "Leaf net"]
+  puts $rule
+  set block [ord::get_db_block]
+  foreach name $::env(CLOCK_SINKS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![info exists sink_arrival($inst)]} {
+      fail "$name is no clock sink of the design"
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set others {}
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [info exists sink_arrival($other)]} {
+        lappend others $sink_arrival($other)
+      }
+    }
+    set range [expr {[llength $others] ? [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]] : "none"}]
+    puts [format "%-28s %-10s %-22s %s" $name [format "%.3f ns" $sink_arrival($inst)] $range [$net getName]]
+  }
+  puts $rule
+}
+
 if {$failures} {
   puts "clock_report: $failures failed"
   exit 1
