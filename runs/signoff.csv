@@ -15,3 +15,19 @@ fellhorn_mdm,setup_slack_ns,0.908758
 fellhorn_mdm,synth_cells,46867
 fellhorn_mdm,timed_endpoints,43799
 fellhorn_mdm,wire_length_um,2.54628e+06
+fellhorn_mdm_eco2,bench_combine_word_cycles,4
+fellhorn_mdm_eco2,bench_search_cycles,76064
+fellhorn_mdm_eco2,cell_area_um2,610105
+fellhorn_mdm_eco2,core_area_um2,4.55284e+06
+fellhorn_mdm_eco2,die_area_um2,4.64616e+06
+fellhorn_mdm_eco2,excepted_endpoints,5924
+fellhorn_mdm_eco2,exceptions,14
+fellhorn_mdm_eco2,hold_slack_ns,0.08683
+fellhorn_mdm_eco2,max_delays_ns,12
+fellhorn_mdm_eco2,period_ns,12.82
+fellhorn_mdm_eco2,power_mw,46.1679
+fellhorn_mdm_eco2,reception_power_mw,16.1679
+fellhorn_mdm_eco2,setup_slack_ns,0.79606
+fellhorn_mdm_eco2,synth_cells,46691
+fellhorn_mdm_eco2,timed_endpoints,43807
+fellhorn_mdm_eco2,wire_length_um,2.54807e+06
