@@ -134,8 +134,9 @@ $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).def flow/stream.py
 # the project's own checks on the ECO
 # ==================================================================
 
+# The chains are release 2.0's, whose lengths its placement log gives
 ECO_CHECKS := CHECKS=$(ECO)/checks \
-	SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_FLOW_LOG=$(ECO)/final/eco.log \
+	SCAN_NETLIST=$(ECO)/final/$(TOP).v SCAN_FLOW_LOG=$(BUILD)/place/place.log \
 	XCHECK_NETLIST=$(ECO)/synth/$(TOP).v XCHECK_RTL=$(ECO_SRC)/rtl \
 	START_RTL="$(ECO_RTL)" START_NETLIST=$(ECO)/final/$(TOP).v START_TB=$(ECO_SRC)/tb/$(TOP)_tb.sv \
 	START_RUNS=$(ECO_SRC)/tb/runs.txt \
@@ -152,7 +153,7 @@ ECO_RELEASE_CHECKS := scan-check x-check start-states clock-report util-check id
 eco2-checks: $(ECO)/final/$(TOP).def $(ECO)/final/layers.txt $(ECO)/synth/$(TOP).v $(ECO_SRC)/ready
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_RELEASE_CHECKS) $(ECO_CHECKS) \
-	  CLOCK_SINKS="$$(awk '$$1 == "connect" && $$2 ~ /^spare_.*dfrtp/ && $$3 == "CLK" { print $$2 }' $(ECO_EDITS))" || status=1; \
+	  CLOCK_SINKS="$$(awk '$$1 == "connect" && $$2 ~ /^spare_.*dfrtp/ && $$3 == "CLK" { printf "%s ", $$2 }' $(ECO_EDITS))" || status=1; \
 	$(MAKE) --no-print-directory -k eco2-case eco2-saturation eco2-cases-check || status=1; \
 	exit $$status
 
@@ -317,12 +318,13 @@ eco2-views: $(ECO)/final/$(TOP).odb $(ECO)/final/$(TOP).gds $(ECO_SRC)/ready
 	$(MAKE) --no-print-directory views views-check $(ECO_VIEWS)
 
 # The sign-off of release 2.1 follows release 2.0's in make signoff,
-# on the database that it judged
+# on the database that it judged. The idle configuration inherits the
+# ECO's goals on cells and nets, whose figures come from frozen.
 signoff-eco2: eco2 $(ECO_SRC)/ready
 	@status=0; \
 	$(MAKE) --no-print-directory eco2-views > $(ECO)/views.log 2>&1 & views=$$!; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
-	signoff run -j $(SIGNOFF_THREADS) $(ECO_IDLE_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/$(TOP)-eco2-idle \
+	signoff run -j $(SIGNOFF_THREADS) $(ECO_IDLE_CONFIG) --only bench,placement,power,frozen,goals --out $(BUILD)/signoff/$(TOP)-eco2-idle \
 	  || status=1; \
 	wait $$views || { tail -20 $(ECO)/views.log; status=1; }; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
