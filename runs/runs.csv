@@ -25,4 +25,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025,start-states-and-survivors,rtl,,,,,,,wrapper assertion from the second edge: start states 60 of 60 with none marked and Verilator seeds 94 of 100; region clock checks stop survivor 94 in every bench run but not in sign-off's mutants; mutants 26 of 30 and 18 of 20 (survivors 1 17 26 31 94 95)
 026,folded-power,route,0.91,0.00,0.09,,0,2076697,ECO 1 folded into rtl/ and laid out with release 1.1's scripts; power by clock tree: idle 7.11 mW (ungated clk_core 4.77 clk_host 1.31 clk_fe 0.77) and workload 23.25 mW (correlator 10.13 capture 5.42); insertion 3.42 ns skew 0.31 ns
 027,release-2.0,signoff,0.91,0.00,0.09,,0,2098658,release 2.0: 33 local clock gates and 204 spare groups; sign-off 28 passed with crossings failing on the renamed ingress words (fixed); insertion 3.46 ns skew 0.41 ns gates 1.21-1.34 ns; reception 16.21 mW idle 2.55 mW (hand-off tt); equivalence with release 1.1 in two steps; release runs on 1ef8794: clean clone make signoff --release SIGNOFF PASS (29 passed) and working tree signoff run --release SIGNOFF PASS (30 passed with lock)
-028,release-2.1,signoff,0.80,0.00,0.09,,0,2098658,release 2.1 metal-only ECO on run 027: IRQ_STATUS bit 3 in 13 hub spare cells; 39 nets rerouted on met1 to met3 with via3 to met5 unchanged after four routing trials (met4 climb; upper wire held as special; via3 blockage with a cut stub removed; driver moves); working tree sign-off 30 passed with record not yet written; insertion 3.46 ns skew 0.41 ns gates 1.21-1.34 ns; mutants 26 of 30 and 18 of 20 with the survivors of 2.0
+028,release-2.1,signoff,0.80,0.00,0.09,,0,2098658,release 2.1 metal-only ECO on run 027: IRQ_STATUS bit 3 in 13 hub spare cells; 39 nets rerouted on met1 to met3 with via3 to met5 unchanged after four routing trials (met4 climb; upper wire held as special; via3 blockage with a cut stub removed; driver moves); clean clone make signoff-eco2 --record SIGNOFF PASS (29 passed) and release run SIGNOFF PASS (31 passed); insertion 3.46 ns skew 0.41 ns gates 1.21-1.34 ns; reception 16.21 mW idle 2.55 mW (hand-off tt); mutants 26 of 30 and 18 of 20 with the survivors of 2.0
