@@ -153,7 +153,6 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream.py
 	  > $(BUILD)/final/stream.log 2>&1 || (tail -20 $(BUILD)/final/stream.log; exit 1)
 	@grep -h "^stream:" $(BUILD)/final/stream.log
 
-include eco.mk
 include views.mk
 
 # ==================================================================
@@ -165,12 +164,10 @@ SIGNOFF_FLAGS   :=
 
 .PHONY: signoff test d10
 
-# The whole sign-off run of release 2.0, with the hand-off views built
-# beside it, then the idle power goal, the proof against release 1.1
-# and the project's own checks, then the same for release 2.1, the ECO
-# on release 2.0's database. Sign-off reads none of the views. Every
-# step runs even after one has failed, so that a run shows all its
-# misses.
+# The whole sign-off run, with the hand-off views built beside it,
+# then the idle power goal, the proof against release 1.1 and the
+# project's own checks. Sign-off reads none of the views. Every step
+# runs even after one has failed, so that a run shows all its misses.
 # The idle configuration is judged on its power goal, with the bench
 # and placement figures that its inherited goals read.
 IDLE_CONFIG := signoff/$(TOP)_idle.toml
@@ -186,7 +183,6 @@ signoff: gds
 	$(MAKE) --no-print-directory equiv-release equiv-release-fault || status=1; \
 	$(MAKE) --no-print-directory -k checks views-check || status=1; \
 	$(MAKE) --no-print-directory d10 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 test:

@@ -16,13 +16,14 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 
 .PHONY: checks scan-check x-check start-states clock-report util-check idle-clocks sram-slew
 .PHONY: checks-fault scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault
-.PHONY: sram-slew-fault
+.PHONY: sram-slew-fault util-target-fault
 .PHONY: start-states-rtl start-states-netlist
 
-checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check
+checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation fold-check \
+        cases-cut units
 
-checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault idle-clocks-fault \
-              sram-slew-fault room-start-fault cases-check-fault
+checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
+              idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault fold-check-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure
@@ -156,16 +157,32 @@ sram-slew-fault: $(SRAM_LIBS)
 # utilization
 # ==================================================================
 
+# Release 3.0's outline as the floorplan script draws it, read by this
+# check and by the floorplan check of the landing steps. The hub
+# cluster's least cells are counted by kind in its fence.
+OUTLINE_DIE         := 2262.74 1411.68
+OUTLINE_UTILIZATION := 64.5
+OUTLINE_HUB_GROUPS  := 16
+OUTLINE_HUB_CELLS   := mux2=16 dfrtp=4 nand2=4 a21oi=2
+
+# Release 2.0's utilization, which the outline above must fail
+RELEASE_20_UTILIZATION := 45.0
+
 UTIL_FLOORPLAN ?= $(BUILD)/floorplan/$(TOP).def
 UTIL_LATER     ?= $(wildcard $(foreach stage,place cts route final,$(BUILD)/$(stage)/$(TOP).def))
 
+utilization = python3 scripts/utilization.py --floorplan $(1) --target $(2) --lef $(CELL_LEF)
+
 util-check:
-	@python3 scripts/utilization.py --floorplan $(UTIL_FLOORPLAN) --later $(UTIL_LATER) --lef $(CELL_LEF)
+	@$(call utilization,$(UTIL_FLOORPLAN),$(OUTLINE_UTILIZATION)) --later $(UTIL_LATER)
 
 util-check-fault:
 	@mkdir -p $(CHECKS)/util-fault
 	python3 tests/utilization/crowded_core.py --floorplan $(UTIL_FLOORPLAN) --output $(CHECKS)/util-fault/$(TOP).def
-	$(call expect_failure,python3 scripts/utilization.py --floorplan $(CHECKS)/util-fault/$(TOP).def --lef $(CELL_LEF),util-check)
+	$(call expect_failure,$(call utilization,$(CHECKS)/util-fault/$(TOP).def,$(OUTLINE_UTILIZATION)),util-check)
+
+util-target-fault:
+	$(call expect_failure,$(call utilization,$(UTIL_FLOORPLAN),$(RELEASE_20_UTILIZATION)),util-check)
 
 # ==================================================================
 # region clocks in idle spans
@@ -234,40 +251,176 @@ room-start-fault:
 	$(call expect_failure,($(call room_start_rtl,$(addprefix $(CHECKS)/room-fault/,$(RTL)),$(CHECKS)/room-fault/bench)),room-start)
 
 # ==================================================================
-# cases against release 1.1
+# cases against release 2.1
 # ==================================================================
 
-# Release 1.1's cases are written by its own copy of the sources, the
+# Release 2.1's cases are written by its own copy of the sources, the
 # model of its commit with the patches that the commit keeps in eco/.
 # Every case folder written there must be here and equal, file for
-# file. Runs added since have no counterpart there. The check needs the
-# repository's history.
-CASES_RELEASE := 981d6de
+# file, or begin with its steps where a run is extended. Runs added
+# since have no counterpart there. The check needs the repository's
+# history.
+CASES_RELEASE := 84e870d
 CASES_CHECK   := $(CHECKS)/cases
 
-compare_cases = status=0; \
-	for run in $$(ls $(2)); do \
-	  [ -d $(2)/$$run ] || continue; \
-	  if diff -rq $(1)/$$run $(2)/$$run > /dev/null 2>&1; then echo "cases: $$run equals release 1.1"; \
-	  else echo "cases: FAIL $$run differs from release 1.1"; diff -rq $(1)/$$run $(2)/$$run | head -5; status=1; fi; \
-	done; \
-	exit $$status
+# Runs with steps added at their end, listed with their reasons in the
+# cases' README
+CASES_EXTENDED := reset_host overrun missing_jammed
+
+compare_cases = python3 scripts/compare_cases.py --earlier $(2) --current $(1) --extended $(CASES_EXTENDED) \
+	--listing tests/cases/README.rst --release 2.1
 
 .PHONY: cases-check cases-check-fault
 $(CASES_CHECK)/release/written: tests/cases/README.rst
 	rm -rf $(CASES_CHECK)/release
 	mkdir -p $(CASES_CHECK)/release
-	git archive $(CASES_RELEASE) model rtl tb tests/cases/README.rst eco | tar -x -C $(CASES_CHECK)/release
-	cd $(CASES_CHECK)/release && for patch in eco/*.patch; do patch -s -p1 < $$patch || exit 1; done
+	git archive $(CASES_RELEASE) model rtl tb doc tests/cases eco | tar -x -C $(CASES_CHECK)/release
+	cd $(CASES_CHECK)/release && for patch in eco/*.patch; do patch -s --no-backup-if-mismatch -p1 < $$patch || exit 1; done
 	cd $(CASES_CHECK)/release && python3 model/gen_cases.py > gen_cases.log
 	touch $@
 
 cases-check: $(CASES_CHECK)/release/written
 	@$(call compare_cases,tests/cases,$(CASES_CHECK)/release/tests/cases)
 
-# One sample of one case changed in a copy must fail the comparison
+# One sample of one case changed in a copy must fail the comparison,
+# in a run that is kept and in one that is extended
 cases-check-fault: $(CASES_CHECK)/release/written
 	@rm -rf $(CASES_CHECK)/changed
 	@cp -r tests/cases $(CASES_CHECK)/changed
 	@sed -i '3s/^\(.\)/\1\1/' $(CASES_CHECK)/changed/workload/ingress.hex
 	$(call expect_failure,($(call compare_cases,$(CASES_CHECK)/changed,$(CASES_CHECK)/release/tests/cases)),cases-check)
+	@rm -rf $(CASES_CHECK)/shifted
+	@cp -r tests/cases $(CASES_CHECK)/shifted
+	@sed -i '3s/^\(.\)/\1\1/' $(CASES_CHECK)/shifted/reset_host/egress.hex
+	$(call expect_failure,($(call compare_cases,$(CASES_CHECK)/shifted,$(CASES_CHECK)/release/tests/cases)),cases-check)
+
+# ==================================================================
+# IRQ_STATUS bit 3 after every drop
+# ==================================================================
+
+# The proof runs from every start state, with basecase and induction,
+# on the control registers and the packet builder.
+SATURATION := $(CHECKS)/saturation
+
+saturation_stage = rm -rf $(1) && mkdir -p $(1)/rtl \
+	&& cp tests/saturation/drop_status.sby tests/saturation/drop_status_check.sv $(1)/ \
+	&& cp rtl/clock_gate.sv rtl/packet_builder.sv rtl/control_registers.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(1)/rtl/
+
+saturation_proof = (cd $(1) && sby -f -j 2 drop_status.sby > sby.log 2>&1; status=$$?; \
+	grep "summary: .*returned\|DONE" sby.log; \
+	[ $$status -eq 0 ] && [ $$(grep -c "DONE (PASS, rc=0)" sby.log) -eq 2 ])
+
+.PHONY: saturation saturation-fault
+saturation: tests/saturation/drop_status.sby tests/saturation/drop_status_check.sv rtl/packet_builder.sv rtl/control_registers.sv
+	@$(call saturation_stage,$(SATURATION)/proof)
+	@$(call saturation_proof,$(SATURATION)/proof)
+
+# A set term that holds the counter's saturation test must fail, with
+# the count at 16'hFFFF in the counterexample
+saturation-fault: tests/saturation/drop_status.sby tests/saturation/drop_status_check.sv rtl/packet_builder.sv
+	@$(call saturation_stage,$(SATURATION)/fault)
+	sed -i "s/\(irq_set\[3\] *= *\)\(.*\);/\1(\2) \&\& dropped != 16'hFFFF;/" $(SATURATION)/fault/rtl/packet_builder.sv
+	grep -q "irq_set\[3\] *= .*dropped != 16'hFFFF;" $(SATURATION)/fault/rtl/packet_builder.sv
+	$(call expect_failure,$(call saturation_proof,$(SATURATION)/fault),saturation)
+	@trace=$(SATURATION)/fault/drop_status_prove/engine_0/trace.vcd; \
+	id=$$(awk '$$1 == "$$var" && $$5 == "dropped" { print $$4; exit }' $$trace); \
+	[ -n "$$id" ] && grep -q "^b1111111111111111 $$id$$" $$trace \
+	  && echo "saturation: the counterexample drops at a count of 65,535" \
+	  || { echo "saturation: no counterexample at a count of 65,535"; exit 1; }
+
+# ==================================================================
+# sources against release 2.1's patched copy
+# ==================================================================
+
+# The RTL and testbench must equal release 2.1's copy with its
+# patches applied, file for file.
+.PHONY: fold-check fold-check-fault
+compare_sources = status=0; \
+	for folder in rtl tb; do \
+	  if diff -rq -x __pycache__ $(1)/$$folder $(2)/$$folder > /dev/null; then echo "sources: $$folder equals release 2.1"; \
+	  else echo "sources: FAIL $$folder differs from release 2.1"; diff -rq -x __pycache__ $(1)/$$folder $(2)/$$folder | head -5; status=1; fi; \
+	done; \
+	exit $$status
+
+fold-check: $(CASES_CHECK)/release/written
+	@$(call compare_sources,.,$(CASES_CHECK)/release)
+
+# One changed line of the RTL must fail the comparison
+fold-check-fault: $(CASES_CHECK)/release/written
+	@rm -rf $(CHECKS)/fold-fault && mkdir -p $(CHECKS)/fold-fault
+	@cp -r rtl tb $(CHECKS)/fold-fault/
+	@sed -i 's/irq_enable <= write_data\[3:0\];/irq_enable <= write_data[2:0];/' $(CHECKS)/fold-fault/rtl/control_registers.sv
+	$(call expect_failure,($(call compare_sources,$(CHECKS)/fold-fault,$(CASES_CHECK)/release)),fold-check)
+
+# ==================================================================
+# host resets of reset_host on the builder's packets
+# ==================================================================
+
+# The generator stops when a host reset of reset_host misses the
+# builder state that it must cut, which the ports would not show. Each
+# copy below moves one reset: the report's 20 cycles early, before the
+# pick, the telegram's until the whole telegram is out, and the
+# answer's 20 cycles late, after the answer. Each copy must stop with
+# the miss named.
+.PHONY: cases-cut cases-cut-fault
+CASES_CUT := $(CHECKS)/cases-cut
+
+generate_reset_host = rm -rf $(1) && mkdir -p $(1) && cp -r model $(1)/ && $(2) \
+	&& cd $(1) && python3 model/gen_cases.py reset_host > generate.log 2>&1; status=$$?; cat generate.log; exit $$status
+
+cases-cut:
+	@$(call generate_reset_host,$(CASES_CUT)/good,true)
+	@diff -r $(CASES_CUT)/good/tests/cases/reset_host tests/cases/reset_host > /dev/null \
+	  && echo "cases-cut: every host reset of reset_host meets its packet, cases equal tests/cases" \
+	  || { echo "cases-cut: FAIL reset_host differs from tests/cases"; exit 1; }
+
+cases-cut-fault:
+	$(call expect_failure,($(call generate_reset_host,$(CASES_CUT)/early, \
+	  sed -i 's/report_delay = 8201$$/report_delay = 8181/' $(CASES_CUT)/early/model/gen_cases.py \
+	  && grep -q "report_delay = 8181" $(CASES_CUT)/early/model/gen_cases.py)),cases-cut)
+	@grep -q "reset of the report meets the builder in IDLE" $(CASES_CUT)/early/generate.log
+	$(call expect_failure,($(call generate_reset_host,$(CASES_CUT)/whole, \
+	  sed -i 's/telegram_words = 4$$/telegram_words = 8/' $(CASES_CUT)/whole/model/gen_cases.py \
+	  && grep -q "telegram_words = 8" $(CASES_CUT)/whole/model/gen_cases.py)),cases-cut)
+	@grep -q "reset of the telegram meets the builder in IDLE" $(CASES_CUT)/whole/generate.log
+	$(call expect_failure,($(call generate_reset_host,$(CASES_CUT)/late, \
+	  sed -i 's/answer_delay = 11$$/answer_delay = 31/' $(CASES_CUT)/late/model/gen_cases.py \
+	  && grep -q "answer_delay = 31" $(CASES_CUT)/late/model/gen_cases.py)),cases-cut)
+	@grep -q "reset of the answer meets the builder in IDLE" $(CASES_CUT)/late/generate.log
+
+# ==================================================================
+# decimator and modulator against the model
+# ==================================================================
+
+# Both units run every ratio that DECIM takes, each from reset, and
+# every output is compared with the model's. The simulator exits 0
+# after a failing bench too, so a bench passes on its own pass line.
+.PHONY: units units-fault
+UNITS                     := $(CHECKS)/units
+UNIT_FILES_cic_decimator  := tb/models/sky130_fd_sc_hd__sdlclkp_4.v rtl/clock_gate.sv rtl/cic_decimator.sv \
+                             tests/units/cic_decimator_tb.sv
+UNIT_FILES_gmsk_modulator := rtl/sync_2ff.sv rtl/gmsk_modulator.sv tests/units/gmsk_modulator_tb.sv
+
+unit_vectors = rm -rf $(1) && mkdir -p $(1) && python3 tests/units/write_vectors.py --output $(1)/vectors > $(1)/vectors.log
+
+# unit, vector folder
+unit_bench = timeout 100 $(SIMULATE) $(1)_tb --timescale 1ns/1ps $(UNIT_FILES_$(1)) +vectors=$(2)/vectors > $(2)/$(1).log 2>&1; \
+	grep "^$(1):" $(2)/$(1).log; grep -q "^$(1): passed" $(2)/$(1).log
+
+units:
+	@$(call unit_vectors,$(UNITS))
+	@status=0; \
+	($(call unit_bench,cic_decimator,$(UNITS))) || status=1; \
+	($(call unit_bench,gmsk_modulator,$(UNITS))) || status=1; \
+	exit $$status
+
+# The model's output one sample late, at d = 7 for the decimator and at
+# d = 9 for the modulator, must fail each bench at that ratio
+units-fault:
+	@$(call unit_vectors,$(UNITS)-fault)
+	sed -i '2i 00000000' $(UNITS)-fault/vectors/cic_d7_expected.hex
+	sed -i '2i 00000' $(UNITS)-fault/vectors/gmsk_d9_expected.hex
+	$(call expect_failure,($(call unit_bench,cic_decimator,$(UNITS)-fault)),units)
+	@grep -q "^cic_decimator: FAIL d = 7," $(UNITS)-fault/cic_decimator.log
+	$(call expect_failure,($(call unit_bench,gmsk_modulator,$(UNITS)-fault)),units)
+	@grep -q "^gmsk_modulator: FAIL d = 9," $(UNITS)-fault/gmsk_modulator.log

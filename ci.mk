@@ -7,8 +7,8 @@ SIGNOFF_CORES  ?=
 SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
-CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares-fault ci-start-states \
-            ci-start-states-fault ci-eco2-sources ci-eco2-bench ci-eco2-cases ci-eco2-saturation
+CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares-fault ci-hub-fault \
+            ci-start-states ci-start-states-fault ci-saturation ci-cases ci-units
 
 .PHONY: ci $(CI_STEPS)
 
@@ -70,19 +70,26 @@ ci-early: $(SRAM_LEFS)
 # floorplan and scan targets
 # ==================================================================
 
+# The outline's figures are those of the utilization check
+FLOORPLAN_FIGURES = --die $(OUTLINE_DIE) --utilization $(OUTLINE_UTILIZATION) --hub-groups $(OUTLINE_HUB_GROUPS) \
+                    --hub-cells $(OUTLINE_HUB_CELLS)
+FLOORPLAN_DEFS    = --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def
+
 ci-floorplan:
-	python3 scripts/check_floorplan.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEFS) $(FLOORPLAN_FIGURES)
 
 # The check must fail on a placement with a turned macro and a moved pin.
 ci-floorplan-fault:
-	python3 tests/floorplan/misplaced.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def \
-	  --output $(CI_LOG)/misplaced.def
+	python3 tests/floorplan/misplaced.py $(FLOORPLAN_DEFS) --output $(CI_LOG)/misplaced.def $(FLOORPLAN_FIGURES)
 
 # The check must fail on a placement that lacks the hub's spare cluster
 # and the western spare groups, with a spare flop on a chain.
 ci-spares-fault:
-	python3 tests/floorplan/missing_spares.py --placed $(BUILD)/place/$(TOP).def --floorplan $(BUILD)/floorplan/$(TOP).def \
-	  --output $(CI_LOG)/missing_spares.def
+	python3 tests/floorplan/missing_spares.py $(FLOORPLAN_DEFS) --output $(CI_LOG)/missing_spares.def $(FLOORPLAN_FIGURES)
+
+# The check must fail on a hub cluster of release 2.0's eight groups
+ci-hub-fault:
+	python3 tests/floorplan/small_hub.py $(FLOORPLAN_DEFS) --output $(CI_LOG)/small_hub.def $(FLOORPLAN_FIGURES)
 
 # ==================================================================
 # register start states of the RTL
@@ -95,20 +102,19 @@ ci-start-states-fault:
 	$(MAKE) --no-print-directory start-states-fault
 
 # ==================================================================
-# release 2.1 sources
+# ==================================================================
+# IRQ_STATUS bit 3 proof
 # ==================================================================
 
-# The ECO's patches apply to a copy of release 2.0's sources, which
-# synthesizes. Its spare patch needs release 2.0's routed database,
-# which only make signoff builds.
-ci-eco2-sources:
-	$(MAKE) --no-print-directory eco2-synth
+ci-saturation:
+	$(MAKE) --no-print-directory saturation saturation-fault
 
-ci-eco2-bench:
-	$(SIGNOFF) $(ECO_CONFIG) --only lock,design,bench
+# ==================================================================
+# cases and unit benches
+# ==================================================================
 
-ci-eco2-cases:
-	$(MAKE) --no-print-directory eco2-cases-check eco2-cases-check-fault
+ci-cases:
+	$(MAKE) --no-print-directory fold-check fold-check-fault cases-check cases-check-fault cases-cut cases-cut-fault
 
-ci-eco2-saturation:
-	$(MAKE) --no-print-directory eco2-saturation eco2-saturation-fault
+ci-units:
+	$(MAKE) --no-print-directory units units-fault

@@ -87,6 +87,9 @@
       "tb/fellhorn_mdm_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "CASES_FOLDER": "\"tests/cases\""
+    },
     "data": [
       "tests/cases"
     ],

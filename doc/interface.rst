@@ -285,9 +285,10 @@ Addr    Name              Region      Bits  Reset     Meaning
                                                       clk_core cycles, at least 64
 0x03    TX_GAP            control     17    80000     retune gap before each transmit burst,
                                                       clk_core cycles, at least 64
-0x04    IRQ_ENABLE        control     3     0         [0] telegram, [1] event, [2] report
-0x05    IRQ_STATUS        control     3     0         same bits, set when such a packet is
-                                                      written to the egress FIFO, write 1 to clear
+0x04    IRQ_ENABLE        control     4     0         [0] telegram, [1] event, [2] report,
+                                                      [3] dropped
+0x05    IRQ_STATUS        control     4     0         same bits, set as section 6 gives, write
+                                                      1 to clear
 0x10    SEARCH_FIRST      correlator  6     0         first bin searched
 0x11    SEARCH_COUNT      correlator  7     64        bins searched, 1 to 64, none above bin 63
 0x12    DETECT_THRESHOLD  correlator  8     12        found if 4 best count >= threshold sum
@@ -369,11 +370,16 @@ no telegram to send. A valid telegram can be sent more than once.
 
 IRQ_STATUS bit 0 is set when a TELEGRAM packet, bit 1 when an EVENT and
 bit 2 when a BURST_REPORT is written to the egress FIFO. A dropped packet
-sets no bit. A bit set in the same cycle as a write that clears it stays
-set. Both outputs are registered on clk_core:
+sets bit 3 (DROPPED) only. Bit 3 is set in every cycle in which a packet
+is dropped for lack of room or while the host side is in reset, and in
+the cycle in which a host reset cuts a TELEGRAM. A report cut by a host
+reset is picked again and dropped, so it sets bit 3 as well. Bit 3 is set
+whether or not the dropped count of the next report has saturated at
+65,535. A bit set in the same cycle as a write that clears it stays set.
+Both outputs are registered on clk_core:
 
-* mcu_irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in
-  both.
+* mcu_irq is high while any of the four bits of IRQ_STATUS and
+  IRQ_ENABLE is set in both.
 * mcu_wake is high while the egress FIFO holds a word, as seen from the
   core side, or while mcu_irq would be high.
 
@@ -514,8 +520,8 @@ CONFIG_READ of an unknown          Returns the register address with value 0, no
 register
 two START packets                  The second is rejected with START_REJECTED while the first
                                    runs, whatever the two types.
-IRQ_STATUS clear against a set     The bit stays set.
-in one cycle
+IRQ_STATUS clear against a set     The bit stays set. This holds for bit 3 against a drop as
+in one cycle                       for bits 0 to 2 against a written packet.
 =================================  =============================================================
 
 

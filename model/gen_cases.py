@@ -55,6 +55,15 @@ FE_PERIOD_NS = 102.56
 CORE_PERIOD_NS = 12.82
 HOST_PERIOD_NS = 31.25
 
+# A host reset timed D clk_core cycles from the host's view of a
+# segment's end reaches the builder D - 53 cycles after that window has
+# closed, as measured on the RTL at d = 2
+HOST_RESET_LAG = 53
+
+# A host reset timed D cycles from the host's last word of a CONFIG_READ
+# reaches the builder D - 2 cycles after it picked the answer
+ANSWER_RESET_LAG = 2
+
 # registers
 DECIM = 0x01
 RX_GAP = 0x02
@@ -165,8 +174,8 @@ class Case:
         """
         if model:
             self.modem.deliver(i_samples, q_samples, gap[1])
-        for index in range(0, len(i_samples), self.hold):
-            self.samples.append(((q_samples[index] & 0xFFF) << 12) | (i_samples[index] & 0xFFF))
+        self.samples.append([((q_samples[index] & 0xFFF) << 12) | (i_samples[index] & 0xFFF)
+                             for index in range(0, len(i_samples), self.hold)])
         self.segment_extra.append(extra)
         self.segment_gap.append(gap)
         self.channel.idle(gap[1])
@@ -223,7 +232,17 @@ class Case:
         radio = ["%02x%02x" % (kind, value) for kind, value in self.modem.radio]
         tx = ["%05x" % (((q & 0x3FF) << 10) | (i & 0x3FF)) for i, q in self.modem.tx_samples]
         ingress = ["%02x%02x%08x" % (op, aux, data & 0xFFFFFFFF) for op, aux, data in self.commands]
-        samples_per_segment = channel_model.segment_samples(self.d) // self.hold
+        # Each segment fills a slot of rx.hex. One at a lower ratio than the
+        # longest is padded and carries its own sample count.
+        samples_per_segment = max([channel_model.segment_samples(self.d) // self.hold]
+                                  + [len(samples) for samples in self.samples])
+        segment_words = []
+        rx_words = []
+        for samples, extra in zip(self.samples, self.segment_extra):
+            length = len(samples) if len(samples) < samples_per_segment else 0
+            segment_words.append((length << 16) | extra)
+            rx_words += ["%06x" % value for value in samples]
+            rx_words += ["000000"] * (samples_per_segment - len(samples))
         if watchdog_us is None:
             watchdog_us = int(2.0 * self.time_ns / 1000.0) + 2000
         setup = [
@@ -252,10 +271,10 @@ class Case:
             "egress.hex": egress,
             "radio.hex": radio,
             "tx.hex": tx,
-            "segments.hex": ["%08x" % value for value in self.segment_extra],
+            "segments.hex": ["%08x" % value for value in segment_words],
             "gaps.hex": (["%04x%04x" % gap for gap in self.segment_gap]
                          if any(length for _, length in self.segment_gap) else []),
-            "rx.hex": ["%06x" % value for value in self.samples],
+            "rx.hex": rx_words,
         }
         for name, lines in files.items():
             if not lines:
@@ -266,6 +285,21 @@ class Case:
         print("%-16s %5d commands %4d packets %4d radio events %6d transmit samples %3d segments, about %.1f ms"
               % (self.name, len(ingress), len(self.modem.packets), len(radio), len(tx),
                  len(self.segment_extra), self.time_ns / 1e6))
+
+
+def expect_builder(case, state, expected, step):
+    """Stops the generator when a host reset misses the packet it must cut,
+    which the ports would not show."""
+    if state != expected:
+        raise SystemExit("%s: the host reset of %s meets the builder in %s, not in %s"
+                         % (case.name, step, state, expected))
+
+
+def reset_after_close(case, delay):
+    """Cycles from the window's close to a host reset timed from its segment's end."""
+    if case.modem.registers[DECIM] != 2:
+        raise SystemExit("%s: the host reset lag is known at d = 2 only" % case.name)
+    return delay - HOST_RESET_LAG
 
 
 def telegram(seed, length):
@@ -339,8 +373,8 @@ def config():
 
     # one bad word in each packet, the good words of the packet still apply
     bad_words = [(0x07, 1), (0x00, 5), (DECIM, 11), (DECIM, 1), (RX_GAP, 63), (TX_GAP, 0x20000),
-                 (IRQ_ENABLE, 8), (SEARCH_FIRST, 64), (SEARCH_COUNT, 0), (SEARCH_COUNT, 65),
-                 (LLR_SHIFT, 16), (TRACK_GAIN, 8), (JAM_THRESHOLD, 0x100), (IRQ_STATUS, 8)]
+                 (IRQ_ENABLE, 16), (SEARCH_FIRST, 64), (SEARCH_COUNT, 0), (SEARCH_COUNT, 65),
+                 (LLR_SHIFT, 16), (TRACK_GAIN, 8), (JAM_THRESHOLD, 0x100), (IRQ_STATUS, 16)]
     for number, bad in enumerate(bad_words):
         case.configure([(DETECT_THRESHOLD, number + 1), bad, (JAM_THRESHOLD, 100 + number)])
         case.wait_all()
@@ -467,6 +501,13 @@ def uplink_reject():
         case.send(telegram_upload(telegram(40 + number, 84)))
     case.transmit(1, 78, 0)
     case.wait_all()
+
+    # Uploads one and two words longer than their length are bad packets
+    # and leave no telegram to send.
+    for surplus in (1, 2):
+        case.send(telegram_upload(telegram(44 + surplus, 6)) + [0x5A5A5A5A] * surplus)
+        case.send(tx_start(1, 79, 0))
+        case.wait_all()
     return case
 
 
@@ -553,6 +594,25 @@ def missing_jammed():
     expected = [(0, 0) if k == 2 else (1, 1) if k == 5 else (1, 0) for k in range(8)]
     if verdicts != expected:
         raise SystemExit("missing_jammed: the model's verdicts %s are not the intended ones" % verdicts)
+
+    # A write to a detector register while the search runs, then one to a
+    # correlator bank register during the detection. Each carries the value
+    # that its register holds, so the burst keeps its settings, and a unit
+    # that took the other's address would show it in the read-back.
+    single = telegram(52, 1)
+    case.bursts(single, 1, bins=(20, 3), noise=500.0)
+
+    def cross_writes():
+        case.command(OP_WAIT_SEGMENTS, len(case.segment_extra))
+        case.wait_cycles(700)
+        case.configure([(JAM_THRESHOLD, threshold)])
+        case.wait_cycles(1700)
+        case.configure([(SEARCH_FIRST, 20)])
+
+    case.receive(1, 1, 91, 0, single, hooks={0: cross_writes})
+    case.wait_all()
+    case.send(config_read([SEARCH_FIRST, SEARCH_COUNT, DETECT_THRESHOLD, JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN]))
+    case.wait_all()
     return case
 
 
@@ -574,8 +634,9 @@ def overrun():
     case.wait_all()
 
     # An fe reset while burst 0 is searched: the search goes on after the
-    # abort, and its report comes before the event. It ends the run, because
-    # the decimation phase after an fe reset is not specified.
+    # abort, and its report comes before the event. The radio sends no zero
+    # samples after the reset, so the decimation phase starts again with
+    # the next segment.
     case.configure([(RX_GAP, 20000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
     searched = telegram(31, 8)
     case.channel.random_carrier(30, 3)
@@ -589,6 +650,21 @@ def overrun():
         case.reset(RESET_FE, 400, 40)
 
     case.receive(2, 8, 120, 7, searched, hooks={1: reset_in_search}, abort=(1, "fe"))
+    case.wait_all()
+
+    # Burst 2 finds both buffers held while burst 0 is searched. Burst 3
+    # takes the buffer that burst 0's detection released, while burst 1 is
+    # searched, so its job waits behind the overrun. A 24-bin search, eight
+    # passes of the three lanes, outlasts one and a half window periods,
+    # and with its detection it ends within two.
+    # Burst 0's segment settles longer than the fe reset above takes to
+    # come, because the retune of the aborted window would start it.
+    case.configure([(RX_GAP, 64), (SEARCH_FIRST, 20), (SEARCH_COUNT, 24)])
+    queued = telegram(51, 2)
+    case.modem.overrun = {2}
+    case.bursts(queued, 4, bins=(20, 24), noise=500.0, extras={0: 1000})
+    case.receive(4, 2, 140, 3, queued)
+    case.modem.overrun = set()
     case.wait_all()
     return case
 
@@ -857,12 +933,139 @@ def reset_host():
     case.bursts(short, 1, bins=(30, 3), noise=600.0)
     case.receive(1, 1, 7, 0, short)
     case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+
+    # report 1, lost to the first host reset, never arrives
+    def wait_received():
+        case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 1)
+
+    # The telegram dropped in the host reset left IRQ_STATUS bit 3 set,
+    # which raises mcu_irq once it is enabled. A write of 8 clears it.
+    case.configure([(IRQ_STATUS, 7)])
+    case.send(config_read([IRQ_STATUS]))
+    case.configure([(IRQ_ENABLE, 8)])
+    case.send(config_read([IRQ_ENABLE]))
+    wait_received()
+    case.wait_cycles(20)
+    case.expect_pins(case.modem.irq(), 1)
+    case.configure([(IRQ_STATUS, 8)])
+    case.send(config_read([IRQ_STATUS]))
+    wait_received()
+    case.wait_cycles(60)
+    case.expect_pins(case.modem.irq(), 0)
+
+    # Three answers of 17 words fill the stalled FIFO, so the fourth is
+    # dropped for lack of room and raises mcu_irq while the host sleeps.
+    dump = [0x00, DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, SEARCH_FIRST, SEARCH_COUNT, DETECT_THRESHOLD,
+            JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN, 0x30, 0x31, 0x32, 0x33, 0x34]
+    case.command(OP_TREADY, 0, TREADY_LOW)
+    for _ in range(4):
+        case.send(config_read(dump))
+    case.modem.drop(len(case.modem.packets) - 1)
+    case.wait_cycles(300)
+    case.expect_pins(case.modem.irq(), 1)
+    case.command(OP_TREADY, 0, TREADY_ALWAYS)
+    wait_received()
+    case.send(config_read([IRQ_STATUS]))
+    case.configure([(IRQ_STATUS, 8)])
+    case.send(config_read([IRQ_STATUS]))
+    wait_received()
+    case.wait_cycles(60)
+    case.expect_pins(case.modem.irq(), 0)
+
+    # the next report carries the count of the answer
+    last = telegram(48, 1)
+    case.bursts(last, 1, bins=(30, 3), noise=600.0)
+    case.receive(1, 1, 8, 0, last)
+    wait_received()
+
+    # bit 4, above the width of both registers
+    case.configure([(IRQ_ENABLE, 16)])
+    wait_received()
+    case.configure([(IRQ_STATUS, 16)])
+    wait_received()
+    case.send(config_read([IRQ_ENABLE, IRQ_STATUS]))
+    wait_received()
+    case.wait_cycles(60)
+    case.expect_pins(case.modem.irq(), 0)
+
+    # Host resets cut the report and then the telegram of one reception.
+    # The report is picked again and dropped. Each cut sets bit 3, and the
+    # next report counts both drops.
+    case.configure([(IRQ_STATUS, 15)])
+    wait_received()
+    cut = telegram(49, 24)
+    case.bursts(cut, 1, bins=(30, 3), noise=600.0)
+
+    # The report is written in eight clk_core cycles, from 8,201 cycles
+    # after the host sees its segment end, so the reset is placed to the
+    # core cycle. A reset before the pick would drop the report there,
+    # which looks the same at the ports.
+    report_delay = 8201
+
+    def cut_report():
+        case.command(OP_WAIT_SEGMENTS, len(case.segment_extra))
+        case.reset_timed(RESET_HOST, report_delay, 100)
+        state = case.modem.report_state(reset_after_close(case, report_delay))
+        expect_builder(case, state, "REPORT", "the report")
+        case.wait_cycles(int(report_delay * CORE_PERIOD_NS / HOST_PERIOD_NS) + 40)
+
+    # Bit 3 of the cut report raises mcu_irq and is cleared before the
+    # telegram is written. The host resets again once it holds the
+    # telegram's header, status word and first 8 bytes. The last 8 of its
+    # 24 bytes go out one traceback window after the first 16, so the reset
+    # falls while the telegram is written. The count leaves out five words
+    # of report 1, which the first host reset cut after three words (four
+    # in some simulators, which only moves the reset one word ahead).
+    telegram_words = 4
+
+    def cut_telegram():
+        case.modem.drop(len(case.modem.packets) - 1)
+        case.expect_pins(case.modem.irq(), 1)
+        case.configure([(IRQ_STATUS, 8)])
+        case.command(OP_WAIT_WORDS, case.egress_words() - 5 + telegram_words)
+        case.reset(RESET_HOST, 0, 40)
+        expect_builder(case, case.modem.telegram_state(telegram_words), "TELEGRAM", "the telegram")
+        case.wait_cycles(20)
+
+    result = case.receive(1, 24, 9, 0, cut, hooks={0: cut_report, (0, "after"): cut_telegram}, check=False)
+    case.modem.drop(result["telegram"])
+    case.configure([(IRQ_STATUS, 7)])
+    case.send(config_read([IRQ_STATUS]))
+    wait_received()
+    case.wait_cycles(20)
+    case.expect_pins(case.modem.irq(), 1)
+    case.configure([(IRQ_STATUS, 8)])
+    case.send(config_read([IRQ_STATUS]))
+    wait_received()
+    case.wait_cycles(60)
+    case.expect_pins(case.modem.irq(), 0)
+
+    # the next report counts both
+    after = telegram(50, 1)
+    case.bursts(after, 1, bins=(30, 3), noise=600.0)
+    case.receive(1, 1, 10, 0, after)
+    wait_received()
+
+    # A host reset while the builder writes a 16-register answer. The
+    # answer is lost with its request and not counted, so bit 3 stays
+    # clear. The reset is placed to the core cycle, counted from the
+    # host's last word of the request.
+    answer_delay = 11
+    case.configure([(IRQ_STATUS, 15)])
+    wait_received()
+    case.send(config_read(dump))
+    del case.modem.packets[-1]
+    case.reset_timed(RESET_HOST, answer_delay, 100)
+    expect_builder(case, case.modem.answer_state(answer_delay - ANSWER_RESET_LAG), "CONFIG", "the answer")
+    case.wait_cycles(int(answer_delay * CORE_PERIOD_NS / HOST_PERIOD_NS) + 80)
+    case.send(config_read([IRQ_STATUS, IRQ_ENABLE]))
+    wait_received()
     return case
 
 
 def reset_fe():
     case = Case("reset_fe", seed=101, rx_gap=80000, tx_gap=2000)
-    case.fe_access = 64
+    case.fe_access = 65
     case.configure([(DECIM, 2), (TX_GAP, 2000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
     case.wait_all()
     downlink = telegram(22, 8)
@@ -915,13 +1118,38 @@ def reset_fe():
     # aborted with its retune alone on the radio outputs.
     case.send(telegram_upload(telegram(33, 1)))
     case.configure([(TX_GAP, 64)])
-    for delay in range(20, 57):
+    for delay in range(12, 57):
         def reset_in_gap():
             case.wait_radio()
             case.reset_timed(RESET_FE, delay, 20)
 
         case.transmit(1, delay, 0, reset_in_gap, abort=(0, "fe", "gap"))
         case.wait_all()
+
+    # An fe reset at d = 4 in a window. The decimator counts 64 of the zero
+    # inputs after the reset, so the four settling samples, which the
+    # interface leaves to the filter, come before the next window, and that
+    # window holds the samples that follow them. Its bins reach past bin
+    # 63, where the search stops.
+    case.configure([(DECIM, 4), (SEARCH_FIRST, 62), (SEARCH_COUNT, 3)])
+    wide = channel_model.Channel(103, 4)
+    wide.random_carrier(62, 2)
+    wide_downlink = telegram(35, 2)
+    for k in range(2):
+        i_samples, q_samples = wide.segment(transmit.burst_bits(wide_downlink, 0), wide.random_burst(noise=600.0))
+        case.segment(i_samples, q_samples, model=(k == 1))
+    cut_segment = len(case.segment_extra) - 1
+
+    def reset_in_wide_window():
+        case.command(OP_WAIT_STARTED, cut_segment)
+        case.reset(RESET_FE, 300, 40)
+
+    case.receive(1, 2, 90, 0, None, hooks={0: reset_in_wide_window}, check=False, abort=(0, "fe"))
+    case.wait_all()
+    case.receive(1, 2, 91, 0, wide_downlink)
+    case.wait_all()
+    case.send(config_read([DECIM, SEARCH_COUNT]))
+    case.wait_all()
     return case
 
 

@@ -107,7 +107,7 @@ module control (
   logic [3:0]  decim;
   logic [16:0] rx_gap;
   logic [16:0] tx_gap;
-  logic [2:0]  irq_set;
+  logic [3:0]  irq_set;
 
   logic        cfg_request_correlator;
   logic        cfg_request_detector;

@@ -30,7 +30,7 @@ module control_registers (
   output logic [16:0] tx_gap,
 
   // Interrupt sources and egress level
-  input  logic [2:0]  irq_set,
+  input  logic [3:0]  irq_set,
   input  logic [6:0]  egress_free,
   output logic        mcu_irq,
   output logic        mcu_wake
@@ -38,9 +38,9 @@ module control_registers (
 
   localparam logic [23:0] ID_VALUE = 24'h4D444D;
 
-  logic [2:0]  irq_enable;
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_clear;
+  logic [3:0]  irq_enable;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_clear;
   logic        irq_pending;
   logic        config_load;
   logic        gclk_config;
@@ -49,7 +49,7 @@ module control_registers (
   // Registers
   // ----------------------------------------------------------------
 
-  assign irq_clear = (write_enable && write_address == 3'd5) ? write_data[2:0] : 3'b000;
+  assign irq_clear = (write_enable && write_address == 3'd5) ? write_data[3:0] : 4'b0000;
 
   // The IRQ_STATUS clear at address 5 loads none of these
   assign config_load = write_enable && write_address >= 3'd1 && write_address <= 3'd4;
@@ -69,13 +69,13 @@ module control_registers (
       decim      <= 4'd10;
       rx_gap     <= 17'd80000;
       tx_gap     <= 17'd80000;
-      irq_enable <= 3'b000;
+      irq_enable <= 4'b0000;
     end else if (config_load) begin
       case (write_address)
         3'd1:    decim      <= write_data[3:0];
         3'd2:    rx_gap     <= write_data;
         3'd3:    tx_gap     <= write_data;
-        3'd4:    irq_enable <= write_data[2:0];
+        3'd4:    irq_enable <= write_data[3:0];
         default: ;
       endcase
     end
@@ -85,7 +85,7 @@ module control_registers (
   // no packet goes unannounced.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 3'b000;
+      irq_status <= 4'b0000;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
     end
@@ -101,8 +101,8 @@ module control_registers (
       8'h01:   read_data = {20'd0, decim};
       8'h02:   read_data = {7'd0, rx_gap};
       8'h03:   read_data = {7'd0, tx_gap};
-      8'h04:   read_data = {21'd0, irq_enable};
-      8'h05:   read_data = {21'd0, irq_status};
+      8'h04:   read_data = {20'd0, irq_enable};
+      8'h05:   read_data = {20'd0, irq_status};
       8'h10:   read_data = {18'd0, search_first};
       8'h11:   read_data = {17'd0, search_count};
       8'h12:   read_data = {16'd0, detect_threshold};

@@ -60,7 +60,7 @@ module packet_builder (
   input  logic [4:0]  event_set,
 
   // Interrupt status: telegram, event, report
-  output logic [2:0]  irq_set
+  output logic [3:0]  irq_set
 );
 
   localparam logic [7:0] TYPE_CONFIG_DATA  = 8'h82;
@@ -116,6 +116,7 @@ module packet_builder (
 
   logic        report_pop;
   logic        packet_drop;
+  logic        packet_lost;
   logic [31:0] report_word;
 
   logic        word_pick;
@@ -186,6 +187,7 @@ module packet_builder (
   // that the receive path never waits for the host
   assign accept      = fits & ~flush;
   assign packet_drop = (pick_config | pick_telegram | pick_report | pick_event) & ~accept;
+  assign packet_lost = packet_drop | (state == TELEGRAM && flush);
 
   assign event_lowest = event_pending & (~event_pending + 5'd1);
 
@@ -456,7 +458,7 @@ module packet_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 16'd0;
-    end else if (packet_drop || (state == TELEGRAM && flush)) begin
+    end else if (packet_lost) begin
       if (dropped != 16'hFFFF) begin
         dropped <= dropped + 16'd1;
       end
@@ -474,10 +476,11 @@ module packet_builder (
   end
 
   always_comb begin
-    irq_set    = 3'b000;
+    irq_set    = 4'b0000;
     irq_set[0] = state == TELEGRAM && byte_take && byte_valid && byte_final;
     irq_set[1] = pick_event && accept;
     irq_set[2] = state == REPORT && report_pop;
+    irq_set[3] = packet_lost;
   end
 
   // ----------------------------------------------------------------

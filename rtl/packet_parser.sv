@@ -139,8 +139,8 @@ module packet_parser (
       8'h01:   class_control    = in_value >= 24'd2 && in_value <= 24'd10;
       8'h02:   class_control    = in_value[23:17] == 7'd0 && in_value[16:0] >= 17'd64;
       8'h03:   class_control    = in_value[23:17] == 7'd0 && in_value[16:0] >= 17'd64;
-      8'h04:   class_control    = in_value[23:3] == 21'd0;
-      8'h05:   class_control    = in_value[23:3] == 21'd0;
+      8'h04:   class_control    = in_value[23:4] == 20'd0;
+      8'h05:   class_control    = in_value[23:4] == 20'd0;
       8'h10:   class_correlator = in_value[23:6] == 18'd0;
       8'h11:   class_correlator = in_value >= 24'd1 && in_value <= 24'd64;
       8'h12:   class_correlator = in_value[23:8] == 16'd0;

@@ -14,11 +14,13 @@ from collections import defaultdict
 # targets of the specification's floorplan section
 # ==================================================================
 
-UTILIZATION = 0.45
+# The die, the utilization and the hub cluster's size come from the
+# make rules, so that the check follows the outline of the release.
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
-DIE = (2719.98, 1708.16)
+DIE_TOLERANCE = 0.005
+ROW_HEIGHT = 2.72
 MACRO_GAP = 60.0
 ROW_MIN = 14.0
 CLOCK_CHANNEL = (95.0, 115.0)
@@ -65,8 +67,8 @@ SPARE_CELLS = {
     "dfrtp": ("sky130_fd_sc_hd__dfrtp_1", 1),
     "conb":  ("sky130_fd_sc_hd__conb_1",  1),
 }
-SPARE_GROUPS_MIN = 140
-SPARE_HUB_MIN = 6
+SPARE_PITCH = 140.0
+SPARE_GRID_SHARE = 0.9
 SPARE_REACH = 110.0
 SPARE_SAMPLE = 20.0
 UNITS = ["u_frontend", "u_capture", "u_correlator", "u_detector", "u_decoder", "u_transmit", "u_control",
@@ -320,9 +322,8 @@ def edge_of(die, x, y):
 
 def core_of(design):
     rows = design["rows"]
-    row_height = 2.72
     return [min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
+            max(row[2] for row in rows), max(row[1] for row in rows) + ROW_HEIGHT]
 
 
 def cell_area(design, cells):
@@ -337,16 +338,20 @@ def cell_area(design, cells):
     return standard, blocks
 
 
-def check_outline(floorplan, placed, cells):
+def check_outline(floorplan, placed, cells, outline, target):
     die = placed["die"]
     core = core_of(floorplan)
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
-    info("outline", f"die {width:.1f} x {height:.1f} um, aspect {aspect:.3f}")
+    info("outline", f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
     if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
         fail("outline", f"aspect {aspect:.3f}, target {ASPECT} within {ASPECT_TOLERANCE:.0%}")
-    if abs(width - DIE[0]) > 0.005 or abs(height - DIE[1]) > 0.005:
-        fail("outline", f"die {width:.2f} x {height:.2f} um, frozen at {DIE[0]:.2f} x {DIE[1]:.2f} um")
+    for stage, design in (("floorplan", floorplan), ("placed", placed)):
+        stage_width = design["die"][2] - design["die"][0]
+        stage_height = design["die"][3] - design["die"][1]
+        if abs(stage_width - outline[0]) > DIE_TOLERANCE or abs(stage_height - outline[1]) > DIE_TOLERANCE:
+            fail("outline", f"{stage} die {stage_width:.2f} x {stage_height:.2f} um, "
+                 f"frozen at {outline[0]:.2f} x {outline[1]:.2f} um")
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     for stage, design in (("floorplan", floorplan), ("placed", placed)):
@@ -354,8 +359,8 @@ def check_outline(floorplan, placed, cells):
         utilization = (standard + blocks) / core_area
         info("area", f"{stage}: cells {standard:.0f} um2, macros {blocks:.0f} um2, "
              f"core {core_area:.0f} um2, utilization {utilization:.1%}")
-        if stage == "floorplan" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-            fail("area", f"floorplan utilization {utilization:.1%}, target {UTILIZATION:.0%} "
+        if stage == "floorplan" and abs(utilization - target) > UTILIZATION_TOLERANCE:
+            fail("area", f"floorplan utilization {utilization:.1%}, target {100 * target:g}% "
                  f"within {UTILIZATION_TOLERANCE:.0%}")
     return core
 
@@ -432,7 +437,7 @@ def check_keepouts(design, placed, core):
         if x2 - x1 < ROW_MIN - 1e-6:
             fail("keepout", f"row at y {y:.2f} from x {x1:.2f} is {x2 - x1:.2f} um wide")
         for role, box in placed.items():
-            if x1 < box[2] and box[0] < x2 and y < box[3] and box[1] < y + 2.72:
+            if x1 < box[2] and box[0] < x2 and y < box[3] and box[1] < y + ROW_HEIGHT:
                 fail("keepout", f"row at y {y:.2f} runs under {role}")
 
     # a strip narrower than a tap's reach between a macro and the core edge has no rows
@@ -447,7 +452,7 @@ def check_keepouts(design, placed, core):
             if not 0 < width < ROW_MIN:
                 continue
             for x1, y, x2 in design["rows"]:
-                if x1 < sx2 and sx1 < x2 and y < sy2 - 1e-6 and sy1 < y + 2.72 - 1e-6:
+                if x1 < sx2 and sx1 < x2 and y < sy2 - 1e-6 and sy1 < y + ROW_HEIGHT - 1e-6:
                     fail("keepout", f"row at y {y:.2f} in the {width:.1f} um strip {side} of {role}")
                     break
 
@@ -627,7 +632,7 @@ def spare_region(x, y, hub, unit_cells):
     return "none"
 
 
-def check_spares(design, cells, core):
+def check_spares(design, cells, core, hub_groups, hub_cells):
     netlist = Netlist(design, cells)
     groups = defaultdict(list)
     for name, component in design["components"].items():
@@ -684,6 +689,7 @@ def check_spares(design, cells, core):
     regions = defaultdict(int)
     quadrants = defaultdict(int)
     hub_members = set(design["groups"].get("hub", []))
+    hub_kinds = defaultdict(int)
     middle_x, middle_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
     for group, (x, y) in sorted(centres.items()):
         region = spare_region(x, y, hub, unit_cells)
@@ -693,25 +699,38 @@ def check_spares(design, cells, core):
             outside = [name for kind, name, component in groups[group] if name not in hub_members]
             if outside:
                 fail("spares", f"group {group} stands in the hub fence, but {outside[0]} is not in its group")
+            for kind, name, component in groups[group]:
+                hub_kinds[kind] += 1
     for region in sorted(regions, key=lambda region: (region != "hub", region)):
         info("spares", f"{region:14s} {regions[region]:4d} group{'' if regions[region] == 1 else 's'}")
     info("spares", "quadrants: " + ", ".join(f"{name} {quadrants[name]}"
                                               for name in ("northwest", "northeast", "southwest", "southeast")))
     info("spares", f"{len(centres)} groups, {sum(len(members) for members in groups.values())} cells")
-    if regions["hub"] < SPARE_HUB_MIN:
-        fail("spares", f"{regions['hub']} groups in the hub fence, at least {SPARE_HUB_MIN} wanted")
-    if len(centres) < SPARE_GROUPS_MIN:
-        fail("spares", f"{len(centres)} spare groups, at least {SPARE_GROUPS_MIN} wanted")
+    info("spares", "hub fence: " + ", ".join(f"{hub_kinds[kind]} {kind}" for kind in SPARE_CELLS))
+    if regions["hub"] < hub_groups:
+        fail("spares", f"{regions['hub']} groups in the hub fence, at least {hub_groups} wanted")
+    for kind, count in hub_cells.items():
+        if hub_kinds[kind] < count:
+            fail("spares", f"{hub_kinds[kind]} {kind} cells in the hub fence, at least {count} wanted")
+
+    # Nine tenths of a group per pitch square of rows is the least
+    # count, which leaves room for grid points dropped on the macros.
+    row_area = sum((x2 - x1) * ROW_HEIGHT for x1, y, x2 in design["rows"])
+    groups_min = int(SPARE_GRID_SHARE * row_area / SPARE_PITCH ** 2)
+    info("spares", f"rows {row_area:.0f} um2, at least {groups_min} groups on a {SPARE_PITCH:.0f} um pitch")
+    if len(centres) < groups_min:
+        fail("spares", f"{len(centres)} spare groups, at least {groups_min} wanted")
 
     # largest distance from a row point to the nearest group
     points = list(centres.values())
     farthest = (0.0, None)
     for x1, y, x2 in design["rows"]:
         samples = [x1 + step * SPARE_SAMPLE for step in range(int((x2 - x1) // SPARE_SAMPLE) + 1)] + [x2]
+        middle = y + ROW_HEIGHT / 2
         for x in samples:
-            distance = min(((x - group_x) ** 2 + (y + 1.36 - group_y) ** 2) ** 0.5 for group_x, group_y in points)
+            distance = min(((x - group_x) ** 2 + (middle - group_y) ** 2) ** 0.5 for group_x, group_y in points)
             if distance > farthest[0]:
-                farthest = (distance, (x, y + 1.36))
+                farthest = (distance, (x, middle))
     info("spares", f"farthest row point {farthest[0]:.1f} um from a group, at "
          f"({farthest[1][0]:.1f}, {farthest[1][1]:.1f}), rows sampled every {SPARE_SAMPLE:.0f} um")
     if farthest[0] > SPARE_REACH:
@@ -723,12 +742,25 @@ def check_spares(design, cells, core):
 # main
 # ==================================================================
 
+def cell_count(text):
+    kind, _, count = text.partition("=")
+    if kind not in SPARE_CELLS or not count.isdigit():
+        raise argparse.ArgumentTypeError(f"'{text}' is not KIND=COUNT of a spare cell kind")
+    return kind, int(count)
+
+
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of the placed block")
     parser.add_argument("--placed", default="build/place/fellhorn_mdm.def")
     parser.add_argument("--floorplan", default="build/floorplan/fellhorn_mdm.def")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--limits", default="signoff/fellhorn_mdm.limits.toml")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um")
+    parser.add_argument("--utilization", type=float, required=True, help="floorplan utilization in percent")
+    parser.add_argument("--hub-groups", type=int, required=True, help="least spare groups in the hub fence")
+    parser.add_argument("--hub-cells", nargs="+", type=cell_count, required=True, metavar="KIND=COUNT",
+                        help="least spare cells of each kind in the hub fence")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
@@ -748,13 +780,13 @@ def main():
         return 1
 
     check_settings(arguments.flow)
-    core = check_outline(floorplan, placed, cells)
+    core = check_outline(floorplan, placed, cells, arguments.die, arguments.utilization / 100.0)
     boxes = check_macros(placed, cells, core)
     check_keepouts(placed, boxes, core)
     check_pins(placed)
     check_layers(placed, arguments.flow, limits)
     check_scan(placed, cells)
-    check_spares(placed, cells, core)
+    check_spares(placed, cells, core, arguments.hub_groups, dict(arguments.hub_cells))
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")

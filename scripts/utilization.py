@@ -10,7 +10,6 @@ import sys
 # The outline is rounded to whole sites and rows, and the floorplan
 # sizes the core before the taps exist, so one point either way is
 # allowed at the floorplan.
-TARGET = 45.0
 TOLERANCE = 1.0
 
 TAP = re.compile(r"sky130_fd_sc_hd__tapvpwrvgnd_\d+$")
@@ -124,6 +123,7 @@ def read_def(path, masters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF held to the target")
+    parser.add_argument("--target", type=float, required=True, help="utilization of the outline in percent")
     parser.add_argument("--later", nargs="*", default=[], help="DEFs of later stages, printed only")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
@@ -147,11 +147,12 @@ def main():
         print(f"utilization: FAIL {error}")
         return 1
 
-    if abs(held - TARGET) > TOLERANCE:
-        print(f"utilization: FAIL floorplan at {held:.2f}%, target {TARGET:.0f}% within {TOLERANCE:.0f} point")
+    target = arguments.target
+    if abs(held - target) > TOLERANCE:
+        print(f"utilization: FAIL floorplan at {held:.2f}%, target {target:g}% within {TOLERANCE:.0f} point")
         status = 1
     else:
-        print(f"utilization: passed, floorplan at {held:.2f}%, target {TARGET:.0f}% within {TOLERANCE:.0f} point")
+        print(f"utilization: passed, floorplan at {held:.2f}%, target {target:g}% within {TOLERANCE:.0f} point")
     return status
 
 

@@ -121,6 +121,12 @@ module fellhorn_mdm_tb;
   // ------------------------------------------------------------------
   // Case files
   // ------------------------------------------------------------------
+
+  // The ECO's cases are written into its copy of the sources
+`ifndef CASES_FOLDER
+  `define CASES_FOLDER "build/eco2/src/tests/cases"
+`endif
+
   logic [47:0] ingress      [INGRESS_DEPTH];
   logic [47:0] egress       [EGRESS_DEPTH];
   logic [15:0] radio        [RADIO_DEPTH];
@@ -266,7 +272,7 @@ module fellhorn_mdm_tb;
       core_period = 12.82;
     for (int i = 0; i < SETUP_DEPTH; i++)
       setup[i] = '0;
-    $readmemh({"tests/cases/", test_name, "/setup.hex"}, setup);
+    $readmemh({`CASES_FOLDER, "/", test_name, "/setup.hex"}, setup);
     ingress_count    = int'(setup[0]);
     egress_count     = int'(setup[1]);
     radio_count      = int'(setup[2]);
@@ -286,23 +292,23 @@ module fellhorn_mdm_tb;
     search_limit     = int'(setup[16]) > 0 ? int'(setup[16]) : MAX_SEARCH_CYCLES;
     gap_samples      = int'(setup[17]);
     if (ingress_count == 0) begin
-      $display("BENCH FAIL no case tests/cases/%s", test_name);
+      $display("BENCH FAIL no case %s/%s", `CASES_FOLDER, test_name);
       $finish;
     end
-    $readmemh({"tests/cases/", test_name, "/ingress.hex"}, ingress, 0, ingress_count - 1);
+    $readmemh({`CASES_FOLDER, "/", test_name, "/ingress.hex"}, ingress, 0, ingress_count - 1);
     if (egress_count > 0)
-      $readmemh({"tests/cases/", test_name, "/egress.hex"}, egress, 0, egress_count - 1);
+      $readmemh({`CASES_FOLDER, "/", test_name, "/egress.hex"}, egress, 0, egress_count - 1);
     if (radio_count > 0)
-      $readmemh({"tests/cases/", test_name, "/radio.hex"}, radio, 0, radio_count - 1);
+      $readmemh({`CASES_FOLDER, "/", test_name, "/radio.hex"}, radio, 0, radio_count - 1);
     if (tx_count > 0)
-      $readmemh({"tests/cases/", test_name, "/tx.hex"}, tx_expected, 0, tx_count - 1);
+      $readmemh({`CASES_FOLDER, "/", test_name, "/tx.hex"}, tx_expected, 0, tx_count - 1);
     if (segment_count > 0) begin
-      $readmemh({"tests/cases/", test_name, "/segments.hex"}, segment_hold, 0, segment_count - 1);
+      $readmemh({`CASES_FOLDER, "/", test_name, "/segments.hex"}, segment_hold, 0, segment_count - 1);
       for (int i = 0; i < segment_count; i++)
         segment_gap[i] = '0;
       if (gap_samples != 0)
-        $readmemh({"tests/cases/", test_name, "/gaps.hex"}, segment_gap, 0, segment_count - 1);
-      $readmemh({"tests/cases/", test_name, "/rx.hex"}, rx_samples, 0, segment_count * segment_samples - 1);
+        $readmemh({`CASES_FOLDER, "/", test_name, "/gaps.hex"}, segment_gap, 0, segment_count - 1);
+      $readmemh({`CASES_FOLDER, "/", test_name, "/rx.hex"}, rx_samples, 0, segment_count * segment_samples - 1);
     end
     packet_total = 0;
     for (int i = 0; i < egress_count; i++) begin
@@ -1035,7 +1041,10 @@ module fellhorn_mdm_tb;
           settling = 1'b0;
           if (fe_rx_on === 1'b1 && segments_started < segment_count) begin
             streaming    = 1'b1;
-            stream_count = segment_samples * sample_hold;
+            // a segment shorter than its slot gives its own sample count
+            stream_count = segment_hold[segments_started][31:16] != 16'd0
+                           ? int'(segment_hold[segments_started][31:16]) * sample_hold
+                           : segment_samples * sample_hold;
             sample_index = segments_started * segment_samples;
             hold_count   = 0;
             segments_started++;
@@ -1052,7 +1061,7 @@ module fellhorn_mdm_tb;
           settling     = 1'b1;
           settle_count = settle_cycles;
           if (segments_started < segment_count)
-            settle_count = settle_cycles + int'(segment_hold[segments_started]);
+            settle_count = settle_cycles + int'(segment_hold[segments_started][15:0]);
         end
       end
     end

@@ -63,8 +63,8 @@ Address    Register           Accepted values
 0x01       DECIM              2 to 10
 0x02       RX_GAP             64 to 131,071
 0x03       TX_GAP             64 to 131,071
-0x04       IRQ_ENABLE         0 to 7
-0x05       IRQ_STATUS         0 to 7 (bits written as 1 clear)
+0x04       IRQ_ENABLE         0 to 15
+0x05       IRQ_STATUS         0 to 15 (bits written as 1 clear)
 0x10       SEARCH_FIRST       0 to 63
 0x11       SEARCH_COUNT       1 to 64
 0x12       DETECT_THRESHOLD   0 to 255
@@ -207,7 +207,11 @@ left is merged into the flag, so it yields one EVENT.
 
 IRQ_STATUS bit 0 is set in the cycle the last word of a TELEGRAM is
 taken, bit 1 when an EVENT is written and bit 2 when the last word of a
-report is taken. mcu_irq and mcu_wake are registered once more.
+report is taken. Bit 3 is set in every cycle in which the builder drops a
+pick (packet_drop) or the flush cuts a TELEGRAM. That is the dropped
+counter's increment condition before its saturation test, so a drop at a
+count of 65,535 still sets the bit. mcu_irq and mcu_wake are registered
+once more.
 mcu_wake counts the egress FIFO as holding a word while its free space,
 as seen by control, is below 64.
 

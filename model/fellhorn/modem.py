@@ -38,8 +38,8 @@ REGISTERS = {
     0x01: ("DECIM", 4, 10, 2, 10),
     0x02: ("RX_GAP", 17, 80000, 64, None),
     0x03: ("TX_GAP", 17, 80000, 64, None),
-    0x04: ("IRQ_ENABLE", 3, 0, 0, None),
-    0x05: ("IRQ_STATUS", 3, 0, 0, None),
+    0x04: ("IRQ_ENABLE", 4, 0, 0, None),
+    0x05: ("IRQ_STATUS", 4, 0, 0, None),
     0x10: ("SEARCH_FIRST", 6, 0, 0, None),
     0x11: ("SEARCH_COUNT", 7, 64, 1, 64),
     0x12: ("DETECT_THRESHOLD", 8, 12, 0, None),
@@ -52,6 +52,7 @@ READ_ONLY = {0x00}
 IRQ_TELEGRAM = 1
 IRQ_EVENT = 2
 IRQ_REPORT = 4
+IRQ_DROPPED = 8
 
 # Flags of an expected egress word, read by the testbench
 FLAG_LAST = 0x01
@@ -59,6 +60,17 @@ FLAG_FIGURES = 0x02
 FLAG_LOSABLE = 0x04
 FLAG_REPORT_P0 = 0x08
 FLAG_PROTECTED = 0x10
+
+# Builder timing of a report, in clk_core cycles from the close of its
+# window. The detector cycles are those measured on the RTL, because the
+# detector's own budget gives them only roughly, and the builder's state
+# at one cycle needs them exactly. An overrun job is taken as a burst
+# not found. The handover counts the result's passage from the
+# correlator bank to the detector and from the detector to the builder.
+LANES = 3
+DETECT_CYCLES = {"first": 4651, "tracked": 4676, "jammed": 1091, "missing": 4}
+HANDOVER_CYCLES = 5
+REPORT_WORDS = 8
 
 # Radio control events, in the order the testbench logs them within one cycle
 RETUNE = 0x01
@@ -138,6 +150,9 @@ class Modem:
         self.decimated = []
         self.fe_restart_inputs = 0
         self.active = None
+        self.report_cycles = None
+        self.telegram_length = None
+        self.answer_registers = 0
         self.core_reset()
 
     # Resets
@@ -179,13 +194,16 @@ class Modem:
         self.packets[index][0] = (flags | FLAG_LOSABLE, word)
 
     def drop(self, index):
-        """A packet that was dropped and counted, for a reset that cut it.
+        """A packet that was dropped and counted, for lack of room or for a
+        host reset.
 
-        The interrupt status bit that its emission set is left as it is, so
-        a run reads IRQ_STATUS only after clearing it again.
+        The drop sets IRQ_STATUS bit 3. The bit that the packet's emission
+        set is left as it is, so a run clears bits 0 to 2 before it reads
+        IRQ_STATUS.
         """
         del self.packets[index]
         self.dropped += 1
+        self.registers[0x05] |= IRQ_DROPPED
 
     def mark_unprotected(self, index):
         flags, word = self.packets[index][0]
@@ -193,6 +211,42 @@ class Modem:
 
     def irq(self):
         return int((self.registers[0x05] & self.registers[0x04]) != 0)
+
+    # Packet builder read-out
+    def report_state(self, cycles):
+        """Builder state `cycles` clk_core cycles after the close of the
+        window whose report is due, REPORT while it writes that report.
+
+        The count holds for a window whose search starts at its close and
+        whose report finds the builder idle.
+        """
+        first, last = self.report_cycles
+        return "REPORT" if first <= cycles < last else "IDLE"
+
+    def answer_state(self, cycles):
+        """Builder state `cycles` clk_core cycles after it picked the last
+        CONFIG_DATA answer, CONFIG while it writes the register words.
+
+        The header waits one cycle for the decoder clock, which is stopped
+        while the builder and the decoder are idle.
+        """
+        return "CONFIG" if 1 <= cycles < 2 + self.answer_registers else "IDLE"
+
+    def telegram_state(self, words):
+        """Builder state once the host has taken `words` words of the due
+        telegram at its full rate, TELEGRAM while it waits for the bytes of
+        the final traceback.
+
+        Bytes before the final traceback leave at once, so the builder is
+        certain to wait only after the words that they fill.
+        """
+        length = self.telegram_length
+        passes = coding.traceback_passes(length)
+        early_bytes = (passes[-1][2] // 8) if len(passes) > 1 else length
+        early_words = 2 + early_bytes // 4
+        if 1 <= words <= early_words < 2 + words_for(length):
+            return "TELEGRAM"
+        return "IDLE"
 
     # Host ingress
     def ingress(self, words):
@@ -228,7 +282,7 @@ class Modem:
                 bad = True
                 continue
             if address == 0x05:
-                self.registers[address] &= ~value & 0x7
+                self.registers[address] &= ~value & 0xF
             else:
                 self.registers[address] = value
         if bad:
@@ -238,6 +292,7 @@ class Modem:
         if len(payload) > MAX_READ:
             self.emit_event(BAD_PACKET)
             return
+        self.answer_registers = len(payload)
         answer = []
         for word in payload:
             address = (word >> 24) & 0xFF
@@ -321,6 +376,7 @@ class Modem:
                               0x22: self.registers[0x22]}
         bursts = []
         results = []
+        self.telegram_length = length
         self.radio.append((RX_ON, 0))
         for k in range(count):
             channel = (base + k * step) & 0xFF
@@ -352,7 +408,9 @@ class Modem:
                     "window_start": window_start,
                     "search_cycles": found.cycles,
                 }
+            tracked = self.detector.valid
             result = self.detector.process(job, words, detector_registers)
+            self.report_cycles = self.report_timing(job, result, tracked, first, bins)
             result["channel"] = channel
             result["window"] = words
             results.append(result)
@@ -370,6 +428,21 @@ class Modem:
         erased = len(bursts) - received
         telegram = self.emit(TELEGRAM, length, [(received << 24) | (erased << 16)] + pack_bytes(data))
         return {"telegram": telegram,"aborted": False, "results": results, "data": data, "store": store}
+
+    def report_timing(self, job, result, tracked, first, bins):
+        """First and last cycle + 1 of a report's words, from its window's close."""
+        if job["overrun"]:
+            searched = 0
+        else:
+            searched = search.search_cycles(first, bins, LANES)
+        if result["overrun"] or not result["found"]:
+            detected = DETECT_CYCLES["missing"]
+        elif result["jammed"]:
+            detected = DETECT_CYCLES["jammed"]
+        else:
+            detected = DETECT_CYCLES["tracked" if tracked else "first"]
+        start = searched + detected + HANDOVER_CYCLES
+        return start, start + REPORT_WORDS
 
     def emit_report(self, k, result):
         overrun = 1 if result["overrun"] else 0

@@ -28,11 +28,12 @@ def misplace(text):
 
 
 def main():
+    # Options not taken here are the check's own figures, passed on
     parser = argparse.ArgumentParser(description="floorplan check against a deliberately wrong DEF")
     parser.add_argument("--placed", default="build/place/fellhorn_mdm.def")
     parser.add_argument("--floorplan", default="build/floorplan/fellhorn_mdm.def")
     parser.add_argument("--output", default="build/ci/misplaced.def")
-    arguments = parser.parse_args()
+    arguments, figures = parser.parse_known_args()
 
     with open(arguments.placed) as placed:
         text = misplace(placed.read())
@@ -41,10 +42,10 @@ def main():
         output.write(text)
 
     check = [sys.executable, "scripts/check_floorplan.py", "--placed", arguments.output,
-             "--floorplan", arguments.floorplan]
+             "--floorplan", arguments.floorplan] + figures
     print(" ".join(check))
     result = subprocess.run(check, capture_output=True, text=True)
-    for line in result.stdout.splitlines():
+    for line in (result.stdout + result.stderr).splitlines():
         print(f"  | {line}")
     missed = [pattern for pattern in EXPECTED if not re.search(pattern, result.stdout)]
     if result.returncode != 1 or missed:

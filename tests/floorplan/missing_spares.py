@@ -12,9 +12,9 @@ import sys
 # The hub cluster and every group west of the core's centre are
 # removed, and one spare flop is put into a scan chain.
 EXPECTED = [
-    r"FAIL  spares +0 groups in the hub fence, at least 6 wanted",
-    r"FAIL  spares +\d+ spare groups, at least 140 wanted",
-    r"FAIL  spares +row point \(.*\) is \d+\.\d um from the nearest group, at most 110 um wanted",
+    r"FAIL  spares +0 groups in the hub fence, at least \d+ wanted",
+    r"FAIL  spares +\d+ spare groups, at least \d+ wanted",
+    r"FAIL  spares +row point \(.*\) is \d+\.\d um from the nearest group, at most \d+ um wanted",
     r"FAIL  scan +chain \d passes through the spare flop spare_g\d+_dfrtp_0",
     r"FAIL  spares +spare_g\d+_dfrtp_0 D is on .*, not on the LO output of its group's tie cell",
 ]
@@ -43,29 +43,25 @@ def statements(lines, start, end):
     return found
 
 
-def remove_spares(text):
-    lines = text.splitlines(keepends=True)
-    die = [int(word) for word in re.search(r"^DIEAREA (.*);", text, re.M)[1].split() if re.fullmatch(r"-?\d+", word)]
-    middle_x = (die[0] + die[2]) / 2
-    hub = [int(word) for word in re.search(r"^ *- hub (.*);", text, re.M)[1].split() if re.fullmatch(r"-?\d+", word)]
+def numbers(text, pattern):
+    return [int(word) for word in re.search(pattern, text, re.M)[1].split() if re.fullmatch(r"-?\d+", word)]
 
-    # groups of the hub cluster and of the west half
-    removed = set()
-    kept = set()
-    for line in lines:
+
+def hub_fence(text):
+    return numbers(text, r"^ *- hub (.*);")
+
+
+def spare_cells(text):
+    # group, x and y of every spare cell
+    for line in text.splitlines():
         match = COMPONENT.match(line)
-        if not match:
-            continue
-        group, x, y = int(match[2]), int(match[3]), int(match[4])
-        in_hub = hub[0] <= x <= hub[2] and hub[1] <= y <= hub[3]
-        if in_hub or x < middle_x:
-            removed.add(group)
-        else:
-            kept.add(group)
-    kept -= removed
-    if not removed or not kept:
-        raise ValueError(f"expected spare groups to remove and to keep, found {len(removed)} and {len(kept)}")
+        if match:
+            yield int(match[2]), int(match[3]), int(match[4])
 
+
+def remove_groups(text, removed):
+    # cells, tie nets and fence members of the removed groups
+    lines = text.splitlines(keepends=True)
     drop = set()
     for index, line in enumerate(lines):
         match = COMPONENT.match(line)
@@ -83,7 +79,27 @@ def remove_spares(text):
     last = next(index for index, line in enumerate(lines) if line.startswith("END GROUPS"))
     for index in range(first, last):
         lines[index] = names.sub(lambda match: "" if int(match[1]) in removed else match[0], lines[index])
-    return "".join(lines), min(kept), len(removed)
+    return "".join(lines)
+
+
+def remove_spares(text):
+    die = numbers(text, r"^DIEAREA (.*);")
+    middle_x = (die[0] + die[2]) / 2
+    hub = hub_fence(text)
+
+    # groups of the hub cluster and of the west half
+    removed = set()
+    kept = set()
+    for group, x, y in spare_cells(text):
+        in_hub = hub[0] <= x <= hub[2] and hub[1] <= y <= hub[3]
+        if in_hub or x < middle_x:
+            removed.add(group)
+        else:
+            kept.add(group)
+    kept -= removed
+    if not removed or not kept:
+        raise ValueError(f"expected spare groups to remove and to keep, found {len(removed)} and {len(kept)}")
+    return remove_groups(text, removed), min(kept), len(removed)
 
 
 def spare_in_chain(text, group):
@@ -102,12 +118,30 @@ def spare_in_chain(text, group):
     return text
 
 
+def run_check(name, output, floorplan, figures, expected):
+    # the check must fail, and on every planted fault
+    check = [sys.executable, "scripts/check_floorplan.py", "--placed", output, "--floorplan", floorplan] + figures
+    print(" ".join(check))
+    result = subprocess.run(check, capture_output=True, text=True)
+    for line in (result.stdout + result.stderr).splitlines():
+        print(f"  | {line}")
+    missed = [pattern for pattern in expected if not re.search(pattern, result.stdout)]
+    if result.returncode != 1 or missed:
+        print(f"{name}: the check returned {result.returncode} and missed {len(missed)} faults")
+        for pattern in missed:
+            print(f"  missed: {pattern}")
+        return 1
+    print(f"{name}: the check failed on all {len(expected)} planted faults, as it must")
+    return 0
+
+
 def main():
+    # Options not taken here are the check's own figures, passed on
     parser = argparse.ArgumentParser(description="spare group check against a DEF without spares")
     parser.add_argument("--placed", default="build/place/fellhorn_mdm.def")
     parser.add_argument("--floorplan", default="build/floorplan/fellhorn_mdm.def")
     parser.add_argument("--output", default="build/ci/missing_spares.def")
-    arguments = parser.parse_args()
+    arguments, figures = parser.parse_known_args()
 
     with open(arguments.placed) as placed:
         text, group, removed = remove_spares(placed.read())
@@ -116,21 +150,7 @@ def main():
     with open(arguments.output, "w") as output:
         output.write(text)
     print(f"missing_spares: {removed} groups removed, spare_g{group:03d}_dfrtp_0 put into a chain")
-
-    check = [sys.executable, "scripts/check_floorplan.py", "--placed", arguments.output,
-             "--floorplan", arguments.floorplan]
-    print(" ".join(check))
-    result = subprocess.run(check, capture_output=True, text=True)
-    for line in result.stdout.splitlines():
-        print(f"  | {line}")
-    missed = [pattern for pattern in EXPECTED if not re.search(pattern, result.stdout)]
-    if result.returncode != 1 or missed:
-        print(f"missing_spares: the check returned {result.returncode} and missed {len(missed)} faults")
-        for pattern in missed:
-            print(f"  missed: {pattern}")
-        return 1
-    print(f"missing_spares: the check failed on all {len(EXPECTED)} planted faults, as it must")
-    return 0
+    return run_check("missing_spares", arguments.output, arguments.floorplan, figures, EXPECTED)
 
 
 if __name__ == "__main__":
