@@ -12,7 +12,6 @@ ANTENNA_CHECK = openroad -no_init -exit -threads $(FLOW_THREADS)
 CHECK_EARLY = signoff run signoff/fellhorn_mdm.toml --early
 
 export FLOW_HOOKS := $(CURDIR)/tools/hooks.tcl
-ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
 
 include tools/equiv.mk
 
