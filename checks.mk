@@ -20,10 +20,11 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 .PHONY: start-states-rtl start-states-netlist
 
 checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation fold-check \
-        cases-cut units
+        cases-cut units pin-order
 
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
-              idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault fold-check-fault
+              idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault fold-check-fault \
+              cases-cut-fault units-fault pin-order-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure
@@ -424,3 +425,23 @@ units-fault:
 	@grep -q "^cic_decimator: FAIL d = 7," $(UNITS)-fault/cic_decimator.log
 	$(call expect_failure,($(call unit_bench,gmsk_modulator,$(UNITS)-fault)),units)
 	@grep -q "^gmsk_modulator: FAIL d = 9," $(UNITS)-fault/gmsk_modulator.log
+
+# ==================================================================
+# pin order
+# ==================================================================
+
+# Every edge keeps release 2.1's pin order, as flow/pin_order.tcl
+# writes it
+.PHONY: pin-order pin-order-fault
+pin_order = python3 scripts/pin_order.py --def $(1) --listing $(2) --release 2.1
+
+pin-order:
+	@$(call pin_order,$(BUILD)/floorplan/$(TOP).def,flow/pin_order.tcl)
+
+# Two pins of the west edge swapped in the listing must fail
+pin-order-fault:
+	@mkdir -p $(CHECKS)/pin-order
+	awk '/set pin_order\(left\)/ { print; getline first; getline second; print second; print first; next } { print }' \
+	  flow/pin_order.tcl > $(CHECKS)/pin-order/pin_order.tcl
+	! cmp -s flow/pin_order.tcl $(CHECKS)/pin-order/pin_order.tcl
+	$(call expect_failure,$(call pin_order,$(BUILD)/floorplan/$(TOP).def,$(CHECKS)/pin-order/pin_order.tcl),pin-order)

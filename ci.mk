@@ -7,7 +7,7 @@ SIGNOFF_CORES  ?=
 SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG         := $(BUILD)/ci
 
-CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-spares-fault ci-hub-fault \
+CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-pin-order ci-spares-fault ci-hub-fault \
             ci-start-states ci-start-states-fault ci-saturation ci-cases ci-units
 
 .PHONY: ci $(CI_STEPS)
@@ -79,6 +79,9 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py $(FLOORPLAN_DEFS) $(FLOORPLAN_FIGURES)
 
 # The check must fail on a placement with a turned macro and a moved pin.
+ci-pin-order:
+	$(MAKE) --no-print-directory pin-order pin-order-fault
+
 ci-floorplan-fault:
 	python3 tests/floorplan/misplaced.py $(FLOORPLAN_DEFS) --output $(CI_LOG)/misplaced.def $(FLOORPLAN_FIGURES)
 

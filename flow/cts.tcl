@@ -102,11 +102,17 @@ detailed_placement
 # trunk
 # ==================================================================
 
-# Two stages after the pin's own buffer put the gates at 1.25 ns early
-# and 1.38 ns late on the routed layout. A third stage would add about
-# 0.17 ns to every sink.
+# Two stages after the pin's own buffer. On the compact outline the
+# trunk is 1,630 um long and three clkbuf_16 put the earliest gate at
+# 1.17 ns on the routed layout. The pin's buffer is a clkbuf_8, which
+# lifts every sink by 0.12 ns when it drives half the trunk, and the
+# middle stage stands at 35% of the trunk, which shortens its first
+# segment so that the lift comes to about 0.09 ns. Every sink is
+# delayed by the lift, and the insertion delay allows no more.
 set trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set trunk_stages  2
+set trunk_masters [list sky130_fd_sc_hd__clkbuf_8 $trunk_cell $trunk_cell]
+set trunk_shares  {0.0 0.35 1.0}
 
 # The ungated flops hang on a root buffer of their own at the hub, so
 # that the trunk's last stage drives only the gates and that buffer.
@@ -165,8 +171,8 @@ puts [format "trunk: %.0f um from the pin to the hub at (%.1f, %.1f) um, %d stag
 set trunk_nets {}
 set trunk_insts {}
 for {set stage $trunk_stages} {$stage >= 0} {incr stage -1} {
-  lassign [point_along $trunk_points [expr {$length * $stage / double($trunk_stages)}]] x y
-  set inst [insert_buffer -buffer_cell $trunk_cell -net clk_core -location [list [expr {$x * $um}] [expr {$y * $um}]] \
+  lassign [point_along $trunk_points [expr {$length * [lindex $trunk_shares $stage]}]] x y
+  set inst [insert_buffer -buffer_cell [lindex $trunk_masters $stage] -net clk_core -location [list [expr {$x * $um}] [expr {$y * $um}]] \
     -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]
   lappend trunk_insts $inst
 }

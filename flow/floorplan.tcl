@@ -13,13 +13,13 @@ set block [ord::get_db_block]
 # outline
 # ==================================================================
 
-# The outline was fixed at RTL freeze, from the synthesized area at
-# 45% utilization and an aspect of 1.6. A later change of the netlist
+# Release 3.0's compact outline: at most 3.2 mm2 at an aspect of 1.6,
+# about 64% utilization at the floorplan. A later change of the netlist
 # moves the utilization, not the outline.
 set site_width 0.46
 set row_height 2.72
-set core_sites 5869
-set core_rows  620
+set core_sites 4875
+set core_rows  511
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
@@ -161,6 +161,32 @@ set top_edge [top_edge_on_grid [expr {$core_bottom + $edge_gap + $height}] up]
 place_at $llr [expr {$telegram_left - $macro_gap - $width}] [expr {$top_edge - $height}] MX
 
 # ==================================================================
+# channels kept for routing
+# ==================================================================
+
+# The placer filled the gap between the survivors and the channel
+# between the LLR and telegram stores with logic, and global routing
+# overflowed at their mouths. Soft blockages keep them for wires and
+# for the buffers that repair adds.
+proc keep_channel {low_x low_y high_x high_y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {int($low_x * $dbu)}] [expr {int($low_y * $dbu)}] \
+    [expr {int($high_x * $dbu)}] [expr {int($high_y * $dbu)}]]
+  $blockage setSoft
+  puts [format "floorplan: channel kept for routing from (%.1f, %.1f) to (%.1f, %.1f) um" $low_x $low_y $high_x $high_y]
+}
+
+set survivor0_box [$survivor0 getBBox]
+set survivor1_box [$survivor1 getBBox]
+keep_channel [expr {[$survivor0_box xMax] / 1000.0}] [expr {[$survivor0_box yMin] / 1000.0}] \
+  [expr {[$survivor1_box xMin] / 1000.0}] $core_top
+
+set llr_box      [$llr getBBox]
+set telegram_box [$telegram getBBox]
+keep_channel [expr {[$llr_box xMax] / 1000.0}] $core_bottom \
+  [expr {[$telegram_box xMin] / 1000.0}] [expr {min([$llr_box yMax], [$telegram_box yMax]) / 1000.0}]
+
+# ==================================================================
 # rows and taps
 # ==================================================================
 
@@ -173,30 +199,39 @@ tapcell -distance $tap_distance -tapcell_master $tap_master
 # pins by interface edge
 # ==================================================================
 
-set pins_fe   [concat [get_ports fe_*] [get_ports {clk_fe rst_fe_n}]]
-set pins_host [concat [get_ports host_*] [get_ports {clk_host rst_host_n}]]
-set pins_test [concat [get_ports {rst_core_n test_mode scan_en}] [get_ports scan_in*] [get_ports scan_out*]]
+# Each edge keeps release 2.1's pin order, so that the block drops into
+# the chip's existing routing. Only the spans change with the outline.
+source [file join [file dirname [info script]] pin_order.tcl]
+
+proc ordered_pins {side} {
+  global pin_order
+  return [lmap name $pin_order($side) {get_ports $name}]
+}
 
 # front end between the capture buffers on the west edge
 set low  [expr {[[$capture0 getBBox] yMax] / 1000.0 + $macro_halo}]
 set high [expr {[[$capture1 getBBox] yMin] / 1000.0 - $macro_halo}]
-set_io_pin_constraint -pin_names $pins_fe -region left:$low-$high
+set_io_pin_constraint -pin_names [ordered_pins left] -region left:$low-$high -group -order
 
 # host stream between the telegram store and survivor 1 on the east edge
 set low  [expr {[[$telegram getBBox] yMax] / 1000.0 + $macro_halo}]
 set high [expr {[[$survivor1 getBBox] yMin] / 1000.0 - $macro_halo}]
-set_io_pin_constraint -pin_names $pins_host -region right:$low-$high
+set_io_pin_constraint -pin_names [ordered_pins right] -region right:$low-$high -group -order
 
 # wake and interrupt on the north edge above the control, which sits
-# at the clock hub in the core's centre, west of survivor 0
+# at the clock hub, west of survivor 0
 set high [expr {[[$survivor0 getBBox] xMin] / 1000.0 - $macro_halo}]
 set low  [expr {$high - 100.0}]
-set_io_pin_constraint -pin_names [get_ports mcu_*] -region top:$low-$high
+set_io_pin_constraint -pin_names [ordered_pins top] -region top:$low-$high -group -order
 
 # clk_core near the southwest corner, under capture buffer 0, so that
 # the trunk starts in the channel below it. Test and reset pins follow.
-set_io_pin_constraint -pin_names [get_ports clk_core] -region bottom:60-80
-set_io_pin_constraint -pin_names $pins_test -region bottom:100-[expr {[[$capture0 getBBox] xMax] / 1000.0}]
+set bottom_pins [ordered_pins bottom]
+if {[get_full_name [lindex $bottom_pins 0]] ne "clk_core"} {
+  error "floorplan: clk_core must lead the south edge's order"
+}
+set_io_pin_constraint -pin_names [lindex $bottom_pins 0] -region bottom:60-80
+set_io_pin_constraint -pin_names [lrange $bottom_pins 1 end] -region bottom:100-[expr {[[$capture0 getBBox] xMax] / 1000.0}] -group -order
 
 place_pins -hor_layers met3 -ver_layers met2
 

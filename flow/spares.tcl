@@ -29,7 +29,7 @@ set spare_upper {
 set spare_pitch  140.0
 set spare_reach  100.0
 set spare_snap    70.0
-set hub_spares     8
+set hub_spares    16
 
 # ==================================================================
 # free sites

@@ -276,6 +276,49 @@ foreach name {gate_capture gate_correlator gate_detector gate_decoder gate_trans
     [expr {$early >= 1.2 && $late <= 1.6}]
 }
 
+# Budgets of the compact outline: the earliest gate against 1.25 ns and
+# the latest gate plus the decoder's tree to survivor 1's read registers
+# against 3.45 ns. They are judged on extracted wires alone. On estimated
+# wires the gates were seen 0.06 ns earlier than routed, so there the
+# figures are printed as estimates.
+set gate_early ""
+set gate_late  ""
+foreach name [array names gate_arrival] {
+  if {[llength $gate_arrival($name)] == 2} {
+    lassign $gate_arrival($name) early late
+    set gate_early [expr {$gate_early eq "" ? $early : min($gate_early, $early)}]
+    set gate_late  [expr {$gate_late  eq "" ? $late  : max($gate_late,  $late)}]
+  }
+}
+set survivor_pins [get_pins -quiet u_decoder.u_survivor1.u_macro/dout0*]
+set read_latest ""
+if {[llength $survivor_pins] && [llength $gate_arrival(gate_decoder)] == 2} {
+  foreach endpoint [get_fanout -from $survivor_pins -endpoints_only -flat] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "direction == input && is_clock"] {
+      set value [get_property $clock_pin arrival_max_rise]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        set read_latest [expr {$read_latest eq "" ? $value : max($read_latest, $value)}]
+      }
+    }
+  }
+}
+if {$gate_early eq "" || $read_latest eq ""} {
+  fail "no gate arrivals or no read registers of survivor 1 for the budgets"
+} else {
+  set far_branch [expr {$gate_late + $read_latest - [lindex $gate_arrival(gate_decoder) 1]}]
+  set budgets [list \
+    [list "Earliest gate" [format "%.2f ns" $gate_early] "at least 1.25 ns" [expr {$gate_early >= 1.25}]] \
+    [list "Latest gate, far branch" [format "%.2f ns" $far_branch] "at most 3.45 ns" [expr {$far_branch <= 3.45}]]]
+  foreach budget $budgets {
+    lassign $budget figure measured target pass
+    if {$spef eq "" && $judged} {
+      lappend rows [list $figure $measured $target "estimate"]
+    } else {
+      row $figure $measured $target $pass
+    }
+  }
+}
+
 # A local gate has no arrival window of its own. Its sinks count in the
 # insertion delay and skew.
 foreach inst $local_gates {

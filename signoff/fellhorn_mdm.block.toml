@@ -2,7 +2,7 @@
 # fellhorn_mdm.block.toml  modes, macros, ports and crossings
 # ------------------------------------------------------------------
 
-# Shared by the sign-off of release 1.0 and of each ECO on its layout
+# Shared by the block's sign-off configurations
 
 # ==================================================================
 # scan
@@ -71,6 +71,7 @@ reason = "the SRAM views set a 0.04 ns input slew limit on address and mask pins
 # The grid is fed only at the block's met5 pins, where each row of the
 # met5 grid meets the east and west edges.
 [power]
+# written by scripts/power_sources.py from the floorplan's DEF
 sources.VPWR = [
   ["met5",    0.80,   58.48], ["met5",    0.80,  106.08], ["met5",    0.80,  153.68], ["met5",    0.80,  201.28],
   ["met5",    0.80,  248.88], ["met5",    0.80,  296.48], ["met5",    0.80,  344.08], ["met5",    0.80,  391.68],
@@ -79,17 +80,14 @@ sources.VPWR = [
   ["met5",    0.80,  820.08], ["met5",    0.80,  867.68], ["met5",    0.80,  915.28], ["met5",    0.80,  962.88],
   ["met5",    0.80, 1010.48], ["met5",    0.80, 1058.08], ["met5",    0.80, 1105.68], ["met5",    0.80, 1153.28],
   ["met5",    0.80, 1200.88], ["met5",    0.80, 1248.48], ["met5",    0.80, 1296.08], ["met5",    0.80, 1343.68],
-  ["met5",    0.80, 1391.28], ["met5",    0.80, 1438.88], ["met5",    0.80, 1486.48], ["met5",    0.80, 1534.08],
-  ["met5",    0.80, 1581.68], ["met5",    0.80, 1629.28], ["met5",    0.80, 1676.88],
-  ["met5", 2716.42,   58.48], ["met5", 2716.42,  106.08], ["met5", 2716.42,  153.68], ["met5", 2716.42,  201.28],
-  ["met5", 2716.42,  248.88], ["met5", 2716.42,  296.48], ["met5", 2716.42,  344.08], ["met5", 2716.42,  391.68],
-  ["met5", 2716.42,  439.28], ["met5", 2716.42,  486.88], ["met5", 2716.42,  534.48], ["met5", 2716.42,  582.08],
-  ["met5", 2716.42,  629.68], ["met5", 2716.42,  677.28], ["met5", 2716.42,  724.88], ["met5", 2716.42,  772.48],
-  ["met5", 2716.42,  820.08], ["met5", 2716.42,  867.68], ["met5", 2716.42,  915.28], ["met5", 2716.42,  962.88],
-  ["met5", 2716.42, 1010.48], ["met5", 2716.42, 1058.08], ["met5", 2716.42, 1105.68], ["met5", 2716.42, 1153.28],
-  ["met5", 2716.42, 1200.88], ["met5", 2716.42, 1248.48], ["met5", 2716.42, 1296.08], ["met5", 2716.42, 1343.68],
-  ["met5", 2716.42, 1391.28], ["met5", 2716.42, 1438.88], ["met5", 2716.42, 1486.48], ["met5", 2716.42, 1534.08],
-  ["met5", 2716.42, 1581.68], ["met5", 2716.42, 1629.28], ["met5", 2716.42, 1676.88],
+  ["met5",    0.80, 1391.28], ["met5", 2259.18,   58.48], ["met5", 2259.18,  106.08], ["met5", 2259.18,  153.68],
+  ["met5", 2259.18,  201.28], ["met5", 2259.18,  248.88], ["met5", 2259.18,  296.48], ["met5", 2259.18,  344.08],
+  ["met5", 2259.18,  391.68], ["met5", 2259.18,  439.28], ["met5", 2259.18,  486.88], ["met5", 2259.18,  534.48],
+  ["met5", 2259.18,  582.08], ["met5", 2259.18,  629.68], ["met5", 2259.18,  677.28], ["met5", 2259.18,  724.88],
+  ["met5", 2259.18,  772.48], ["met5", 2259.18,  820.08], ["met5", 2259.18,  867.68], ["met5", 2259.18,  915.28],
+  ["met5", 2259.18,  962.88], ["met5", 2259.18, 1010.48], ["met5", 2259.18, 1058.08], ["met5", 2259.18, 1105.68],
+  ["met5", 2259.18, 1153.28], ["met5", 2259.18, 1200.88], ["met5", 2259.18, 1248.48], ["met5", 2259.18, 1296.08],
+  ["met5", 2259.18, 1343.68], ["met5", 2259.18, 1391.28],
 ]
 sources.VGND = [
   ["met5",    0.80,   34.68], ["met5",    0.80,   82.28], ["met5",    0.80,  129.88], ["met5",    0.80,  177.48],
@@ -99,17 +97,14 @@ sources.VGND = [
   ["met5",    0.80,  796.28], ["met5",    0.80,  843.88], ["met5",    0.80,  891.48], ["met5",    0.80,  939.08],
   ["met5",    0.80,  986.68], ["met5",    0.80, 1034.28], ["met5",    0.80, 1081.88], ["met5",    0.80, 1129.48],
   ["met5",    0.80, 1177.08], ["met5",    0.80, 1224.68], ["met5",    0.80, 1272.28], ["met5",    0.80, 1319.88],
-  ["met5",    0.80, 1367.48], ["met5",    0.80, 1415.08], ["met5",    0.80, 1462.68], ["met5",    0.80, 1510.28],
-  ["met5",    0.80, 1557.88], ["met5",    0.80, 1605.48], ["met5",    0.80, 1653.08],
-  ["met5", 2716.42,   34.68], ["met5", 2716.42,   82.28], ["met5", 2716.42,  129.88], ["met5", 2716.42,  177.48],
-  ["met5", 2716.42,  225.08], ["met5", 2716.42,  272.68], ["met5", 2716.42,  320.28], ["met5", 2716.42,  367.88],
-  ["met5", 2716.42,  415.48], ["met5", 2716.42,  463.08], ["met5", 2716.42,  510.68], ["met5", 2716.42,  558.28],
-  ["met5", 2716.42,  605.88], ["met5", 2716.42,  653.48], ["met5", 2716.42,  701.08], ["met5", 2716.42,  748.68],
-  ["met5", 2716.42,  796.28], ["met5", 2716.42,  843.88], ["met5", 2716.42,  891.48], ["met5", 2716.42,  939.08],
-  ["met5", 2716.42,  986.68], ["met5", 2716.42, 1034.28], ["met5", 2716.42, 1081.88], ["met5", 2716.42, 1129.48],
-  ["met5", 2716.42, 1177.08], ["met5", 2716.42, 1224.68], ["met5", 2716.42, 1272.28], ["met5", 2716.42, 1319.88],
-  ["met5", 2716.42, 1367.48], ["met5", 2716.42, 1415.08], ["met5", 2716.42, 1462.68], ["met5", 2716.42, 1510.28],
-  ["met5", 2716.42, 1557.88], ["met5", 2716.42, 1605.48], ["met5", 2716.42, 1653.08],
+  ["met5",    0.80, 1367.48], ["met5", 2259.18,   34.68], ["met5", 2259.18,   82.28], ["met5", 2259.18,  129.88],
+  ["met5", 2259.18,  177.48], ["met5", 2259.18,  225.08], ["met5", 2259.18,  272.68], ["met5", 2259.18,  320.28],
+  ["met5", 2259.18,  367.88], ["met5", 2259.18,  415.48], ["met5", 2259.18,  463.08], ["met5", 2259.18,  510.68],
+  ["met5", 2259.18,  558.28], ["met5", 2259.18,  605.88], ["met5", 2259.18,  653.48], ["met5", 2259.18,  701.08],
+  ["met5", 2259.18,  748.68], ["met5", 2259.18,  796.28], ["met5", 2259.18,  843.88], ["met5", 2259.18,  891.48],
+  ["met5", 2259.18,  939.08], ["met5", 2259.18,  986.68], ["met5", 2259.18, 1034.28], ["met5", 2259.18, 1081.88],
+  ["met5", 2259.18, 1129.48], ["met5", 2259.18, 1177.08], ["met5", 2259.18, 1224.68], ["met5", 2259.18, 1272.28],
+  ["met5", 2259.18, 1319.88], ["met5", 2259.18, 1367.48],
 ]
 
 # ==================================================================

@@ -5,7 +5,7 @@
 include  = ["signoff/fellhorn_mdm.limits.toml", "signoff/fellhorn_mdm.block.toml"]
 design   = "design.json"
 
-# Six SRAMs and 48,000 cells on a flat die of 4.6 mm2 take several
+# Six SRAMs and 48,000 cells on a flat die of 3.2 mm2 take several
 # times the tools' default time.
 patience = 3
 
@@ -18,10 +18,20 @@ synth = "build/synth/fellhorn_mdm.v"
 def   = "build/$stage/fellhorn_mdm.def"
 gds   = "build/final/fellhorn_mdm.gds"
 
-# Reception power of the workload run at the typical corner. Sign-off's
-# figure carries 5.0 mW for each of the six SRAMs for the IR analysis,
-# which the specification's target leaves out.
+# ==================================================================
+# release 3.0 targets
+# ==================================================================
+
+# The compact outline of release 3.0, below the locked outline goal
+[[goal]]
+figure = "die_area_um2"
+max    = 3200000
+
+# Reception power of the workload run at the typical corner, no higher
+# than release 2.1's. Sign-off's figure carries 5.0 mW for each of the
+# six SRAMs for the IR analysis, which the specification's target
+# leaves out.
 [[goal]]
 figure = "reception_power_mw"
 value  = "power_mw - 30.0"
-max    = 21.2
+max    = 16.17

@@ -1,0 +1,171 @@
+# ------------------------------------------------------------------
+# pin_order.tcl  signal pins by edge in release 2.1's order
+# ------------------------------------------------------------------
+
+# Written by scripts/pin_order.py from release 2.1's final DEF,
+# west and east from south to north, south and north from west to east
+
+set pin_order(left) {
+  fe_channel[1]
+  fe_channel[4]
+  fe_channel[3]
+  fe_retune
+  rst_fe_n
+  fe_channel[2]
+  fe_channel[6]
+  fe_channel[5]
+  fe_channel[0]
+  fe_channel[7]
+  fe_tx_on
+  fe_rx_on
+  fe_tx_i[1]
+  fe_tx_i[2]
+  fe_tx_i[3]
+  fe_tx_i[0]
+  fe_tx_i[4]
+  fe_tx_i[5]
+  fe_tx_i[6]
+  fe_tx_i[7]
+  fe_tx_i[8]
+  fe_tx_i[9]
+  fe_tx_valid
+  fe_tx_q[8]
+  fe_tx_q[9]
+  fe_tx_q[7]
+  fe_tx_q[2]
+  fe_tx_q[6]
+  fe_tx_q[5]
+  fe_tx_q[1]
+  fe_tx_q[0]
+  fe_tx_q[3]
+  fe_tx_q[4]
+  fe_rx_q[0]
+  fe_rx_q[1]
+  fe_rx_q[2]
+  fe_rx_q[3]
+  fe_rx_q[4]
+  fe_rx_q[5]
+  fe_rx_q[6]
+  fe_rx_q[7]
+  fe_rx_q[8]
+  clk_fe
+  fe_rx_q[9]
+  fe_rx_q[10]
+  fe_rx_q[11]
+  fe_rx_i[0]
+  fe_rx_i[1]
+  fe_rx_i[2]
+  fe_rx_i[3]
+  fe_rx_i[4]
+  fe_rx_i[5]
+  fe_rx_i[6]
+  fe_rx_valid
+  fe_rx_i[7]
+  fe_rx_i[8]
+  fe_rx_i[9]
+  fe_rx_i[10]
+  fe_rx_i[11]
+}
+
+set pin_order(right) {
+  clk_host
+  host_s_axis_tdata[16]
+  host_s_axis_tdata[6]
+  host_s_axis_tdata[8]
+  host_s_axis_tdata[28]
+  host_s_axis_tdata[29]
+  host_s_axis_tdata[30]
+  host_s_axis_tdata[31]
+  host_s_axis_tdata[12]
+  rst_host_n
+  host_s_axis_tdata[4]
+  host_s_axis_tdata[15]
+  host_s_axis_tdata[21]
+  host_s_axis_tdata[18]
+  host_s_axis_tdata[20]
+  host_s_axis_tdata[17]
+  host_s_axis_tdata[27]
+  host_s_axis_tdata[1]
+  host_s_axis_tdata[11]
+  host_s_axis_tdata[22]
+  host_s_axis_tdata[25]
+  host_s_axis_tdata[3]
+  host_s_axis_tdata[23]
+  host_s_axis_tdata[0]
+  host_s_axis_tdata[10]
+  host_s_axis_tdata[19]
+  host_s_axis_tdata[24]
+  host_s_axis_tdata[13]
+  host_s_axis_tdata[26]
+  host_s_axis_tdata[14]
+  host_s_axis_tdata[2]
+  host_s_axis_tdata[5]
+  host_s_axis_tdata[7]
+  host_s_axis_tlast
+  host_s_axis_tdata[9]
+  host_s_axis_tvalid
+  host_s_axis_tready
+  host_m_axis_tready
+  host_m_axis_tvalid
+  host_m_axis_tlast
+  host_m_axis_tdata[13]
+  host_m_axis_tdata[22]
+  host_m_axis_tdata[7]
+  host_m_axis_tdata[12]
+  host_m_axis_tdata[30]
+  host_m_axis_tdata[0]
+  host_m_axis_tdata[10]
+  host_m_axis_tdata[28]
+  host_m_axis_tdata[1]
+  host_m_axis_tdata[26]
+  host_m_axis_tdata[16]
+  host_m_axis_tdata[2]
+  host_m_axis_tdata[6]
+  host_m_axis_tdata[9]
+  host_m_axis_tdata[17]
+  host_m_axis_tdata[29]
+  host_m_axis_tdata[31]
+  host_m_axis_tdata[27]
+  host_m_axis_tdata[14]
+  host_m_axis_tdata[18]
+  host_m_axis_tdata[5]
+  host_m_axis_tdata[24]
+  host_m_axis_tdata[23]
+  host_m_axis_tdata[20]
+  host_m_axis_tdata[19]
+  host_m_axis_tdata[4]
+  host_m_axis_tdata[8]
+  host_m_axis_tdata[3]
+  host_m_axis_tdata[11]
+  host_m_axis_tdata[15]
+  host_m_axis_tdata[25]
+  host_m_axis_tdata[21]
+}
+
+set pin_order(bottom) {
+  clk_core
+  scan_in[0]
+  scan_in[1]
+  scan_in[2]
+  scan_in[3]
+  scan_in[4]
+  test_mode
+  scan_out[0]
+  scan_out[1]
+  scan_out[2]
+  scan_out[3]
+  scan_out[4]
+  scan_out[5]
+  scan_out[6]
+  scan_out[7]
+  scan_in[5]
+  scan_in[6]
+  scan_in[7]
+  scan_en
+  rst_core_n
+}
+
+set pin_order(top) {
+  mcu_irq
+  mcu_wake
+}
