@@ -181,9 +181,11 @@ SIGNOFF_FLAGS   :=
 
 .PHONY: signoff test d10
 
-# The whole sign-off run, with the hand-off views built beside it,
-# then the idle power goal and the project's own checks. Sign-off reads none of the views. Every step
-# runs even after one has failed, so that a run shows all its misses.
+# The whole sign-off run, with the hand-off views and the clock stage's
+# power budget built beside it, and the outline trial, then the idle
+# power goal and the project's own checks. Sign-off reads none of the
+# views. Every step runs even after one has failed, so that a run shows
+# all its misses.
 # The idle configuration is judged on its power goal, with the bench
 # and placement figures that its inherited goals read.
 IDLE_CONFIG := signoff/$(TOP)_idle.toml
@@ -192,10 +194,13 @@ signoff: gds
 	@status=0; \
 	mkdir -p $(BUILD)/handoff; \
 	$(MAKE) --no-print-directory views > $(BUILD)/handoff/views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory power-budget > $(BUILD)/cts/power_budget.log 2>&1 & budget=$$!; \
+	$(MAKE) --no-print-directory trial > $(BUILD)/trial.log 2>&1 || { tail -20 $(BUILD)/trial.log; status=1; }; \
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	signoff run -j $(SIGNOFF_THREADS) $(IDLE_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/$(TOP)-idle \
 	  || status=1; \
 	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
+	wait $$budget || status=1; cat $(BUILD)/cts/power_budget.log; \
 	$(MAKE) --no-print-directory -k checks views-check || status=1; \
 	$(MAKE) --no-print-directory d10 || status=1; \
 	exit $$status
@@ -210,12 +215,16 @@ test:
 D10 := $(BUILD)/d10
 BENCH_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).v) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 
+# The testbench reads its cases from this folder, as design.json's bench
+# defines it
+BENCH_DEFINE := -DCASES_FOLDER='"tests/cases"'
+
 D10_RTL ?= $(RTL)
 
 $(D10)/bench: $(D10_RTL) tb/fellhorn_mdm_tb.sv $(BENCH_MODELS)
 	@mkdir -p $(D10)
 	verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal \
-	  -Mdir $(D10)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(D10_RTL) $(BENCH_MODELS) > $(D10)/build.log 2>&1 \
+	  $(BENCH_DEFINE) -Mdir $(D10)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(D10_RTL) $(BENCH_MODELS) > $(D10)/build.log 2>&1 \
 	  || (tail -20 $(D10)/build.log; exit 1)
 
 # The simulator exits 0 after a failing testbench too, so the run

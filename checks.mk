@@ -85,8 +85,8 @@ START_TB      ?= tb/$(TOP)_tb.sv
 START_RUNS    ?= tb/runs.txt
 
 start_states = START_TOP=$(TOP)_tb START_RUNS=$(START_RUNS) sh scripts/start_states.sh $(1) $(2)
-start_rtl     = $(call start_states,$(CHECKS)/start/rtl,RTL) $(BENCH_MODELS) $(START_RTL) $(START_TB)
-start_netlist = $(call start_states,$(CHECKS)/start/netlist,NETLIST) $(SIMULATE_CELLS) $(SRAM_MODELS) $(START_NETLIST) \
+start_rtl     = $(call start_states,$(CHECKS)/start/rtl,RTL) $(BENCH_DEFINE) $(BENCH_MODELS) $(START_RTL) $(START_TB)
+start_netlist = $(call start_states,$(CHECKS)/start/netlist,NETLIST) $(BENCH_DEFINE) $(SIMULATE_CELLS) $(SRAM_MODELS) $(START_NETLIST) \
 	$(START_TB)
 
 start-states:
@@ -104,7 +104,7 @@ start-states-netlist:
 start-states-fault:
 	@mkdir -p $(CHECKS)/start-fault
 	python3 tests/startstate/unreset_track_gain.py --rtl rtl --output $(CHECKS)/start-fault/rtl
-	$(call expect_failure,$(call start_states,$(CHECKS)/start-fault/runs,RTL) $(BENCH_MODELS) $(CHECKS)/start-fault/rtl/*.sv \
+	$(call expect_failure,$(call start_states,$(CHECKS)/start-fault/runs,RTL) $(BENCH_DEFINE) $(BENCH_MODELS) $(CHECKS)/start-fault/rtl/*.sv \
 	  tb/$(TOP)_tb.sv,start-states)
 
 # ==================================================================
@@ -196,7 +196,7 @@ IDLE_RTL  ?= $(RTL)
 IDLE_TB   ?= tb/fellhorn_mdm_tb.sv
 
 idle_clocks = rm -rf $(2) && mkdir -p $(2) \
-	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal -DIDLE_CLOCK_CHECK $(3) \
+	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal -DIDLE_CLOCK_CHECK $(BENCH_DEFINE) $(3) \
 	     -Mdir $(2)/obj -o ../bench $(IDLE_TB) $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
 	&& status=0; for run in $(IDLE_RUNS); do \
 	     $(2)/bench +test=$$run > $(2)/$$run.log 2>&1; grep "^BENCH" $(2)/$$run.log; \
@@ -231,14 +231,14 @@ ROOM_NETLIST ?= $(BUILD)/final/$(TOP).v
 ROOM_TB      ?= tb/fellhorn_mdm_tb.sv
 
 room_start_rtl = rm -rf $(2) && mkdir -p $(2) \
-	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal \
+	&& verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal $(BENCH_DEFINE) \
 	     -Mdir $(2)/obj -o ../bench $(ROOM_TB) $(1) $(BENCH_MODELS) > $(2)/build.log 2>&1 \
 	&& $(2)/bench +test=room_start > $(2)/rtl.log 2>&1; grep "^BENCH" $(2)/rtl.log; grep -q "^BENCH PASS" $(2)/rtl.log
 
 .PHONY: room-start room-start-fault
 room-start: $(ROOM_NETLIST)
 	@$(call room_start_rtl,$(ROOM_RTL),$(ROOM_START)/rtl)
-	@$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $< $(ROOM_TB) +test=room_start \
+	@$(SIMULATE) fellhorn_mdm_tb $(BENCH_DEFINE) $(SIMULATE_CELLS) $(SRAM_MODELS) $< $(ROOM_TB) +test=room_start \
 	  > $(ROOM_START)/netlist.log 2>&1; grep "^BENCH" $(ROOM_START)/netlist.log | sed 's/^/netlist: /'; \
 	grep -q "^BENCH PASS" $(ROOM_START)/netlist.log
 

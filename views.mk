@@ -123,13 +123,19 @@ POWER := $(VIEWS)/power
 POWER_TB    ?= tb/fellhorn_mdm_tb.sv
 POWER_CASES ?= tests/cases
 
-$(POWER)/%.saif: $(HANDOFF)/$(TOP).v $(POWER_TB) $(SRAM_MODELS) $(POWER_CASES)/%/setup.hex
+# The netlist is the rule's first input, the run its stem, and the
+# argument any further options of the simulator
+define activity_run
 	$(if $(SIMULATE_ACTIVITY),,$(error SIMULATE_ACTIVITY is not set: the simulator's activity option belongs in tools/simulate.mk))
 	@mkdir -p $(@D)
 	rm -f $@
-	$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(SRAM_MODELS) $< $(POWER_TB) +test=$* \
-	  $(call SIMULATE_ACTIVITY,$@,fellhorn_mdm_tb.dut) > $(POWER)/$*.log 2>&1; \
-	grep "^BENCH" $(POWER)/$*.log; grep -q "^BENCH PASS" $(POWER)/$*.log && test -s $@
+	$(SIMULATE) fellhorn_mdm_tb $(SIMULATE_CELLS) $(1) $(SRAM_MODELS) $< $(POWER_TB) +test=$* \
+	  $(call SIMULATE_ACTIVITY,$@,fellhorn_mdm_tb.dut) > $(@D)/$*.log 2>&1; \
+	grep "^BENCH" $(@D)/$*.log; grep -q "^BENCH PASS" $(@D)/$*.log && test -s $@
+endef
+
+$(POWER)/%.saif: $(HANDOFF)/$(TOP).v $(POWER_TB) $(SRAM_MODELS) $(POWER_CASES)/%/setup.hex
+	$(call activity_run,$(BENCH_DEFINE))
 
 $(REPORTS)/power.%.txt: $(POWER)/%.saif $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).tt_025C_1v80.spef scripts/power_report.tcl $(SDC)
 	@mkdir -p $(@D)
@@ -149,6 +155,71 @@ $(REPORTS)/power_breakdown.%.txt: $(POWER)/%.saif $(HANDOFF)/$(TOP).v $(HANDOFF)
 	@cat $@
 
 power-breakdown: $(REPORTS)/power_breakdown.workload.txt $(REPORTS)/power_breakdown.idle.txt
+
+# ==================================================================
+# power budget at the clock stage
+# ==================================================================
+
+# Before routing, the breakdown runs on the netlist of the clock-stage
+# database, with its own workload and idle runs, and wires estimated
+# from the placement at the typical corner. Each tree and unit is set
+# against the last release's breakdown, whose totals must stay within
+# the goals. A database copied in from another build is budgeted
+# without its stage being rebuilt by naming it to make with -o.
+BUDGET        := $(BUILD)/cts/power
+BUDGET_DESIGN := $(BUILD)/cts/$(TOP).odb
+
+BUDGET_REFERENCE_WORKLOAD ?= runs/028-power-breakdown-workload.txt
+BUDGET_REFERENCE_IDLE     ?= runs/028-power-breakdown-idle.txt
+BUDGET_GOAL_RECEPTION     ?= 16.17
+BUDGET_GOAL_IDLE          ?= 2.55
+
+.PHONY: power-budget power-budget-fault
+.SECONDARY: $(BUDGET)/workload.saif $(BUDGET)/idle.saif
+
+$(BUDGET)/$(TOP).v: $(BUDGET_DESIGN) scripts/stage_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE_DESIGN=$< STAGE_NETLIST=$@ $(LAYOUT) scripts/stage_netlist.tcl > $(BUDGET)/netlist.log 2>&1 \
+	  || (tail -20 $(BUDGET)/netlist.log; exit 1)
+	@grep -h "^stage_netlist:" $(BUDGET)/netlist.log
+
+$(BUDGET)/%.saif: $(BUDGET)/$(TOP).v $(POWER_TB) $(SRAM_MODELS) $(POWER_CASES)/%/setup.hex
+	$(call activity_run,$(BENCH_DEFINE))
+
+$(BUDGET)/power_breakdown.%.txt: $(BUDGET)/%.saif $(BUDGET)/$(TOP).v $(BUDGET_DESIGN) scripts/power_breakdown.tcl scripts/power_report.tcl $(SDC)
+	POWER_NETLIST=$(BUDGET)/$(TOP).v POWER_SPEF= POWER_DESIGN=$(BUDGET_DESIGN) POWER_ACTIVITY=$< POWER_RUN=$* POWER_BREAKDOWN=$@ \
+	  $(LAYOUT) scripts/power_breakdown.tcl > $(BUDGET)/$*.breakdown.log 2>&1 || (tail -20 $(BUDGET)/$*.breakdown.log; exit 1)
+
+# Each run is given as its breakdown, its reference and its goal in mW
+power_budget = python3 scripts/power_budget.py --reception $(1) --idle $(2) --output $(3)
+
+BUDGET_RECEPTION := $(BUDGET)/power_breakdown.workload.txt $(BUDGET_REFERENCE_WORKLOAD) $(BUDGET_GOAL_RECEPTION)
+BUDGET_IDLE      := $(BUDGET)/power_breakdown.idle.txt $(BUDGET_REFERENCE_IDLE) $(BUDGET_GOAL_IDLE)
+
+power-budget: $(BUDGET)/power_breakdown.workload.txt $(BUDGET)/power_breakdown.idle.txt scripts/power_budget.py
+	@$(call power_budget,$(BUDGET_RECEPTION),$(BUDGET_IDLE),$(BUILD)/cts/power_budget.txt)
+
+# The release's breakdowns set against themselves pass within goals
+# just above their totals. Then a goal below the reception total, a
+# reference without its unit table and a line that is no part of the
+# format must each fail.
+BUDGET_FAULT := $(BUILD)/cts/power-fault
+SELF_RECEPTION := $(BUDGET_REFERENCE_WORKLOAD) $(BUDGET_REFERENCE_WORKLOAD)
+SELF_IDLE      := $(BUDGET_REFERENCE_IDLE) $(BUDGET_REFERENCE_IDLE)
+
+power-budget-fault: scripts/power_budget.py $(BUDGET_REFERENCE_WORKLOAD) $(BUDGET_REFERENCE_IDLE)
+	@mkdir -p $(BUDGET_FAULT)
+	@$(call power_budget,$(SELF_RECEPTION) 16.3,$(SELF_IDLE) 2.6,$(BUDGET_FAULT)/good.txt) > $(BUDGET_FAULT)/good.log \
+	  || (cat $(BUDGET_FAULT)/good.log; echo "power-budget: failed on a good input"; exit 1)
+	@echo "power-budget: passed the release against itself"
+	$(call expect_failure,$(call power_budget,$(SELF_RECEPTION) 16.0,$(SELF_IDLE) 2.6,$(BUDGET_FAULT)/goal.txt) > $(BUDGET_FAULT)/goal.log,power-budget)
+	@grep -h "^power_budget: FAIL" $(BUDGET_FAULT)/goal.log
+	sed '/^Unit /,/^Total /d' $(BUDGET_REFERENCE_IDLE) > $(BUDGET_FAULT)/no_units.txt
+	$(call expect_failure,$(call power_budget,$(SELF_RECEPTION) 16.3,$(BUDGET_REFERENCE_IDLE) $(BUDGET_FAULT)/no_units.txt 2.6,$(BUDGET_FAULT)/section.txt) > $(BUDGET_FAULT)/section.log,power-budget)
+	@grep -h "^power_budget: FAIL" $(BUDGET_FAULT)/section.log
+	sed '/^capture /a capture tree balanced at the clock stage' $(BUDGET_REFERENCE_WORKLOAD) > $(BUDGET_FAULT)/stray.txt
+	$(call expect_failure,$(call power_budget,$(BUDGET_FAULT)/stray.txt $(BUDGET_REFERENCE_WORKLOAD) 16.3,$(SELF_IDLE) 2.6,$(BUDGET_FAULT)/stray.result) > $(BUDGET_FAULT)/stray.log,power-budget)
+	@grep -h "^power_budget: FAIL" $(BUDGET_FAULT)/stray.log
 
 # ==================================================================
 # view checks

@@ -11,7 +11,19 @@ set scope    fellhorn_mdm_tb/dut
 
 set_thread_count $::env(FLOW_THREADS)
 
-foreach file [list $netlist $spef $activity] {
+# Without a SPEF the wires are estimated from the placement of the
+# database or DEF that POWER_DESIGN names, which the netlist was
+# written from.
+set design ""
+if {$spef eq ""} {
+  if {![info exists ::env(POWER_DESIGN)] || $::env(POWER_DESIGN) eq ""} {
+    puts "power_report: FAIL neither POWER_SPEF nor POWER_DESIGN names the wires"
+    exit 1
+  }
+  set design $::env(POWER_DESIGN)
+}
+
+foreach file [list $netlist [expr {$spef ne "" ? $spef : $design}] $activity] {
   if {![file readable $file]} {
     puts "power_report: FAIL $file is missing"
     exit 1
@@ -27,14 +39,50 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
   read_liberty $kit/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
 }
-read_verilog $netlist
-link_design $top
-read_spef $spef
+if {$spef ne ""} {
+  read_verilog $netlist
+  link_design $top
+  read_spef $spef
+  set wires [file tail $spef]
+} elseif {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+  read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+  foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
+    read_lef $kit/sky130_sram_macros/lef/$master.lef
+  }
+  read_def $design
+}
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_ROLE) typical
 read_sdc constraints/func.sdc
+
+# ==================================================================
+# wires estimated from the placement
+# ==================================================================
+
+# The estimate takes the flow's wire layers and its timing hook. The
+# hook reads the slow corner's rules from rc_rules(ss), where the
+# typical rules are put instead, because the typical SPEF of the
+# hand-off is extracted with them.
+if {$spef eq ""} {
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock  -layer met4
+  set ::rc_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+  }
+  if {[info commands hook_timing] eq ""} {
+    puts "power_report: FAIL no timing hook to point the estimate at the typical rules"
+    exit 1
+  }
+  hook_timing
+  estimate_parasitics -placement
+  set wires "estimated from the placement of [file tail $design]"
+}
 
 # ==================================================================
 # activity
@@ -156,7 +204,7 @@ proc mw {watts} {
 set rule [string repeat - 78]
 puts $rule
 puts "Power of $top at tt_025C_1v80, activity of the testbench run '$run'"
-puts "netlist [file tail $netlist], wires [file tail $spef], activity [file tail $activity]"
+puts "netlist [file tail $netlist], wires $wires, activity [file tail $activity]"
 puts [format "pins with activity from the run: %d of %d (%.1f %%)" $annotated $total [expr {100.0 * $annotated / $total}]]
 puts $rule
 puts [format "%-16s %10s %10s %10s %10s" Group Internal Switching Leakage Total]
