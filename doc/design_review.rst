@@ -17,6 +17,9 @@ rows G1 to G3 from a check of the local gates' groups and enables
 and row G4 from the testbench's first runs on that RTL. Rows E1 to E5
 come from a check of the release 2.1 plan, a metal-only ECO on release
 2.0 that adds IRQ_STATUS bit 3 (Fellhorn-MDM Specification, section 12).
+Rows D1 to D5 come from a check of the release 3.0 plan, a compact
+outline for release 2.1's function with bit 3 folded into the sources
+(Fellhorn-MDM Specification, section 13).
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by
@@ -198,4 +201,42 @@ E5   A host that never touches bit 3 lets a  medium  The claim is limited to run
      release 2.0 gave 0. The claim that              change with the model, and every changed  2.0's sources
      runs which never write bit 3 are                run is listed with its reason.
      unchanged does not hold.
+D1   The outline was to start at 45%         high    The plan is made clear and the target     make util-check at
+     utilization, but the six macros alone           moved to 3.2 mm2. The 45% sets the first  64.5% and
+     take 1.438 mm2, so no die near 3.0 mm2          outline, which releases 1.0 to 2.1 keep.  util-target-fault
+     is at 45%. The project's utilization            Release 3.0's outline is stated in the    (45% fails), the
+     and floorplan checks held 45% and               Specification (section 7.1) as its own.   floorplan check with
+     release 2.0's die, so every compact             The checks take each configuration's die  --die and
+     outline would fail them.                        and utilization as arguments.             --utilization in
+                                                                                               ci-floorplan,
+                                                                                               ci-floorplan-fault
+                                                                                               and ci-hub-fault
+D2   The shorter trunk brings the gates      high    The gates are lifted until the earliest   clock report at the
+     early, and any lift of the trunk                reaches 1.25 ns and no further, by        clock stage
+     delays every sink, with 40 ps of                resizing a trunk stage before any is      (estimates) and on
+     insertion delay left (3.46 ns in                added. The latest gate plus the decoder   the extracted
+     release 2.1). A stage added for the             tree to survivor 1's read registers must  layout, run 030
+     lift breaks the 3.5 ns target.                  stay within 3.45 ns (Specification,       (1.27 ns, 3.42 ns,
+                                                     sections 6.1 and 10).                     insertion 3.49 ns)
+D3   At 3.0 mm2 the centre and the east      high    The target moves to 3.2 mm2, and the      make trial, run 029
+     half are crowded beyond routing, the            outline is held only after a trial        (halves 38.7% and
+     east half at 88 to 98% of its rows,             placement with global routing. Each half  39.4%, no edge short
+     and release 1.0's first global route            may fill at most about 45% of its rows,   of tracks, 91 edges
+     overflowed around the Viterbi array.            no edge may overflow, and no unit's       96 tracks over the
+                                                     hottest area may be fuller than in        adjusted capacity),
+                                                     release 2.0, within up to three           six units fuller,
+                                                     arrangements. A unit that stays fuller    listed as pending
+                                                     is listed as missed.                      (outline_trial)
+D4   The power goals of 16.17 and 2.55 mW    medium  Clock power is budgeted by tree and unit  clock-stage budget,
+     lie within 0.002 and 0.0006 mW of               against run 028's breakdown at the clock  final power
+     release 2.1's figures, while a trunk            stage (make power-budget), and the trunk  breakdown of run 030
+     stage, padding at the re-balanced               is lifted by resizing before anything is
+     roots, hold buffers and spread leaves           added.
+     all add power.
+D5   The plan overstated the pin spans, the  medium  The figures are taken at 3.2 mm2 from     Integration Notes
+     front-end bay and the band at the               the same rules, and the hub stands in     pin table, floorplan
+     centre. At 3.0 mm2 its own rules give           the band between the LLR store and        check's pin sides
+     a west span of about 350 um and an              survivor 0. The Integration Notes give    (west 398 um, east
+     east span of about 410 um.                      the measured spans.                       459 um, band about
+                                                                                               486 um)
 ===  ======================================  ======  ========================================  ====================

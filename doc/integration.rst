@@ -88,9 +88,13 @@ with its origin at the lower left corner of the outline.
 
 .. include:: generated/outline.rst
 
-The margin between core and outline carries the SRAM rings and the
-wiring from the pins into the core, so it is no routing channel for the
-chip.
+Release 3.0's die is 2,262.74 x 1,411.68 um (3.194 mm2), around a core
+of 4,875 sites by 511 rows with margins of 10.12 um east and west and
+10.88 um south and north. Releases 1.0 to 2.1 have a die of 2,719.98 x
+1,708.16 um (4.646 mm2) with the same margins. The origin and the
+orientation are unchanged. The margin between core and outline carries
+the SRAM rings and the wiring from the pins into the core, so it is no
+routing channel for the chip.
 
 2.2 Pins
 ========
@@ -104,6 +108,18 @@ written from the abstract by ``scripts/integration_tables.py``.
 
 .. include:: generated/pins.rst
 
+Release 3.0 keeps release 2.1's pin order on every edge, so each pin has
+the same neighbours, and only the positions move with the smaller
+outline. The spans of release 3.0's floorplan are given below.
+
+* West edge, 59 pins on met3 between the capture buffers, from 542.1 to
+  940.5 um (398 um, about 730 um in release 2.0).
+* East edge, 72 pins on met3 between the telegram store and survivor 1,
+  from 500.7 to 959.5 um (459 um, about 820 um in release 2.0).
+* North edge, mcu_irq and mcu_wake within 883.1 to 983.1 um.
+* South edge, clk_core 60 to 80 um from the southwest corner, then the
+  19 test, scan and reset pins from 100 to 725.0 um.
+
 2.3 Supplies and grid
 =====================
 
@@ -111,7 +127,11 @@ The block has one supply pair. The grid has met1 rails along the rows,
 vertical met4 straps at a pitch of 46 um and horizontal met5 straps at a
 pitch of 47.6 um, 1.6 um wide. Each met5 strap runs across the whole
 block and ends at both the east and the west edge, where it forms the
-supply pin. The supply pins of the abstract are given below.
+supply pin. In release 3.0, 29 straps of each net reach each edge, which
+gives 116 feed points, and sign-off's IR analysis feeds the grid at
+those points alone. No point of the core is more than about 1,130 um,
+half the die's width, from a feed. The supply pins of the abstract are
+given below.
 
 .. include:: generated/supplies.rst
 
@@ -119,9 +139,9 @@ The chip grid must join every strap of both nets at both edges, because
 the block's static IR drop is budgeted with every strap fed at both ends.
 The limit is 3% of the supply on each rail, 48 mV at 1.60 V, counted from
 the block's supply pins, and the chip grid's own drop to those pins is
-budgeted at the chip level. The sign-off run of run 027 read a static
-drop of 0.21% (3.7 mV) with the workload's power as sign-off counts it,
-which includes the SRAM allowance of section 7.
+budgeted at the chip level. The sign-off of release 2.0 (run 027) read a
+static drop of 0.21% (3.7 mV) with the workload's power as sign-off
+counts it, which includes the SRAM allowance of section 7.
 
 2.4 Routing blockages
 =====================
@@ -133,6 +153,12 @@ the chip's wire can land on the pin from outside the outline and nowhere
 else. met5 holds only the supply straps, which are pins, so the abstract
 has no obstruction on met5. A chip wire on met5 over the block must keep
 its spacing from the straps.
+
+Inside the core, release 3.0 keeps two channels free of logic with soft
+blockages, the gap between the survivors and the channel between the
+LLR and telegram stores (Fellhorn-MDM Specification, section 7.2). They
+are placement blockages only, which keep the block's logic out so that
+its own wires pass, and they add nothing to the abstract.
 
 2.5 Spare cells
 ===============
@@ -171,27 +197,29 @@ dfrtp_1 without a scan input and is on no scan chain. The spare cells are
 placed after the first global placement, fixed in place and set
 dont_touch, so later legalization and repair leave them where they are.
 
-The groups stand on a grid of 140 um pitch over the core, 19 columns by
-12 rows. A grid point on a macro or its halo moves to the nearest rows
-within 70 um, which puts groups into the strips and channels beside the
-macros, and a point without rows in that reach is dropped. Where a row
-point is then still more than 100 um from every group, a group is added
-beside it. The placement of run 027 holds the groups below.
+The groups stand on a grid of 140 um pitch over the core, 16 columns by
+10 rows in release 3.0 and 19 by 12 in release 2.0. A grid point on a
+macro or its halo moves to the nearest rows within 70 um, which puts
+groups into the strips and channels beside the macros, and a point
+without rows in that reach is dropped. Where a row point is then still
+more than 100 um from every group, a group is added beside it. The
+groups of both layouts are counted below.
 
-==================================  ======
-Groups                              Count
-==================================  ======
-Hub cluster                         8
-Grid                                186
-Added at the core's edges           10
-Total                               204
-==================================  ======
+==================================  ===========  ===========
+Groups                              Release 3.0  Release 2.0
+==================================  ===========  ===========
+Hub cluster                         16           8
+Grid                                116          186
+Added at the core's edges           8            10
+Total                               140          204
+==================================  ===========  ===========
 
-The 204 groups hold 2,448 cells with an area of 17,867 um2, 0.4% of the
-core. Sampled every 20 um along every row, the farthest point of the
-rows lies 99.8 um from the centre of the nearest group. The groups are
-counted below by the unit whose cells are most numerous within 70 um of
-the group.
+The 140 groups of release 3.0 hold 1,680 cells with an area of
+12,262 um2, 0.4% of the core, against 2,448 cells and 17,867 um2 in
+release 2.0. Sampled every 20 um along every row, the farthest point of
+the rows lies 99.7 um from the centre of the nearest group (99.8 um in
+release 2.0). Release 2.0's groups were counted as below by the unit
+whose cells are most numerous within 70 um of the group.
 
 ==================  ======
 Unit                Groups
@@ -207,11 +235,14 @@ u_host_bridge       25
 u_transmit          14
 ==================  ======
 
-The hub cluster has eight groups in two columns at the centre of the hub
-fence, where control and the clock controller stand, and its cells are
-members of the fence's group. It holds eight full-adder bits and eight
-registers, which is enough for a change the size of ECO 1 (81 cells, with
-a 7-bit add-and-compare and one register).
+The hub cluster has sixteen groups in two columns at the centre of the
+hub fence, where control and the clock controller stand, and its cells
+are members of the fence's group. It holds sixteen full-adder bits and
+sixteen registers. Release 2.0's cluster of eight groups was enough for
+a change the size of ECO 1 (81 cells, with a 7-bit add-and-compare and
+one register), but release 2.1's patch used every one of its mux2, so
+release 3.0 doubles it and a change of that size still leaves eight
+mux2.
 
 A metal-only change takes its cells from the groups nearest the logic it
 changes, by name. For each spare cell used, the inputs that the change
@@ -232,21 +263,32 @@ on that leaf, and a register added this way is not covered by scan.
 3.1 clk_core
 ============
 
-clk_core enters on met2 at the south edge, beside the southwest corner. A
-two-stage trunk takes it to a hub at the core's centre, where the five
-regional clock gates and the ungated control logic sit, and a planned tree
-of each region takes it from its gate to the flops and SRAMs. Local clock
-gates below the regional gates, and on the clk_fe and clk_host trees,
-stop register groups that do not load, and each hangs on its tree's net
-beside the roots, so that its flops reach the same insertion delay as the
-others. The figures
-below come from the clock reports of the |handoff run| at each corner, on
-extracted wires with the sign-off derates (5% on cells and wires, late and
-early). The targets apply at ss only, where the report judges them
-(insertion at most 3.5 ns, skew at most 0.6 ns, gate arrival 1.2 to 1.6
-ns, at least 85% of the flops gated).
+clk_core enters on met2 at the south edge, beside the southwest corner.
+A trunk of three buffers takes it to a hub at the core's centre, where
+the five regional clock gates and the ungated control logic sit, and a
+planned tree of each region takes it from its gate to the flops and
+SRAMs. Local clock gates below the regional gates, and on the clk_fe and
+clk_host trees, stop register groups that do not load, and each hangs on
+its tree's net beside the roots, so that its flops reach the same
+insertion delay as the others. The figures below come from the clock
+reports of the |handoff run| at each corner, on extracted wires with the
+sign-off derates (5% on cells and wires, late and early). The targets
+apply at ss only, where the report judges them (insertion at most 3.5
+ns, skew at most 0.6 ns, gate arrival 1.2 to 1.6 ns, at least 85% of the
+flops gated). Release 3.0 adds two budgets that the same report judges,
+the earliest gate at least 1.25 ns and the latest gate plus the decoder
+tree to survivor 1's read registers at most 3.45 ns.
 
 .. include:: generated/clock_summary.rst
+
+In release 3.0 the trunk is 1,632 um long, against about 2,100 um in
+release 2.0, and its stage at the pin is a clkbuf_8 in place of a
+clkbuf_16 (Fellhorn-MDM Specification, section 6.1). On its routed
+layout (run 030) the gates read 1.27 to 1.40 ns at ss, the latest gate
+plus that decoder tree 3.42 ns, the insertion delay 3.49 ns and the skew
+0.33 ns, with 92.0% of the clk_core flops behind a regional gate.
+Release 2.1 read 1.21 to 1.34 ns, 3.46 ns of insertion and 0.41 ns of
+skew (run 028).
 
 The chip's clock budget for clk_core must allow the latest insertion
 delay of the corner. The port budgets of mcu_wake, mcu_irq and the scan
@@ -404,12 +446,15 @@ The scan ports take 20% of their chain's clock period each way (8.0 ns
 for chains 0 to 5 on scan_clk). ``make scan-check`` flushes every chain
 in simulation of the final netlist.
 
-Release 2.1 holds IRQ_STATUS bit 3 and IRQ_ENABLE bit 3 in spare flops
-(spare_g004_dfrtp_0 and spare_g002_dfrtp_0), which are on no chain. The
-chains and their lengths are those of release 2.0. At most 100 of about
-420,700 stuck-at pin faults of the logic (0.024%), those of the 13 cells
-of the release 2.1 patch, lose their scan path. No ATPG was run on either
-release.
+In release 3.0 IRQ_STATUS bit 3 and IRQ_ENABLE bit 3 are ordinary flops
+on the chains. The six clk_core chains hold one chain of 1,298 flops and
+five of 1,299, two flops more than in release 2.0, and the clk_fe and
+clk_host chains hold 1,125 and 629 flops as before. Release 2.1 held the
+two bits in spare flops (spare_g004_dfrtp_0 and spare_g002_dfrtp_0) on
+no chain, with release 2.0's chains and lengths. There, at most 100 of
+about 420,700 stuck-at pin faults of the logic (0.024%), those of the 13
+cells of the release 2.1 patch, lost their scan path. No ATPG was run on
+release 2.0 or 2.1.
 
 
 ====================
@@ -492,17 +537,18 @@ views, with the 5.0 mW per instance assumed for IR analysis added.
 ===============
 
 A change after tape-out can be made in the contact, via and metal masks
-alone if it fits into the spare groups of section 2.5. The placement of
-run 027 has 204 groups with 2,244 logic cells, 204 of them resettable
-flops, every row point within 100 um of a group, and eight groups in the
-hub fence. Only the cells of section 2.5 at their drive strengths are
-available, and a register added this way has no scan input. A change that
-needs more cells or other kinds needs a full mask set. Releases 1.0 and
-1.1 have no spare cells.
+alone if it fits into the spare groups of section 2.5. Release 3.0 has
+140 groups with 1,540 logic cells, 140 of them resettable flops, every
+row point within 100 um of a group, and sixteen groups in the hub fence.
+No spare cell is used. Only the cells of section 2.5 at their drive
+strengths are available, and a register added this way has no scan
+input. A change that needs more cells or other kinds needs a full mask
+set. Releases 1.0 and 1.1 have no spare cells, and release 2.0 has 204
+groups with 2,244 logic cells, eight of them in the hub fence.
 
-Release 2.1 uses 13 cells of the hub cluster, as the table below gives.
-Every other input of a used group stays on the group's tie, and the 196
-groups outside the hub are untouched.
+Release 2.1 used 13 cells of release 2.0's hub cluster, as the table
+below gives. Every other input of a used group stayed on the group's
+tie, and the 196 groups outside the hub were untouched.
 
 ==========  ======================================  ========================================
 Group       Cells used                              Function in release 2.1
@@ -517,10 +563,14 @@ spare_g006  mux2                                    CONFIG_DATA read-back of bit
 spare_g007  a21oi, 2 nand2, mux2                    interrupt OR, clear strobe, width check
 ==========  ======================================  ========================================
 
-After release 2.1 the hub cluster keeps 6 flops, 14 nand2, 16 nor2, 7
-a21oi, 8 o21ai, 8 buf and 16 inverters, and no mux2. A later change in
-the hub that needs a mux2 must build it from nand2 and inverters or use
-the groups around the fence.
+After release 2.1 its hub cluster kept 6 flops, 14 nand2, 16 nor2, 7
+a21oi, 8 o21ai, 8 buf and 16 inverters, and no mux2, so a later change in
+the hub that needed a mux2 had to build it from nand2 and inverters or
+use the groups around the fence. Release 3.0 builds bit 3 from the
+synthesized logic, so its hub cluster is whole, 16 groups with 16 mux2,
+16 flops, 32 nand2, 32 nor2, 16 a21oi, 16 o21ai, 16 buf and 32
+inverters. A change that takes as many cells as release 2.1's patch
+still leaves 8 mux2, 14 flops, 30 nand2 and 15 a21oi there.
 
 
 =================================
@@ -572,5 +622,34 @@ else changes at the ports. The base layers, the cells and their places,
 the pins and via3 to met5 are those of release 2.0, so the LEF abstract is
 unchanged. The netlist, the SPEF, the timing views and the GDS change with
 the 39 rerouted nets and must be taken from release 2.1's hand-off. The
-two new registers hang on leaves of the control unit's trees, and the
-clock figures of section 3.1 hold for both releases.
+two new registers hang on leaves of the control unit's trees, and
+release 2.0's clock figures (run 027) hold for both releases.
+
+9.4 Release 3.0
+===============
+
+Release 3.0 is a new layout of the release 2.1 function on a compact
+outline (Fellhorn-MDM Specification, section 13). Its RTL is release
+2.1's patched sources, folded in file for file, so its ports, registers
+and packets are those of release 2.1 and the ports behave as in release
+2.1. The changes that the chip sees are listed below.
+
+* The die shrinks from 2,719.98 x 1,708.16 um to 2,262.74 x
+  1,411.68 um, with the same origin and margins (section 2.1).
+* Every edge keeps release 2.1's pin order and pin layers on shorter
+  spans, 398 um on the west edge and 459 um on the east edge
+  (section 2.2).
+* The grid keeps its layers and pitches and is fed at 116 points on
+  the east and west edges (section 2.3).
+* The clk_core trunk is 1,632 um long with a clkbuf_8 at the pin. The
+  gates read 1.27 to 1.40 ns, the insertion delay 3.49 ns and the skew
+  0.33 ns (run 030), against 1.21 to 1.34 ns, 3.46 ns and 0.41 ns in
+  release 2.1 (section 3.1).
+* IRQ_STATUS and IRQ_ENABLE bit 3 are on the scan chains (section 6).
+* 140 spare groups, sixteen of them in the hub, take the place of
+  release 2.0's 204 (sections 2.5 and 8.2).
+
+The abstract, the netlists, the SPEF, the timing views and the GDS are
+all new, and none of them may be mixed with those of an earlier release.
+The chip's clock budget for clk_core takes release 3.0's insertion delay
+from section 3.1.

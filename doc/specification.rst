@@ -512,14 +512,39 @@ into the trunk, at most 1.6 ns to a gate, and a regional tree of about
 absorb the trunk's spread and must reach the same insertion delay within
 the skew of 0.6 ns, so control is placed in the hub's fence.
 
-The trunk is three clkbuf_16 stages on met3 and met4 with a rule of double
-width and spacing, from a buffer one row above the pin, along the channel
-below the southwest capture buffer and north to the centroid of the gates'
-clock pins, about 2,100 um in all. The gates stand in one row on the
-fence's south edge, where the trunk comes in, 45 um apart, so that the
-trunk's last net stays short and every gate sees the same arrival.
+The trunk runs on met3 and met4 with a rule of double width and spacing,
+from a buffer one row above the pin, along the channel below the
+southwest capture buffer and north to the centroid of the gates' clock
+pins. In release 3.0 it is 1,632 um long, against about 2,100 um in
+release 2.0, and it has three stages. The pin's own buffer is a
+clkbuf_8, the middle stage is a clkbuf_16 at 35% of the trunk's length,
+and the last stage is the hub's clkbuf_16. The gates stand in one row on
+the fence's south edge, where the trunk comes in, 45 um apart, so that
+the trunk's last net stays short and every gate sees the same arrival.
 The last stage drives the five gates and one buffer for the ungated
-flops, whose tree has roots as the regions' do. Below each gate the regional
+flops, whose tree has roots as the regions' do.
+
+The shorter trunk brings the gates earlier. With release 2.0's three
+clkbuf_16 at 0, 50 and 100% of the trunk, the earliest gate read 1.17 ns
+on the routed layout of the compact outline. Any lift of the trunk
+delays every sink by the same amount, and release 2.1's insertion delay
+of 3.46 ns left only 40 ps below the target, so the gates are lifted no
+more than needed, and by resizing a trunk stage rather than adding one
+(Design Review, row D2). A clkbuf_8 at the pin that drives half the
+trunk lifted every sink by about 0.12 ns and put the insertion delay at
+3.50 ns, over the budget. With the middle stage at 35% of the trunk the
+clkbuf_8 drives a shorter segment, and the lift is about 0.09 ns. No cell
+is added for the lift.
+
+Release 3.0 holds two budgets of its own, judged by the clock report on
+extracted wires at ss. The earliest gate must arrive at 1.25 ns or
+later, and the latest gate plus the decoder tree to survivor 1's read
+registers must stay within 3.45 ns, 50 ps inside the insertion target.
+At the clock stage the report prints both as estimates on estimated
+wires. There they read 1.22 ns and 3.46 ns, because the routed layout
+reads the gates about 0.06 ns later and the sinks up to 0.05 ns earlier.
+
+Below each gate the regional
 tree is planned by the clock script rather than by the tree builder:
 leaves of up to 16 sinks, split again where their sinks spread over more
 than 400 um, branches of eight leaves and roots of four branches beside
@@ -530,14 +555,31 @@ of slew at the typical corner. Each region is then
 given delay stages at its root, and early leaves stages in front of them,
 until the regions meet within the skew. A delayed leaf aims 50 ps below
 the latest leaf, because the estimates before routing fall about 20 ps
-short of the extracted arrivals. The tree builder only builds the
-clk_fe and clk_host trees. The decoder's tree is the deepest, because its
-far branches reach the survivor macros' read registers by the north edge,
-about 1.25 mm from the gate, and it sets the insertion delay with the
-capture sample group's far flops. On the routed layout of release 2.0
-(run 027) the gates read 1.21 to 1.34 ns, the insertion delay 3.46 ns and
-the skew 0.41 ns, and the clock-pin slew at the typical corner is at most
-142 ps. Release 1.1 read 1.22 to 1.35 ns, 3.42 ns and 0.27 ns (run 023).
+short of the extracted arrivals. In release 3.0 the balance, planned
+again from the new trees, gives the correlator region 2 delay stages and
+the transmit region 3, and the other regions none. The tree builder only
+builds the clk_fe and clk_host trees. The decoder's tree is the deepest,
+because its far branches reach the survivor macros' read registers by
+the north edge (about 1.25 mm from the gate in release 2.0), and it sets
+the insertion delay with the capture sample group's far flops. The far
+branch's buffers stand on the straight line from the gate, each pulled
+halfway towards its driver, and the survivors keep their places of
+section 7.2.
+
+The table below gives the clock figures of the routed layouts at ss.
+
+=======  =====  ===============  ===========  =========  ====  ==========
+Release  Run    Gate arrival     Latest gate  Insertion  Skew  Flops
+                (ns)             and far      (ns)       (ns)  behind a
+                                 branch (ns)                   gate
+=======  =====  ===============  ===========  =========  ====  ==========
+1.1      023    1.22 to 1.35     not given    3.42       0.27  92.1%
+2.0      027    1.21 to 1.34     not given    3.46       0.41  92.1%
+2.1      028    1.21 to 1.34     not given    3.46       0.41  92.0%
+3.0      030    1.27 to 1.40     3.42         3.49       0.33  92.0%
+=======  =====  ===============  ===========  =========  ====  ==========
+
+Release 2.0's clock-pin slew at the typical corner was at most 142 ps.
 
 6.2 Region enables
 ==================
@@ -586,9 +628,10 @@ controller and the FIFO pointers and synchronizers. The egress FIFO holds
 thousand gated flops expected, so its storage is clocked by gclk_decoder
 and only its pointers and control stay ungated. The synthesis
 confirms this (section 8.2). The gated share is reported by the clock
-report of the layout flow, which gives 92.1% at LANES = 3. The local
-gates of section 6.4 sit below the regional gates and leave this share as
-it is.
+report of the layout flow, which gives 92.1% at LANES = 3 up to release
+2.0 and 92.0% from release 2.1 on, whose two bit 3 flops hang on the
+ungated tree. The local gates of section 6.4 sit below the regional gates
+and leave this share as it is.
 
 6.4 Local gates
 ===============
@@ -778,31 +821,65 @@ groups save nothing in idle, where their regional gates are closed.
 7.1 Outline
 ===========
 
-The outline is a 1.6:1 rectangle with the long side east-west, at a
-starting utilization of 45%. Utilization counts the area of standard
-cells, taps and macros over the core area. The table below derives the
-core size from the estimated cell area and the macros, and gives the same
-figures for the synthesis at LANES = 3.
+Release 3.0's outline is a 1.6:1 rectangle with the long side east-west
+and a die of at most 3.2 mm2. The area is this release's own goal, set
+for a derivative of the block (section 10), and the utilization follows
+from it. Utilization counts the area of standard cells, taps and macros
+over the core area, with every flop counted at the size of the scan flop
+that replaces it. The table below derives the outline and the load of
+its rows.
 
-==========================================  ==============  ==============
-Item (mm2)                                  Estimate        Synthesis,
-                                                            3 lanes
-==========================================  ==============  ==============
-standard cells                              about 0.42      0.497
-capture buffers and LLR store, 3 x 0.2845   0.854           0.854
-survivors, 2 x 0.1907                       0.381           0.381
-telegram store                              0.203           0.203
-total                                       about 1.86      1.935
-core at 45% utilization, taps included      about 4.13      4.55
-core, um                                    2,570 x 1,610   2,697 x 1,686
-==========================================  ==============  ==============
+======================================  ==============  ========================================
+Item                                    Release 3.0     Note
+======================================  ==============  ========================================
+core, 4,875 sites by 511 rows           3.117 mm2       2,242.50 x 1,389.92 um
+die                                     3.194 mm2       2,262.74 x 1,411.68 um, aspect 1.60,
+                                                        margins of 10.12 um (x) and 10.88 um (y)
+standard cells                          0.543 mm2       synthesized netlist, flops counted as
+                                                        scan flops
+macros                                  1.438 mm2       the six SRAMs of section 5
+taps                                    0.026 mm2       20,818 tap cells
+utilization at the floorplan            64.5%           64.42% with the placed taps, as make
+                                                        util-check reads it
+halos, tie strips and clock channel     about 0.3 mm2   kept beside the macros (section 7.2)
+rows left for logic                     about 1.54 mm2  outside the macros and their halos, tie
+                                                        strips and clock channel included
+placed cells over the rows, west half   38.7%           19.0% in release 2.0
+placed cells over the rows, east half   39.4%           24.4% in release 2.0
+======================================  ==============  ========================================
 
-The core was derived from the synthesized area at RTL freeze in the same
-way, with taps counted, and a margin of 10.12 um on every side holds the
-macro rings. The outline is now held at those numbers, 5,869 sites by 620
-rows (2,699.74 x 1,686.40 um) in a die of 2,719.98 x 1,708.16 um, so that
-a later netlist moves the utilization and not the outline. The floorplan
-prints the utilization that results.
+The halos, tie strips and clock channel of section 7.2 take about
+0.3 mm2 beside the macros. The strips and the channel still carry rows,
+which hold tie cells, spare groups and the trunk's first buffer as well
+as logic, so they count among the 1.54 mm2 of rows. The outline is held
+at these numbers, so that a later netlist moves the utilization and not
+the outline. The floorplan prints the utilization, and ``make
+util-check`` holds it to 64.5% within 1 point. Given release 2.0's
+starting utilization of 45% as its target, the check fails, which
+``make util-target-fault`` shows (Design Review, row D1).
+
+Before it was held, the outline was tried by a placement with global
+routing (``make trial``, Run Records, run 029). The trial asks for each
+half of the core at most about 45% of its rows, no overflow, and no unit
+whose hottest routing area is fuller than in release 2.0, within at most
+three arrangements (Design Review, row D3). The arrangement with the two
+channels of section 7.2 was held. No edge of its global route is short
+of tracks, although 91 edges exceed the router's adjusted capacity by 96
+tracks in all. The hottest areas of the decoder, control and the host
+bridge are no fuller than in release 2.0. Those of the correlator bank,
+the detector, capture, transmit, the front end and the cells that no
+unit owns are fuller, so the third part of the rule is missed, and it is
+listed among sign-off's pending items as outline_trial.
+
+Releases 1.0 to 2.1 keep the first outline and are rebuilt from their
+own commits. It was derived at RTL freeze at the same aspect and a
+starting utilization of 45%. The estimate of about 0.42 mm2 of cells
+beside 1.438 mm2 of macros gave a core of about 4.13 mm2, and the
+synthesis at LANES = 3 (0.497 mm2 of cells) gave 4.55 mm2 with taps
+counted. That outline was held at 5,869 sites by 620 rows (2,699.74 x
+1,686.40 um) in a die of 2,719.98 x 1,708.16 um, 4.646 mm2. The sign-off
+limit of 4.65 mm2 set for it stays in force, and release 3.0 meets it
+too.
 
 7.2 Macro placement
 ===================
@@ -812,60 +889,97 @@ its logic with port 0 facing that logic. Port 0 has its pins on the south
 and west sides of the macro in R0, port 1 on the north and east sides. A
 macro touches the die edge only with sides that carry no port 0 pins,
 because the signal layers (met1 to met4) cannot pass over a macro and a
-pin against the edge cannot be reached. The table below gives the
-placement.
+pin against the edge cannot be reached. Release 3.0 keeps the sides,
+orientations and rules of the earlier releases on its smaller core. The
+table below gives the placement, with each macro's lower left corner.
 
-=====================  ============================  ======  ======================
-Instance               Location                      Orient  Port 0 faces
-=====================  ============================  ======  ======================
-u_capture_buffer0      west edge, southwest corner,  R180    north and east
-                       on a 100 um channel
-u_capture_buffer1      west edge, northwest corner   MY      south and east
-u_llr_store            south edge, east of centre    MX      north and west
-u_survivor0, 1         north edge, east of centre    R0      south and west
-u_telegram_store       southeast corner              MX      north and west
-=====================  ============================  ======  ======================
+=================  ==================  ======  ==============================  ==============
+Instance           Lower left (um)     Orient  Location                        Port 0 faces
+=================  ==================  ======  ==============================  ==============
+u_capture_buffer0  (41.88, 115.56)     R180    west edge, southwest corner,    north and east
+                                               on a 100 um channel
+u_capture_buffer1  (41.88, 950.46)     MY      west edge, northwest corner     south and east
+u_llr_store        (1,022.46, 46.56)   MX      south edge, mostly east of the  north and west
+                                               centre line
+u_survivor0        (993.06, 969.50)    R0      north edge, across the centre   south and west
+                                               line
+u_survivor1        (1,672.84, 969.50)  R0      north edge, 100 um from the     south and west
+                                               east edge
+u_telegram_store   (1,765.56, 44.24)   MX      southeast corner                north and west
+=================  ==================  ======  ==============================  ==============
 
 The two capture buffers face the front-end logic between them and the
 correlator bank to their east. The southwest buffer stands on a channel of
 about 100 um above the south edge that carries the clk_core pin and the
-start of the trunk. The detector, control and the five gates share the
-centre, with control and the gates in a fence at the clock hub. Survivor 1
-stands 100 um from the east edge, and survivor 0 stands 200 um west of it,
-east of the centre. The Viterbi array sits between and below them, above
-the LLR store. The LLR store stands 60 um west of the telegram store.
-Transmit and the host bridge are placed by the east edge. Macros stand at
-least 60 um apart. Rows keep a halo of 10 um from every macro for its
-supply ring and pin access, and a row piece narrower than 14 um is
-removed. Every macro has its port-1 pins on the sides toward the core's
-edges, and those pins are tied off. Each macro therefore stands a strip
-of 8 rows (21.76 um) beyond its halo from the core's edges, and the tie
-cells of its pins are placed in that strip beside the pins and fixed
-before routing. A tie cell has no diffusion on its output, so a tie net
-that reaches its pin over met4 breaks the antenna rule, as the
-telegram store's clk1 did at 431 um.
+start of the trunk. Survivor 1 stands 100 um from the east edge, and
+survivor 0 stands 200 um west of it. On the compact core survivor 0
+starts west of the centre line (x = 1,131.37 um), where in releases 1.0
+to 2.1 both survivors stood east of it. The Viterbi array sits between
+and below them, above the LLR store. The LLR store stands 60 um west of
+the telegram store. Transmit and the host bridge are placed by the east
+edge. Macros stand at least 60 um apart. Rows keep a halo of 10 um from
+every macro for its supply ring and pin access, and a row piece narrower
+than 14 um is removed. Every macro has its port-1 pins on the sides
+toward the core's edges, and those pins are tied off. Each macro
+therefore stands a strip of 8 rows (21.76 um) beyond its halo from the
+core's edges, and the tie cells of its pins are placed in that strip
+beside the pins and fixed before routing. A tie cell has no diffusion on
+its output, so a tie net that reaches its pin over met4 breaks the
+antenna rule, as the telegram store's clk1 did at 431 um.
+
+Two soft placement blockages keep channels for routing. One covers the
+gap between the survivors, from (1,472.8, 969.5) to (1,672.8, 1,400.8)
+um, and the other the channel between the LLR and telegram stores, from
+(1,705.6, 10.9) to (1,765.6, 463.1) um. Without them the placer filled
+both with the ACS array, and global routing overflowed at their mouths,
+by 83 tracks over the adjusted capacity in the first trial against 37
+with them (Run Records, run 029). A soft blockage keeps global placement
+out, but legalization and repair may still put buffers there.
+
+The detector, control and the five gates share the centre. Control and
+the gates are held in the hub fence, from (1,010.6, 584.8) to (1,251.7,
+824.2) um at the core's centre. The fence lies in the band between the
+LLR store, whose top edge is at 463.1 um, and survivor 0, whose bottom
+edge is at 969.5 um, which leaves about 486 um between their halos.
+Control therefore straddles the centre line. A fence moved east to start
+at the centre line put the far end of the ungated tree at 3.9 ns of
+insertion delay, so the fence stays centred.
 
 7.3 Pins
 ========
 
 The pins are placed on the edges given by the data flow, on met3 on the
-east and west edges and on met2 on the north and south edges. The next
-table lists them, with the spans of the three-lane outline.
+east and west edges and on met2 on the north and south edges. Every edge
+keeps the pin order of release 2.1, so that the block fits the chip's
+routing as it stands and only the spans change with the outline.
+``scripts/pin_order.py`` wrote the order from release 2.1's final DEF
+into ``flow/pin_order.tcl``, which the floorplan reads. ``make
+pin-order`` compares the floorplan's pins with that order, and ``make
+pin-order-fault`` shows it failing on an order with two pins swapped.
+The next table lists the pins by edge. The positions count from the
+south on the east and west edges and from the west on the north and
+south edges.
 
-=======  ==============================================  ======  ==========================
-Edge     Ports                                           Pins    Span
-=======  ==============================================  ======  ==========================
-south    clk_core, 60 to 80 um from the southwest        20      below the southwest
-         corner, then rst_core_n, test_mode, scan_en,            buffer
-         scan_in and scan_out
-west     clk_fe, rst_fe_n, fe_*                          59      about 730 um between the
-                                                                 capture buffers
-east     clk_host, rst_host_n, host_*                    72      about 820 um between the
-                                                                 telegram store and
-                                                                 survivor 1
-north    mcu_wake, mcu_irq                               2       100 um west of survivor
-                                                                 0, above the hub
-=======  ==============================================  ======  ==========================
+=====  ==================================  ====  ================================  =================
+Edge   Ports                               Pins  Span, release 3.0                 Span, release 2.0
+=====  ==================================  ====  ================================  =================
+south  clk_core, then the scan, test and   20    clk_core 60 to 80 um from the     below the
+       reset pins (scan_in, test_mode,           southwest corner, the other 19    southwest buffer
+       scan_out, scan_en, rst_core_n)            from 100 to 725.0 um
+west   clk_fe, rst_fe_n, fe_*              59    542.1 to 940.5 um (398 um)        about 730 um
+                                                 between the capture buffers
+east   clk_host, rst_host_n, host_*        72    500.7 to 959.5 um (459 um)        about 820 um
+                                                 between the telegram store and
+                                                 survivor 1
+north  mcu_irq, mcu_wake                   2     883.1 to 983.1 um, the 100 um     100 um west of
+                                                 west of survivor 0's halo         survivor 0, above
+                                                                                   the hub
+=====  ==================================  ====  ================================  =================
+
+The spans are narrower than in release 2.0, because the macros that
+bound them stand closer together on the smaller core. The pins' places
+along each edge are given in the Fellhorn-MDM Integration Notes, section
+2.2.
 
 7.4 Power grid
 ==============
@@ -875,8 +989,13 @@ The grid has met1 rails along the rows, vertical met4 straps at a pitch of
 above met1. Each SRAM has a met4 and met5 ring joined to the core straps,
 with met5 straps across the macro to its met4 supply pins. Signals route
 on met1 to met4. The met5 straps run out to the east and west edges,
-where they form the block's supply pins, so no point is more than half the
-width, about 1,350 um, from a feed. Static IR drop is limited to 3% of the
+where they form the block's supply pins. Release 3.0 keeps the layers,
+widths, pitches and rings and fits the grid to its new core. The grid is
+fed at its met5 pins alone, 29 straps of each net on each edge, which
+gives 116 feed points. ``scripts/power_sources.py`` writes them into the
+block's sign-off configuration from the floorplan's DEF. No point is more
+than half the die's width from a feed, about 1,130 um against about
+1,350 um in releases 1.0 to 2.1. Static IR drop is limited to 3% of the
 supply on each rail, 48 mV at 1.60 V, with 5 mW assumed for each SRAM.
 The limit applies from the block's supply pins, and the chip grid's own
 drop to those pins is budgeted at the chip level.
@@ -928,9 +1047,10 @@ corrected to 48,000 cells, the three-lane synthesis, and the synthesized
 count may reach 1.5 times that, 72,000 cells.
 
 The layout stages add cells to the synthesized netlist. The table below
-gives the count after each stage of the signed-off layout, without taps
-and fill, as ``scripts/cell_growth.py`` reads it from the saved DEFs.
-Synthesis under the final constraints gives 46,852 cells.
+gives the count after each stage of release 1.0's signed-off layout
+(run 021), without taps and fill, as ``scripts/cell_growth.py`` reads it
+from the saved DEFs. Synthesis under the final constraints gives 46,852
+cells.
 
 ==============  =======  ==================================================
 Stage           Cells    Added by
@@ -1056,6 +1176,11 @@ search, window's 512th sample to result     at most 80,000 cycles
 combiner                                    at most 4 cycles per word
 reception power, workload run, typical      at most 21.2 mW
 idle power, idle run, typical               at most 4.3 mW
+die area, release 3.0                       at most 3,200,000 um2
+earliest regional gate, release 3.0         at least 1.25 ns
+latest gate and far branch, release 3.0     at most 3.45 ns
+reception power, release 3.0                at most 16.17 mW
+idle power, release 3.0                     at most 2.55 mW
 ==========================================  ===================================
 
 The two power targets apply from release 2.0 on. They are taken from the
@@ -1063,6 +1188,15 @@ hand-off power report at tt_025C_1v80 on the testbench's workload and
 idle runs, with activity on every pin, and they stand 10% and 40% below
 release 1.1's 23.55 mW and 7.18 mW. Sign-off's own power figure adds 5.0 mW
 for each SRAM for the IR analysis, so its goals are the targets plus 30 mW.
+
+The last five rows are release 3.0's own goals. The die area goal lies
+below the locked sign-off limit of 4,650,000 um2, which was set for the
+first outline and stays in force (section 7.1). The far branch is the
+decoder tree from the latest gate to survivor 1's read registers, and
+both clock budgets are judged by the clock report on extracted wires at
+ss (section 6.1). The power goals hold the reception and the idle run to
+release 2.1's power. Like the targets, they are checked on sign-off's
+power figure less the 30 mW of the SRAM allowance.
 
 
 =========================
@@ -1116,6 +1250,10 @@ Release  Commit    Files                       Reason
                    control.sv,                 (DROPPED), set by a dropped pick or a
                    packet_parser.sv,           TELEGRAM cut by a host reset, as a patch
                    packet_builder.sv           on a copy made in metal alone (section 12)
+3.0      0fbc524   control.sv,                 release 2.1's ECO folded into the sources,
+                   control_registers.sv,       no other RTL change (section 13)
+                   packet_builder.sv,
+                   packet_parser.sv
 =======  ========  ==========================  ==========================================
 
 
@@ -1182,3 +1320,86 @@ Every target of sections 10 and 6.4 stands. The ECO's own goals are no cell
 added, removed, moved or resized and at most 100 nets rerouted, and its
 [frozen] table keeps release 2.0's base layers, ports, pins, pin order,
 outline and clock tree, with the two new sinks excepted.
+
+
+====================================
+13. Release 3.0 Compact Outline
+====================================
+
+13.1 Function
+=============
+
+Release 3.0 has the function of release 2.1. The patch of section 12,
+which adds IRQ_STATUS and IRQ_ENABLE bit 3 (DROPPED), is folded into the
+sources, and no other RTL changes (section 11). The two bits are ordinary
+register bits beside bits 0 to 2 and ordinary flops on the scan chains,
+where release 2.1 held them in spare flops without a scan path. The
+clk_core chains hold 1,298 flops in one chain and 1,299 in each of the
+other five, the clk_fe chain 1,125 and the clk_host chain 629. The ports,
+packets and registers are those of release 2.1, as the Fellhorn-MDM
+Interface gives them.
+
+13.2 Layout
+===========
+
+The layout is new, on a compact outline of 2,262.74 x 1,411.68 um
+(3.194 mm2) against the first outline's 4.646 mm2, at a utilization of
+64.5% at the floorplan (section 7.1). The macros keep their sides,
+orientations and rules, two soft blockages keep the gap between the
+survivors and the channel between the LLR and telegram stores for
+routing, and the hub fence stays at the core's centre, between the LLR
+store and survivor 0 (section 7.2). Every edge keeps release 2.1's pin
+order on shorter spans (section 7.3), and the grid is fed at 116 points
+on the east and west edges (section 7.4).
+
+The spare cells follow release 2.0's rule on the new core. It holds 140
+groups, 16 in the hub fence, 116 on the 140 um grid and 8 added at the
+core's edges, with 1,680 cells in 12,262 um2, and no row point lies more
+than 99.7 um from a group. Each group has its own conb_1 tie, and the
+spare flops' clocks are tied, so they stay off the chains. The hub
+cluster grows from release 2.0's 8 groups to 16, with 16 mux2, 16 flops,
+32 nand2 and 16 a21oi, because release 2.1's patch took 8 mux2, 2 flops,
+2 nand2 and 1 a21oi from the eight hub groups and left no mux2 there.
+Release 2.0 had 204 groups in all.
+
+13.3 Clock
+==========
+
+The trunk is 1,632 um long, with a clkbuf_8 at the pin and clkbuf_16
+stages at 35% of its length and at the hub (section 6.1). The region
+balance gives the correlator region 2 delay stages and the transmit
+region 3. On the routed layout (run 030) the gates read 1.27 to 1.40 ns,
+the latest gate and far branch 3.42 ns, the insertion delay 3.49 ns and
+the skew 0.33 ns, and 92.0% of the clk_core flops stand behind a
+regional gate. Release 2.1 read 1.21 to 1.34 ns, 3.46 ns and 0.41 ns
+(run 028).
+
+13.4 Targets and power
+======================
+
+Every target of section 10 stands. Release 3.0 adds its own goals there,
+a die of at most 3,200,000 um2, the two clock budgets of section 6.1,
+and a reception and an idle power of at most 16.17 mW and 2.55 mW on
+sign-off's power figure less 30 mW. The power goals leave almost no room
+above release 2.1's own figures, while the new layout's clock tree can
+add power in its trunk, its root padding, its hold buffers and its spread
+leaves. The clock tree is therefore budgeted by tree and by unit against
+run 028's breakdown at the clock stage (``make power-budget``), and the
+trunk is lifted by resizing a stage before any is added (Design Review,
+row D4).
+
+13.5 Verification
+=================
+
+The fold is checked against release 2.1. ``make fold-check`` shows rtl/
+and tb/ equal, file for file, to release 2.1's patched copy. ``make
+cases-check`` compares the cases of every run with release 2.1's. Every
+run equals release 2.1's, except that reset_host, overrun and
+missing_jammed are extended, and each of these three begins with exactly
+release 2.1's steps. ``make saturation`` proves on the RTL that a drop
+at a saturated count sets IRQ_STATUS bit 3 (section 12.1). ``make
+cases-cut`` stops the case generator when a timed host reset misses the
+builder's REPORT, TELEGRAM or CONFIG state. ``make units`` compares the
+decimator and the modulator with the model at every ratio d = 2 to 10.
+Each of these checks has a fault target that shows it failing on a bad
+input.
