@@ -42,11 +42,13 @@ gds:       $(BUILD)/final/$(TOP).gds $(SRAM_LEFS)
 
 # A stage reruns when the content of its inputs changes, not their
 # dates. Each stamp holds one hash over the names and contents of the
-# stage's inputs, and is rewritten only when that hash changes.
+# stage's inputs, and is rewritten only when that hash changes. The
+# hash goes to a file of the shell's own, because make signoff runs
+# several makes side by side, and they share the stamps.
 define stamp
-	@mkdir -p $(@D)
-	@for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl FORCE

@@ -117,6 +117,55 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped and2_0 cells swapped to and2_1"
 
+# ==================================================================
+# clock leaves far from their sinks
+# ==================================================================
+
+# A leaf of the planned trees is pulled halfway towards its driver, so
+# a leaf whose root stands far off, as the capture region's do at the
+# hub, can end 400 um from its flops, and its own wire then sets the
+# clock-pin slew. Each leaf whose sinks see more than 0.225 ns at ss on
+# the routed wires moves to the centroid of its sinks. On this layout
+# the slew at tt is 0.65 times that at ss, so the limit keeps about
+# 145 ps at tt against the 150 ps allowed.
+set leaf_slew_limit 0.225
+read_spef -corner ss $build/route/$top.ss.spef
+set moved_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {_leaf\d+$} [$inst getName]]} {
+    continue
+  }
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set worst 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$worst <= $leaf_slew_limit || $sinks == 0} {
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {int($sum_x / $sinks)}] [expr {int($sum_y / $sinks)}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend moved_leaves [format "%s %.3f ns from (%.1f, %.1f)" [$inst getName] $worst [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}]]
+}
+puts "eco: [llength $moved_leaves] clock leaves moved to their sinks ([join $moved_leaves ", "])"
+
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
