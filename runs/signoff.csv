@@ -1,20 +1,20 @@
 name,figure,value
 fellhorn_mdm,bench_combine_word_cycles,4
 fellhorn_mdm,bench_search_cycles,76064
-fellhorn_mdm,cell_area_um2,610105
-fellhorn_mdm,core_area_um2,4.55284e+06
-fellhorn_mdm,die_area_um2,4.64616e+06
-fellhorn_mdm,excepted_endpoints,5920
+fellhorn_mdm,cell_area_um2,602844
+fellhorn_mdm,core_area_um2,3.1169e+06
+fellhorn_mdm,die_area_um2,3.19426e+06
+fellhorn_mdm,excepted_endpoints,5924
 fellhorn_mdm,exceptions,14
-fellhorn_mdm,hold_slack_ns,0.08683
+fellhorn_mdm,hold_slack_ns,0.066008
 fellhorn_mdm,max_delays_ns,12
 fellhorn_mdm,period_ns,12.82
-fellhorn_mdm,power_mw,46.1633
-fellhorn_mdm,reception_power_mw,16.1633
-fellhorn_mdm,setup_slack_ns,0.908758
-fellhorn_mdm,synth_cells,46867
-fellhorn_mdm,timed_endpoints,43799
-fellhorn_mdm,wire_length_um,2.54628e+06
+fellhorn_mdm,power_mw,45.8122
+fellhorn_mdm,reception_power_mw,15.8122
+fellhorn_mdm,setup_slack_ns,0.943887
+fellhorn_mdm,synth_cells,46691
+fellhorn_mdm,timed_endpoints,43811
+fellhorn_mdm,wire_length_um,2.53052e+06
 fellhorn_mdm_eco2,bench_combine_word_cycles,4
 fellhorn_mdm_eco2,bench_search_cycles,76064
 fellhorn_mdm_eco2,cell_area_um2,610105
