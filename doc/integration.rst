@@ -494,18 +494,23 @@ power-breakdown`` the breakdowns by clock tree, unit and local gate, and
 ``make integration-tables`` builds the reports before it writes the
 tables.
 
+Release 3.0's compact outline shortens the trunk and the correlator's
+tree, so the reception fell from 16.21 mW to 15.88 mW and the idle power
+from 2.55 mW to 2.50 mW against release 2.1 (runs 028 and 030), and no
+clock tree grew by more than 0.003 mW.
+
 Sign-off, which simulates the workload run with its own activity
-counting, read 46.2 mW for run 027, 31.5 mW of it in the SRAMs. The other
+counting, read 45.8 mW for run 030, about 31.5 mW of it in the SRAMs. The other
 groups agree with the table within a few percent. The SRAM figures differ
 because they count different things. Sign-off adds 5.0 mW to each of the
 six SRAM instances, the SRAM power that the Fellhorn-MDM Specification
 (section 7.4) assumes for IR analysis and that the power table of the
 locked sign-off limits holds. That accounts for 30 mW of the 31.5 mW. The
-rest, about 1.5 mW in run 027, is the macros' own internal and switching
+rest, about 1.5 mW in run 030, is the macros' own internal and switching
 power from their typical views at the workload's activity, and this is
 what the macro group of the table counts. Sign-off's goals on the two
-power targets take its figure less those 30 mW: 16.16 mW for the
-reception and 2.54 mW for the idle run in run 027.
+power targets take its figure less those 30 mW: 15.81 mW for the
+reception and 2.50 mW for the idle run in run 030.
 
 For the reception, the chip's power budget should take the total of the
 table's reception column, which comes from the hand-off power report. It
@@ -513,7 +518,7 @@ is the block's own estimate, and its SRAM share rests on the typical-only
 views. The sign-off figure carries the 30 mW allowance for IR analysis
 and is a deliberately pessimistic bound for the grid, not an estimate of
 the block's power. With every region idle, the budget should take the
-idle report, 2.5 mW at tt in run 027.
+idle report, 2.5 mW at tt in run 030.
 
 
 =================================

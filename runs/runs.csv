@@ -26,3 +26,5 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,folded-power,route,0.91,0.00,0.09,,0,2076697,ECO 1 folded into rtl/ and laid out with release 1.1's scripts; power by clock tree: idle 7.11 mW (ungated clk_core 4.77 clk_host 1.31 clk_fe 0.77) and workload 23.25 mW (correlator 10.13 capture 5.42); insertion 3.42 ns skew 0.31 ns
 027,release-2.0,signoff,0.91,0.00,0.09,,0,2098658,release 2.0: 33 local clock gates and 204 spare groups; sign-off 28 passed with crossings failing on the renamed ingress words (fixed); insertion 3.46 ns skew 0.41 ns gates 1.21-1.34 ns; reception 16.21 mW idle 2.55 mW (hand-off tt); equivalence with release 1.1 in two steps; release runs on 1ef8794: clean clone make signoff --release SIGNOFF PASS (29 passed) and working tree signoff run --release SIGNOFF PASS (30 passed with lock)
 028,release-2.1,signoff,0.80,0.00,0.09,,0,2098658,release 2.1 metal-only ECO on run 027: IRQ_STATUS bit 3 in 13 hub spare cells; 39 nets rerouted on met1 to met3 with via3 to met5 unchanged after four routing trials (met4 climb; upper wire held as special; via3 blockage with a cut stub removed; driver moves); clean clone make signoff-eco2 --record SIGNOFF PASS (29 passed) and release run SIGNOFF PASS (31 passed); insertion 3.46 ns skew 0.41 ns gates 1.21-1.34 ns; reception 16.21 mW idle 2.55 mW (hand-off tt); mutants 26 of 30 and 18 of 20 with the survivors of 2.0
+029,outline-trial,place,0.95,0.00,0.04,0,,2041242,release 3.0 outline 3.19 mm2 at 64.5% utilization: global route of the placement in three arrangements (plan 83 tracks over the adjusted capacity; soft blockages over the survivor gap and the LLR-telegram channel 37 held; pin-edge strips 46) with no edge short of tracks; halves 38.7% and 39.4% of their rows; with release 2.1's pin order 96 tracks; decoder control and host bridge no fuller than release 2.0 but correlator detector capture transmit front end and unowned cells fuller (pending outline_trial)
+030,release-3.0,signoff,0.94,0.00,0.07,0,0,2067206,release 3.0 on the compact outline: trunk pin stage clkbuf_8 with the middle stage at 35% (gates 1.27-1.40 ns insertion 3.49 ns skew 0.34 ns far branch 3.42 ns); ECO moves one capture leaf to its sinks for clock-pin slew (161.5 to 138.9 ps at tt); clean clone make signoff --record on e845553 SIGNOFF PASS (28 passed) with die 3.194 mm2 and reception 15.81 mW goals
