@@ -541,8 +541,15 @@ def check_settings(flow):
             fail("settings", f"floorplan script sets no {name}")
         elif abs(float(match[1]) - target) > 1e-9:
             fail("settings", f"floorplan script sets {name} {match[1]}, the plan gives {target}")
-    match = re.search(r"-pin_names\s+\[get_ports clk_core\]\s+-region\s+bottom:([\d.]+)-([\d.]+)", text)
-    if not match or float(match[2]) > CLOCK_PIN_REACH:
+    # clk_core is named alone, or as the first pin of the south edge's
+    # written order
+    match = re.search(r"-pin_names\s+(\[get_ports clk_core\]|\[lindex \$bottom_pins 0\])\s+-region\s+bottom:([\d.]+)-([\d.]+)", text)
+    if match and match[1].startswith("[lindex"):
+        order_path = os.path.join(flow, "pin_order.tcl")
+        order = re.search(r"set pin_order\(bottom\) \{\s*(\S+)", open(order_path).read()) if os.path.exists(order_path) else None
+        if not order or order[1] != "clk_core":
+            fail("settings", "the south edge's pin order does not begin with clk_core")
+    if not match or float(match[3]) > CLOCK_PIN_REACH:
         fail("settings", "clk_core is not held within 150 um of the southwest corner")
 
 
