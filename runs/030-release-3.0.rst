@@ -147,7 +147,24 @@ lines are in ``030-signoff.txt``.
    fellhorn_mdm-idle goals 6 of 6 passed, idle_power_mw=2.4969
 
 lock was not applicable because the clone has no lock copy, and record
-because the run wrote the record.
+because the run wrote the record. The hand-off views, views-check, the
+power budget, ``make checks`` (start states 60 of 60 on the RTL and the
+netlist, scan shift, x-check, clock report, utilization, idle clocks,
+SRAM slew, room_start, cases, sources, bit 3 proof, cases-cut, unit
+benches, pin order) and d10 all passed, and the run ended with exit 0
+after 63.6 minutes. The record was committed as 2b13f00.
+
+``signoff run -j 8 --release`` in the working tree, whose final DEF is
+byte for byte the clone's, then gave SIGNOFF PASS with 30 checks, the
+lock 3 of 3 and the record 18 of 18.
+
+The landing's floorplan check then failed on the release commit in a
+fresh clone: it read the clk_core pin constraint from the floorplan
+script by a pattern that the ordered pins no longer match. The check now
+also takes clk_core as the first pin of the south edge's written order,
+and it still fails on a script that holds clk_core at 160 to 180 um and
+on an order that does not begin with clk_core. The fix changes no input
+of ``make signoff``.
 
 5. Before and after
 ===================
