@@ -19,7 +19,11 @@ come from a check of the release 2.1 plan, a metal-only ECO on release
 2.0 that adds IRQ_STATUS bit 3 (Fellhorn-MDM Specification, section 12).
 Rows D1 to D5 come from a check of the release 3.0 plan, a compact
 outline for release 2.1's function with bit 3 folded into the sources
-(Fellhorn-MDM Specification, section 13).
+(Fellhorn-MDM Specification, section 13). A make target that a row
+names and the current sources no longer hold belongs to the commit of
+that row's release, as the README's release table gives it. In release
+3.0, ``make saturation`` takes the place of eco2-saturation, and ``make
+cases-check`` compares every run with release 2.1's.
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by

@@ -1122,7 +1122,8 @@ idle              every region idle for 2 ms after reset and configuration,
 ================  ==========================================================
 
 Release 2.0 keeps release 1.1's function with its local clock gates
-read as load enables. ``make equiv-release`` proves the final netlist
+read as load enables. ``make equiv-release`` at release 2.0's commit
+proves the final netlist
 against the current RTL, and every changed unit against its release 1.1
 text with each local gate read as the enable of its flops, so that a
 load condition missing from an enable fails the proof. The two capture
