@@ -18,8 +18,12 @@ proc hook_place_reports {} {
 
 # Estimates follow the slow corner's extraction rules, the ones that
 # sign-off extracts setup with, in place of the LEF's layer values.
+# Repair at the fast grade's period gives the slack beyond its margin
+# back for area and power, which the standard grade pays for at
+# 78 MHz.
 proc hook_timing {} {
   set_extraction_rules_file $::rc_rules(ss)
+  set_opt_config -spend_slack 1
 }
 
 # ==================================================================
@@ -42,4 +46,14 @@ proc hook_clock_trunk {} {
   foreach net $::trunk_nets {
     set_net_routing -layers met3-met4 [get_nets $net]
   }
+}
+
+# ==================================================================
+# trial
+# ==================================================================
+
+# The worst path of each register within 1.5 ns of failing, with its
+# logic, buffer and wire shares
+proc hook_trial_paths {} {
+  report_failing_paths -format tsv -slack_max 1500 -file $::trial_output/paths.tsv
 }
