@@ -121,7 +121,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/standard.sdc"
     ]
   },
   "goal": {

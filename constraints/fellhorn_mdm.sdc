@@ -137,8 +137,9 @@ set reset_ports [get_ports {rst_core_n rst_fe_n rst_host_n}]
 
 # Each reset is asserted asynchronously and released through its own
 # synchronizer, and in test mode it reaches the flops directly. The
-# bound keeps every reset path shorter than one core period.
-set_max_delay 12.0 -ignore_clock_latency -from $reset_ports
+# bound keeps every reset path shorter than the fast grade's core
+# period of 10.68 ns.
+set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ==================================================================
@@ -148,11 +149,11 @@ set_false_path -hold -from $reset_ports
 # The three clocks are asynchronous. Every crossing passes a toggle
 # through a two-flop synchronizer, or a Gray pointer of an asynchronous
 # FIFO, with its data held still, so the data path is bounded to less
-# than one core period and has no hold check.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_fe]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks $core_clock]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_host]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks $core_clock]
+# than the fast grade's core period and has no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_fe]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks $core_clock]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_host]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks clk_host]

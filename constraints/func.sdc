@@ -6,8 +6,15 @@
 # clk_core
 # ==================================================================
 
-create_clock -name clk_core -period 12.820 [get_ports clk_core]
-set_clock_uncertainty -setup 0.385 [get_clocks clk_core]
+# The grade's file sets core_period and reads this one. The setup
+# uncertainty is 3% of the period, rounded up to the picosecond.
+if {![info exists core_period]} {
+  error "func.sdc is read through a grade's file, standard.sdc or fast.sdc"
+}
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 
 set core_clock clk_core
@@ -34,7 +41,7 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 } else {
 
   # scan enable
-  set_input_delay  {*}[at_mean_arrival clk_core] -max 2.564 [get_ports scan_en]
+  set_input_delay  {*}[at_mean_arrival clk_core] -max [expr {0.2 * $core_period}] [get_ports scan_en]
   set_input_delay  {*}[at_mean_arrival clk_core] -min 0.0   [get_ports scan_en]
 
   # test mode
@@ -43,7 +50,7 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   # test_mode is set once by the test controller and never toggles in
   # service. Its paths through the reset bypass are bounded like the
   # resets and have no hold check.
-  set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode]
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mode]
   set_false_path -hold -from [get_ports test_mode]
 
 }

@@ -15,18 +15,6 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so functional mode holds scan_en and test_mode low"
 
 # ==================================================================
-# modes
-# ==================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ==================================================================
 # macros
 # ==================================================================
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# fellhorn_mdm.toml  sign-off configuration of the block
+# fellhorn_mdm.toml  sign-off configuration of the standard grade
 # ------------------------------------------------------------------
 
 include  = ["signoff/fellhorn_mdm.limits.toml", "signoff/fellhorn_mdm.block.toml"]
@@ -19,10 +19,22 @@ def   = "build/$stage/fellhorn_mdm.def"
 gds   = "build/final/fellhorn_mdm.gds"
 
 # ==================================================================
-# release 3.0 targets
+# modes
 # ==================================================================
 
-# The compact outline of release 3.0, below the locked outline goal
+[[mode]]
+name = "func"
+sdc  = ["constraints/standard.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==================================================================
+# standard grade targets
+# ==================================================================
+
+# Release 3.0's compact outline, below the locked outline goal
 [[goal]]
 figure = "die_area_um2"
 max    = 3200000
