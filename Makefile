@@ -6,7 +6,14 @@ TOP   := fellhorn_mdm
 BUILD := build
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := constraints/func.sdc constraints/shift.sdc constraints/fellhorn_mdm.sdc
+SDC := constraints/standard.sdc constraints/fast.sdc constraints/func.sdc constraints/shift.sdc constraints/fellhorn_mdm.sdc
+
+# One layout serves both grades. Synthesis maps at the standard
+# grade's period, because at the fast one it added 2,399 cells and
+# broke the 48,000-cell ceiling. The layout is timed and repaired at
+# the fast grade's period, the shorter of the two.
+FLOW_SDC  := constraints/fast.sdc
+SYNTH_SDC := constraints/standard.sdc
 
 # Units kept apart in synthesis, so that cells can be counted by unit
 SYNTH_KEEP := frontend capture correlator_bank detector decoder transmit control host_bridge
@@ -20,7 +27,7 @@ CELL_VIEW := $(BUILD)/lib/sky130_fd_sc_hd.lef
 include tools/tools.mk
 
 export BUILD_DIR := $(BUILD)
-export SDC_FUNC  := constraints/func.sdc
+export SDC_FUNC  := $(FLOW_SDC)
 export FLOW_THREADS
 
 .PHONY: synth floorplan place trial cts route eco final gds views pictures FORCE
@@ -47,10 +54,12 @@ gds:       $(BUILD)/final/$(TOP).gds $(SRAM_LEFS)
 # several makes side by side, and they share the stamps.
 define stamp
 	@mkdir -p $(@D); new=$@.new.$$$$; \
-	for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done | sha256sum > $$new; \
+	{ $(if $(STAMP_EXTRA),echo "$(STAMP_EXTRA)";) for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; } | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
+# The synthesis stamp also holds the name of the grade's constraints
+$(BUILD)/synth/inputs.sha: STAMP_EXTRA = $(SYNTH_SDC)
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(stamp)
 
@@ -65,7 +74,7 @@ $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/spa
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).def flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
-$(BUILD)/trial/inputs.sha: $(BUILD)/place/$(TOP).def flow/trial.tcl scripts/trial_map.py $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/trial/inputs.sha: $(BUILD)/place/$(TOP).def flow/trial.tcl scripts/trial_map.py scripts/path_classes.py $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).def flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
@@ -108,7 +117,7 @@ $(CELL_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.l
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	@rm -rf $(BUILD)/synth/stages
-	$(SYNTHESIZE) $(TOP) $(BUILD)/synth constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTHESIZE) $(TOP) $(BUILD)/synth $(SYNTH_SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/synth/synth.log || true
 	@awk '/^  sky130_/ { name = $$2; sub(/^\\/, "", name); split(name, part, "."); unit = (name ~ /^_/) ? "top" : part[1]; count[unit]++; total++ } \
 	  END { for (unit in count) printf "%-28s %7d\n", unit, count[unit]; printf "%-28s %7d\n", "total", total }' $@ | sort -k2 -rn > $(BUILD)/synth/cells_by_unit.txt
@@ -124,7 +133,7 @@ $(BUILD)/place/$(TOP).odb $(BUILD)/place/$(TOP).def &: $(BUILD)/place/inputs.sha
 $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).def &: $(BUILD)/cts/inputs.sha
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -30 $(BUILD)/cts/cts.log; exit 1)
 	@grep -h "CTS-0901\|^worst slack\|^tns" $(BUILD)/cts/cts.log || true
-	@CLOCK_DESIGN=$(BUILD)/cts/$(TOP).odb CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SDC=constraints/func.sdc \
+	@CLOCK_DESIGN=$(BUILD)/cts/$(TOP).odb CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SDC=$(FLOW_SDC) \
 	  $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/cts/clock_report.txt 2>&1 || true
 	@grep -h "^Arrival at gate_decoder\|^Earliest gate\|^Latest gate, far\|^Insertion" $(BUILD)/cts/clock_report.txt
 
@@ -134,11 +143,13 @@ $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v &: $
 
 # Global route of the placement alone, with the loads of each half
 # and each unit's hottest area on a congestion map
-$(BUILD)/trial/hottest.txt $(BUILD)/trial/congestion.png &: $(BUILD)/trial/inputs.sha
+$(BUILD)/trial/hottest.txt $(BUILD)/trial/congestion.png $(BUILD)/trial/paths.txt &: $(BUILD)/trial/inputs.sha
 	TRIAL_DB=$(BUILD)/place/$(TOP).odb TRIAL_OUTPUT=$(BUILD)/trial $(LAYOUT) flow/trial.tcl > $(BUILD)/trial/trial.log 2>&1 \
 	  || (tail -30 $(BUILD)/trial/trial.log; exit 1)
 	python3 scripts/trial_map.py --loads $(BUILD)/trial/loads.txt --cells $(BUILD)/trial/cells.txt \
 	  --picture $(BUILD)/trial/congestion.png --report $(BUILD)/trial/hottest.txt > /dev/null
+	python3 scripts/path_classes.py $(BUILD)/trial/paths.tsv --margin 1500 --title "worst paths of the trial at $(FLOW_SDC)" \
+	  > $(BUILD)/trial/paths.txt
 	@grep -h "^trial:\|GRT-9010\|GRT-9011" $(BUILD)/trial/trial.log
 	@cat $(BUILD)/trial/hottest.txt
 
@@ -175,6 +186,26 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream.py
 include views.mk
 
 # ==================================================================
+# abstract against release 3.0
+# ==================================================================
+
+# The outline and every pin shape of the abstract equal release 3.0's,
+# whose table was written from its hand-off abstract
+PIN_TABLE := tests/pins/release_3.0.txt
+
+.PHONY: pins-check pins-check-fault
+
+pins-check: $(HANDOFF)/$(TOP).lef
+	python3 scripts/pin_table.py --lef $< --against $(PIN_TABLE)
+
+pins-check-fault: $(HANDOFF)/$(TOP).lef
+	@mkdir -p $(BUILD)/checks/pins
+	sed '/PIN clk_core/,/END clk_core/s/RECT  79.28 0 79.42/RECT  79.74 0 79.88/' $< > $(BUILD)/checks/pins/moved_clk_core.lef
+	! cmp -s $< $(BUILD)/checks/pins/moved_clk_core.lef
+	@if python3 scripts/pin_table.py --lef $(BUILD)/checks/pins/moved_clk_core.lef --against $(PIN_TABLE); then \
+	  echo "pins-check: passed a bad input"; exit 1; else echo "pins-check: failed on the bad input, as it must"; fi
+
+# ==================================================================
 # sign-off
 # ==================================================================
 
@@ -183,14 +214,14 @@ SIGNOFF_FLAGS   :=
 
 .PHONY: signoff test d10
 
-# The whole sign-off run, with the hand-off views and the clock stage's
-# power budget built beside it, and the outline trial, then the idle
-# power goal and the project's own checks. Sign-off reads none of the
-# views. Every step runs even after one has failed, so that a run shows
-# all its misses.
-# The idle configuration is judged on its power goal, with the bench
-# and placement figures that its inherited goals read.
-IDLE_CONFIG := signoff/$(TOP)_idle.toml
+# The whole sign-off run of both grades on the one layout, with the
+# hand-off views and the clock stage's power budget built beside it, and
+# the outline trial, then each grade's idle power goal and the project's
+# own checks. Sign-off reads none of the views. Every step runs even
+# after one has failed, so that a run shows all its misses.
+# An idle configuration is judged on its power goal, with the bench and
+# placement figures that its inherited goals read.
+GRADES := $(TOP) $(TOP)_fast
 
 signoff: gds
 	@status=0; \
@@ -198,17 +229,21 @@ signoff: gds
 	$(MAKE) --no-print-directory views > $(BUILD)/handoff/views.log 2>&1 & views=$$!; \
 	$(MAKE) --no-print-directory power-budget > $(BUILD)/cts/power_budget.log 2>&1 & budget=$$!; \
 	$(MAKE) --no-print-directory trial > $(BUILD)/trial.log 2>&1 || { tail -20 $(BUILD)/trial.log; status=1; }; \
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
-	signoff run -j $(SIGNOFF_THREADS) $(IDLE_CONFIG) --only bench,placement,power,goals --out $(BUILD)/signoff/$(TOP)-idle \
-	  || status=1; \
+	for grade in $(GRADES); do \
+	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$$grade.toml || status=1; \
+	  signoff run -j $(SIGNOFF_THREADS) signoff/$${grade}_idle.toml --only bench,placement,power,goals \
+	    --out $(BUILD)/signoff/$$grade-idle || status=1; \
+	done; \
 	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
 	wait $$budget || status=1; cat $(BUILD)/cts/power_budget.log; \
-	$(MAKE) --no-print-directory -k checks views-check || status=1; \
+	$(MAKE) --no-print-directory -k checks views-check pins-check || status=1; \
 	$(MAKE) --no-print-directory d10 || status=1; \
 	exit $$status
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --only lock,design,bench --out $(BUILD)/signoff/$$grade-test || exit 1; \
+	done
 
 # ==================================================================
 # long run at the service decimation

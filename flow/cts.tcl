@@ -63,7 +63,11 @@ foreach gate $gate_cells {
 # the tree builder.
 #
 # Placement keeps every clock gate in the hub's fence. A local gate
-# leaves it for the centroid of its loads, unless that lies inside.
+# leaves it for the centroid of its loads, unless that lies inside. A
+# local gate below a region gate stands halfway between that gate and
+# its loads, because the capture sample gate at its loads' centroid
+# hung 560 um of wire on the capture gate, whose 0.66 ns of slew made
+# the sample registers the design's latest sinks.
 # A gate that clocks a single SRAM thus stands beside the macro's clock
 # pin, in the place of that pin's own leaf, and drives the pin without
 # a leaf. The pin's 7 fF are far below the gate's slew limit, and the
@@ -89,6 +93,13 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 
   set x [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [pin_point $pin] 0}]] / [llength $loads]}]
   set y [expr {[tcl::mathop::+ {*}[lmap pin $loads {lindex [pin_point $pin] 1}]] / [llength $loads]}]
+  set driver_net [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
+  if {$name ni $macro_gates && $driver_net in $core_nets && $driver_net ne "clk_core"} {
+    set driver [get_pins -of_objects [get_nets $driver_net] -filter "direction == output"]
+    lassign [pin_point $driver] driver_x driver_y
+    set x [expr {$x + 0.5 * ($driver_x - $x)}]
+    set y [expr {$y + 0.5 * ($driver_y - $y)}]
+  }
   set inst [$block findInst $name]
   if {[$inst getGroup] ne "NULL" && ($x < [$hub_box xMin] || $x > [$hub_box xMax] || $y < [$hub_box yMin] || $y > [$hub_box yMax])} {
     [$inst getGroup] removeInst $inst
@@ -105,14 +116,14 @@ detailed_placement
 # Two stages after the pin's own buffer. On the compact outline the
 # trunk is 1,630 um long and three clkbuf_16 put the earliest gate at
 # 1.17 ns on the routed layout. The pin's buffer is a clkbuf_8, which
-# lifts every sink by 0.12 ns when it drives half the trunk, and the
-# middle stage stands at 35% of the trunk, which shortens its first
-# segment so that the lift comes to about 0.09 ns. Every sink is
-# delayed by the lift, and the insertion delay allows no more.
+# lifts every sink by 0.12 ns when it drives half the trunk and by
+# 0.09 ns at 35%. At 35% the routed trunk put the earliest gate at
+# 1.244 ns and the latest sink at 3.470 ns, at 45% at 1.275 and 3.511
+# ns, so the middle stage stands at 40%, between the two limits.
 set trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set trunk_stages  2
 set trunk_masters [list sky130_fd_sc_hd__clkbuf_8 $trunk_cell $trunk_cell]
-set trunk_shares  {0.0 0.35 1.0}
+set trunk_shares  {0.0 0.40 1.0}
 
 # The ungated flops hang on a root buffer of their own at the hub, so
 # that the trunk's last stage drives only the gates and that buffer.
@@ -187,6 +198,30 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 hook clock_trunk
+
+# The last trunk stage stands on the hub's centre line in the row
+# below the gate row, outside the fence, and the ungated flops' root in
+# the row above it, inside. Legalized beside the gates, the trunk's
+# stage was pushed 58 um west, which took 0.04 ns off the gates.
+proc place_in_row {inst x y} {
+  set block [ord::get_db_block]
+  set db_inst [$block findInst [get_full_name $inst]]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      set origin [lindex [$row getOrigin] 0]
+      set site_width [[$row getSite] getWidth]
+      set width [[$db_inst getMaster] getWidth]
+      set x [expr {$origin + round(($x - $width / 2 - $origin) / double($site_width)) * $site_width}]
+      $db_inst setOrient [$row getOrient]
+      $db_inst setLocation [expr {int($x)}] $y
+      $db_inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no row at $y"
+}
+place_in_row [lindex $trunk_insts 0] $hub_x [expr {[$hub_box yMin] - $row_height}]
+place_in_row $free_root $hub_x [expr {[$hub_box yMin] + $row_height}]
 set_dont_touch $trunk_insts
 set_dont_touch [get_nets $trunk_nets]
 
@@ -469,8 +504,10 @@ if {[llength $delay_cells]} {
 # repair over the tree
 # ==================================================================
 
+# The extracted layout read setup 0.09 ns below this stage's estimate,
+# so the repair aims 0.15 ns above the fast grade's period.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose

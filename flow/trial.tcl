@@ -98,3 +98,13 @@ for {set column 0} {$column < [llength $grid_x]} {incr column} {
   }
 }
 close $loads
+
+# ==================================================================
+# worst paths on the global route
+# ==================================================================
+
+# Every register whose worst setup path has less than 1.5 ns of slack,
+# with where its time goes, for the classes of the trial's run record
+estimate_parasitics -global_routing
+report_worst_slack -max
+hook trial_paths
