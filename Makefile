@@ -237,7 +237,7 @@ signoff: gds
 	wait $$views || { tail -20 $(BUILD)/handoff/views.log; status=1; }; \
 	wait $$budget || status=1; cat $(BUILD)/cts/power_budget.log; \
 	$(MAKE) --no-print-directory -k checks views-check pins-check || status=1; \
-	$(MAKE) --no-print-directory d10 || status=1; \
+	$(MAKE) --no-print-directory d10 d10-fast || status=1; \
 	exit $$status
 
 test:

@@ -20,11 +20,12 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 .PHONY: start-states-rtl start-states-netlist
 
 checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation fold-check \
-        cases-cut units pin-order
+        cases-cut units pin-order cases-fast-check cases-fast-cut cases-lags cases-fast-bench
 
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
               idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault fold-check-fault \
-              cases-cut-fault units-fault pin-order-fault
+              cases-cut-fault units-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
+              cases-fast-bench-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure
@@ -117,7 +118,7 @@ CLOCK_SPEF   ?= $(firstword $(wildcard $(dir $(CLOCK_DESIGN))$(TOP)*ss*.spef $(d
 
 CLOCK_SINKS ?=
 
-clock_report = CLOCK_DESIGN=$(1) CLOCK_SPEF=$(2) CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SDC=constraints/func.sdc CLOCK_SINKS="$(CLOCK_SINKS)" \
+clock_report = CLOCK_DESIGN=$(1) CLOCK_SPEF=$(2) CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SDC=$(FLOW_SDC) CLOCK_SINKS="$(CLOCK_SINKS)" \
 	  $(LAYOUT) scripts/clock_report.tcl > $(3) 2>&1; status=$$?; \
 	sed -n '/^clock_report: FAIL/p; /^---/,$$p' $(3); exit $$status
 
@@ -141,7 +142,7 @@ clock-report-fault: $(SRAM_LIBS)
 SRAM_SLEW_LIMIT := 0.5
 SRAM_SLEW_FINAL ?= $(BUILD)/final/$(TOP)
 
-sram_slew = SLEW_DESIGN=$(1) SLEW_SPEF=$(SRAM_SLEW_FINAL).ss.spef SLEW_LIB_DIR=$(BUILD)/lib SLEW_SDC=constraints/func.sdc \
+sram_slew = SLEW_DESIGN=$(1) SLEW_SPEF=$(SRAM_SLEW_FINAL).ss.spef SLEW_LIB_DIR=$(BUILD)/lib SLEW_SDC=$(FLOW_SDC) \
 	  SLEW_LIMIT=$(SRAM_SLEW_LIMIT) $(LAYOUT) scripts/sram_slew.tcl > $(2) 2>&1; status=$$?; \
 	sed -n '/^SRAM /,$$p' $(2); exit $$status
 
@@ -445,3 +446,4 @@ pin-order-fault:
 	  flow/pin_order.tcl > $(CHECKS)/pin-order/pin_order.tcl
 	! cmp -s flow/pin_order.tcl $(CHECKS)/pin-order/pin_order.tcl
 	$(call expect_failure,$(call pin_order,$(BUILD)/floorplan/$(TOP).def,$(CHECKS)/pin-order/pin_order.tcl),pin-order)
+include cases.mk

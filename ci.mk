@@ -2,12 +2,13 @@
 # ci.mk  checks run on every landing
 # ------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CORES  ?=
-SIGNOFF        := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
-CI_LOG         := $(BUILD)/ci
+SIGNOFF_CONFIG      := signoff/$(TOP).toml
+SIGNOFF_CONFIG_FAST := signoff/$(TOP)_fast.toml
+SIGNOFF_CORES       ?=
+SIGNOFF             := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+CI_LOG              := $(BUILD)/ci
 
-CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-pin-order ci-spares-fault ci-hub-fault \
+CI_STEPS := ci-signoff ci-signoff-fast ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-pin-order ci-spares-fault ci-hub-fault \
             ci-start-states ci-start-states-fault ci-saturation ci-cases ci-units
 
 .PHONY: ci $(CI_STEPS)
@@ -21,12 +22,14 @@ CI_STEPS := ci-signoff ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floor
 ci:
 	@mkdir -p $(CI_LOG)
 	@rm -f $(CI_LOG)/steps.txt
-	@for step in $(CI_STEPS); do \
+	@begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
 	  printf "%-20s %-4s %6d s\n" $$step $$verdict $$(( $$(date +%s) - start )) >> $(CI_LOG)/steps.txt; \
 	done; \
+	printf "%-20s %-4s %6d s\n" total "" $$(( $$(date +%s) - begin )) >> $(CI_LOG)/steps.txt; \
 	echo "==== summary"; \
 	cat $(CI_LOG)/steps.txt; \
 	! grep -q FAIL $(CI_LOG)/steps.txt
@@ -35,8 +38,14 @@ ci:
 # function
 # ==================================================================
 
+# Each grade's lock, design and bench, the standard grade's with its
+# coverage and mutants. Both write to folders of their own, so that a
+# landing never empties the folder of a whole sign-off run.
 ci-signoff:
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_LOG)/signoff/$(TOP)
+
+ci-signoff-fast:
+	$(SIGNOFF) $(SIGNOFF_CONFIG_FAST) --only lock,design,bench --out $(CI_LOG)/signoff/$(TOP)_fast
 
 # ==================================================================
 # flow through placement from a clean build
@@ -46,14 +55,16 @@ ci-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/lib $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equiv
 	$(MAKE) --no-print-directory place
 
-# Constraints in both modes, macros and supplies of the placed DEF
+# Constraints of both grades and of shift, and the macros and supplies
+# of the placed DEF, which are checked with the flow's constraints
 ci-placed:
 	@mkdir -p $(CI_LOG)
 	@status=0; \
-	for mode in func shift; do \
-	  layout=$$([ $$mode = func ] && echo 1 || echo 0); \
+	for sdc in $(GRADE_SDC_standard) $(GRADE_SDC_fast) constraints/shift.sdc; do \
+	  mode=$$(basename $$sdc .sdc); \
+	  layout=$$([ $$sdc = $(FLOW_SDC) ] && echo 1 || echo 0); \
 	  echo "openroad -exit -no_init scripts/check_placed.tcl ($$mode)"; \
-	  CHECK_DEF=$(BUILD)/place/$(TOP).def CHECK_SDC=constraints/$$mode.sdc CHECK_LAYOUT=$$layout CHECK_LIB_DIR=$(BUILD)/lib \
+	  CHECK_DEF=$(BUILD)/place/$(TOP).def CHECK_SDC=$$sdc CHECK_LAYOUT=$$layout CHECK_LIB_DIR=$(BUILD)/lib \
 	    openroad -exit -no_init scripts/check_placed.tcl > $(CI_LOG)/placed_$$mode.log 2>&1 || status=1; \
 	  grep -h "^FAIL\|^note\|^check_placed\|^Error" $(CI_LOG)/placed_$$mode.log || status=1; \
 	done; \
@@ -105,7 +116,6 @@ ci-start-states-fault:
 	$(MAKE) --no-print-directory start-states-fault
 
 # ==================================================================
-# ==================================================================
 # IRQ_STATUS bit 3 proof
 # ==================================================================
 
@@ -117,7 +127,8 @@ ci-saturation:
 # ==================================================================
 
 ci-cases:
-	$(MAKE) --no-print-directory fold-check fold-check-fault cases-check cases-check-fault cases-cut cases-cut-fault
+	$(MAKE) --no-print-directory fold-check fold-check-fault cases-check cases-check-fault cases-cut cases-cut-fault \
+	  cases-fast-check cases-fast-check-fault cases-fast-cut cases-fast-cut-fault
 
 ci-units:
 	$(MAKE) --no-print-directory units units-fault

@@ -14,6 +14,7 @@ set corner  $::env(VIEW_CORNER)
 set mode    $::env(VIEW_MODE)
 set sdc     $::env(VIEW_SDC)
 set outputs $::env(VIEW_OUTPUTS)
+set grade   [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : ""}]
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -104,7 +105,15 @@ if {"sdc" in $outputs} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
-puts "views: $corner $mode"
+
+# The fast grade's files carry the grade in their names. The standard
+# grade's keep the names of a single-grade hand-off, and shift, which
+# both grades share, has none.
+set sdc_set [expr {$grade eq "" ? $mode : "${mode}_$grade"}]
+puts "views: $corner $sdc_set"
+if {$mode eq "func"} {
+  puts [format "views: clk_core period %.3f ns" [get_property [get_clocks clk_core] period]]
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -113,7 +122,9 @@ report_worst_slack -min
 # ==================================================================
 
 if {"lib" in $outputs} {
-  write_timing_model -library_name ${top}_$library_corner($corner) $handoff/$top.$library_corner($corner).lib
+  set lib_part     [expr {$grade eq "" ? "" : ".$grade"}]
+  set library_part [expr {$grade eq "" ? "" : "_$grade"}]
+  write_timing_model -library_name ${top}${library_part}_$library_corner($corner) $handoff/$top$lib_part.$library_corner($corner).lib
 }
 
 # Port budgets go out with their reference pins resolved, and the
@@ -121,11 +132,11 @@ if {"lib" in $outputs} {
 # The mean clock arrival that each clock's budgets count from goes
 # beside it.
 if {"sdc" in $outputs} {
-  write_sdc -map_hpins $handoff/$top.$mode.$library_corner($corner).sdc
-  set arrivals [open $work/$top.$mode.$library_corner($corner).arrivals w]
+  write_sdc -map_hpins $handoff/$top.$sdc_set.$library_corner($corner).sdc
+  set arrivals [open $work/$top.$sdc_set.$library_corner($corner).arrivals w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    puts $arrivals [format "%-6s %-13s %-9s %8.4f" $mode $library_corner($corner) $name [mean_clock_arrival $name]]
+    puts $arrivals [format "%-9s %-13s %-9s %8.4f" $sdc_set $library_corner($corner) $name [mean_clock_arrival $name]]
   }
   close $arrivals
 }

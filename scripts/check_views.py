@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 
 from view_files import LefError, LibertyError, arcs, cell_pins, covers, lookup, overlaps, read_lef, read_liberty
@@ -141,10 +142,21 @@ def clock_to_output(library, top):
     return found
 
 
-def check_timing(paths, top):
+def minimum_period(library, top, clock="clk_core"):
+    """The clock's minimum period in the view, or None."""
+    pin = cell_pins(library, top).get(clock)
+    if pin is None:
+        return None
+    values = [table.values[0] for related, kind, table in arcs(pin) if kind == "minimum_period" and table.values]
+    return max(values) if values else None
+
+
+def check_timing(grade, period, paths, top):
+    """The views of one grade at ss, tt and ff. Gives the clock-to-output
+    of each corner, or None where a view could not be read."""
     if len(paths) != len(CORNERS):
-        fail(f"{len(paths)} timing views, one for each of {', '.join(name for name, volts, degrees in CORNERS)} expected")
-        return
+        fail(f"{grade} grade: {len(paths)} timing views, one for each of {', '.join(name for name, volts, degrees in CORNERS)} expected")
+        return None
     delays = []
     for path, (corner, volts, degrees) in zip(paths, CORNERS):
         library = read_liberty(path)
@@ -152,29 +164,64 @@ def check_timing(paths, top):
         temperature = float(library.attributes.get("nom_temperature", "nan"))
         if abs(voltage - volts) > 0.005 or abs(temperature - degrees) > 0.5:
             fail(f"{path} is at {voltage} V and {temperature} C, the {corner} corner is {volts} V and {degrees} C")
+        # The standard grade's libraries keep the single-grade names
+        grade_part = "" if grade == "standard" else f"_{grade}"
+        if not re.fullmatch(rf"{re.escape(top)}{grade_part}_{corner}_\w+", library.name):
+            fail(f"{path} holds the library {library.name}, which is not the {grade} grade's view at {corner}")
         found = clock_to_output(library, top)
         if not found:
             fail(f"{path} has no clock-to-output arc")
         delays.append(found)
         if found:
             worst = max(found, key=found.get)
-            note(f"{corner} view {library.name}: {len(found)} outputs, latest clock-to-output {found[worst]:.3f} ns ({worst})")
+            note(f"{grade} grade, {corner} view {library.name}: {len(found)} outputs, "
+                 f"latest clock-to-output {found[worst]:.3f} ns ({worst})")
+
+        # The view must promise the grade's clk_core period
+        shortest = minimum_period(library, top)
+        if shortest is None:
+            fail(f"{path} gives no minimum period of clk_core")
+        elif shortest > period + 0.0005:
+            fail(f"{grade} grade, {corner} view: clk_core minimum period {shortest:.3f} ns, longer than the grade's {period:.3f} ns")
+        else:
+            note(f"{grade} grade, {corner} view: clk_core minimum period {shortest:.3f} ns within the grade's {period:.3f} ns")
     if len(delays) != len(CORNERS) or not all(delays):
-        return
+        return None
     names = set(delays[0])
     for found in delays[1:]:
         if set(found) != names:
-            fail("the views time different outputs")
+            fail(f"the {grade} grade's views time different outputs")
             names &= set(found)
     # Each faster corner must give a clock-to-output at least 1 ps shorter
     out_of_order = [name for name in sorted(names)
                     if not delays[0][name] > delays[1][name] + 0.001 or not delays[1][name] > delays[2][name] + 0.001]
     if out_of_order:
         name = out_of_order[0]
-        fail(f"{len(out_of_order)} outputs do not get faster from ss to tt to ff, e.g. {name}: "
+        fail(f"{grade} grade: {len(out_of_order)} outputs do not get faster from ss to tt to ff, e.g. {name}: "
              + ", ".join(f"{found[name]:.3f}" for found in delays) + " ns")
     else:
-        note(f"clock-to-output falls from ss to tt to ff at all {len(names)} outputs")
+        note(f"{grade} grade: clock-to-output falls from ss to tt to ff at all {len(names)} outputs")
+    return delays
+
+
+def check_grades(delays_by_grade):
+    """The grades differ in the clk_core period alone, so their views
+    of one corner must give the same clock-to-output."""
+    grades = [grade for grade, delays in delays_by_grade if delays]
+    if len(grades) != len(delays_by_grade) or len(grades) < 2:
+        return
+    first_grade, first = delays_by_grade[0]
+    for grade, delays in delays_by_grade[1:]:
+        for (corner, volts, degrees), own, other in zip(CORNERS, delays, first):
+            apart = {name: abs(own[name] - other[name]) for name in set(own) & set(other)}
+            if set(own) != set(other):
+                fail(f"the {grade} and {first_grade} grades' {corner} views time different outputs")
+            elif max(apart.values()) > 0.001:
+                name = max(apart, key=apart.get)
+                fail(f"the {grade} and {first_grade} grades' {corner} views differ by {apart[name]:.3f} ns "
+                     f"in clock-to-output at {name}")
+            else:
+                note(f"the {grade} and {first_grade} grades' {corner} views agree in clock-to-output within 1 ps")
 
 
 def main():
@@ -182,13 +229,18 @@ def main():
     parser.add_argument("--top", default="fellhorn_mdm")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--outline", required=True, help="die and core of the final database, in um")
-    parser.add_argument("--liberty", nargs="+", required=True, help="timing views at ss, tt and ff, in that order")
+    parser.add_argument("--liberty", nargs=5, action="append", required=True,
+                        metavar=("GRADE", "PERIOD_NS", "SS", "TT", "FF"),
+                        help="a grade, its clk_core period and its timing views at ss, tt and ff, once for each grade")
     arguments = parser.parse_args()
 
     try:
         die, core = read_outline(arguments.outline)
         check_abstract(read_lef(arguments.lef), arguments.top, die, core)
-        check_timing(arguments.liberty, arguments.top)
+        delays_by_grade = []
+        for grade, period, *paths in arguments.liberty:
+            delays_by_grade.append((grade, check_timing(grade, float(period), paths, arguments.top)))
+        check_grades(delays_by_grade)
     except (LefError, LibertyError, OSError, ValueError) as error:
         fail(str(error))
 

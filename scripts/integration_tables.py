@@ -18,6 +18,10 @@ LOCAL_TREES = REGIONS + ["clk_fe", "clk_host"]
 SUPPLIES = ("VPWR", "VGND")
 OUTPUT_LOAD_PF = 0.020
 
+# Hand-off SDC sets: func of the standard grade, func of the fast grade
+# and shift, which both grades share
+READBACK_SETS = ["func", "func_fast", "shift"]
+
 # Interfaces of the ports, by name, in the order of the interface table
 INTERFACES = [
     ("fe_*", "clk_fe", r"^fe_"),
@@ -417,7 +421,8 @@ def power_table(runs):
 def read_power_breakdown(path, run):
     with open(path) as text:
         lines = text.read().splitlines()
-    titles = [re.match(r"^Power of \S+ by clock tree and unit at \S+, testbench run '(\w+)'$", line) for line in lines]
+    titles = [re.match(r"^Power of \S+ by clock tree and unit at \S+, testbench run '(\w+)'(?:, standard grade at clk_core [\d.]+ ns)?$",
+                       line) for line in lines]
     titles = [title.group(1) for title in titles if title]
     if titles != [run]:
         raise ReportError(f"{path}: a breakdown of the testbench run '{run}' expected, found {titles}")
@@ -502,11 +507,14 @@ def readback_table(path):
             if match:
                 mode, corner, setup, flow_setup, hold, flow_hold, verdict = match.groups()
                 rows.append([mode, corner, setup, flow_setup, hold, flow_hold, verdict])
-    if len(rows) != 6:
-        raise ReportError(f"{path}: {len(rows)} results, 6 expected")
+    # Each of the hand-off SDC sets has a result at every corner
+    found = sorted((row[0], row[1]) for row in rows)
+    expected = sorted((name, corner) for name in READBACK_SETS for short, corner in CORNERS)
+    if found != expected:
+        raise ReportError(f"{path}: {len(rows)} results, one for each of {', '.join(READBACK_SETS)} at each corner expected")
     rank = {corner: index for index, (short, corner) in enumerate(CORNERS)}
-    rows.sort(key=lambda row: (row[0] != "func", rank.get(row[1], 9)))
-    return table(["Mode", "Corner", "Setup, hand-off", "Setup, project", "Hold, hand-off", "Hold, project", "Result"], rows)
+    rows.sort(key=lambda row: (READBACK_SETS.index(row[0]), rank[row[1]]))
+    return table(["SDC", "Corner", "Setup, hand-off", "Setup, project", "Hold, hand-off", "Hold, project", "Result"], rows)
 
 
 # ==================================================================

@@ -465,7 +465,8 @@ proc row {label flops values} {
 set wide [string repeat - 90]
 set heading "%-16s %6s %10s %10s %10s %10s %10s %10s"
 set lines [list $wide]
-lappend lines "Power of $top by clock tree and unit at tt_025C_1v80, testbench run '$run'"
+lappend lines [format "Power of %s by clock tree and unit at tt_025C_1v80, testbench run '%s', %s grade at clk_core %.3f ns" \
+  $top $run $grade $core_period]
 lappend lines "netlist [file tail $netlist], wires $wires, activity [file tail $activity]"
 lappend lines "written by power_breakdown.tcl"
 lappend lines $wide

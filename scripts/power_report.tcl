@@ -7,6 +7,7 @@ set netlist  $::env(POWER_NETLIST)
 set spef     $::env(POWER_SPEF)
 set activity $::env(POWER_ACTIVITY)
 set run      $::env(POWER_RUN)
+set sdc      [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : ""}]
 set scope    fellhorn_mdm_tb/dut
 
 set_thread_count $::env(FLOW_THREADS)
@@ -23,7 +24,14 @@ if {$spef eq ""} {
   set design $::env(POWER_DESIGN)
 }
 
-foreach file [list $netlist [expr {$spef ne "" ? $spef : $design}] $activity] {
+# The constraints are a grade's file, which is named by its grade
+if {$sdc eq ""} {
+  puts "power_report: FAIL POWER_SDC names no grade's constraints"
+  exit 1
+}
+set grade [file rootname [file tail $sdc]]
+
+foreach file [list $netlist [expr {$spef ne "" ? $spef : $design}] $activity $sdc] {
   if {![file readable $file]} {
     puts "power_report: FAIL $file is missing"
     exit 1
@@ -58,7 +66,8 @@ if {$spef ne ""} {
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_ROLE) typical
-read_sdc constraints/func.sdc
+read_sdc $sdc
+set core_period [get_property [get_clocks clk_core] period]
 
 # ==================================================================
 # wires estimated from the placement
@@ -124,6 +133,20 @@ if {$duration eq "" || ![dict exists $seconds_of $unit] || ![llength $entries]} 
   exit 1
 }
 set run_ns [expr {$duration * $step * [dict get $seconds_of $unit] * 1e9}]
+
+# The run must have clocked clk_core at the constraints' period, so
+# that a grade's power comes from its own testbench run
+set core_toggles [lsearch -inline -index 0 $entries clk_core]
+if {![llength $core_toggles] || [lindex $core_toggles 3] == 0} {
+  puts "power_report: FAIL clk_core does not toggle in $activity"
+  exit 1
+}
+set run_period [expr {2.0 * $run_ns / [lindex $core_toggles 3]}]
+if {abs($run_period - $core_period) > 0.005 * $core_period} {
+  puts [format "power_report: FAIL the run clocks clk_core at %.3f ns, the %s grade's constraints at %.3f ns" \
+    $run_period $grade $core_period]
+  exit 1
+}
 
 foreach net [get_nets *] {
   set net_of([get_full_name $net]) $net
@@ -203,7 +226,8 @@ proc mw {watts} {
 
 set rule [string repeat - 78]
 puts $rule
-puts "Power of $top at tt_025C_1v80, activity of the testbench run '$run'"
+puts [format "Power of %s at tt_025C_1v80, activity of the testbench run '%s', %s grade at clk_core %.3f ns" \
+  $top $run $grade $core_period]
 puts "netlist [file tail $netlist], wires $wires, activity [file tail $activity]"
 puts [format "pins with activity from the run: %d of %d (%.1f %%)" $annotated $total [expr {100.0 * $annotated / $total}]]
 puts $rule

@@ -8,6 +8,7 @@ set spef      $::env(READBACK_SPEF)
 set sdc       $::env(READBACK_SDC)
 set corner    $::env(READBACK_CORNER)
 set mode      $::env(READBACK_MODE)
+set set_name  [expr {[info exists ::env(READBACK_SET)] && $::env(READBACK_SET) ne "" ? $::env(READBACK_SET) : $mode}]
 set result    $::env(READBACK_RESULT)
 set reference [expr {[info exists ::env(READBACK_REFERENCE)] ? $::env(READBACK_REFERENCE) : ""}]
 set limit     0.010
@@ -19,6 +20,9 @@ proc fail {text} {
   exit 1
 }
 
+if {$sdc eq ""} {
+  fail "no SDC is named for $set_name"
+}
 foreach file [concat $netlist $spef $sdc $reference] {
   if {![file readable $file]} {
     fail "$file is missing"
@@ -127,12 +131,12 @@ proc worst_end {side} {
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
-  fail "no constrained path in $mode at $corner"
+  fail "no constrained path in $set_name at $corner"
 }
 set handle [open $result w]
-puts $handle [format "%s %s %.4f %.4f %s %s" $mode $corner $setup $hold [worst_end max] [worst_end min]]
+puts $handle [format "%s %s %.4f %.4f %s %s" $set_name $corner $setup $hold [worst_end max] [worst_end min]]
 close $handle
-puts [format "sdc_readback: %s at %s, %s, setup %+.4f ns, hold %+.4f ns" $mode $library_corner($corner) [file tail $sdc] $setup $hold]
+puts [format "sdc_readback: %s at %s, %s, setup %+.4f ns, hold %+.4f ns" $set_name $library_corner($corner) [file tail $sdc] $setup $hold]
 
 # ==================================================================
 # against the project's constraints
@@ -142,10 +146,10 @@ if {$reference eq ""} {
   exit 0
 }
 set handle [open $reference]
-lassign [split [string trim [read $handle]]] flow_mode flow_corner flow_setup flow_hold
+lassign [split [string trim [read $handle]]] flow_set flow_corner flow_setup flow_hold
 close $handle
-if {$flow_mode ne $mode || $flow_corner ne $corner} {
-  fail "[file tail $reference] holds $flow_mode at $flow_corner"
+if {$flow_set ne $set_name || $flow_corner ne $corner} {
+  fail "[file tail $reference] holds $flow_set at $flow_corner"
 }
 set status passed
 foreach {name own flow} [list setup $setup $flow_setup hold $hold $flow_hold] {
@@ -153,6 +157,6 @@ foreach {name own flow} [list setup $setup $flow_setup hold $hold $flow_hold] {
     set status FAIL
   }
 }
-puts [format "sdc_readback: %-5s %-12s setup %+.4f against %+.4f, hold %+.4f against %+.4f ns, %s" \
-  $mode $library_corner($corner) $setup $flow_setup $hold $flow_hold $status]
+puts [format "sdc_readback: %-9s %-12s setup %+.4f against %+.4f, hold %+.4f against %+.4f ns, %s" \
+  $set_name $library_corner($corner) $setup $flow_setup $hold $flow_hold $status]
 exit [expr {$status eq "passed" ? 0 : 1}]

@@ -41,10 +41,11 @@ def break_abstract(text):
 
 
 def slow_as_fast(text):
-    """Renames the slow view as the fast one, as a session with both
-    corners loaded would write it."""
+    """Renames the slow view as the fast corner's, as a session with
+    both corners loaded would write it. The grade's part of the library
+    name is kept."""
     replacements = [
-        (r"library \(fellhorn_mdm_ss_100C_1v60\)", "library (fellhorn_mdm_ff_n40C_1v95)"),
+        (r"library \((fellhorn_mdm\w*)_ss_100C_1v60\)", r"library (\1_ff_n40C_1v95)"),
         (r"nom_temperature : 100\.0;", "nom_temperature : -40.0;"),
         (r"nom_voltage : 1\.60;", "nom_voltage : 1.95;"),
         (r'voltage_map\("VPWR", 1\.60\);', 'voltage_map("VPWR", 1.95);'),
