@@ -80,7 +80,7 @@ $(BUILD)/trial/inputs.sha: $(BUILD)/place/$(TOP).def flow/trial.tcl scripts/tria
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).def flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).def $(BUILD)/eco/antenna.rpt flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).def $(BUILD)/eco/antenna.rpt $(BUILD)/eco/leaves.txt flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).def flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
@@ -184,6 +184,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/stream.py
 	@grep -h "^stream:" $(BUILD)/final/stream.log
 
 include views.mk
+include leaf.mk
 
 # ==================================================================
 # abstract against release 3.0

@@ -25,7 +25,7 @@ checks: scan-check x-check start-states clock-report util-check idle-clocks sram
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
               idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault fold-check-fault \
               cases-cut-fault units-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
-              cases-fast-bench-fault
+              cases-fast-bench-fault leaf-slew-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure

@@ -124,34 +124,47 @@ puts "eco: $swapped and2_0 cells swapped to and2_1"
 # A leaf of the planned trees is pulled halfway towards its driver, so
 # a leaf whose root stands far off, as the capture region's do at the
 # hub, can end 400 um from its flops, and its own wire then sets the
-# clock-pin slew. Each leaf whose sinks see more than 0.225 ns at ss on
-# the routed wires moves to the centroid of its sinks. On this layout
-# the slew at tt is 0.65 times that at ss, so the limit keeps about
-# 145 ps at tt against the 150 ps allowed.
-set leaf_slew_limit 0.225
-read_spef -corner ss $build/route/$top.ss.spef
+# clock-pin slew. Every leaf in the list of leaf_slew.tcl, whose sinks
+# are over its limit at tt on the routed wires, moves to the centroid
+# of its sinks.
+set leaf_list [expr {[info exists ::env(LEAF_LIST)] ? $::env(LEAF_LIST) : "$build/eco/leaves.txt"}]
+set listed [open $leaf_list]
+set lines [split [read $listed] "\n"]
+close $listed
+if {![string match "# worst leaf slew *" [lindex $lines 0]]} {
+  error "eco: $leaf_list does not begin with its summary line"
+}
+
 set moved_leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {_leaf\d+$} [$inst getName]]} {
+foreach line $lines {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-  set worst 0.0
+  if {![regexp {^(\S+)\s+([0-9.]+)\s} $line -> name slew]} {
+    error "eco: unreadable line in $leaf_list: $line"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: listed leaf $name is not in the design"
+  }
   set sum_x 0.0
   set sum_y 0.0
   set sinks 0
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set slew [get_property $pin slew_max_rise]
-    if {[string is double -strict $slew]} {
-      set worst [expr {max($worst, $slew)}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
     }
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr sinks
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lassign [[$sink getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+      }
+    }
   }
-  if {$worst <= $leaf_slew_limit || $sinks == 0} {
-    continue
+  if {$sinks == 0} {
+    error "eco: listed leaf $name drives no sink"
   }
   lassign [$inst getLocation] old_x old_y
   $inst setPlacementStatus PLACED
@@ -162,7 +175,7 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  lappend moved_leaves [format "%s %.3f ns from (%.1f, %.1f)" [$inst getName] $worst [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}]]
+  lappend moved_leaves [format "%s %.4f ns at tt from (%.1f, %.1f)" $name $slew [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}]]
 }
 puts "eco: [llength $moved_leaves] clock leaves moved to their sinks ([join $moved_leaves ", "])"
 
