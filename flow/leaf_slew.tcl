@@ -250,8 +250,11 @@ set rows [lsort -real -decreasing -index 1 $rows]
 # Sign-off allows 150 ps at tt. Moving a listed leaf lengthens the
 # branch wire into it, which slows its siblings, and the router redraws
 # wires beside the rerouted nets. On release 3.0 that raised unmoved
-# leaves by at most 2.5 ps, so the 10 ps margin is four times that.
-set limit 0.140
+# leaves by at most 2.5 ps, so the 5 ps margin is twice that. A moved
+# leaf's own sinks also come later: an egress FIFO leaf at 144 ps moved
+# 440 um and took the insertion delay from 3.49 to 3.62 ns, so only a
+# leaf that comes near the limit is moved.
+set limit 0.145
 
 set over {}
 foreach row $rows {
