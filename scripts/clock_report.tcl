@@ -278,10 +278,10 @@ foreach name {gate_capture gate_correlator gate_detector gate_decoder gate_trans
 
 # Budgets of the compact outline: the earliest gate against 1.25 ns and
 # the latest gate plus the decoder's tree to survivor 1's read registers
-# against 3.45 ns. On estimated wires the gates read 0.031 to 0.046 ns
-# earlier than extracted, and the regions' latest sinks between 0.077 ns
-# later and 0.005 ns earlier (releases 3.0 and 4.0). The clock stage is
-# therefore held to 1.22 ns at the gates and 3.445 ns at the sinks.
+# against 3.45 ns. On estimated wires the gates read 0.023 to 0.046 ns
+# earlier than extracted, and the regions' latest sinks between 0.089 ns
+# later and 0.012 ns earlier (releases 3.0 and 4.0). The clock stage is
+# therefore held to 1.23 ns at the gates and 3.438 ns at the sinks.
 set gate_early ""
 set gate_late  ""
 foreach name [array names gate_arrival] {
@@ -309,8 +309,8 @@ if {$gate_early eq "" || $read_latest eq ""} {
   set far_branch [expr {$gate_late + $read_latest - [lindex $gate_arrival(gate_decoder) 1]}]
   if {$spef eq ""} {
     set budgets [list \
-      [list "Earliest gate" [format "%.2f ns" $gate_early] "at least 1.22 ns" [expr {$gate_early >= 1.22}]] \
-      [list "Latest gate, far branch" [format "%.2f ns" $far_branch] "at most 3.445 ns" [expr {$far_branch <= 3.445}]]]
+      [list "Earliest gate" [format "%.2f ns" $gate_early] "at least 1.23 ns" [expr {$gate_early >= 1.23}]] \
+      [list "Latest gate, far branch" [format "%.2f ns" $far_branch] "at most 3.438 ns" [expr {$far_branch <= 3.438}]]]
   } else {
     set budgets [list \
       [list "Earliest gate" [format "%.2f ns" $gate_early] "at least 1.25 ns" [expr {$gate_early >= 1.25}]] \
@@ -345,7 +345,7 @@ if {$sink_count == 0} {
 # The chip's budget is 3.5 ns, which the block shares with the MCU,
 # and the block holds 3.45 ns of it.
 if {$spef eq ""} {
-  row "Insertion delay" [format "%.3f ns" [lindex $latest 0]] "at most 3.445 ns" [expr {[lindex $latest 0] <= 3.445}]
+  row "Insertion delay" [format "%.3f ns" [lindex $latest 0]] "at most 3.438 ns" [expr {[lindex $latest 0] <= 3.438}]
 } else {
   row "Insertion delay" [format "%.3f ns" [lindex $latest 0]] "at most 3.45 ns" [expr {[lindex $latest 0] <= 3.45}]
 }
