@@ -19,11 +19,14 @@ come from a check of the release 2.1 plan, a metal-only ECO on release
 2.0 that adds IRQ_STATUS bit 3 (Fellhorn-MDM Specification, section 12).
 Rows D1 to D5 come from a check of the release 3.0 plan, a compact
 outline for release 2.1's function with bit 3 folded into the sources
-(Fellhorn-MDM Specification, section 13). A make target that a row
-names and the current sources no longer hold belongs to the commit of
-that row's release, as the README's release table gives it. In release
-3.0, ``make saturation`` takes the place of eco2-saturation, and ``make
-cases-check`` compares every run with release 2.1's.
+(Fellhorn-MDM Specification, section 13). Rows F1 to F5 come from a
+check of the release 4.0 plan, a fast grade of the block at 93.6 MHz on
+release 3.0's layout (Fellhorn-MDM Specification, sections 2.4 and 14).
+A make target that a row names and the current sources no longer hold
+belongs to the commit of that row's release, as the README's release
+table gives it. In release 3.0, ``make saturation`` takes the place of
+eco2-saturation, and ``make cases-check`` compares every run with
+release 2.1's.
 
 ===  ======================================  ======  ========================================  ====================
 ID   Failing case                            Sev.    Fix                                       Covered by
@@ -243,4 +246,92 @@ D5   The plan overstated the pin spans, the  medium  The figures are taken at 3.
      a west span of about 350 um and an              survivor 0. The Integration Notes give    (west 398 um, east
      east span of about 410 um.                      the measured spans.                       459 um, band about
                                                                                                486 um)
+F1   The plan cut the output budget of       high    The budget stays 6.4 ns in both grades,   sign-off's port
+     mcu_wake and mcu_irq to half the fast           as every other port budget does           budget check in the
+     period, 5.34 ns. The chip would then            (Fellhorn-MDM Specification, section      fast configuration
+     time the two outputs differently in             2.4).
+     each grade, and the MCU subsystem
+     would lose 1.06 ns of the 6.4 ns that
+     the Interface document gives it. With
+     6.4 ns outside, the two register
+     outputs still keep about 3.96 ns
+     inside the block at 10.68 ns.
+F2   The plan's register moves for 10.68 ns  high    A trial placement at the fast period      run 031 (no path too
+     cannot shorten the ACS recursion and            comes first. Its worst paths are read at  deep, 0.60 ns of
+     the CORDIC step, which are one-cycle            global route by unit and by class, and    slack on the ACS
+     loops. The plan also placed the hot             each class is given its fix, gain and     recursion and
+     routing area in the front-end bay,              power cost before anything is changed.    0.79 ns on the
+     while the decoder core is the hottest                                                     CORDIC step at
+     area of the layout (96.1%, run 029).                                                      global route, RTL
+                                                                                               unchanged)
+F3   The standard grade keeps release 3.0's  medium  No flop is added. Synthesis maps at the   power breakdowns of
+     goals, which leave 0.36 mW in                   standard period, and the repair at the    both grades on the
+     reception and 0.05 mW in idle at                fast period sizes cells only.             final layout against
+     78 MHz (run 030). The plan's fixes for                                                    run 030 (run 032),
+     the fast grade, added flops and a                                                         clock-stage power
+     netlist mapped at 10.68 ns (2,399 more                                                    budget
+     cells, run 031), can cost more than
+     that in the standard grade, which
+     shares the layout.
+F4   The cases count their waits and timed   medium  The generator takes all three periods,    the generator's
+     resets in clk_core cycles, so at                the lags are measured again at 10.68 ns,  reset check failing
+     10.68 ns they pass without cutting              and each case is written per grade with   on a shifted lag at
+     what they claim. The standard grade's           its guards. The fast configuration names  the fast period
+     delay of 8,201 cycles brings the host           its own case folder, tests/cases_fast.    (make
+     reset that should cut a report to the                                                     cases-fast-cut-fault),
+     builder six cycles before the report                                                      coverage of the
+     is picked, so the report is dropped                                                       reset_host,
+     whole, which looks the same at the                                                        missing_jammed and
+     ports.                                                                                    overrun branches in
+                                                                                               the fast
+                                                                                               configuration
+F5   The plan left the bounds of the three   medium  The resets, test_mode and every crossing  sign-off's
+     reset pins and test_mode at 12.0 ns,            are bounded to 10.0 ns in both grades     constraint checks in
+     above the fast period of 10.68 ns. In           (Fellhorn-MDM Specification, sections     both configurations
+     the fast grade a reset path could then          2.1 and 2.3).
+     take longer than one core period,
+     which the bound is there to prevent.
 ===  ======================================  ======  ========================================  ====================
+
+
+Release 3.0's open weaknesses
+=============================
+
+Release 4.0 takes up four of the weaknesses that run 030 left open in
+release 3.0, which no check had failed. The table below gives each of
+them with its closure and what covers it. The insertion delay stays
+open.
+
+==========  ==============================  ==================================  ==================
+Item        Weakness in release 3.0         Closure in release 4.0              Covered by
+==========  ==============================  ==================================  ==================
+insertion   The insertion delay stood       The clock report holds the          clock report on
+            10 ps under the chip's budget   insertion delay to 3.45 ns on       the extracted
+            of 3.5 ns (3.49 ns).            extracted wires, 50 ps inside the   layout, which
+                                            budget (Fellhorn-MDM                fails: 3.483 ns
+                                            Specification, section 6.1). Not    (run 032)
+                                            met: the latest sinks read 3.483
+                                            ns after five routed trunk and
+                                            gate variants and three tree
+                                            plans tried at the clock stage.
+leaf ECO    The clock leaf ECO chose        The ECO reads the clock-pin slew    make
+            leaves by their sinks' slew at  at the typical corner, which        leaf-slew-fault (a
+            ss against 0.225 ns, a limit    sign-off limits, and moves every    leaf of 16 sinks
+            that rested on release 3.0's    leaf over 0.145 ns there.           pulled 600 um
+            ratio of tt to ss slew.                                             toward its driver
+                                                                                reads 192 ps and
+                                                                                is listed)
+estimates   The clock stage's estimates     The error is measured by gate and   clock report at
+            were no verdict, and their      region against the extracted        the clock stage,
+            error was known only roughly,   figures of releases 3.0 and 4.0.    runs 030 and 032
+            from release 3.0 alone.         The gates read 0.023 to 0.046 ns
+                                            early, and each region's latest
+                                            sinks between 0.089 ns late and
+                                            0.012 ns early. The clock stage is
+                                            budgeted with at least 1.23 ns at
+                                            the gates and at most 3.438 ns at
+                                            the sinks.
+bench       The bench's twelve runs took    The bench time of each grade is     run 032
+            about 40 s, at sign-off's       measured and given in the release
+            limit.                          run.
+==========  ==============================  ==================================  ==================

@@ -28,7 +28,12 @@ the text name their run.
 
 ``make views`` writes the views below from the final database into
 ``build/handoff``. Timing views, parasitics and constraints exist once
-for each corner, named ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+for each corner, named ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. One
+layout serves both speed grades. The standard grade (clk_core at
+12.82 ns) keeps the names of earlier releases, and the fast grade
+(clk_core at 10.68 ns) has its own timing views, functional constraints
+and power reports, whose names carry the grade. The parasitics, the
+abstract, the netlists and the shift constraints are the same for both.
 
 =================================  ===========================================================
 File                               Content
@@ -38,13 +43,20 @@ fellhorn_mdm.gds                   filled layout, merged with the kit's cells an
 fellhorn_mdm.lef                   abstract: outline, signal and supply pins, obstructions
 fellhorn_mdm.v                     final netlist without supply pins, fill cells left out
 fellhorn_mdm.pg.v                  the same netlist with VPWR and VGND connected
-fellhorn_mdm.CORNER.lib            timing view of the block, one session for each corner
+fellhorn_mdm.CORNER.lib            timing view of the block in the standard grade, one
+                                   session for each corner
+fellhorn_mdm.fast.CORNER.lib       timing view of the block in the fast grade
 fellhorn_mdm.CORNER.spef           extracted parasitics of the corner
-fellhorn_mdm.MODE.CORNER.sdc       constraints of func and shift, resolved, for each corner
+fellhorn_mdm.MODE.CORNER.sdc       constraints of func (standard grade) and shift, resolved,
+                                   for each corner
+fellhorn_mdm.func_fast.CORNER.sdc  constraints of func in the fast grade
 reports/clock.CORNER.txt           clk_core report of the extracted layout
-reports/power.workload.txt         power of the reception workload at the typical corner
+reports/power.workload.txt         power of the reception workload at the typical corner,
+                                   standard grade
 reports/power.idle.txt             power with every region idle, written by
-                                   ``make power-idle``
+                                   ``make power-idle``, standard grade
+reports/power.fast.RUN.txt         the same two reports in the fast grade, from the fast
+                                   grade's cases at 10.68 ns
 reports/scan_chains.txt            scan chains traced in the final netlist
 reports/mean_arrival.txt           mean clock arrival at the registers, by clock and corner
 reports/outline.txt                die and core of the final database
@@ -69,8 +81,17 @@ unless both supply pins lie on met5 and reach the east and west edges at
 the same straps, every signal pin stands on an edge on met2 or met3,
 obstructions on met1 to met4 cover the whole core and leave every signal
 pin open, and every output's clock-to-output at 0.020 pF falls from ss to
-tt to ff. Its bad inputs are an abstract that reaches one edge only and
-has no met4 obstruction, and a slow view renamed as the fast one.
+tt to ff. For each grade it also fails unless the library names its
+grade and corner, the view's clk_core minimum period lies within the
+grade's period, and the two grades' views agree on every clock-to-output
+within 1 ps. Its bad inputs are an abstract that reaches one edge only and
+has no met4 obstruction, a slow view renamed as the fast one, the
+standard grade's views passed off as the fast grade's, and a period
+shorter than the views allow. ``make pins-check`` compares the
+abstract's outline and every pin shape with release 3.0's, so that the
+chip's top level takes release 4.0 without change, and
+``make pins-check-fault`` shows it failing on a clk_core pin moved by
+one site.
 
 The SDC read-back is described in section 4.3.
 
@@ -395,7 +416,7 @@ the clock pin and moves the worst hold slack by more than 10 ps.
 Each clock domain has its own reset pin, active low. A reset is asserted
 asynchronously and released through two flops of its own clock, so the
 logic leaves reset on the second rising edge after the pin rises. The
-constraints bound every reset path to 12.0 ns with no hold check. What
+constraints bound every reset path to 10.0 ns with no hold check. What
 each reset does alone is given below, as seen at the ports.
 
 ==========  =================================================================

@@ -23,7 +23,7 @@ register in the domain of its clock.
 ==================  ====  =====  ==========  =====  ==========================================
 Port                Dir   Width  Clock       Edge   Function
 ==================  ====  =====  ==========  =====  ==========================================
-clk_core            in    1                  south  78.0 MHz core clock, scan_clk in shift mode
+clk_core            in    1                  south  core clock, 78.0 or 93.6 MHz by grade, scan_clk in shift mode
 rst_core_n          in    1      async       south  core reset, active low
 test_mode           in    1      static      south  1 in test, 0 in service
 scan_en             in    1      scan_clk    south  scan shift enable
@@ -65,18 +65,23 @@ Interface                   Clock              Input delay     Output delay
 fe_*                        clk_fe             46 ns           46 ns
 host_*                      clk_host           15 ns           15 ns
 mcu_wake, mcu_irq           clk_core                           6.4 ns
-scan_in, scan_out 0 to 5    clk_core           2.564 ns        2.564 ns
+scan_in, scan_out 0 to 5    clk_core           2.564 ns [1]_   2.564 ns [1]_
 scan_in, scan_out 6         clk_fe             20.5 ns         20.5 ns
 scan_in, scan_out 7         clk_host           6.25 ns         6.25 ns
-scan_en                     clk_core           2.564 ns
+scan_en                     clk_core           2.564 ns [1]_
 ==========================  =================  ==============  ===============
+
+.. [1] Standard grade. The fast grade's clk_core budgets are 2.136 ns,
+   20% of its 10.68 ns period. Every other budget is the same in both
+   grades.
 
 In the shift mode the clk_core budgets count from scan_clk, and chains 0
 to 5 get 8.0 ns, 20% of its 40 ns period. The scan_en budget serves the
 layout flow only, because sign-off holds scan_en and test_mode constant in
 each mode. The reset
 pins and test_mode are asynchronous, and their paths are bounded to
-12.0 ns with no hold check. Every input is taken to be driven by a
+10.0 ns in both grades, below the fast grade's core period, with no
+hold check. Every input is taken to be driven by a
 sky130_fd_sc_hd__buf_4 and every output to drive 0.020 pF.
 
 

@@ -9,9 +9,11 @@ bursts of a telegram on hopped carriers, combines their soft bits and
 decodes the telegram. In the uplink it encodes, interleaves and
 GMSK-modulates a telegram into bursts on hopped carriers.
 
-The block is built in sky130 with the sky130_fd_sc_hd library at 78.0 MHz,
-as one flat level named ``fellhorn_mdm`` with six SRAM macros and about
-48,000 standard cells. The ports, packets and registers are
+The block is built in sky130 with the sky130_fd_sc_hd library as one
+flat level named ``fellhorn_mdm`` with six SRAM macros and about 48,000
+standard cells. One layout is signed off in two speed grades, with
+clk_core at 78.0 MHz in the standard grade and at 93.6 MHz in the fast
+grade (section 2.4). The ports, packets and registers are
 specified in the Fellhorn-MDM Interface document. The bit-exact behaviour
 of each unit is given in the unit sections (Front End, Capture,
 Correlator Bank, Detector, Decoder, Transmit and Control).
@@ -90,29 +92,37 @@ host bridge        clk_host, clk_core     ungated       ingress and egress async
 2.1 Clocks
 ==========
 
-The three functional clocks are asynchronous to each other. The table
-below gives the clocks as the constraints name them. Setup uncertainty is
-3% of the period, and hold uncertainty is 0.050 ns on every clock.
+The three functional clocks are asynchronous to each other. The two
+speed grades of section 2.4 differ only in the period of clk_core. The
+table below gives the clocks of both grades as the constraints name
+them. Setup uncertainty is 3% of the period, rounded up to the
+picosecond, and hold uncertainty is 0.050 ns on every clock.
 
-==========  ========  ===========  ===================  ============
-Clock       Pin       Period (ns)  Setup uncert. (ns)   Modes
-==========  ========  ===========  ===================  ============
-clk_core    clk_core  12.820       0.385                func
-scan_clk    clk_core  40.000       1.200                shift
-clk_fe      clk_fe    102.56       3.077                func, shift
-clk_host    clk_host  31.25        0.938                func, shift
-==========  ========  ===========  ===================  ============
+==========  ========  ==========  ===========  ===================  ============
+Clock       Pin       Grade       Period (ns)  Setup uncert. (ns)   Modes
+==========  ========  ==========  ===========  ===================  ============
+clk_core    clk_core  standard    12.820       0.385                func
+clk_core    clk_core  fast        10.680       0.321                func
+scan_clk    clk_core  both        40.000       1.200                shift
+clk_fe      clk_fe    both        102.56       3.077                func, shift
+clk_host    clk_host  both        31.25        0.938                func, shift
+==========  ========  ==========  ===========  ===================  ============
 
-Symbol, window and gap timing are counts of samples and clock cycles,
-not derived clocks, so every port runs on one of the three input clocks.
+One clk_fe cycle lasts 8.000 clk_core cycles in the standard grade and
+102.56 / 10.68 = 9.603 in the fast grade, and one clk_host cycle 2.438
+and 2.926 clk_core cycles. In the fast grade the clk_fe edges therefore
+drift across the core cycle instead of keeping one phase to it. Symbol,
+window and gap timing are counts of samples and clock cycles, not
+derived clocks, so every port runs on one of the three input clocks.
 
-Every crossing and asynchronous input is constrained with a maximum delay
-of 12.0 ns and no hold check. The bound is below the period of the
-fastest clock (12.82 ns), so the bits of a Gray-coded FIFO pointer arrive
-within one period of the clock that launches them and a receiver never
-sees two pointer steps in flight. Data held beside a toggle is stable
-before the toggle has passed its two synchronizing flops. The crossings
-are listed below.
+Every crossing and asynchronous input (the three reset pins and
+test_mode) is constrained with a maximum delay of 10.0 ns and no hold
+check, in both grades. The bound is below the shortest period of any
+clock, the fast grade's clk_core period of 10.68 ns, so the bits of a
+Gray-coded FIFO pointer arrive within one period of the clock that
+launches them and a receiver never sees two pointer steps in flight.
+Data held beside a toggle is stable before the toggle has passed its
+two synchronizing flops. The crossings are listed below.
 
 ======================  =================  ==========================================
 Crossing                Direction          Method
@@ -179,6 +189,52 @@ Received samples are not stored while the front end or the core is in
 reset, and fe_tx_valid stays low. The behaviour at the ports in the first cycles
 after each reset is given in the Interface document.
 
+The paths from the reset pins, through their synchronizers or in
+test_mode straight to the flops, and the paths from test_mode fall under
+the 10.0 ns bound of section 2.1 in both grades. The bound lies below
+the fast grade's period of 10.68 ns, so a reset reaches every flop of
+its domain within one clk_core period in either grade.
+
+2.4 Speed grades
+================
+
+The block is signed off in two speed grades on one netlist and one
+layout. The standard grade runs clk_core at 78.0 MHz. The fast grade
+runs it at 93.6 MHz, from the chip's PLL at 2.4 times the 39 MHz TCXO.
+clk_fe, clk_host and scan_clk are the same in both. The function is the
+same, and every count of clk_core cycles in the RTL has the same value
+in both grades, so only its time and its ratio to clk_fe and clk_host
+change (section 3). The places where a count of clk_core cycles stands
+for a time or for clk_fe or clk_host cycles are listed with their values
+in each grade in the Fellhorn-MDM Testbench Cases document, section 5.1.
+
+Each grade has its own functional constraints, sign-off configurations,
+design description and cases, listed below. The functional constraints
+of each grade set only the period of clk_core and read the shared
+functional constraints, and the shift constraints are shared.
+
+=======================  ==================================  ==========================================
+Item                     Standard grade                      Fast grade
+=======================  ==================================  ==========================================
+clk_core                 12.82 ns, 78.0 MHz                  10.68 ns, 93.6 MHz
+functional constraints   constraints/standard.sdc            constraints/fast.sdc
+sign-off configuration   signoff/fellhorn_mdm.toml           signoff/fellhorn_mdm_fast.toml
+idle configuration       signoff/fellhorn_mdm_idle.toml      signoff/fellhorn_mdm_fast_idle.toml
+design description       design.json                         design_fast.json
+testbench cases          tests/cases                         tests/cases_fast
+targets                  section 10 and the standard         section 10 and the fast grade's goals
+                         grade's goals
+=======================  ==================================  ==========================================
+
+The synthesis maps the netlist at the standard grade's period, and the
+layout is timed and repaired at the fast grade's period, the shorter of
+the two (section 14.2). The port budgets of the Fellhorn-MDM Interface
+document, section 1, are the same in both grades. At 10.68 ns the 6.4 ns
+output budget of mcu_wake and mcu_irq leaves about 3.96 ns from the mean
+clock arrival at their registers, after the setup uncertainty. Only the
+scan budgets on clk_core in func follow the period, at a fifth of it
+(2.564 ns standard, 2.136 ns fast), on scan_en and on chains 0 to 5.
+
 
 =====================
 3. Burst Timing
@@ -189,26 +245,52 @@ after each reset is given in the Interface document.
 
 The decimation ratio is 2^d with d in the DECIM register (2 to 10, 10 in
 service). The decimator delivers one sample every 2^d clk_fe cycles and
-four samples per symbol. Because clk_core runs at eight times clk_fe, one
-symbol lasts 2^(d+5) clk_core cycles. The retune gap is a count of
-clk_core cycles (80,000 at reset) at every d. The table below gives the
-timing at the test ratios d = 2 and d = 4 and in service.
+four samples per symbol, so a symbol lasts 2^(d+2) clk_fe cycles in
+both grades. In clk_core cycles that is 2^(d+2) times the ratio of the
+periods. In the standard grade clk_core runs at exactly eight times
+clk_fe, and one symbol lasts 2^(d+5) clk_core cycles. In the fast grade
+the ratio is 102.56 / 10.68 = 9.60300, and one symbol lasts
+2^(d+5) x 1.200375 clk_core cycles on average, 39,333.87 at d = 10.
+There a sample arrives after a whole number of core cycles on either
+side of that mean, because clk_fe's edges drift across the core cycle.
+
+The retune gap is a count of clk_core cycles (80,000 at reset) at every
+d, so it lasts 1.026 ms in the standard grade and 0.854 ms in the fast
+grade. The two tables below give the timing at the test ratios d = 2
+and d = 4 and in service, first in the standard grade.
 
 ===================================  ==========  ==========  ============================
-Quantity (clk_core cycles)           d = 2       d = 4       d = 10
+Standard grade (clk_core cycles)     d = 2       d = 4       d = 10
 ===================================  ==========  ==========  ============================
 sample period 2^(d+3)                32          128         8,192 (105.0 us)
 symbol 2^(d+5)                       128         512         32,768 (2,380.4 symbols/s)
 burst on air, 80 symbols             10,240      40,960      2,621,440 (33.6 ms)
 capture window, 512 samples          16,384      65,536      4,194,304 (53.8 ms)
-retune gap                           80,000      80,000      80,000 (1.03 ms)
+retune gap                           80,000      80,000      80,000 (1.026 ms)
 retune gap in sample periods         2,500       625         9.77
 decimator delay, 4 (2^d - 1) / 2     48          240         16,368
 ===================================  ==========  ==========  ============================
 
-At d = 10 the gap is not a whole number of sample periods, so a window
-opens between two samples and its first sample is the next one that the
-decimator delivers. The decimator keeps running through the gap.
+In the fast grade the same quantities take the mean numbers of clk_core
+cycles below. The times in the d = 10 column are those of the standard
+grade, except for the retune gap.
+
+===================================  ==========  ==========  ============================
+Fast grade (clk_core cycles)         d = 2       d = 4       d = 10
+===================================  ==========  ==========  ============================
+sample period 2^d x 9.60300          38.41       153.65      9,833.47 (105.0 us)
+symbol 2^(d+2) x 9.60300             153.65      614.59      39,333.87 (2,380.4 symbols/s)
+burst on air, 80 symbols             12,291.8    49,167.3    3,146,709.8 (33.6 ms)
+capture window, 512 samples          19,666.9    78,667.7    5,034,735.7 (53.8 ms)
+retune gap                           80,000      80,000      80,000 (0.854 ms)
+retune gap in sample periods         2,082.7     520.7       8.14
+decimator delay, 4 (2^d - 1) / 2     57.6        288.1       19,647.7
+===================================  ==========  ==========  ============================
+
+At d = 10 the gap is not a whole number of sample periods in either
+grade, so a window opens between two samples and its first sample is
+the next one that the decimator delivers. The decimator keeps running
+through the gap.
 
 3.2 Capture window
 ==================
@@ -220,13 +302,16 @@ data symbol is sample 190 + 316 = 506, so a burst whose pilot starts in
 the first 190 samples of the window lies wholly inside it.
 
 The window closes when its 512th sample is written to the buffer. That
-sample already includes the decimator's delay (16,368 clk_core cycles at
-d = 10). The scheduler retunes the radio only after the window has closed,
-so the burst's last samples are never lost to the retune and the whole gap
-is left for the search. The gap is longer than the decimator's impulse
-response (4 (2^10 - 1) + 1 = 4,093 clk_fe cycles, 32,744 clk_core cycles),
-so the first sample of the next window holds no input from the previous
-carrier.
+sample already includes the decimator's delay (2,046 clk_fe cycles at
+d = 10, which are 16,368 clk_core cycles in the standard grade and
+19,648 in the fast grade). The scheduler retunes the radio only after
+the window has closed, so the burst's last samples are never lost to
+the retune and the whole gap is left for the search. The gap is longer than the decimator's impulse
+response of 4 (2^10 - 1) + 1 = 4,093 clk_fe cycles (0.420 ms), which is
+32,744 clk_core cycles in the standard grade and 39,305 in the fast
+grade, so the first sample of the next window holds no input from the
+previous carrier. In time the gap of 80,000 cycles lasts 1.026 ms and
+0.854 ms.
 
 3.3 Receive schedule
 ====================
@@ -250,15 +335,26 @@ The receive schedule of one telegram is given below. Burst k uses channel
 The search of each burst must end within the retune gap that follows its
 window, 80,000 cycles counted from the window's 512th sample to the
 sorter's result, so its result is ready before the next window opens. This
-is the throughput target of section 10. A buffer is held from its window's
-first sample until the detector releases it. If no buffer is free when a
-window opens, the window still runs its 512 samples but stores nothing,
-and the burst is reported with the overrun flag and erased. The buffer of
-burst k is needed again when window k + 2 opens, two gaps and one window
-after window k closed (at least 176,384 cycles at d = 2). With the reset
-gap this is longer than the search and detection of a burst together (at
-most 76,064 and about 4,700 cycles), so overruns occur only with a
-shortened gap.
+is the throughput target of section 10, and it is the same count in both
+grades. The table below gives the search as built and the reset gap in
+time.
+
+==================================  ==========  ==============  ==========
+Interval                            Cycles      Standard grade  Fast grade
+==================================  ==========  ==============  ==========
+search, LANES = 3, 64 bins          76,064      0.975 ms        0.812 ms
+retune gap at reset                 80,000      1.026 ms        0.854 ms
+==================================  ==========  ==============  ==========
+
+A buffer is held from its window's first sample until the detector
+releases it. If no buffer is free when a window opens, the window still
+runs its 512 samples but stores nothing, and the burst is reported with
+the overrun flag and erased. The buffer of burst k is needed again when
+window k + 2 opens, two gaps and one window after window k closed (at
+least 176,384 cycles at d = 2 in the standard grade and 179,667 in the
+fast grade). With the reset gap this is longer than the search and
+detection of a burst together (at most 76,064 and about 4,700 cycles),
+so overruns occur only with a shortened gap.
 
 
 ==========================
@@ -364,25 +460,25 @@ plus a final pass over the remaining steps, which is split in two when it
 would output more than the 128 bits that the output buffer holds. Each
 pass of n steps takes about n + 10 cycles. The table below gives the
 cycles from the start of the decode to its last byte (the Decoder
-section).
+section), and their time in each grade.
 
-=====  =====  ======  ========  =========
-L      T      Passes  Cycles    Time (us)
-=====  =====  ======  ========  =========
-1      14     1       48        0.6
-24     198    2       501       6.4
-40     326    3       826       10.6
-84     678    6       1,713     22.0
-=====  =====  ======  ========  =========
+=====  =====  ======  ========  ==============  ==============
+L      T      Passes  Cycles    Standard (us)   Fast (us)
+=====  =====  ======  ========  ==============  ==============
+1      14     1       48        0.6             0.5
+24     198    2       501       6.4             5.4
+40     326    3       826       10.6            8.8
+84     678    6       1,713     22.0            18.3
+=====  =====  ======  ========  ==============  ==============
 
 4.6 Transmit
 ============
 
 TX_START encodes the uploaded telegram into the coded area of the
-telegram store, one coded bit per cycle, which takes 2,627 cycles (34 us)
-for L = 84. For each burst the
-scheduler retunes the radio, waits TX_GAP cycles and turns the transmitter
-on. Transmit then passes the burst's pilot and its interleaved coded bits to
+telegram store, one coded bit per cycle, which takes 2,627 cycles for
+L = 84 (34 us in the standard grade, 28 us in the fast grade). For each
+burst the scheduler retunes the radio, waits TX_GAP cycles and turns the
+transmitter on. Transmit then passes the burst's pilot and its interleaved coded bits to
 the front end one bit at a time, and the front end modulates them into
 one 10-bit I/Q pair per clk_fe cycle. The Transmit and Front End sections
 give the framing, the ramps and the modulator tables.
@@ -397,10 +493,10 @@ by 4d - 4 bits and truncated to 16 bits, which gives the 12-bit input a
 headroom of four bits (a full-scale input of 2,047 gives 32,752). The
 first four outputs after a change of d carry the filter's settling. DECIM
 reaches the front end at the start of a reception or transmission, and the
-reset gap holds at least 9 sample periods at every d, so the first window
-never contains them. The modulator sends a burst as 84 symbol periods,
-one of ramp-up, the 80 bits, and three more with the ramp-down in the
-last. The Front End section gives the tables.
+reset gap holds at least 9 sample periods at every d in the standard
+grade and 8 in the fast grade, so the first window never contains them.
+The modulator sends a burst as 84 symbol periods, one of ramp-up, the 80
+bits, and three more with the ramp-down in the last. The Front End section gives the tables.
 
 4.8 Control and host bridge
 ===========================
@@ -540,9 +636,22 @@ Release 3.0 holds two budgets of its own, judged by the clock report on
 extracted wires at ss. The earliest gate must arrive at 1.25 ns or
 later, and the latest gate plus the decoder tree to survivor 1's read
 registers must stay within 3.45 ns, 50 ps inside the insertion target.
-At the clock stage the report prints both as estimates on estimated
-wires. There they read 1.22 ns and 3.46 ns, because the routed layout
-reads the gates about 0.06 ns later and the sinks up to 0.05 ns earlier.
+In release 3.0 the clock stage printed both only as estimates on
+estimated wires, 1.22 ns and 3.46 ns (run 030).
+
+Release 4.0 holds the insertion delay itself to 3.45 ns on extracted
+wires, 50 ps inside the chip's budget of 3.5 ns, and judges the clock
+stage against budgets of its own. On the extracted layouts of releases
+3.0 and 4.0 the estimates read the gates 0.023 to 0.046 ns early and
+each region's latest sinks between 0.089 ns late and 0.012 ns early
+(runs 030 and 032). The clock stage therefore asks for at least 1.23 ns
+at the earliest gate and at most 3.438 ns at the latest gate and far
+branch and at the latest sink. In release 4.0 the middle trunk stage
+stands at 40% of the trunk, and the last trunk stage and the ungated
+flops' root are fixed on the hub's centre line, because legalized
+beside the gates the last stage was pushed 58 um west, which took
+0.04 ns off the gates. A local gate below a region gate stands halfway
+between that gate and its loads.
 
 Below each gate the regional
 tree is planned by the clock script rather than by the tree builder:
@@ -598,21 +707,23 @@ Each enable comes from one register in the clock controller, computed a
 cycle ahead and wired to the gate with no logic between. The region's clock
 ticks on edge t + 1 if the enable register holds 1 after edge t. No timing
 exception is placed on an enable, so the path must close as it is. The
-budget of the enable path at the slow corner is derived below.
+budget of the enable path at the slow corner is derived below for each
+grade.
 
-===========================================  ===========
-Term                                         Time (ns)
-===========================================  ===========
-capture edge, gate arrival plus one period   1.4 + 12.82
-setup uncertainty                            -0.385
-gate setup                                   about -0.5
-launch, full insertion                       -3.2
-enable register clock to output              about -0.7
-available for the enable wire and buffers    about 9.4
-===========================================  ===========
+===========================================  ==============  ==============
+Term                                         Standard (ns)   Fast (ns)
+===========================================  ==============  ==============
+capture edge, gate arrival plus one period   1.4 + 12.82     1.4 + 10.68
+setup uncertainty                            -0.385          -0.321
+gate setup                                   about -0.5      about -0.5
+launch, full insertion                       -3.2            -3.2
+enable register clock to output              about -0.7      about -0.7
+available for the enable wire and buffers    about 9.4       about 7.4
+===========================================  ==============  ==============
 
-With OCV on both clock paths the wire is held under about 8 ns, buffers
-included, which is why the controller sits beside the gates at the hub.
+With OCV on both clock paths the wire is held under about 8 ns in the
+standard grade and about 6 ns in the fast grade, buffers included, which
+is why the controller sits beside the gates at the hub.
 
 6.3 Gated share
 ===============
@@ -1014,6 +1125,13 @@ output and setup, skew and the 5% OCV derate, leaves room for about eight
 such levels per stage. The RTL aims at six levels to leave margin for
 wires and scan muxes, and every multiplier wider than 8 x 8 is pipelined.
 
+The fast grade's period of 10.68 ns takes about 2.1 ns more from every
+stage and leaves room for about six levels, the RTL's own aim, so the
+margin for wires and scan muxes is what the layout's repair recovers.
+The two one-cycle loops, the ACS recursion and the CORDIC step, cannot
+be cut by moving registers. A trial placement of the unchanged RTL at
+10.68 ns found no path too deep for the period (section 14.2).
+
 8.2 Size
 ========
 
@@ -1045,6 +1163,12 @@ lane, so LANES = 3, the least that the range allows, comes nearest, and
 its search of 76,064 cycles fits the gap. The planned size is therefore
 corrected to 48,000 cells, the three-lane synthesis, and the synthesized
 count may reach 1.5 times that, 72,000 cells.
+
+Synthesis reads the period of clk_core. Release 4.0 maps at the
+standard grade's 12.82 ns for both grades, which gives 46,399 cells. At
+the fast grade's 10.68 ns it gave 48,798 cells, 798 over the planned
+48,000, because it maps the adders and comparators of whole units for
+delay where only a few hundred paths need it (run 031).
 
 The layout stages add cells to the synthesized netlist. The table below
 gives the count after each stage of release 1.0's signed-off layout
@@ -1079,11 +1203,15 @@ project's own check.
 
 The Python reference model in ``model/fellhorn`` is bit-exact to the RTL
 for every unit. It generates the stimulus and the expected output words
-into ``tests/cases``. The self-checking SystemVerilog testbench drives the
-ports of ``fellhorn_mdm``, checks every output word and every radio
-control change against the model, and runs at d = 2 so that bursts arrive
-quickly. The runs in CI take under 40 s together. The table below lists
-them.
+into ``tests/cases`` for the standard grade and ``tests/cases_fast`` for
+the fast grade, each at its grade's three clock periods, with the waits
+and timed resets of every run converted at those periods (Fellhorn-MDM
+Testbench Cases, section 5). The self-checking SystemVerilog testbench
+drives the ports of ``fellhorn_mdm``, checks every output word and every
+radio control change against the model, and runs at d = 2 so that
+bursts arrive quickly. Sign-off gives the bench 40 s, and the bench time
+of each grade is given in the release run (run 032). The table below
+lists the runs, which are the same in both grades.
 
 ================  ==========================================================
 Run               Case and checks
@@ -1143,9 +1271,10 @@ combiner spends on one word. Both are also carried in every burst report.
 
 A self-checking run at the service ratio d = 10 (run service) with
 full-scale input over two bursts and the gap between them covers the
-52-bit decimator and the gap of 9.77 sample periods. It takes too long for
-CI and is run by ``make d10``. The unit testbenches of the Correlator
-Bank section cover LANES = 3 to 6 against the model.
+52-bit decimator and the gap of 9.77 sample periods (8.14 in the fast
+grade). It takes too long for CI and is run by ``make d10`` and ``make
+d10-fast``. The unit testbenches of the Correlator Bank section cover
+LANES = 3 to 6 against the model.
 
 The testbench also asserts that no macro is selected while its region's
 clock is off. Short scripts of the project cover a scan shift simulation
@@ -1158,15 +1287,18 @@ share.
 10. Sign-off Targets
 =========================
 
-The design is signed off at the slow corner (ss, 1.60 V, 100 C with OCV),
-with hold also checked at the fast corner, against the targets below.
+Each grade is signed off at the slow corner (ss, 1.60 V, 100 C with
+OCV), with hold also checked at the fast corner, at its own clk_core
+period and against the targets below. The fast grade has locked sign-off
+limits of its own, set for its period.
 
 ==========================================  ===================================
 Target                                      Limit
 ==========================================  ===================================
-setup and hold                              closed in func and shift, gate
-                                            enables included, no exceptions
-                                            on the enables
+setup and hold                              closed in func and shift at the
+                                            grade's period, gate enables
+                                            included, no exceptions on the
+                                            enables
 clk_core insertion delay                    at most 3.5 ns to every flop and
                                             SRAM
 clk_core skew                               at most 0.6 ns
@@ -1177,11 +1309,6 @@ search, window's 512th sample to result     at most 80,000 cycles
 combiner                                    at most 4 cycles per word
 reception power, workload run, typical      at most 21.2 mW
 idle power, idle run, typical               at most 4.3 mW
-die area, release 3.0                       at most 3,200,000 um2
-earliest regional gate, release 3.0         at least 1.25 ns
-latest gate and far branch, release 3.0     at most 3.45 ns
-reception power, release 3.0                at most 16.17 mW
-idle power, release 3.0                     at most 2.55 mW
 ==========================================  ===================================
 
 The two power targets apply from release 2.0 on. They are taken from the
@@ -1190,14 +1317,31 @@ idle runs, with activity on every pin, and they stand 10% and 40% below
 release 1.1's 23.55 mW and 7.18 mW. Sign-off's own power figure adds 5.0 mW
 for each SRAM for the IR analysis, so its goals are the targets plus 30 mW.
 
-The last five rows are release 3.0's own goals. The die area goal lies
-below the locked sign-off limit of 4,650,000 um2, which was set for the
-first outline and stays in force (section 7.1). The far branch is the
-decoder tree from the latest gate to survivor 1's read registers, and
-both clock budgets are judged by the clock report on extracted wires at
-ss (section 6.1). The power goals hold the reception and the idle run to
-release 2.1's power. Like the targets, they are checked on sign-off's
-power figure less the 30 mW of the SRAM allowance.
+Each grade also has goals of its own, given in the next table.
+
+==========================================  ================  ================
+Goal                                        Standard grade    Fast grade
+==========================================  ================  ================
+die area                                    at most           at most
+                                            3,200,000 um2     3,200,000 um2
+earliest regional gate                      at least 1.25 ns  at least 1.25 ns
+latest gate and far branch                  at most 3.45 ns   at most 3.45 ns
+clk_core insertion delay, clock report      at most 3.45 ns   at most 3.45 ns
+reception power, workload run, typical      at most 16.17 mW  at most 21.2 mW
+idle power, idle run, typical               at most 2.55 mW   at most 4.3 mW
+==========================================  ================  ================
+
+The standard grade keeps release 3.0's goals. Its power goals hold the
+reception and the idle run at 78.0 MHz to release 2.1's power, while the
+fast grade's are the specification's targets at 93.6 MHz. The die area
+goal is release 3.0's and lies below the locked sign-off limit of
+4,650,000 um2, which was set for the first outline and stays in force
+(section 7.1). The far branch is the decoder tree from the latest gate
+to survivor 1's read registers. The three clock budgets are figures of
+the one layout, judged by the clock report on extracted wires at ss
+(section 6.1), so they hold for both grades. Like the targets, the power
+goals are checked on sign-off's power figure less the 30 mW of the SRAM
+allowance.
 
 
 =========================
@@ -1256,6 +1400,10 @@ Release  Commit    Files                       Reason
                    packet_builder.sv,
                    packet_parser.sv
 =======  ========  ==========================  ==========================================
+
+Release 4.0 changes no file in rtl/. The fast grade's trial found no
+path too deep for 10.68 ns, so both grades are built from release 3.0's
+RTL (section 14.2).
 
 
 ==================================
@@ -1404,3 +1552,68 @@ builder's REPORT, TELEGRAM or CONFIG state. ``make units`` compares the
 decimator and the modulator with the model at every ratio d = 2 to 10.
 Each of these checks has a fault target that shows it failing on a bad
 input.
+
+
+====================================
+14. Release 4.0 Fast Grade
+====================================
+
+14.1 Function
+=============
+
+Release 4.0 adds the fast grade of section 2.4 to release 3.0 and keeps
+its function, ports, packets and registers. Every count of clk_core
+cycles is unchanged, among them the search of 76,064 cycles, the
+combiner's 4 cycles per word and the retune gap of RX_GAP cycles. Only
+the ratios of clk_core to the other clocks change, from 8.000 to 9.603
+for clk_fe and from 2.438 to 2.926 for clk_host, so the symbol, the
+window and the decimator's response take more core cycles (section 3.1)
+and the gaps less time. At the reset gap the search still ends 3,936
+cycles (0.042 ms) before the next window opens in the fast grade, and
+the gap of 0.854 ms stays longer than the decimator's response of
+0.420 ms (section 3.2).
+
+14.2 Synthesis and layout
+=========================
+
+The RTL and release 3.0's outline, floorplan and scripts were first
+tried at 10.68 ns, before any change (run 031). The trial placed a
+netlist and read the worst paths at global route by unit and by class
+(cell delay, fan-out, wire and detour), and each class was given its fix
+before anything was changed. No path was too deep for the fast period.
+The two one-cycle loops kept 0.60 ns (ACS recursion) and 0.79 ns
+(CORDIC step) of slack, nearly every path near failing was of the
+cell-delay class, and none was of the wire class. The decoder core
+stays the hottest routing area of the layout (96.1% in release 3.0,
+run 029).
+
+The RTL is therefore unchanged. Synthesis maps at the standard grade's
+period, which keeps the cell count under 48,000 and the standard grade's
+power (section 8.2), and the layout is timed and repaired at the fast
+grade's period. The one layout is signed off in each grade's
+configuration at that grade's period.
+
+14.3 Targets and power
+======================
+
+Every target of section 10 stands in both grades. The standard grade
+keeps release 3.0's goals, which leave only 0.36 mW in reception and
+0.05 mW in idle above release 3.0's figures at 78.0 MHz, on sign-off's
+power figure less 30 mW (run 030). A fix for the fast period adds power
+in the standard grade too, because both grades share one layout. No
+flop is added for the fast grade, and the fast period is met by sizing
+in the layout's repair (Design Review, row F3). The clock tree is
+budgeted at the clock stage as in release 3.0 (section 13.4), and the
+power of both grades on the final layout is compared by tree and unit
+with release 3.0's breakdown (run 032).
+
+14.4 Verification
+=================
+
+Each grade's bench runs its own cases, written by the generator at that
+grade's three periods, with the host reset lags measured again at
+10.68 ns (Fellhorn-MDM Testbench Cases, section 5). The fast grade's
+sign-off configuration names its own case folder through its design
+description, so its bench never reads the standard grade's cases. The
+generator's reset check stops at the fast period on a lag that moves a
+timed host reset off its packet, which a fault target shows.
