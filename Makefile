@@ -13,6 +13,7 @@ SDC := constraints/standard.sdc constraints/fast.sdc constraints/func.sdc constr
 # broke the 48,000-cell ceiling. The layout is timed and repaired at
 # the fast grade's period, the shorter of the two.
 FLOW_SDC  := constraints/fast.sdc
+PIN_TABLE := tests/pins/release_3.0.txt
 SYNTH_SDC := constraints/standard.sdc
 
 # Units kept apart in synthesis, so that cells can be counted by unit
@@ -65,7 +66,7 @@ $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
 
 LAYOUT_SCRIPTS := flow/setup.tcl tools/hooks.tcl $(SDC) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_VIEW)
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/pin_order.tcl $(PIN_TABLE) flow/pdn.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/spares.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
@@ -191,8 +192,8 @@ include leaf.mk
 # ==================================================================
 
 # The outline and every pin shape of the abstract equal release 3.0's,
-# whose table was written from its hand-off abstract
-PIN_TABLE := tests/pins/release_3.0.txt
+# whose table was written from its hand-off abstract and places the pins
+# in the floorplan
 
 .PHONY: pins-check pins-check-fault
 

@@ -117,13 +117,17 @@ detailed_placement
 # trunk is 1,630 um long and three clkbuf_16 put the earliest gate at
 # 1.17 ns on the routed layout. The pin's buffer is a clkbuf_8, which
 # lifts every sink by 0.12 ns when it drives half the trunk and by
-# 0.09 ns at 35%. At 35% the routed trunk put the earliest gate at
-# 1.244 ns and the latest sink at 3.470 ns, at 45% at 1.275 and 3.511
-# ns, so the middle stage stands at 40%, between the two limits.
+# 0.09 ns at 35%. The middle stage moves the gates and the latest sinks
+# together, and the routed trunk's shape moves them as much: with the
+# pins at release 3.0's positions it gave 1.23 and 3.446 ns at 36%,
+# 1.23 and 3.453 ns at 38% and 1.27 and 3.506 ns at 40%. It stands at
+# 36%, which keeps the sinks within 3.45 ns and the gates within their
+# window of 1.2 to 1.6 ns, but not at the 1.25 ns that the compact
+# outline's budget asks for.
 set trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set trunk_stages  2
 set trunk_masters [list sky130_fd_sc_hd__clkbuf_8 $trunk_cell $trunk_cell]
-set trunk_shares  {0.0 0.40 1.0}
+set trunk_shares  {0.0 0.36 1.0}
 
 # The ungated flops hang on a root buffer of their own at the hub, so
 # that the trunk's last stage drives only the gates and that buffer.

@@ -72,7 +72,9 @@ foreach {pin count} $diodes_for {
   set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
   set net [$iterm getNet]
 
-  # Diodes start at the net's driver, where the rows are.
+  # Diodes start at the net's driver, where the rows are, or beside
+  # the listed pin where a port drives the net.
+  lassign [$inst getLocation] x y
   foreach driver [$net getITerms] {
     if {[$driver isOutputSignal]} {
       lassign [[$driver getInst] getLocation] x y

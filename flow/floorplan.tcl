@@ -235,6 +235,41 @@ set_io_pin_constraint -pin_names [lrange $bottom_pins 1 end] -region bottom:100-
 
 place_pins -hor_layers met3 -ver_layers met2
 
+# Every signal pin then goes exactly where release 3.0's abstract has
+# it, so that the chip's top level takes the block without change. The
+# constraints above put the groups on the right spans, but place_pins
+# slides a group within its span with the netlist, which moved the west
+# pins 4.08 um and the east pins 53.04 um. The shapes are copied as
+# rectangles, because a pin placed by its centre lands half a database
+# unit off the manufacturing grid where its height is odd.
+set tech [[ord::get_db] getTech]
+set pin_table [open [file join [file dirname [info script]] .. tests pins release_3.0.txt]]
+set pinned 0
+while {[gets $pin_table line] >= 0} {
+  if {[string index $line 0] eq "#" || [lindex $line 0] in {size VPWR VGND}} {
+    continue
+  }
+  lassign $line name layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: release 3.0's pin $name is no port of the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] \
+    [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}]
+  $bpin setPlacementStatus PLACED
+  incr pinned
+}
+close $pin_table
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_full_name $port}] {^(VPWR|VGND)$}]]
+if {$pinned != $signal_ports} {
+  error "floorplan: $pinned pins placed from release 3.0's table, against $signal_ports signal ports"
+}
+puts "floorplan: $pinned signal pins at release 3.0's positions"
+
 # ==================================================================
 # power grid and scan flops
 # ==================================================================
