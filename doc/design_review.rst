@@ -299,21 +299,20 @@ Release 3.0's open weaknesses
 
 Release 4.0 takes up four of the weaknesses that run 030 left open in
 release 3.0, which no check had failed. The table below gives each of
-them with its closure and what covers it. The insertion delay stays
-open.
+them with its closure and what covers it. The gate budget that goes
+with the insertion delay stays open.
 
 ==========  ==============================  ==================================  ==================
 Item        Weakness in release 3.0         Closure in release 4.0              Covered by
 ==========  ==============================  ==================================  ==================
 insertion   The insertion delay stood       The clock report holds the          clock report on
             10 ps under the chip's budget   insertion delay to 3.45 ns on       the extracted
-            of 3.5 ns (3.49 ns).            extracted wires, 50 ps inside the   layout, which
-                                            budget (Fellhorn-MDM                fails: 3.483 ns
-                                            Specification, section 6.1). Not    (run 032)
-                                            met: the latest sinks read 3.483
-                                            ns after five routed trunk and
-                                            gate variants and three tree
-                                            plans tried at the clock stage.
+            of 3.5 ns (3.49 ns).            extracted wires, 50 ps inside the   layout: 3.446 ns,
+                                            budget (Fellhorn-MDM                earliest gate
+                                            Specification, section 6.1). The    1.234 ns (run 032)
+                                            earliest gate misses its 1.25 ns
+                                            budget by 16 ps, listed in
+                                            signoff/pending.
 leaf ECO    The clock leaf ECO chose        The ECO reads the clock-pin slew    make
             leaves by their sinks' slew at  at the typical corner, which        leaf-slew-fault (a
             ss against 0.225 ns, a limit    sign-off limits, and moves every    leaf of 16 sinks
@@ -324,14 +323,18 @@ leaf ECO    The clock leaf ECO chose        The ECO reads the clock-pin slew    
 estimates   The clock stage's estimates     The error is measured by gate and   clock report at
             were no verdict, and their      region against the extracted        the clock stage,
             error was known only roughly,   figures of releases 3.0 and 4.0.    runs 030 and 032
-            from release 3.0 alone.         The gates read 0.023 to 0.046 ns
+            from release 3.0 alone.         The gates read 0.017 to 0.046 ns
                                             early, and each region's latest
-                                            sinks between 0.089 ns late and
+                                            sinks between 0.115 ns late and
                                             0.012 ns early. The clock stage is
                                             budgeted with at least 1.23 ns at
                                             the gates and at most 3.438 ns at
-                                            the sinks.
+                                            the sinks; the gate figure was set
+                                            before the final layout's 0.017 ns
+                                            and is 3 ps loose.
 bench       The bench's twelve runs took    The bench time of each grade is     run 032
-            about 40 s, at sign-off's       measured and given in the release
-            limit.                          run.
+            about 40 s, at sign-off's       measured in the release run: 43.5
+            limit.                          s standard and 35.5 s fast, under
+                                            load; the standard grade stays
+                                            over 40 s.
 ==========  ==============================  ==================================  ==================

@@ -642,12 +642,14 @@ estimated wires, 1.22 ns and 3.46 ns (run 030).
 Release 4.0 holds the insertion delay itself to 3.45 ns on extracted
 wires, 50 ps inside the chip's budget of 3.5 ns, and judges the clock
 stage against budgets of its own. On the extracted layouts of releases
-3.0 and 4.0 the estimates read the gates 0.023 to 0.046 ns early and
-each region's latest sinks between 0.089 ns late and 0.012 ns early
+3.0 and 4.0 the estimates read the gates 0.017 to 0.046 ns early and
+each region's latest sinks between 0.115 ns late and 0.012 ns early
 (runs 030 and 032). The clock stage therefore asks for at least 1.23 ns
 at the earliest gate and at most 3.438 ns at the latest gate and far
 branch and at the latest sink. In release 4.0 the middle trunk stage
-stands at 40% of the trunk, and the last trunk stage and the ungated
+stands at 36% of the trunk, where the extracted layout reads the
+earliest gate at 1.234 ns, 16 ps under its budget, and the insertion
+delay at 3.446 ns, and the last trunk stage and the ungated
 flops' root are fixed on the hub's centre line, because legalized
 beside the gates the last stage was pushed 58 um west, which took
 0.04 ns off the gates. A local gate below a region gate stands halfway
