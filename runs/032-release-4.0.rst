@@ -198,7 +198,11 @@ SRAM pin slew, room_start on the RTL and the netlist, the cases against
 release 2.1's, the bit 3 proof, the fold check, the cut check, the unit
 benches at 9 ratios, the pin order, both grades' case checks, lags and
 fast bench (13 runs in 38.1 s), the pins against release 3.0's, and both
-service runs. CLONE_CHECKS
+service runs. The clean clone's own run gave the same: its make signoff
+(109.6 min) ended with exit status 1 on the clock report alone, after
+the views check of both grades, the SDC read-back of nine sets, the
+clock-stage power budget, the pins check and both service runs had
+passed.
 
 5. Verification
 ===============
