@@ -111,6 +111,38 @@ least 1.23 ns at the gates and at most 3.438 ns at the sinks; the gate
 figure was set from an earlier variant's 0.023 ns and is 3 ps loose
 against the release's 0.017 ns.
 
+The cause of the missed gate budget was read again from the release
+layout's extracted paths at ss (the rebuilt layout of section 4, timed
+with the fast constraints). The eleven latest sinks are correlator
+broadcast_sample registers at 3.441 to 3.446 ns, and the next twenty are
+egress FIFO storage registers at the east edge, behind the decoder's
+gate, at 3.436 to 3.441 ns. The two have different causes:
+
+- The decoder's far branch. From the gate's input (1.364 ns late) to the
+  latest egress FIFO register the decoder's tree takes 2.077 ns: the
+  gate 0.587 ns, its root 0.570 ns, the branch 0.486 ns and the leaf
+  0.434 ns, wires included. The gate drives all eight of the decoder's
+  roots beside it, 73 fF of which their input pins make about 60 fF, so
+  it is the slowest gate stage of the design (0.33 ns in a region whose
+  gate drives one cell). The latest sinks of the eight roots range from
+  3.286 ns for the root whose branches lie around the gate to 3.441 ns
+  for the root whose four branches lie some 600 um east of it, whose own
+  delay is 0.543 ns against the near root's 0.432 ns.
+- The correlator's padding. The balance pads each region in whole steps
+  of about 0.25 ns toward the decoder's estimated latest sink (3.556 ns).
+  The estimate reads the decoder 0.115 ns late and the correlator 0.034
+  ns late, so the correlator's two padding stages, within the step at
+  the estimate, end 5 ps above the decoder on the extracted layout.
+
+The spread that both budgets leave is 2.20 ns early to late; the
+decoder's tree alone takes 2.077 ns after a late gate arrival that
+stands 0.13 ns above the early one. A fourth attempt would need the
+decoder's gate stage lightened (near roots sized down, or the far
+branches' roots moved off the gate's net) and a balance target that
+allows for each region's estimate error, with a new layout and a new
+clean-clone sign-off of about two hours; it was not made, and the row
+stays in signoff/pending.
+
 3. Power
 ========
 
@@ -186,8 +218,15 @@ Lock was not applicable in the clone, which holds no lock copy.
 ``signoff run -j 6 --release signoff/fellhorn_mdm.toml`` in the working
 tree, whose final DEF equals the clone's byte for byte, gave SIGNOFF PASS
 with 30 checks, lock 3 of 3 and record 18 of 18. The fast grade's
-release run was not made: a sign-off takes about 40 minutes, and the
-session ended first. ``signoff lock`` passes on all eight locked files.
+release run followed in a later session: the layout was rebuilt in the
+working tree at 0ea797c from an empty build folder (``make gds
+FLOW_THREADS=8``, 4.0 min; no input of the layout changed after
+1cd820d), and ``signoff run -j 8 --release
+signoff/fellhorn_mdm_fast.toml`` gave SIGNOFF PASS with 30 checks, lock
+3 of 3 and record 18 of 18, setup +0.473 ns at 10.68 ns and reception
+18.363 mW, in 17.1 minutes with the machine otherwise idle. The rebuilt
+layout's clock report gave the release's figures to the picosecond.
+``signoff lock`` passes on all eight locked files.
 
 The project's own checks were run on the same layout in the working tree
 (``make -k checks pins-check d10 d10-fast``). Every one passed but the
