@@ -119,11 +119,13 @@ detailed_placement
 # lifts every sink by 0.12 ns when it drives half the trunk and by
 # 0.09 ns at 35%. The middle stage moves the gates and the latest sinks
 # together, and the routed trunk's shape moves them as much: with the
-# pins at release 3.0's positions it gave 1.23 and 3.446 ns at 36%,
-# 1.23 and 3.453 ns at 38% and 1.27 and 3.506 ns at 40%. It stands at
-# 36%, which keeps the sinks within 3.45 ns and the gates within their
-# window of 1.2 to 1.6 ns, but not at the 1.25 ns that the compact
-# outline's budget asks for.
+# pins at release 3.0's positions and release 3.0's regional trees it
+# gave 1.23 and 3.446 ns at 36%, 1.23 and 3.453 ns at 38% and 1.27 and
+# 3.506 ns at 40%, so the spread from the earliest gate to the latest
+# sink had to shrink below the gates (roots and first stages, below).
+# With that, 36% gave 1.256 and 3.416 ns (run 033, with the variants
+# at 38 and 40%). It stands at 36%, which holds the gates at 1.25 ns and
+# the sinks within 3.45 ns.
 set trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set trunk_stages  2
 set trunk_masters [list sky130_fd_sc_hd__clkbuf_8 $trunk_cell $trunk_cell]
@@ -453,6 +455,59 @@ set delay_cells {}
 set delay_cell sky130_fd_sc_hd__clkbuf_8
 set delay_step 0.25
 
+# A region gate drives every root of its region, and their input pins
+# make most of its load: the decoder's gate drove eight clkbuf_16
+# roots, 60 of its 73 fF, and took 0.587 ns against 0.33 ns for a gate
+# with one load. Its root over the far branches, 600 um east of the
+# gate, then set the insertion delay (run 032). A root whose branches
+# lie near the gate has room, so the roots are sized down to clkbuf_8
+# one at a time, the one with the earliest latest sink first, for as
+# long as the region's latest sink comes earlier and each sized root
+# stays a guard below it. On release 4.0's first layout the estimate
+# read the far roots' sinks up to 0.05 ns later than the near ones'
+# against the extracted wires (run 033), which the guard allows for.
+#
+# The roots are sized before the balance, which then pads the other
+# regions toward the decoder's lower latest sink.
+set root_small sky130_fd_sc_hd__clkbuf_8
+set root_guard 0.05
+
+proc output_net {cell} {
+  return [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+}
+
+estimate_parasitics -placement
+foreach gate $gate_cells {
+  set net [root_net [get_full_name $gate]/GCLK]
+  set roots {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[info exists planned($name)] && [string match *_root* $name]} {
+      lappend roots [list $name [latest_arrival [output_net [get_cells $name]]]]
+    }
+  }
+  if {[llength $roots] < 2} {
+    continue
+  }
+  set region_latest [latest_arrival $net]
+  set before $region_latest
+  set sized {}
+  foreach item [lsort -real -index 1 $roots] {
+    set cell [get_cells [lindex $item 0]]
+    replace_cell $cell $root_small
+    set latest_now [latest_arrival $net]
+    set sized_latest [tcl::mathfunc::max {*}[lmap name [concat $sized [lindex $item 0]] {latest_arrival [output_net [get_cells $name]]}]]
+    if {$latest_now >= $region_latest || $sized_latest > $latest_now - $root_guard} {
+      replace_cell $cell $tree_cell
+      break
+    }
+    set region_latest $latest_now
+    lappend sized [lindex $item 0]
+  }
+  puts [format "roots: %-26s %d of %d sized down, latest sink %.3f to %.3f ns" [get_full_name $gate] \
+    [llength $sized] [llength $roots] $before $region_latest]
+}
+
 # Estimates before routing fall about 20 ps short of the extracted
 # arrivals, so a delayed leaf aims this far below the target, which
 # keeps it under the leaf that sets the insertion delay.
@@ -489,16 +544,67 @@ foreach leaf [lsort [array names planned -regexp {_leaf}]] {
 foreach gate $macro_gates {
   lappend leaf_inputs $gate/CLK
 }
+set region_trees {free capture correlator decoder detector transmit}
 foreach input $leaf_inputs {
   set cell [get_cells -of_objects [get_pins $input]]
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  set stages [expr {int(($target - $balance_guard - [latest_arrival [get_full_name [get_nets -of_objects $output]]]) / $delay_step)}]
+  set stages($input) [expr {int(($target - $balance_guard - [latest_arrival [get_full_name [get_nets -of_objects $output]]]) / $delay_step)}]
+  set tree [lindex [split [get_full_name $cell] _] 0]
+  if {$tree in $region_trees && [string match ${tree}_leaf* [get_full_name $cell]]} {
+    incr tree_leaves($tree)
+    if {$stages($input) > 0} {
+      incr tree_padded($tree)
+    }
+  }
+}
+
+# A region tree more than half of whose leaves would be padded is left
+# unpadded, since padding most of its leaves would only split its
+# registers into two groups a stage apart. Once the roots were sized,
+# the correlator kept one stage at its root, and padding 109 of its 128
+# leaves cost the setup repair 0.37 mW of the standard grade's
+# reception at the clock stage (run 033).
+set padded_share_limit 0.5
+foreach tree [array names tree_padded] {
+  if {$tree_padded($tree) > $padded_share_limit * $tree_leaves($tree)} {
+    puts [format "balance: %-10s %d of %d leaves would be padded, none is" $tree $tree_padded($tree) $tree_leaves($tree)]
+    foreach input $leaf_inputs {
+      if {[string match ${tree}_leaf* [get_full_name [get_cells -of_objects [get_pins $input]]]]} {
+        set stages($input) 0
+      }
+    }
+  }
+}
+
+foreach input $leaf_inputs {
+  set cell [get_cells -of_objects [get_pins $input]]
   lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  for {set stage 0} {$stage < $stages($input)} {incr stage} {
     lappend delay_cells [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $input] \
       -location [list [expr {$x * $um}] [expr {$y * $um}]] -buffer_name clock_delay -net_name clock_delay]
   }
 }
+
+# ==================================================================
+# stages in front of the roots
+# ==================================================================
+
+# The first stage that the balance put in front of a region drives all
+# of the region's roots. A clkbuf_8 took 0.29 ns to drive the
+# correlator's four, whose latest sinks then set the insertion delay
+# (run 032), and a clkbuf_16 in its place took 34 ps off them on the
+# extracted wires (run 033). A stage that drives more than one buffer
+# is sized to clkbuf_16, after the leaf padding, which counts its
+# stages as before.
+set delay_fanout_cell sky130_fd_sc_hd__clkbuf_16
+foreach inst $delay_cells {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] -filter "direction == input"]
+  if {[llength $loads] > 1} {
+    replace_cell $inst $delay_fanout_cell
+    puts [format "stages: %-20s drives %d loads, sized to clkbuf_16" [get_full_name $inst] [llength $loads]]
+  }
+}
+
 set_dont_touch [get_cells [array names planned]]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
