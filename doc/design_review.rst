@@ -299,20 +299,21 @@ Release 3.0's open weaknesses
 
 Release 4.0 takes up four of the weaknesses that run 030 left open in
 release 3.0, which no check had failed. The table below gives each of
-them with its closure and what covers it. The gate budget that goes
-with the insertion delay stays open.
+them with its closure and what covers it.
 
 ==========  ==============================  ==================================  ==================
 Item        Weakness in release 3.0         Closure in release 4.0              Covered by
 ==========  ==============================  ==================================  ==================
 insertion   The insertion delay stood       The clock report holds the          clock report on
             10 ps under the chip's budget   insertion delay to 3.45 ns on       the extracted
-            of 3.5 ns (3.49 ns).            extracted wires, 50 ps inside the   layout: 3.446 ns,
-                                            budget (Fellhorn-MDM                earliest gate
-                                            Specification, section 6.1). The    1.234 ns (run 032)
-                                            earliest gate misses its 1.25 ns
-                                            budget by 16 ps, listed in
-                                            signoff/pending.
+            of 3.5 ns (3.49 ns).            extracted wires, 50 ps inside the   layout: 3.416 ns,
+                                            budget, with the earliest gate at   earliest gate
+                                            1.25 ns (Fellhorn-MDM               1.256 ns (run 033)
+                                            Specification, section 6.1). The
+                                            first release commit missed the
+                                            gate budget (1.234 ns, run 032);
+                                            the regional trees were reworked
+                                            below the gates.
 leaf ECO    The clock leaf ECO chose        The ECO reads the clock-pin slew    make
             leaves by their sinks' slew at  at the typical corner, which        leaf-slew-fault (a
             ss against 0.225 ns, a limit    sign-off limits, and moves every    leaf of 16 sinks
@@ -322,16 +323,19 @@ leaf ECO    The clock leaf ECO chose        The ECO reads the clock-pin slew    
                                                                                 is listed)
 estimates   The clock stage's estimates     The error is measured by gate and   clock report at
             were no verdict, and their      region against the extracted        the clock stage,
-            error was known only roughly,   figures of releases 3.0 and 4.0.    runs 030 and 032
-            from release 3.0 alone.         The gates read 0.017 to 0.046 ns
+            error was known only roughly,   figures of releases 3.0 and 4.0.    runs 030, 032 and
+            from release 3.0 alone.         The gates read 0.017 to 0.046 ns    033
                                             early, and each region's latest
                                             sinks between 0.115 ns late and
                                             0.012 ns early. The clock stage is
                                             budgeted with at least 1.23 ns at
                                             the gates and at most 3.438 ns at
-                                            the sinks; the gate figure was set
-                                            before the final layout's 0.017 ns
-                                            and is 3 ps loose.
+                                            the sinks. Release 4.0's final
+                                            clock stage misses both (1.215
+                                            and 3.477 ns, errors 0.041 ns
+                                            and 0.061 ns, run 033), so the
+                                            verdict is the extracted
+                                            layout's.
 bench       The bench's twelve runs took    The bench time of each grade is     run 032
             about 40 s, at sign-off's       measured in the release run: 43.5
             limit.                          s standard and 35.5 s fast, under

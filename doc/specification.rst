@@ -644,12 +644,16 @@ wires, 50 ps inside the chip's budget of 3.5 ns, and judges the clock
 stage against budgets of its own. On the extracted layouts of releases
 3.0 and 4.0 the estimates read the gates 0.017 to 0.046 ns early and
 each region's latest sinks between 0.115 ns late and 0.012 ns early
-(runs 030 and 032). The clock stage therefore asks for at least 1.23 ns
-at the earliest gate and at most 3.438 ns at the latest gate and far
-branch and at the latest sink. In release 4.0 the middle trunk stage
-stands at 36% of the trunk, where the extracted layout reads the
-earliest gate at 1.234 ns, 16 ps under its budget, and the insertion
-delay at 3.446 ns, and the last trunk stage and the ungated
+(runs 030 and 032), and on release 4.0's final layout 0.041 ns early and
+between 0.061 ns late and 0.011 ns early (run 033). The clock stage
+therefore asks for at least 1.23 ns at the earliest gate and at most
+3.438 ns at the latest gate and far branch and at the latest sink; a
+clock stage that meets these meets the budgets on extracted wires, but
+release 4.0's clock stage misses them (1.215 and 3.477 ns), so the
+verdict is the extracted layout's. In release 4.0 the middle trunk
+stage stands at 36% of the trunk, where the extracted layout reads the
+earliest gate at 1.256 ns and the insertion delay at 3.416 ns (run
+033), and the last trunk stage and the ungated
 flops' root are fixed on the hub's centre line, because legalized
 beside the gates the last stage was pushed 58 um west, which took
 0.04 ns off the gates. A local gate below a region gate stands halfway
@@ -668,7 +672,14 @@ until the regions meet within the skew. A delayed leaf aims 50 ps below
 the latest leaf, because the estimates before routing fall about 20 ps
 short of the extracted arrivals. In release 3.0 the balance, planned
 again from the new trees, gives the correlator region 2 delay stages and
-the transmit region 3, and the other regions none. The tree builder only
+the transmit region 3, and the other regions none. In release 4.0 a
+region gate's roots are first sized down to clkbuf_8 where they have
+room, nearest first, which took the decoder's gate stage from 0.587 to
+0.551 ns; a delay stage that drives several roots is a clkbuf_16; and a
+region tree more than half of whose leaves would take a stage is left
+unpadded, so that its registers do not split into two groups a stage
+apart. The balance then gives the correlator region 1 stage and the
+transmit region 2 (run 033). The tree builder only
 builds the clk_fe and clk_host trees. The decoder's tree is the deepest,
 because its far branches reach the survivor macros' read registers by
 the north edge (about 1.25 mm from the gate in release 2.0), and it sets
@@ -688,6 +699,7 @@ Release  Run    Gate arrival     Latest gate  Insertion  Skew  Flops
 2.0      027    1.21 to 1.34     not given    3.46       0.41  92.1%
 2.1      028    1.21 to 1.34     not given    3.46       0.41  92.0%
 3.0      030    1.27 to 1.40     3.42         3.49       0.33  92.0%
+4.0      033    1.26 to 1.39     3.34         3.416      0.45  92.0%
 =======  =====  ===============  ===========  =========  ====  ==========
 
 Release 2.0's clock-pin slew at the typical corner was at most 142 ps.
