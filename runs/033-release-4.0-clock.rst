@@ -246,4 +246,10 @@ holds only the outline_trial row.
   same clock figures within 2 ps.
 - Run 032's other items stay open as it lists them in section 6, except
   the first (the gate budget) and the third (the clock-stage gate
-  budget's 3 ps, now section 4 above).
+  budget's 3 ps, now section 4 above). Of them, the clock-stage power
+  budget now leaves 0.145 mW of the standard grade's reception goal
+  (was 0.050 mW), sign-off's reception leaves 0.344 mW (was 0.29 mW),
+  and the bench took 25.1 and 27.4 s in the clean clone with the machine
+  otherwise idle, against 38.0 and 35.3 s in run 032's clone under load.
+- CI (.ci/run in a fresh clone of e75dc38 with an empty HOME) passed in
+  342 s.
