@@ -392,6 +392,9 @@ Because the core side sees the FIFO's read pointer through a
 synchronizer, mcu_wake can stay high for a few cycles after the host has
 read the last word.
 
+clk_host may be stopped while mcu_wake is low. A packet written meanwhile
+raises mcu_wake and waits in the egress FIFO.
+
 
 ======================================
 7. Egress FIFO and Packet Order
