@@ -97,8 +97,10 @@ the TX_START word.
 1.3 Rejections
 ==============
 
-A TELEGRAM_UPLOAD that arrives while a transmission runs is discarded
-whole and raises UPLOAD_REJECTED. A well-formed RX_START or TX_START
+An upload with L of 0 or above 84, or with no payload, is BAD_PACKET
+even while a transmission runs. Any other TELEGRAM_UPLOAD that arrives
+during a transmission is discarded whole and raises UPLOAD_REJECTED,
+whatever its payload length. A well-formed RX_START or TX_START
 while a reception or transmission runs, or a TX_START with no valid
 telegram, raises START_REJECTED. The length checks of section 1.2 come
 first, so a malformed start is BAD_PACKET even while a schedule runs.
