@@ -336,8 +336,9 @@ ports are:
 #. When all N reports have been written or dropped, the decoder runs and
    the TELEGRAM packet follows.
 
-Changes of the radio control outputs are at least 64 clk_core cycles
-apart, and changes closer than that are merged into one.
+Control sends radio updates at least 64 clk_core cycles apart, so changes
+at the pins are at least six clk_fe cycles apart, and closer changes are
+merged into one.
 
 5.2 Transmission
 ================
