@@ -433,7 +433,8 @@ EVENT packets needed only their own length.
 
 Each reset pin is asserted asynchronously and released through two flops
 of its own clock, so the logic leaves reset on the second rising edge after
-the pin rises. The host bridge is held in reset while either rst_core_n or
+the pin rises. Each reset pin must stay low for at least one cycle of its
+own clock. The host bridge is held in reset while either rst_core_n or
 rst_host_n is low, and host_s_axis_tready and host_m_axis_tvalid can rise
 no earlier than the third rising edge of clk_host after both pins are
 high. No port accepts a transfer while the logic behind it is in reset.
