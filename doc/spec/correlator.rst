@@ -252,8 +252,7 @@ from the low bits of the written word.
 Addr   Name              Bits  Reset  Meaning
 =====  ================  ====  =====  =============================================
 0x10   SEARCH_FIRST      6     0      first bin searched
-0x11   SEARCH_COUNT      7     64     bins searched; 0 is stored as 1, values
-                                      above 64 as 64
+0x11   SEARCH_COUNT      7     64     bins searched, 1 to 64
 0x12   DETECT_THRESHOLD  8     12     threshold of the found test
 =====  ================  ====  =====  =============================================
 
