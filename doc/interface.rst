@@ -334,7 +334,9 @@ ports are:
 #. The BURST_REPORT of each burst follows its search, detection and
    combining, in burst order.
 #. When all N reports have been written or dropped, the decoder runs and
-   the TELEGRAM packet follows.
+   the TELEGRAM packet follows. With a ready host the TELEGRAM's last word
+   leaves the block at most 1,713 clk_core cycles after that of the last
+   BURST_REPORT.
 
 Control sends radio updates at least 64 clk_core cycles apart, so changes
 at the pins are at least six clk_fe cycles apart, and closer changes are
