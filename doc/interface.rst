@@ -532,6 +532,9 @@ CONFIG_READ of an unknown          Returns the register address with value 0, no
 register
 two START packets                  The second is rejected with START_REJECTED while the first
                                    runs, whatever the two types.
+start against a front-end reset    The order is free. A start that control takes before it
+                                   sees the reset is aborted with FE_RESET_ABORT, and one taken
+                                   after goes on as in section 5.3.
 IRQ_STATUS clear against a set     The bit stays set. This holds for bit 3 against a drop as
 in one cycle                       for bits 0 to 2 against a written packet.
 =================================  =============================================================
