@@ -454,10 +454,14 @@ rst_core_n      host_s_axis_tready and host_m_axis_tvalid are low from the
 rst_host_n      host_s_axis_tready and host_m_axis_tvalid are low until the host
                 side is out of reset. Both FIFOs are emptied, the packet that the
                 core was reading or writing is abandoned, and the receive and
-                transmit schedules go on without waiting. Every report,
-                telegram or event that is ready while the host side is in reset
-                is dropped and counted, and so is a report or telegram that the
-                reset cut. A cut CONFIG_DATA answer is lost with its request.
+                transmit schedules go on without waiting. A report, telegram or
+                event that control picks during the flush, from the second
+                clk_core edge after rst_host_n falls until the second edge after
+                the host side leaves reset, is dropped and counted, and so is a
+                report or telegram that the reset cut. One picked before the
+                flush is lost with the FIFO's contents, uncounted, and one
+                picked after it is written. A cut CONFIG_DATA answer is lost
+                with its request.
 rst_fe_n        fe_* outputs are low and fe_channel is 0. Received samples are
                 ignored. A reception whose windows are not all closed, or a
                 transmission before its last burst has ended, is aborted. The
