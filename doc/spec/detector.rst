@@ -171,8 +171,9 @@ Each pilot sample p (0 to 35) is rotated by the angle
 -4 ((p ((b - 32) 512 + 2^14) + 2^15 x_p) mod 2^16), which removes the bin's
 frequency, the j^p rotation and the pilot sign x_p in one operation. The
 rotated samples are summed in four segments of nine symbols. Each segment
-sum is shifted right by two and vectored, which gives the segment phases
-phi_0 to phi_3 at symbols 4, 13, 22 and 31.
+sum is 21 bits wide, which no input overflows, and is shifted right by two
+into the CORDIC's 20 bits. The shifted sums are vectored, which gives the
+segment phases phi_0 to phi_3 at symbols 4, 13, 22 and 31.
 
 5.3 Estimate
 ============
