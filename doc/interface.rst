@@ -100,6 +100,8 @@ every clk_fe cycle while fe_rx_on is high. Samples are not captured while
 the front end or the core is in reset. The decimation phase counts valid
 inputs from the front-end reset, and the first four decimated samples
 after that reset, or after a change of d, carry the filter's settling.
+The first input taken after a front-end reset is the one at the third
+rising edge of clk_fe after rst_fe_n rises.
 
 2.2 Transmit samples
 ====================
