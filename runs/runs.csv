@@ -28,3 +28,6 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028,release-2.1,signoff,0.80,0.00,0.09,,0,2098658,release 2.1 metal-only ECO on run 027: IRQ_STATUS bit 3 in 13 hub spare cells; 39 nets rerouted on met1 to met3 with via3 to met5 unchanged after four routing trials (met4 climb; upper wire held as special; via3 blockage with a cut stub removed; driver moves); clean clone make signoff-eco2 --record SIGNOFF PASS (29 passed) and release run SIGNOFF PASS (31 passed); insertion 3.46 ns skew 0.41 ns gates 1.21-1.34 ns; reception 16.21 mW idle 2.55 mW (hand-off tt); mutants 26 of 30 and 18 of 20 with the survivors of 2.0
 029,outline-trial,place,0.95,0.00,0.04,0,,2041242,release 3.0 outline 3.19 mm2 at 64.5% utilization: global route of the placement in three arrangements (plan 83 tracks over the adjusted capacity; soft blockages over the survivor gap and the LLR-telegram channel 37 held; pin-edge strips 46) with no edge short of tracks; halves 38.7% and 39.4% of their rows; with release 2.1's pin order 96 tracks; decoder control and host bridge no fuller than release 2.0 but correlator detector capture transmit front end and unowned cells fuller (pending outline_trial)
 030,release-3.0,signoff,0.94,0.00,0.07,0,0,2067206,release 3.0 on the compact outline: trunk pin stage clkbuf_8 with the middle stage at 35% (gates 1.27-1.40 ns insertion 3.49 ns skew 0.34 ns far branch 3.42 ns); ECO moves one capture leaf to its sinks for clock-pin slew (161.5 to 138.9 ps at tt); clean clone make signoff --record on e845553 SIGNOFF PASS (28 passed) with die 3.194 mm2 and reception 15.81 mW goals
+031,fast-grade-trial,place,-0.18,,,,,,release 3.0's RTL at 10.68 ns on release 3.0's floorplan: synthesis at 10.68 ns gave 48798 cells over the 48000 ceiling (+0.40 ns at placement; 79 tracks over capacity; decoder window 98.0%); no path too deep so the RTL is unchanged; chosen netlist synthesized at 12.82 ns (46399 cells) missed 10.68 ns by 0.18 ns at placement on 18 registers and passed after repair (+0.17 ns at the clock stage); 34 tracks over capacity
+032,release-4.0,signoff,2.55,0.00,0.09,,0,,release 4.0 in two grades on release 3.0's RTL outline and pins: synthesis at 12.82 ns and repair at 10.68 ns; clean clone make signoff --record on 1cd820d SIGNOFF PASS (28 passed) in each grade; columns at 12.82 ns and fast grade setup +0.473 ns; reception 15.879 and 18.363 mW; earliest gate 1.234 ns misses the 1.25 ns budget (clock report fails; pending clock_gate_arrival); insertion 3.446 ns; release runs SIGNOFF PASS (30 passed) in both grades
+033,release-4.0-clock,signoff,2.41,0.00,0.10,,0,,clock stage reworked below the gates on run 032's placement (roots sized down before the balance; balance stage at clkbuf_16; no leaf padding where more than half of a tree's leaves would take it): earliest gate 1.256 ns insertion 3.416 ns skew 0.45 ns; clean clone make signoff --record on deccf68 SIGNOFF PASS (28 passed) in each grade; columns at 12.82 ns and fast grade setup +0.338 ns; reception 15.826 and 18.294 mW; release runs on c6cf881 SIGNOFF PASS (30 passed) in both grades; CI passed on e75dc38 in 342 s
