@@ -6,10 +6,10 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,clock-hub,place,0.55,0.00,0.05,,,2144899,three lanes; control and gates fenced at the hub; 47990 synthesized cells
 006,clock-hub,cts,0.54,0.00,0.10,,,,insertion 3.76-4.09 ns and gate arrivals 1.19-2.55 ns still miss
 010,clock-trunk,cts,0.60,0.00,0.10,,,,two-stage trunk to the hub and one builder tree per region: gates 1.23-1.36 ns and skew 0.24 ns pass; insertion 4.29 ns misses
-010,clock-trunk,route,1.26,0.00,0.10,2,0,,routed: gates 1.26-1.40 ns, skew 0.23 ns, insertion 4.55 ns
+010,clock-trunk,route,1.26,0.00,0.10,2,0,,"routed: gates 1.26-1.40 ns, skew 0.23 ns, insertion 4.55 ns"
 011,clock-egress-fence,place,0.80,0.00,0.05,,,,egress storage fenced beside the hub: latest decoder sink 3.88 ns against 3.67 ns without; not adopted
 012,clock-planned-trees,cts,1.40,0.00,0.10,,,,planned trees: insertion 3.45 ns and skew 0.52 ns pass; gates read 1.18-1.31 ns before routing
-012,clock-planned-trees,route,1.41,0.00,0.10,3,0,,routed: gates 1.25-1.39 ns, insertion 3.46 ns, skew 0.48 ns; every clock figure passes
+012,clock-planned-trees,route,1.41,0.00,0.10,3,0,,"routed: gates 1.25-1.39 ns, insertion 3.46 ns, skew 0.48 ns; every clock figure passes"
 013,clock-leaf-balance,route,1.42,0.00,0.10,2,0,,delay stages in front of early leaves: skew 0.48 to 0.28 ns; insertion 3.44 ns and gates 1.25-1.39 ns unchanged
 014,first-signoff,signoff,1.38,0.00,0.10,2,19,2159492,sign-off FAIL: 3 antenna nets (worst 10989 vs 2774 on met4); 19 npc.2; clock slew 252 ps at tt; gatesim final uplink_reject; insertion 4.55 ns
 015,eco-signoff,signoff,1.26,0.00,0.10,2,0,2154863,sign-off FAIL on clocks only: slew 211 ps at tt on 1315 pins; antenna 0; npc.2 cleared by the and2_1 swap; IR 0.21%; insertion 3.32 ns
@@ -30,4 +30,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,release-3.0,signoff,0.94,0.00,0.07,0,0,2067206,release 3.0 on the compact outline: trunk pin stage clkbuf_8 with the middle stage at 35% (gates 1.27-1.40 ns insertion 3.49 ns skew 0.34 ns far branch 3.42 ns); ECO moves one capture leaf to its sinks for clock-pin slew (161.5 to 138.9 ps at tt); clean clone make signoff --record on e845553 SIGNOFF PASS (28 passed) with die 3.194 mm2 and reception 15.81 mW goals
 031,fast-grade-trial,place,-0.18,,,,,,release 3.0's RTL at 10.68 ns on release 3.0's floorplan: synthesis at 10.68 ns gave 48798 cells over the 48000 ceiling (+0.40 ns at placement; 79 tracks over capacity; decoder window 98.0%); no path too deep so the RTL is unchanged; chosen netlist synthesized at 12.82 ns (46399 cells) missed 10.68 ns by 0.18 ns at placement on 18 registers and passed after repair (+0.17 ns at the clock stage); 34 tracks over capacity
 032,release-4.0,signoff,2.55,0.00,0.09,,0,,release 4.0 in two grades on release 3.0's RTL outline and pins: synthesis at 12.82 ns and repair at 10.68 ns; clean clone make signoff --record on 1cd820d SIGNOFF PASS (28 passed) in each grade; columns at 12.82 ns and fast grade setup +0.473 ns; reception 15.879 and 18.363 mW; earliest gate 1.234 ns misses the 1.25 ns budget (clock report fails; pending clock_gate_arrival); insertion 3.446 ns; release runs SIGNOFF PASS (30 passed) in both grades
-033,release-4.0-clock,signoff,2.41,0.00,0.10,,0,,clock stage reworked below the gates on run 032's placement (roots sized down before the balance; balance stage at clkbuf_16; no leaf padding where more than half of a tree's leaves would take it): earliest gate 1.256 ns insertion 3.416 ns skew 0.45 ns; clean clone make signoff --record on deccf68 SIGNOFF PASS (28 passed) in each grade; columns at 12.82 ns and fast grade setup +0.338 ns; reception 15.826 and 18.294 mW; release runs on c6cf881 SIGNOFF PASS (30 passed) in both grades; CI passed on e75dc38 in 342 s
+033,release-4.0-clock,signoff,2.41,0.00,0.10,0,0,2076635,clock stage reworked below the gates on run 032's placement (roots sized down before the balance; balance stage at clkbuf_16; no leaf padding where more than half of a tree's leaves would take it): earliest gate 1.256 ns insertion 3.416 ns skew 0.45 ns; clean clone make signoff --record on deccf68 SIGNOFF PASS (28 passed) in each grade; columns at 12.82 ns and fast grade setup +0.338 ns; reception 15.826 and 18.294 mW; release runs on c6cf881 SIGNOFF PASS (30 passed) in both grades; CI passed on e75dc38 in 342 s
