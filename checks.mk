@@ -19,11 +19,11 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 .PHONY: sram-slew-fault util-target-fault
 .PHONY: start-states-rtl start-states-netlist
 
-checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation fold-check \
+checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation \
         cases-cut units pin-order cases-fast-check cases-fast-cut cases-lags cases-fast-bench
 
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
-              idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault fold-check-fault \
+              idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault \
               cases-cut-fault units-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
               cases-fast-bench-fault leaf-slew-fault
 
@@ -335,7 +335,9 @@ saturation-fault: tests/saturation/drop_status.sby tests/saturation/drop_status_
 # ==================================================================
 
 # The RTL and testbench must equal release 2.1's copy with its
-# patches applied, file for file.
+# patches applied, file for file. This holds up to release 4.0
+# (082e6fc). Release 4.1 mends the RTL, so the check stays out of
+# make checks and is run at that commit.
 .PHONY: fold-check fold-check-fault
 compare_sources = status=0; \
 	for folder in rtl tb; do \

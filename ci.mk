@@ -127,7 +127,7 @@ ci-saturation:
 # ==================================================================
 
 ci-cases:
-	$(MAKE) --no-print-directory fold-check fold-check-fault cases-check cases-check-fault cases-cut cases-cut-fault \
+	$(MAKE) --no-print-directory cases-check cases-check-fault cases-cut cases-cut-fault \
 	  cases-fast-check cases-fast-check-fault cases-fast-cut cases-fast-cut-fault
 
 ci-units:

@@ -1554,8 +1554,11 @@ row D4).
 13.5 Verification
 =================
 
-The fold is checked against release 2.1. ``make fold-check`` shows rtl/
-and tb/ equal, file for file, to release 2.1's patched copy. ``make
+The fold was checked against release 2.1 up to release 4.0. At 082e6fc
+``make fold-check`` shows rtl/ and tb/ equal, file for file, to release
+2.1's patched copy. Release 4.1 changes the RTL and the run list for the
+reset rules of the Interface document, sections 2.3, 5.3 and 8, so the
+check is run at that commit and is not part of ``make checks``. ``make
 cases-check`` compares the cases of every run with release 2.1's. Every
 run equals release 2.1's, except that reset_host, overrun and
 missing_jammed are extended, and each of these three begins with exactly
