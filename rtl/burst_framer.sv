@@ -8,6 +8,7 @@ module burst_framer (
   input  logic        burst_start,
   input  logic [7:0]  burst_index,
   output logic        burst_done,
+  output logic        burst_lost,
   output logic        busy,
   output logic        port_request,
   output logic [9:0]  port_address,
@@ -19,7 +20,7 @@ module burst_framer (
   output logic        tx_symbol_bit,
   output logic        tx_symbol_toggle,
   input  logic        tx_symbol_request,
-  input  logic        tx_symbol_ready
+  input  logic        link_up
 );
 
   localparam logic [6:0]  PILOT_BITS  = 7'd36;
@@ -41,30 +42,32 @@ module burst_framer (
   state_t      state;
   logic [6:0]  symbol;
   logic [2:0]  bit_select;
-  logic [1:0]  link_synced;
+  logic        request_synced;
   logic        request_seen;
   logic        request_arrived;
-  logic        link_up;
 
   // ------------------------------------------------------------------
   // Front-end handshake
   // ------------------------------------------------------------------
 
-  sync_2ff #(.WIDTH(2)) u_link_sync (
+  // The request toggle moves only in a burst or at the front-end reset
+  // that cuts one, and busy keeps this clock on until the change has
+  // passed. link_up is synchronized on the ungated clock instead,
+  // because its level must be current when this clock restarts.
+  sync_2ff u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in ({tx_symbol_ready, tx_symbol_request}),
-    .sync_out (link_synced)
+    .async_in (tx_symbol_request),
+    .sync_out (request_synced)
   );
 
-  assign link_up         = link_synced[1];
-  assign request_arrived = link_synced[0] ^ request_seen;
+  assign request_arrived = request_synced ^ request_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
     end else begin
-      request_seen <= link_synced[0];
+      request_seen <= request_synced;
     end
   end
 
@@ -74,7 +77,8 @@ module burst_framer (
 
   // The front end answers 80 handed bits with 80 requests, the last
   // one when its ramp has ended, so both toggles are low when idle.
-  // Losing the front end drops the toggle to match its reset.
+  // Losing the front end drops the toggle to match its reset, and a
+  // burst that it cuts or never starts ends with burst_lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
@@ -83,12 +87,15 @@ module burst_framer (
       tx_symbol_bit    <= 1'b0;
       tx_symbol_toggle <= 1'b0;
       burst_done       <= 1'b0;
+      burst_lost       <= 1'b0;
     end else if (!link_up) begin
       state            <= IDLE;
       tx_symbol_toggle <= 1'b0;
       burst_done       <= 1'b0;
+      burst_lost       <= burst_start | (state != IDLE);
     end else begin
       burst_done <= 1'b0;
+      burst_lost <= 1'b0;
       case (state)
         IDLE: begin
           if (burst_start) begin
@@ -147,6 +154,6 @@ module burst_framer (
   assign port_address = {2'b01, position[10:3]};
   assign restart      = (state == IDLE) & burst_start & (burst_index == 8'd0);
   assign advance      = (state == READ) & port_grant;
-  assign busy         = (state != IDLE) | burst_done;
+  assign busy         = (state != IDLE) | burst_done | burst_lost;
 
 endmodule

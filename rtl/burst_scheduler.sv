@@ -39,6 +39,7 @@ module burst_scheduler (
   input  logic        detector_busy,
   input  logic        decoder_busy,
   input  logic        transmit_busy,
+  input  logic        window_busy,
   input  logic        cap_job_valid,
 
   // Receive path
@@ -60,14 +61,15 @@ module burst_scheduler (
   output logic        burst_start,
   output logic [7:0]  burst_index,
   input  logic        burst_done,
+  input  logic        burst_lost,
 
   // Radio control towards the front end
   output logic [7:0]  ctl_channel,
   output logic        ctl_rx_on,
   output logic        ctl_tx_on,
   output logic [3:0]  ctl_decim,
+  output logic        ctl_retune,
   output logic        ctl_toggle,
-  output logic        ctl_retune_toggle,
 
   // Events
   output logic        tx_done,
@@ -117,6 +119,7 @@ module burst_scheduler (
   logic        window_seen;
   logic        encode_seen;
   logic        burst_seen;
+  logic        burst_lost_seen;
   logic        decode_seen;
   logic        gap_done;
   logic        retune;
@@ -133,15 +136,18 @@ module burst_scheduler (
   assign decode_seen  = decode_done & decoder_ticked;
   assign encode_seen  = encode_done & transmit_ticked;
   assign burst_seen   = burst_done & transmit_ticked;
+  assign burst_lost_seen = burst_lost & transmit_ticked;
   assign gap_done     = gap_count == 17'd0;
   assign last_burst   = burst_count + 8'd1 == burst_total;
-  assign pipeline_idle = ~(cap_job_valid | correlator_busy | detector_busy | decoder_busy | transmit_busy);
+  assign pipeline_idle = ~(cap_job_valid | window_busy | correlator_busy | detector_busy | decoder_busy | transmit_busy);
 
   // Only a front-end reset that starts during a schedule aborts it. A
   // schedule started while the reset is still asserted waits, because
-  // its first retune is published only after the reset ends.
+  // its first retune is published only after the reset ends. A burst
+  // that the front end lost aborts the same way, whichever of the two
+  // control sees first, and the later one finds the scheduler draining.
   assign fe_reset_start = fe_reset & ~fe_reset_previous;
-  assign abort          = fe_reset_start & needs_front_end;
+  assign abort          = (fe_reset_start & needs_front_end) | (state == TX_BURST && burst_lost_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,9 +182,10 @@ module burst_scheduler (
   assign burst_start      = state == TX_BURST_START && transmit_enable;
   assign burst_index      = burst_count;
 
+  // An encode_done that arrives while draining must not retune
   assign retune = rx_start
                 | (state == RX_WINDOW && window_seen && !last_burst)
-                | encode_seen
+                | (state == TX_ENCODE && encode_seen)
                 | (state == TX_BURST && burst_seen && !last_burst);
 
   // ----------------------------------------------------------------
@@ -298,8 +305,8 @@ module burst_scheduler (
           end
 
           // Bursts already captured are searched, detected and reported
-          // before the event. An open window is left to capture, which
-          // drops it once the front end falls silent.
+          // before the event. Capture drops an open window during the
+          // front-end reset, and the event waits for that too.
           ABORT_DRAIN: begin
             if (pipeline_idle) begin
               state    <= IDLE;
@@ -397,7 +404,8 @@ module burst_scheduler (
   // Publishing to the front end
   // ----------------------------------------------------------------
 
-  // Changes close together are merged into one toggle. After a
+  // Changes close together are merged into one toggle, and the retune
+  // request travels with the fields that the toggle qualifies. After a
   // front-end reset everything is sent again, but only a full holdoff
   // after the reset ends, because the front end ignores toggles until
   // its synchronizer has filled and would lose a retune sent earlier.
@@ -412,8 +420,8 @@ module burst_scheduler (
       ctl_rx_on         <= 1'b0;
       ctl_tx_on         <= 1'b0;
       ctl_decim         <= 4'd10;
+      ctl_retune        <= 1'b0;
       ctl_toggle        <= 1'b0;
-      ctl_retune_toggle <= 1'b0;
       retune_pending    <= 1'b0;
       republish_pending <= 1'b0;
       holdoff           <= 6'd0;
@@ -437,11 +445,9 @@ module burst_scheduler (
         ctl_rx_on   <= rx_on;
         ctl_tx_on   <= tx_on;
         ctl_decim   <= schedule_decim;
+        ctl_retune  <= retune_pending;
         ctl_toggle  <= ~ctl_toggle;
         holdoff     <= HOLDOFF;
-        if (retune_pending) begin
-          ctl_retune_toggle <= ~ctl_retune_toggle;
-        end
       end else if (fe_reset) begin
         holdoff <= HOLDOFF;
       end else if (holdoff != 6'd0) begin

@@ -6,6 +6,7 @@ module capture (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_enable,
+  input  logic        fe_reset,
   input  logic        region_enable,
   input  logic        free_clock,
 
@@ -15,6 +16,7 @@ module capture (
   input  logic        window_open,
   output logic        window_closed,
   output logic        window_overrun,
+  output logic        window_busy,
 
   output logic        cap_job_valid,
   output logic        cap_job_buffer,
@@ -108,17 +110,20 @@ module capture (
   logic       write_last;
   logic       choose_buffer;
   logic       buffer_free;
-  logic       restart;
+  logic       window_cut;
+  logic       sample_taken;
   logic [1:0] dropped;
   logic [1:0] available;
 
-  // A window still open at window_open lost its samples to a front-end
-  // reset. It is dropped with no job, and its buffer is free again.
-  assign restart = window_open & window_active;
+  // A front-end reset ends the samples of an open window, and later
+  // ones belong to no window. The window is dropped at once with no
+  // job, and its buffer is free again.
+  assign window_cut   = window_active & fe_reset;
+  assign sample_taken = window_active & sample_strobe & ~window_open & ~fe_reset;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      dropped[b] = restart & window_stored & (window_buffer == b[0]);
+      dropped[b] = window_cut & window_stored & (window_buffer == b[0]);
     end
   end
 
@@ -149,7 +154,9 @@ module capture (
       if (buffer_free) begin
         last_buffer <= choose_buffer;
       end
-    end else if (window_active & sample_strobe) begin
+    end else if (window_cut) begin
+      window_active <= 1'b0;
+    end else if (sample_taken) begin
       window_index <= window_index + 9'd1;
       if (window_index == 9'd511) begin
         window_active <= 1'b0;
@@ -176,8 +183,8 @@ module capture (
       write_pending <= 1'b0;
       write_last    <= 1'b0;
     end else begin
-      write_pending <= window_active & sample_strobe & ~window_open;
-      write_last    <= window_active & sample_strobe & ~window_open & (window_index == 9'd511);
+      write_pending <= sample_taken;
+      write_last    <= sample_taken & (window_index == 9'd511);
     end
   end
 
@@ -306,7 +313,8 @@ module capture (
   assign srch_rd_data = buffer_data[srch_rd_buffer];
   assign det_rd_data  = buffer_data[detect_buffer_delay[1]];
 
-  assign busy = window_active | (held != 2'b00) | cap_job_valid;
+  assign window_busy = window_active;
+  assign busy        = window_active | (held != 2'b00) | cap_job_valid;
 
   // ------------------------------------------------------------------
   // Checks

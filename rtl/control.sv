@@ -25,6 +25,7 @@ module control (
   input  logic        detector_busy,
   input  logic        decoder_busy,
   input  logic        transmit_busy,
+  input  logic        window_busy,
   input  logic        cap_job_valid,
   input  logic        job_valid,
   input  logic        burst_valid,
@@ -86,14 +87,15 @@ module control (
   output logic        burst_start,
   output logic [7:0]  burst_index,
   input  logic        burst_done,
+  input  logic        burst_lost,
 
   // Front end
   output logic [7:0]  ctl_channel,
   output logic        ctl_rx_on,
   output logic        ctl_tx_on,
   output logic [3:0]  ctl_decim,
+  output logic        ctl_retune,
   output logic        ctl_toggle,
-  output logic        ctl_retune_toggle,
 
   // MCU
   output logic        mcu_irq,
@@ -257,6 +259,7 @@ module control (
     .detector_busy     (detector_busy),
     .decoder_busy      (decoder_busy),
     .transmit_busy     (transmit_busy),
+    .window_busy       (window_busy),
     .cap_job_valid     (cap_job_valid),
     .window_request    (window_request),
     .window_open       (window_open),
@@ -274,12 +277,13 @@ module control (
     .burst_start       (burst_start),
     .burst_index       (burst_index),
     .burst_done        (burst_done),
+    .burst_lost        (burst_lost),
     .ctl_channel       (ctl_channel),
     .ctl_rx_on         (ctl_rx_on),
     .ctl_tx_on         (ctl_tx_on),
     .ctl_decim         (ctl_decim),
+    .ctl_retune        (ctl_retune),
     .ctl_toggle        (ctl_toggle),
-    .ctl_retune_toggle (ctl_retune_toggle),
     .tx_done           (tx_done),
     .fe_abort          (fe_abort)
   );

@@ -50,6 +50,7 @@ module fellhorn_mdm #(
   logic        bridge_rst_pin_n;
   logic        core_bridge_rst_n;
   logic        host_bridge_rst_n;
+  logic        core_reset_fe_n;
   logic        core_reset_fe;
   logic        fe_reset_core;
   logic        host_reset_core;
@@ -94,8 +95,8 @@ module fellhorn_mdm #(
   logic        ctl_rx_on;
   logic        ctl_tx_on;
   logic [3:0]  ctl_decim;
+  logic        ctl_retune;
   logic        ctl_toggle;
-  logic        ctl_retune_toggle;
   logic        tx_symbol_bit;
   logic        tx_symbol_toggle;
   logic        tx_symbol_request;
@@ -119,6 +120,7 @@ module fellhorn_mdm #(
   logic [31:0] det_rd_data;
   logic        det_release;
   logic        det_release_buffer;
+  logic        window_busy;
   logic        capture_busy;
 
   // Correlator bank
@@ -181,6 +183,7 @@ module fellhorn_mdm #(
   logic        burst_start;
   logic [7:0]  burst_index;
   logic        burst_done;
+  logic        burst_lost;
   logic        transmit_busy;
 
   assign scan_out = 8'd0;
@@ -228,16 +231,18 @@ module fellhorn_mdm #(
     .sync_rst_n  (host_bridge_rst_n)
   );
 
-  // Each side sees the other's reset as a level
-  sync_2ff #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_in_fe (
-    .clk      (clk_fe),
-    .rst_n    (fe_rst_n),
-    .async_in (~core_rst_n),
-    .sync_out (core_reset_fe)
+  // The core reset reaches the front end at once and is released on
+  // clk_fe, so that stop is high before the toggle that the reset
+  // clears can pass its synchronizer. The core sees the front-end
+  // reset as a level.
+  reset_sync u_core_reset_fe_sync (
+    .clk         (clk_fe),
+    .async_rst_n (core_rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (core_reset_fe_n)
   );
+
+  assign core_reset_fe = ~core_reset_fe_n;
 
   sync_2ff #(
     .WIDTH       (1),
@@ -313,8 +318,8 @@ module fellhorn_mdm #(
     .ctl_rx_on         (ctl_rx_on),
     .ctl_tx_on         (ctl_tx_on),
     .ctl_decim         (ctl_decim),
+    .ctl_retune        (ctl_retune),
     .ctl_toggle        (ctl_toggle),
-    .ctl_retune_toggle (ctl_retune_toggle),
     .tx_symbol_bit     (tx_symbol_bit),
     .tx_symbol_toggle  (tx_symbol_toggle),
     .tx_symbol_request (tx_symbol_request),
@@ -329,6 +334,7 @@ module fellhorn_mdm #(
     .clk                  (gclk_capture),
     .rst_n                (core_rst_n),
     .scan_enable          (scan_en),
+    .fe_reset             (fe_reset_core),
     .region_enable        (capture_enable),
     .free_clock           (clk_core),
     .sample_data          (sample_data),
@@ -338,6 +344,7 @@ module fellhorn_mdm #(
     /* verilator lint_off PINCONNECTEMPTY */
     .window_overrun       (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .window_busy          (window_busy),
     .cap_job_valid        (cap_job_valid),
     .cap_job_buffer       (cap_job_buffer),
     .cap_job_overrun      (cap_job_overrun),
@@ -501,6 +508,7 @@ module fellhorn_mdm #(
     .burst_start       (burst_start),
     .burst_index       (burst_index),
     .burst_done        (burst_done),
+    .burst_lost        (burst_lost),
     .tx_symbol_bit     (tx_symbol_bit),
     .tx_symbol_toggle  (tx_symbol_toggle),
     .tx_symbol_request (tx_symbol_request),
@@ -531,6 +539,7 @@ module fellhorn_mdm #(
     .detector_busy        (detector_busy),
     .decoder_busy         (decoder_busy),
     .transmit_busy        (transmit_busy),
+    .window_busy          (window_busy),
     .cap_job_valid        (cap_job_valid),
     .job_valid            (job_valid),
     .burst_valid          (burst_valid),
@@ -582,12 +591,13 @@ module fellhorn_mdm #(
     .burst_start          (burst_start),
     .burst_index          (burst_index),
     .burst_done           (burst_done),
+    .burst_lost           (burst_lost),
     .ctl_channel          (ctl_channel),
     .ctl_rx_on            (ctl_rx_on),
     .ctl_tx_on            (ctl_tx_on),
     .ctl_decim            (ctl_decim),
+    .ctl_retune           (ctl_retune),
     .ctl_toggle           (ctl_toggle),
-    .ctl_retune_toggle    (ctl_retune_toggle),
     .mcu_irq              (mcu_irq),
     .mcu_wake             (mcu_wake)
   );

@@ -19,6 +19,7 @@ module transmit (
   input  logic       burst_start,
   input  logic [7:0] burst_index,
   output logic       burst_done,
+  output logic       burst_lost,
 
   output logic       tx_symbol_bit,
   output logic       tx_symbol_toggle,
@@ -40,6 +41,7 @@ module transmit (
   logic        framer_request;
   logic [9:0]  framer_address;
   logic        framer_grant;
+  logic        link_up;
 
   logic        interleaver_busy;
   logic        restart;
@@ -89,6 +91,19 @@ module transmit (
   );
 
   // ------------------------------------------------------------------
+  // Front-end ready
+  // ------------------------------------------------------------------
+
+  // The region clock stops between bursts and across a front-end
+  // reset, so the ready level is synchronized on the ungated clock.
+  sync_2ff u_ready_sync (
+    .clk      (free_clock),
+    .rst_n    (rst_n),
+    .async_in (tx_symbol_ready),
+    .sync_out (link_up)
+  );
+
+  // ------------------------------------------------------------------
   // Units
   // ------------------------------------------------------------------
 
@@ -125,6 +140,7 @@ module transmit (
     .burst_start       (burst_start),
     .burst_index       (burst_index),
     .burst_done        (burst_done),
+    .burst_lost        (burst_lost),
     .busy              (framer_busy),
     .port_request      (framer_request),
     .port_address      (framer_address),
@@ -136,7 +152,7 @@ module transmit (
     .tx_symbol_bit     (tx_symbol_bit),
     .tx_symbol_toggle  (tx_symbol_toggle),
     .tx_symbol_request (tx_symbol_request),
-    .tx_symbol_ready   (tx_symbol_ready)
+    .link_up           (link_up)
   );
 
   assign busy = encoder_busy | interleaver_busy | framer_busy;
