@@ -123,9 +123,9 @@ output_pct = [0.0, 19.5]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_scheduler.ctl_retune_toggle", "u_control.u_scheduler.ctl_toggle",
-          "u_frontend.u_cic_decimator.sample_toggle", "u_frontend.u_gmsk_modulator.symbol_ready",
-          "u_frontend.u_gmsk_modulator.symbol_request", "u_transmit.u_burst_framer.tx_symbol_toggle",
+from   = ["u_control.u_scheduler.ctl_toggle", "u_frontend.u_cic_decimator.sample_toggle",
+          "u_frontend.u_gmsk_modulator.symbol_ready", "u_frontend.u_gmsk_modulator.symbol_request",
+          "u_transmit.u_burst_framer.tx_symbol_toggle",
           "u_host_bridge.u_egress_fifo.release_gray", "u_host_bridge.u_egress_fifo.write_gray",
           "u_host_bridge.u_ingress_fifo.release_gray", "u_host_bridge.u_ingress_fifo.write_gray"]
 reason = "request and acknowledge toggles of the radio, sample and symbol handshakes, and Gray pointers of the two stream FIFOs"
@@ -139,8 +139,9 @@ reason = "decimated sample held still from its toggle until the next one, taken 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_control.u_scheduler.ctl_channel", "u_control.u_scheduler.ctl_rx_on",
-          "u_control.u_scheduler.ctl_tx_on", "u_control.u_scheduler.ctl_decim"]
-reason = "radio settings held still while their toggle crosses, taken by the front end after the toggle is synchronized"
+          "u_control.u_scheduler.ctl_tx_on", "u_control.u_scheduler.ctl_decim",
+          "u_control.u_scheduler.ctl_retune"]
+reason = "radio settings and retune request held still while their toggle crosses, taken by the front end after the toggle is synchronized"
 
 [[crossing]]
 scheme = "qualified"
