@@ -149,7 +149,9 @@ set_false_path -hold -from $reset_ports
 # The three clocks are asynchronous. Every crossing passes a toggle
 # through a two-flop synchronizer, or a Gray pointer of an asynchronous
 # FIFO, with its data held still, so the data path is bounded to less
-# than the fast grade's core period and has no hold check.
+# than the fast grade's core period and has no hold check. The core
+# reset enters the front end's reset synchronizer on the same bound,
+# which then covers its recovery check, and has no removal check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_fe]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks $core_clock]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_host]
