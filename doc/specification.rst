@@ -128,11 +128,11 @@ two synchronizing flops. The crossings are listed below.
 Crossing                Direction          Method
 ======================  =================  ==========================================
 decimated sample        clk_fe to core     held data word and toggle
-radio control           core to clk_fe     held fields, change toggle, retune toggle
+radio control           core to clk_fe     held fields and retune request, one toggle
 transmit symbols        core to clk_fe     handshake of the Transmit section
 host ingress stream     clk_host to core   asynchronous FIFO, 16 x 33
 host egress stream      core to clk_host   asynchronous FIFO, 64 x 33
-core reset              core to clk_fe     two-flop synchronizer
+core reset              core to clk_fe     reset synchronizer, asserted at once
 front-end reset         clk_fe to core     two-flop synchronizer
 ======================  =================  ==========================================
 

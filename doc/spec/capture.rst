@@ -50,7 +50,8 @@ names it. Sample n of the window (n = 0 to 511) is written to address n
 one cycle after its strobe. The window start is the sample counter value
 of sample 0. In the cycle after the write of sample 511, ``window_closed``
 pulses, with ``window_overrun`` high for an overrun, and the job is
-offered to the correlator bank.
+offered to the correlator bank. A strobe in the cycle of ``window_open``
+belongs to no window.
 
 The job fields come straight from the window registers, which only change
 at the next ``window_open``. The job is taken in the cycle it is offered
@@ -58,12 +59,16 @@ when the correlator region is on, and within a few cycles otherwise, long
 before the next window opens after the retune gap. An assertion checks
 that no window opens while a job waits.
 
-A window can still be open at the next ``window_open`` only when a
-front-end reset stopped its samples and the scheduler aborted the
-reception. That window is dropped: its buffer is freed in the same cycle,
-so the new window may take it, and neither ``window_closed`` nor a job
-follows for it. A strobe in the cycle of ``window_open`` belongs to
-neither window.
+A window that is open while ``fe_reset`` is high is dropped at the next
+capture edge. That edge clears the window and frees its buffer, so a
+later window may take it. A strobe in a cycle with ``fe_reset`` high is
+neither counted into the window nor written, and neither
+``window_closed`` nor a job follows for the dropped window. A window whose
+512th strobe came before ``fe_reset`` rose closes and is reported as
+usual. ``fe_reset`` is the front-end reset synchronized to clk_core, so a
+strobe that capture sees before it is still taken. ``window_busy`` is
+high while a window is open, and the scheduler's abort waits for it to
+fall.
 
 =======================  ==================================================
 Job field                Value
@@ -97,15 +102,16 @@ which the correlator bank holds for a whole search.
 ====================
 
 ``busy`` is high while a window is open, while either buffer is held and
-while a job waits. The clock
-controller keeps the capture region on while ``busy``, search or
-detection is active, so the buffers are always clocked when read.
+while a job waits. The clock controller keeps the capture region on while
+``busy``, search or detection is active, so the buffers are always
+clocked when read, and an open window is clocked while a front-end reset
+drops it.
 
 Core reset clears the window, both holds, the job and the sample counter
-at once. An open window is abandoned and no job is offered for it.
-Capture has no front-end reset input. After a front-end reset it keeps
-its state, and an open window is dropped at the next ``window_open`` as
-described in section 2.
+at once. An open window is abandoned and no job is offered for it. A
+front-end reset drops an open window as described in section 2 and
+leaves the rest of capture as it was, so a job already offered and the
+buffers held by the search and the detector are kept.
 
 
 ====================
@@ -119,6 +125,7 @@ region's clock except the sample inputs.
 Port                   Dir   Width  Function
 =====================  ====  =====  ==============================================
 clk, rst_n             in    1      region clock, core reset
+fe_reset               in    1      front-end reset, synchronized to clk_core
 region_enable          in    1      region enable, to the macro checks
 free_clock             in    1      ungated clock, assertions only
 sample_data            in    32     {Q, I} from the front end, clk_fe domain
@@ -126,6 +133,7 @@ sample_toggle          in    1      toggles once per sample, clk_fe domain
 window_open            in    1      pulse, starts a window
 window_closed          out   1      pulse after the write of sample 511
 window_overrun         out   1      with window_closed, window not stored
+window_busy            out   1      a window is open
 cap_job_valid          out   1      job offered, until cap_job_ready
 cap_job_buffer,        out   1, 1,  job fields, see section 2
 cap_job_overrun,             32

@@ -24,7 +24,7 @@ packet_builder         clk_core    output word register, room rule, priority, se
 control_registers      clk_core    DECIM, RX_GAP, TX_GAP, IRQ_ENABLE, IRQ_STATUS,
                                    read mux, mcu_irq, mcu_wake
 burst_scheduler        clk_core    receive and transmit schedules, radio control
-                                   toggles, front-end reset abort
+                                   toggle, front-end reset abort
 clock_controller       clk_core    five enable registers, edge flags
 host_bridge            both        read registers and reset handling of both
                                    streams, host reset synchronizer
@@ -257,35 +257,50 @@ raised.
 3.3 Radio control
 =================
 
-The front end sees ctl_channel, ctl_rx_on, ctl_tx_on and ctl_decim as
-registered copies. The copies are updated, and ctl_toggle inverted, when
-any of the four differs from the scheduler's value or a retune is
-pending. A pending retune also inverts ctl_retune_toggle in that cycle.
+The front end sees ctl_channel, ctl_rx_on, ctl_tx_on, ctl_decim and
+ctl_retune as registered copies, qualified by the single toggle
+ctl_toggle. The copies are updated, and ctl_toggle inverted, when any of
+the first four differs from the scheduler's value or a retune is pending.
+ctl_retune is loaded with the pending retune in every update, so it is 1
+exactly in the updates that carry a retune and travels with the fields.
+The front end takes ctl_channel only from an update with ctl_retune high,
+so after a front-end reset fe_channel stays 0 until the next retune.
+
 After an update the next one waits 64 cycles, about eight clk_fe cycles,
 so that the front end's synchronizer never sees two toggles merge.
 Changes within that time are merged into one update. Updates are held
 while the front end is in reset, and one update is sent 63 cycles after
 control sees the reset end, so that the front end takes the current
-values again. The front end ignores toggles until its synchronizer has
+values again. The front end ignores the toggle until its synchronizer has
 filled, three clk_fe edges after its own reset ends, and an update sent
 earlier, with the retune of a schedule started during the reset, would be
-lost.
+lost. The same wait follows a core reset, which control sees as a
+front-end reset for its first two cycles, so the first update comes at
+least 65 cycles after the core reset ends (694 ns in the fast grade).
+The front end's own wait ends at most five clk_fe edges (513 ns) after
+that release.
 
 3.4 Front-end reset
 ===================
 
 The front-end reset reaches control through a two-flop synchronizer.
 Its rising edge aborts a reception that is still in steps 1 to 3 of
-section 3.1, or a transmission before its last burst_done. fe_rx_on and
-fe_tx_on are cleared at once and no further window, retune, burst or
-decode is started. The scheduler then waits until no capture job is
-waiting and the correlator, detector, decoder and transmit regions are
-not busy, so that the bursts already captured are reported, and then
-raises FE_RESET_ABORT and returns to idle. A window that is open when
-the reset starts receives no more samples, and capture drops it after
-its silence time. A schedule started while the front-end reset is
-asserted is not aborted. Its first retune is published with the update
-that follows the reset (section 3.3), and its gap is counted from there.
+section 3.1, or a transmission before its last burst_done. A burst_lost
+from transmit while a burst is sent aborts the transmission in the same
+way, and whichever of the two arrives second finds the scheduler already
+draining, so one abort yields one event. fe_rx_on and fe_tx_on are
+cleared at once, a pending retune is cancelled, and no further window,
+retune, burst or decode is started. An encode_done that arrives during
+the drain is ignored. The scheduler then waits until capture holds no
+open window, no capture job is waiting and the correlator, detector,
+decoder and transmit regions are not busy, so that the bursts already
+captured are reported, and then raises FE_RESET_ABORT and returns to
+idle. Capture drops a window that is open when the reset starts at its
+first edge with the synchronized reset high (Capture section, section
+2), so that window yields no report and FE_RESET_ABORT follows the drop.
+A schedule started while the front-end reset is asserted is not aborted.
+Its first retune is published with the update that follows the reset
+(section 3.3), and its gap is counted from there.
 
 
 =======================
@@ -315,16 +330,18 @@ transmit    transmit busy, a store write waiting, or encode_start or
 The capture clock runs for the whole reception because the capture
 unit's sample counter must see every decimated sample, and search and
 detection read the capture buffers through registers on that clock.
+Capture busy includes an open window, so the clock also runs while
+capture drops a window cut by a front-end reset.
 
 Every pulse and transfer between control and a region happens in a cycle
 where that region's enable is 1, so the region takes it at its next
 edge. Control asserts window_open, rx_start, decode_start, encode_start,
 burst_start, cfg_write and store_write only then, and ANDs result_ready
 and byte_ready with the region's enable. A pulse from a region
-(window_closed, encode_done, burst_done, decode_done) stays high until
-the region's next edge, so control counts it only in the cycle after an
-edge of that region, which it knows from a copy of the enable delayed by
-one cycle.
+(window_closed, encode_done, burst_done, burst_lost, decode_done) stays
+high until the region's next edge, so control counts it only in the
+cycle after an edge of that region, which it knows from a copy of the
+enable delayed by one cycle.
 
 All five enables are 1 while the core reset is asserted, so that every
 region flop sees the reset together with clock edges. They fall in the
@@ -359,8 +376,8 @@ rst_host_n    Both FIFOs are emptied. The core side sees the host reset
               each report, telegram or event. A telegram cut in mid-packet
               is counted once and its remaining bytes are taken and
               discarded. The schedules carry on.
-rst_fe_n      Control sees it through ``sync_2ff`` and aborts a running
-              schedule as in section 3.4.
+rst_fe_n      Control and capture see it through ``sync_2ff`` and a running
+              schedule is aborted as in section 3.4.
 ============  =================================================================
 
 While the bridge is in reset, and in the first host cycle after its

@@ -25,7 +25,7 @@ Port                 Dir   Width  Function
 ===================  ====  =====  ==================================================
 clk_fe               in    1      front-end clock
 rst_n                in    1      front-end reset, synchronized
-core_reset_fe        in    1      core reset seen in clk_fe
+core_reset_fe        in    1      core reset, asserted at once, released on clk_fe
 fe_rx_i, fe_rx_q     in    12     receive samples, two's complement
 fe_rx_valid          in    1      sample pair valid
 fe_tx_i, fe_tx_q     out   10     transmit samples, two's complement
@@ -38,8 +38,8 @@ sample_toggle        out   1      toggles once per decimated sample
 ctl_channel          in    8      held by control, clk_core
 ctl_rx_on, ctl_tx_on in    1      held by control, clk_core
 ctl_decim            in    4      d, held by control, clk_core
-ctl_toggle           in    1      toggles on every change of the fields
-ctl_retune_toggle    in    1      toggles on every retune request
+ctl_retune           in    1      retune request, held by control, clk_core
+ctl_toggle           in    1      toggles on every update of the fields
 tx_symbol_bit        in    1      next burst bit, clk_core, see section 6
 tx_symbol_toggle     in    1      toggles when tx_symbol_bit is new
 tx_symbol_request    out   1      toggles when the modulator wants a bit
@@ -113,13 +113,16 @@ next toggle, at least four clk_fe cycles later. Both reset to zero.
 3. Radio control
 ====================
 
-ctl_toggle and ctl_retune_toggle are synchronized with ``sync_2ff``. A
-change of either one takes ctl_channel, ctl_rx_on, ctl_tx_on and
+ctl_toggle is synchronized with ``sync_2ff``, and the fields beside it
+are held data. A change of ctl_toggle takes ctl_rx_on, ctl_tx_on and
 ctl_decim into the front end's registers on the following edge, three
-clk_fe edges after the toggle moved. A change of ctl_retune_toggle also
-gives fe_retune a pulse of one cycle on that edge, so fe_channel is valid
-in the cycle of the pulse. Control must hold the fields stable from
-before it moves a toggle until at least four clk_fe cycles after it.
+clk_fe edges after the toggle moved. If ctl_retune is high, the same
+edge also takes ctl_channel into fe_channel and gives fe_retune a pulse
+of one cycle, so fe_channel is valid in the cycle of the pulse. An update
+with ctl_retune low leaves fe_channel as it was, so fe_channel changes
+only with a retune and stays 0 after a front-end reset until the next
+one. Control must hold the fields and ctl_retune stable from before it
+moves the toggle until at least four clk_fe cycles after it.
 
 The registered d drives both the decimator and the modulator.
 
@@ -254,14 +257,22 @@ tx_symbol_ready, which tells transmit to abandon a burst. After the
 reset the decimation d is taken from ctl_decim once the synchronizer has
 filled (three edges), because control keeps its DECIM register. Toggle
 changes are ignored during those three edges, so a toggle left high by
-control is not taken as a request. The other radio fields stay at their
-reset values until control's next toggle.
+control is not taken as a request. fe_rx_on and fe_tx_on stay low until
+control's next update, and fe_channel stays 0 until the next update with
+ctl_retune high.
 
-While core_reset_fe is high, fe_rx_on, fe_tx_on, fe_retune and
-fe_tx_valid are forced low on the next edge, the modulator stops, its
-request toggle returns to zero and tx_symbol_ready is low. d follows
-ctl_decim, which holds its reset value of 10 while the core is in reset.
-The decimator is not affected.
+core_reset_fe comes from a ``reset_sync`` on clk_fe whose input is the
+core's synchronized reset. It rises as soon as the core reset is
+asserted and falls on the second clk_fe edge after the core leaves
+reset, so every core reset, however short, holds it high for at least
+two clk_fe edges. While core_reset_fe is high, fe_rx_on, fe_tx_on,
+fe_retune and fe_tx_valid are forced low on the next edge, the modulator
+stops, its request toggle returns to zero and tx_symbol_ready is low.
+fe_channel keeps its value. d follows ctl_decim, which holds its reset
+value of 10 while the core is in reset. The decimator is not affected.
+The core reset clears ctl_toggle at a time that is not ordered against
+core_reset_fe, so toggle changes are ignored while core_reset_fe is high
+and for three edges after it falls, as after a front-end reset.
 
 
 ====================

@@ -17,14 +17,14 @@ with the code of ``model/fellhorn/coding.py``.
 ====================
 
 The ports of ``transmit`` are listed below. All are on the region's
-clock except the two handshake inputs from the front end.
+clock except free_clock and the two handshake inputs from the front end.
 
 ==================  ====  =====  ===================================================
 Port                Dir   Width  Function
 ==================  ====  =====  ===================================================
 clk, rst_n          in    1      region clock, core reset
 region_enable       in    1      region enable, to the macro check
-free_clock          in    1      ungated clock, assertions only
+free_clock          in    1      ungated clock, ready synchronizer and assertions
 store_write         in    1      write one telegram byte
 store_address       in    7      byte address 0 to 83
 store_data          in    8      byte value
@@ -34,6 +34,7 @@ encode_done         out   1      pulse, coded area written
 burst_start         in    1      pulse, send burst burst_index
 burst_index         in    8      k, valid with burst_start
 burst_done          out   1      pulse, the burst has left the front end
+burst_lost          out   1      pulse, the burst was cut or not started, section 5
 tx_symbol_bit       out   1      bit to the modulator
 tx_symbol_toggle    out   1      toggles once per bit handed over
 tx_symbol_request   in    1      from the front end, clk_fe
@@ -131,7 +132,19 @@ burst_done pulses on the next edge. The front end sends that change with
 the falling edge of fe_tx_valid, so control may drop fe_tx_on and retune
 as soon as it sees burst_done.
 
-A burst_start that arrives while tx_symbol_ready is low is ignored.
+tx_symbol_ready is synchronized with ``sync_2ff`` on free_clock, so its
+level is current when the region clock restarts, and the framer takes it
+as link_up. The request toggle has its own ``sync_2ff`` on the region
+clock. It moves only during a burst or at the front-end reset that cuts
+one, and the framer's busy keeps the clock on until that change has
+passed.
+
+Unless a core reset cuts it, each burst_start ends with one burst_done
+or one burst_lost. burst_lost pulses in place of burst_done when burst_start arrives while
+link_up is low, or when link_up falls while the framer is in a burst.
+The framer is then idle with tx_symbol_toggle low, and busy stays high
+until the region edge after the pulse. Control takes burst_lost as an
+abort of the transmission (Control section, section 3.4).
 
 
 ====================
@@ -143,10 +156,10 @@ burst, and sets tx_symbol_toggle low. The store keeps its contents, but
 a telegram must be encoded again before it is sent.
 
 When the front end is reset, tx_symbol_ready falls. Transmit sees it
-through ``sync_2ff`` within three cycles, abandons a burst without
-burst_done, and sets tx_symbol_toggle low to match the modulator's reset
-state. Control aborts the schedule on the same reset. An encoding is not
-affected.
+through ``sync_2ff`` within three cycles, abandons a burst with
+burst_lost in place of burst_done, and sets tx_symbol_toggle low to
+match the modulator's reset state. Control aborts the schedule on the
+same reset. An encoding is not affected.
 
 
 ====================
