@@ -94,6 +94,14 @@ class Grade:
         """Whole clk_host cycles within `core_cycles` clk_core cycles."""
         return core_cycles * self.picoseconds(self.core_ns) // self.picoseconds(self.host_ns)
 
+    def core_cover(self, fe_cycles):
+        """Whole clk_core cycles that last at least `fe_cycles` clk_fe cycles."""
+        return -(-fe_cycles * self.picoseconds(self.fe_ns) // self.picoseconds(self.core_ns))
+
+    def host_cover(self, fe_cycles):
+        """Whole clk_host cycles that last at least `fe_cycles` clk_fe cycles."""
+        return -(-fe_cycles * self.picoseconds(self.fe_ns) // self.picoseconds(self.host_ns))
+
     def fe_span(self, core_cycles):
         """`core_cycles` clk_core cycles in clk_fe cycles, unrounded."""
         return core_cycles * self.picoseconds(self.core_ns) / self.picoseconds(self.fe_ns)
@@ -1248,6 +1256,192 @@ def reset_fe(grade):
     return case
 
 
+def fe_reset_tx_start(grade):
+    case = Case("fe_reset_tx_start", grade, seed=151, tx_gap=64)
+    case.configure([(DECIM, 2), (TX_GAP, 64)])
+
+    # A TX_START 200 cycles into an fe reset that lasts 2,200 cycles. The
+    # pulse counts clk_host cycles and is asserted for one more than its
+    # length.
+    def start_in_reset(base):
+        case.reset(RESET_FE, 0, grade.host_cycles(2200) - 1)
+        case.modem.fe_restart()
+        case.wait_core(200)
+        case.transmit(1, base, 7)
+        case.wait_all()
+
+    # The encoding of 6 bytes ends long before the reset does, so the
+    # burst waits for the front end's own reset to end
+    short = telegram(53, 6)
+    case.send(telegram_upload(short))
+    case.wait_all()
+    start_in_reset(5)
+
+    # a start after the transmission is taken
+    case.transmit(1, 9, 0)
+    case.wait_all()
+
+    # The encoding of 84 bytes still runs when the reset ends
+    long_telegram = telegram(54, 84)
+    case.send(telegram_upload(long_telegram))
+    case.wait_all()
+    start_in_reset(12)
+    case.transmit(1, 13, 0)
+    case.wait_all()
+    return case
+
+
+def core_reset_short(grade):
+    case = Case("core_reset_short", grade, seed=161, rx_gap=5000, tx_gap=64)
+
+    # Pulses of three to five clk_core cycles, each shorter than a clk_fe
+    # cycle. A timed length of n gives n + 1 cycles. Two cycles are left
+    # out, because a pulse that no clk_host edge sees would leave the
+    # testbench expecting the old egress sequence.
+    def short_reset(delay, cycles):
+        case.reset_timed(RESET_CORE, delay, cycles - 1)
+        case.modem.core_reset()
+        case.wait_cycles(grade.host_cycles(delay + cycles) + 100)
+
+    # After one transmission the retune toggle is left high. The delays
+    # step by 13 cycles, so the pulses fall at each of the eight clk_core
+    # phases of a clk_fe cycle at the standard grade.
+    for trial in range(8):
+        case.configure([(DECIM, 2), (TX_GAP, 64)])
+        case.send(telegram_upload(telegram(60 + trial, 1)))
+        case.transmit(1, 3 + 5 * trial, 0)
+        case.wait_all()
+        short_reset(100 + 13 * trial, 3 + trial % 3)
+
+    # After the second retune of a reception both toggles are back low.
+    # The reset falls in the gap before window 1, while burst 0 is
+    # searched, so no report comes. The radio's settling for window 1 ends
+    # 2 to 8 clk_fe cycles after the reset, and it would start the next
+    # segment if fe_rx_on were still high. The delay counts from the host's
+    # step after the retune, about four clk_core cycles after the radio's.
+    settled = grade.core_cover(grade.fe_cycles(5000) + 64 + 2) - 4
+    for trial in range(8):
+        case.configure([(DECIM, 2), (RX_GAP, 5000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
+        downlink = telegram(70 + trial, 4)
+        case.bursts(downlink, 1, bins=(30, 3), noise=600.0)
+
+        def reset_before_settled():
+            case.wait_radio()
+            short_reset(settled - 24 - 6 * trial, 3 + trial % 3)
+
+        case.receive(3, 4, 100 + 7 * trial, 11, downlink, hooks={1: reset_before_settled}, abort=(1, "core"))
+
+    # a reception after the last reset takes its segment as usual
+    case.configure([(DECIM, 2), (RX_GAP, 5000), (SEARCH_FIRST, 30), (SEARCH_COUNT, 3)])
+    last = telegram(78, 1)
+    case.bursts(last, 1, bins=(30, 3), noise=600.0)
+    case.receive(1, 1, 200, 0, last)
+    case.wait_all()
+    return case
+
+
+def fe_reset_window(grade):
+    case = Case("fe_reset_window", grade, seed=171, rx_gap=64)
+    # Twenty zero inputs after each fe reset, five decimated samples
+    case.fe_access = 21
+
+    # At RX_GAP 2,000 the settling of the case's 64-cycle gap ends before
+    # the window opens. Segments that must follow their window_open wait
+    # the difference as extra settling.
+    case.configure([(DECIM, 2), (RX_GAP, 2000), (SEARCH_FIRST, 31), (SEARCH_COUNT, 3)])
+    case.wait_all()
+    late = grade.fe_cycles(2000) - grade.fe_cycles(64)
+    window_inputs = channel_model.segment_samples(case.d)
+
+    # The radio gives window 1 500 samples, and it waits for the rest
+    # when the fe reset comes. The zeros after the reset leave it short.
+    first = telegram(55, 2)
+    case.channel.random_carrier(31, 3)
+    for k in range(2):
+        burst = case.channel.random_burst(noise=300.0)
+        i_samples, q_samples = case.channel.segment(transmit.burst_bits(first, k), burst)
+        if k == 1:
+            i_samples = i_samples[:window_inputs - 48]
+            q_samples = q_samples[:window_inputs - 48]
+        case.segment(i_samples, q_samples, extra=late, model=(k == 0))
+
+    def reset_in_window():
+        case.command(OP_WAIT_SEGMENTS, 2)
+        case.reset(RESET_FE, 4, grade.host_cover(8) - 1)
+
+    case.receive(2, 2, 40, 3, first, hooks={1: reset_in_window}, abort=(1, "fe"))
+    case.wait_all()
+    case.wait_core(20000)
+
+    # The next reception's segment starts before its window opens, so its
+    # first samples meet the cut window. The radio hears silence there,
+    # so the window holds zeros wherever it opens.
+    silence = window_inputs + 256
+    case.segment([0] * silence, [0] * silence)
+    case.channel.idle(silence)
+    case.receive(1, 1, 4, 0, None, check=False)
+    case.wait_all()
+
+    # two clean bursts of the telegram after the cut
+    second = telegram(56, 2)
+    case.channel.random_carrier(31, 3)
+    for k in range(2):
+        burst = case.channel.random_burst(noise=300.0)
+        i_samples, q_samples = case.channel.segment(transmit.burst_bits(second, k), burst)
+        case.segment(i_samples, q_samples, extra=late)
+    case.receive(2, 2, 5, 7, second)
+    case.wait_all()
+
+    # Window 2 finds both buffers held while burst 0 is searched over 64
+    # bins. The radio gives it 511 samples before the fe reset, and the
+    # zeros after the reset would complete it.
+    case.configure([(RX_GAP, 64), (SEARCH_FIRST, 0), (SEARCH_COUNT, 64)])
+    case.wait_all()
+    case.search_limit = 250000
+    third = telegram(57, 4)
+    case.channel.random_carrier(0, 64)
+    for k in range(3):
+        burst = case.channel.random_burst(noise=500.0)
+        i_samples, q_samples = case.channel.segment(transmit.burst_bits(third, k), burst)
+        if k == 2:
+            i_samples = i_samples[:window_inputs - 4]
+            q_samples = q_samples[:window_inputs - 4]
+        case.segment(i_samples, q_samples, model=(k < 2))
+    cut_segment = len(case.segment_extra)
+
+    def reset_in_overrun():
+        case.command(OP_WAIT_SEGMENTS, cut_segment)
+        case.reset(RESET_FE, 4, grade.host_cover(4) - 1)
+
+    case.receive(6, 4, 60, 1, third, hooks={2: reset_in_overrun}, abort=(2, "fe"))
+    case.wait_all()
+    return case
+
+
+def fe_reset_encode(grade):
+    case = Case("fe_reset_encode", grade, seed=181, tx_gap=200)
+    case.configure([(DECIM, 2), (TX_GAP, 200)])
+    case.send(telegram_upload(telegram(58, 84)))
+    case.wait_all()
+
+    # An fe reset of four clk_fe cycles 500 to 2,000 cycles into the
+    # 2,627-cycle encoding, counted from the host's last word of the
+    # TX_START. The wait after the event covers the encoding's end.
+    length = grade.core_cover(4)
+    for delay in (500, 1000, 1500, 2000):
+        def reset_in_encoding():
+            case.reset_timed(RESET_FE, delay, length - 1)
+
+        case.transmit(2, 58, 1, reset_in_encoding, abort=(0, "fe", "encode"))
+        case.wait_all()
+        case.wait_core(3000)
+
+    # the telegram is still sent whole afterwards
+    case.transmit(2, 60, 1)
+    case.wait_all()
+    return case
+
+
 def idle(grade):
     # After reset and configuration every region waits with its clock
     # stopped, long enough to estimate the idle power.
@@ -1290,6 +1484,10 @@ RUNS = {
     "reset_host": reset_host,
     "reset_fe": reset_fe,
     "idle": idle,
+    "fe_reset_tx_start": fe_reset_tx_start,
+    "core_reset_short": core_reset_short,
+    "fe_reset_window": fe_reset_window,
+    "fe_reset_encode": fe_reset_encode,
 }
 
 LONG_RUNS = {

@@ -165,13 +165,17 @@ class Modem:
         self.detector = Detector()
 
     def fe_reset(self):
+        self.fe_restart()
+        self.emit_event(FE_RESET_ABORT)
+
+    def fe_restart(self):
+        """The decimator after an fe reset, with no schedule to abort."""
         # Zero inputs that the radio gives right after the reset move the
         # decimation phase, so they are kept as the decimator counts them
         self.fe_inputs_i = [0] * self.fe_restart_inputs
         self.fe_inputs_q = [0] * self.fe_restart_inputs
         self.decimated = frontend.cic_decimate(self.fe_inputs_i, self.fe_inputs_q,
                                                [1] * self.fe_restart_inputs, self.registers[0x01])
-        self.emit_event(FE_RESET_ABORT)
 
     # Egress packets
     def emit(self, kind, arg, payload, flags=None):
@@ -480,9 +484,19 @@ class Modem:
         reset while burst k is sent. The samples of that burst are listed
         whole, because the testbench stops comparing at the reset.
         abort = (k, reset, "gap") puts the reset in the gap after the
-        retune for burst k, before fe_tx_on rises."""
+        retune for burst k, before fe_tx_on rises. abort = (0, reset,
+        "encode") puts it in the encoding, before the first retune."""
         self.active = "tx"
         d = self.registers[0x01]
+        if abort is not None and abort[2:] == ("encode",):
+            if during:
+                during()
+            self.active = None
+            if abort[1] == "core":
+                self.core_reset()
+            else:
+                self.fe_reset()
+            return
         for k in range(count):
             self.radio.append((RETUNE, (base + k * step) & 0xFF))
             if abort is not None and k == abort[0] and abort[2:] == ("gap",):
