@@ -97,7 +97,7 @@ cases-fast-cut-fault:
 # bench at the fast grade
 # ==================================================================
 
-# The twelve runs of sign-off's bench and room_start, then the long
+# The sixteen runs of tb/runs.txt and room_start, then the long
 # run at the service decimation, on the RTL at the fast grade's clk_core
 # period. The bench reads its cases below the working folder, so a fault
 # runs the same bench from a folder of its own. The simulator exits 0

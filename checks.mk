@@ -259,9 +259,9 @@ room-start-fault:
 # Release 2.1's cases are written by its own copy of the sources, the
 # model of its commit with the patches that the commit keeps in eco/.
 # Every case folder written there must be here and equal, file for
-# file, or begin with its steps where a run is extended. Runs added
-# since have no counterpart there. The check needs the repository's
-# history.
+# file, or begin with its steps where a run is extended. A run added
+# since has no counterpart there and must be listed as new. The check
+# needs the repository's history.
 CASES_RELEASE := 84e870d
 CASES_CHECK   := $(CHECKS)/cases
 
@@ -269,8 +269,12 @@ CASES_CHECK   := $(CHECKS)/cases
 # cases' README
 CASES_EXTENDED := reset_host overrun missing_jammed
 
+# Runs of the reset faults, which release 2.1 lacks. The bench's run
+# list is release 2.1's with these at its end.
+CASES_NEW := fe_reset_tx_start core_reset_short fe_reset_window fe_reset_encode
+
 compare_cases = python3 scripts/compare_cases.py --earlier $(2) --current $(1) --extended $(CASES_EXTENDED) \
-	--listing tests/cases/README.rst --release 2.1
+	--new $(CASES_NEW) --listing tests/cases/README.rst --release 2.1
 
 .PHONY: cases-check cases-check-fault
 $(CASES_CHECK)/release/written: tests/cases/README.rst
@@ -285,7 +289,8 @@ cases-check: $(CASES_CHECK)/release/written
 	@$(call compare_cases,tests/cases,$(CASES_CHECK)/release/tests/cases)
 
 # One sample of one case changed in a copy must fail the comparison,
-# in a run that is kept and in one that is extended
+# in a run that is kept and in one that is extended, and so must a
+# copy of a new run under a name that is not listed
 cases-check-fault: $(CASES_CHECK)/release/written
 	@rm -rf $(CASES_CHECK)/changed
 	@cp -r tests/cases $(CASES_CHECK)/changed
@@ -295,6 +300,10 @@ cases-check-fault: $(CASES_CHECK)/release/written
 	@cp -r tests/cases $(CASES_CHECK)/shifted
 	@sed -i '3s/^\(.\)/\1\1/' $(CASES_CHECK)/shifted/reset_host/egress.hex
 	$(call expect_failure,($(call compare_cases,$(CASES_CHECK)/shifted,$(CASES_CHECK)/release/tests/cases)),cases-check)
+	@rm -rf $(CASES_CHECK)/unlisted
+	@cp -r tests/cases $(CASES_CHECK)/unlisted
+	@cp -r $(CASES_CHECK)/unlisted/fe_reset_encode $(CASES_CHECK)/unlisted/fe_reset_again
+	$(call expect_failure,($(call compare_cases,$(CASES_CHECK)/unlisted,$(CASES_CHECK)/release/tests/cases)),cases-check)
 
 # ==================================================================
 # IRQ_STATUS bit 3 after every drop

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--earlier", required=True, help="case folder of the earlier release")
     parser.add_argument("--current", required=True, help="case folder of this release")
     parser.add_argument("--extended", nargs="*", default=[], help="runs with steps added at their end")
+    parser.add_argument("--new", nargs="*", default=[], help="runs that the earlier release lacks")
     parser.add_argument("--listing", required=True, help="document whose table lists the extended runs")
     parser.add_argument("--release", required=True, help="name of the earlier release")
     arguments = parser.parse_args()
@@ -92,6 +93,22 @@ def main():
                 print(f"cases: {run} extends release {arguments.release}, whose steps it begins with")
         else:
             print(f"cases: FAIL {run} differs from release {arguments.release}")
+            status = 1
+
+    # Every run beyond the earlier release's must be listed as new
+    current = sorted(name for name in os.listdir(arguments.current) if os.path.isdir(os.path.join(arguments.current, name)))
+    for run in arguments.new:
+        if run in runs:
+            print(f"cases: FAIL {run} is listed as new but release {arguments.release} has it")
+            status = 1
+        elif run not in current:
+            print(f"cases: FAIL {run} is listed as new but missing")
+            status = 1
+        else:
+            print(f"cases: {run} is new since release {arguments.release}")
+    for run in current:
+        if run not in runs and run not in arguments.new:
+            print(f"cases: FAIL {run} is not in release {arguments.release} and not listed as new")
             status = 1
     sys.exit(status)
 
