@@ -402,17 +402,26 @@ cases-cut-fault:
 	@grep -q "reset of the answer meets the builder in IDLE" $(CASES_CUT)/late/generate.log
 
 # ==================================================================
-# decimator and modulator against the model
+# decimator, modulator and radio control
 # ==================================================================
 
-# Both units run every ratio that DECIM takes, each from reset, and
-# every output is compared with the model's. The simulator exits 0
-# after a failing bench too, so a bench passes on its own pass line.
+# The decimator and the modulator run every ratio that DECIM takes,
+# each from reset, and every output is compared with the model's. The
+# radio control takes core resets and updates whose paths reach it on
+# either side of a clk_fe edge. The simulator exits 0 after a failing
+# bench too, so a bench passes on its own pass line.
 .PHONY: units units-fault
 UNITS                     := $(CHECKS)/units
-UNIT_FILES_cic_decimator  := tb/models/sky130_fd_sc_hd__sdlclkp_4.v rtl/clock_gate.sv rtl/cic_decimator.sv \
+UNIT_RTL                  ?= rtl
+UNIT_FILES_cic_decimator  := tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/cic_decimator.sv \
                              tests/units/cic_decimator_tb.sv
-UNIT_FILES_gmsk_modulator := rtl/sync_2ff.sv rtl/gmsk_modulator.sv tests/units/gmsk_modulator_tb.sv
+UNIT_FILES_gmsk_modulator := $(UNIT_RTL)/sync_2ff.sv $(UNIT_RTL)/gmsk_modulator.sv tests/units/gmsk_modulator_tb.sv
+UNIT_FILES_radio_control  := $(UNIT_RTL)/reset_sync.sv $(UNIT_RTL)/sync_2ff.sv $(UNIT_RTL)/radio_control.sv \
+                             tests/units/radio_control_tb.sv
+
+# Release 4.0's radio control, with a toggle for the retune beside the
+# update's, which the bench drives in a build of its own
+RADIO_CONTROL_RELEASE := 082e6fc
 
 unit_vectors = rm -rf $(1) && mkdir -p $(1) && python3 tests/units/write_vectors.py --output $(1)/vectors > $(1)/vectors.log
 
@@ -425,10 +434,13 @@ units:
 	@status=0; \
 	($(call unit_bench,cic_decimator,$(UNITS))) || status=1; \
 	($(call unit_bench,gmsk_modulator,$(UNITS))) || status=1; \
+	($(call unit_bench,radio_control,$(UNITS))) || status=1; \
 	exit $$status
 
 # The model's output one sample late, at d = 7 for the decimator and at
-# d = 9 for the modulator, must fail each bench at that ratio
+# d = 9 for the modulator, must fail each bench at that ratio. Release
+# 4.0's radio control must fail on a short core reset that retunes to
+# channel 0 and on an update whose two toggles split across an edge.
 units-fault:
 	@$(call unit_vectors,$(UNITS)-fault)
 	sed -i '2i 00000000' $(UNITS)-fault/vectors/cic_d7_expected.hex
@@ -437,6 +449,14 @@ units-fault:
 	@grep -q "^cic_decimator: FAIL d = 7," $(UNITS)-fault/cic_decimator.log
 	$(call expect_failure,($(call unit_bench,gmsk_modulator,$(UNITS)-fault)),units)
 	@grep -q "^gmsk_modulator: FAIL d = 9," $(UNITS)-fault/gmsk_modulator.log
+	git show $(RADIO_CONTROL_RELEASE):rtl/radio_control.sv > $(UNITS)-fault/radio_control.sv
+	grep -q "ctl_retune_toggle" $(UNITS)-fault/radio_control.sv
+	$(call expect_failure,(timeout 100 $(SIMULATE) radio_control_tb --timescale 1ns/1ps -DTWO_TOGGLES \
+	  $(UNIT_RTL)/reset_sync.sv $(UNIT_RTL)/sync_2ff.sv $(UNITS)-fault/radio_control.sv tests/units/radio_control_tb.sv \
+	  > $(UNITS)-fault/radio_control.log 2>&1; grep "^radio_control: FAIL in"  $(UNITS)-fault/radio_control.log; \
+	  grep -q "^radio_control: passed" $(UNITS)-fault/radio_control.log),units)
+	@grep -q "^radio_control: FAIL short reset .*where no retune is due" $(UNITS)-fault/radio_control.log
+	@grep -q "^radio_control: FAIL data and toggle before the edge .*without its retune" $(UNITS)-fault/radio_control.log
 
 # ==================================================================
 # pin order
