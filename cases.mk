@@ -94,22 +94,24 @@ cases-fast-cut-fault:
 	@grep -q "reset of the answer meets the builder in IDLE" $(CASES_FAST_CUT)/long-answer-lag/generate.log
 
 # ==================================================================
-# bench at the fast grade
+# bench runs of both grades
 # ==================================================================
 
-# The sixteen runs of tb/runs.txt and room_start, then the long
-# run at the service decimation, on the RTL at the fast grade's clk_core
-# period. The bench reads its cases below the working folder, so a fault
-# runs the same bench from a folder of its own. The simulator exits 0
-# after a failing bench too, so a run passes only on the bench's own pass
-# line.
-.PHONY: cases-fast-bench cases-fast-bench-fault d10-fast
+# The sixteen runs of tb/runs.txt and room_start on the RTL at each
+# grade's clk_core period, and the long run at the service decimation
+# at the fast grade's. Sign-off's bench takes twelve runs at most, so
+# the four runs of the reset rules run here only. The bench reads its
+# cases below the working folder, so a fault runs the same bench from a
+# folder of its own. The simulator exits 0 after a failing bench too,
+# so a run passes only on the bench's own pass line.
+.PHONY: cases-bench cases-bench-fault cases-fast-bench cases-fast-bench-fault d10-fast
 
 FAST_BENCH        := $(CHECKS)/bench-fast
 FAST_BENCH_DEFINE := -DCASES_FOLDER='"$(CASES_FOLDER_fast)"'
 FAST_BENCH_RUNS   := $$(sed -n 's/^+test=//p' tb/runs.txt) room_start
 
-fast_core_period = $(call design_periods,$(CASES_DESIGN_fast)) | cut -d' ' -f1
+core_period = $(call design_periods,$(CASES_DESIGN_$(1))) | cut -d' ' -f1
+fast_core_period = $(call core_period,fast)
 
 $(FAST_BENCH)/bench: $(RTL) tb/fellhorn_mdm_tb.sv $(BENCH_MODELS)
 	@mkdir -p $(FAST_BENCH)
@@ -117,18 +119,33 @@ $(FAST_BENCH)/bench: $(RTL) tb/fellhorn_mdm_tb.sv $(BENCH_MODELS)
 	  $(FAST_BENCH_DEFINE) -Mdir $(FAST_BENCH)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(RTL) $(BENCH_MODELS) \
 	  > $(FAST_BENCH)/build.log 2>&1 || (tail -20 $(FAST_BENCH)/build.log; exit 1)
 
-# folder holding the cases, log folder, runs
-fast_bench_runs = period=$$($(fast_core_period)) && [ -n "$$period" ] && runs="$(3)" \
-	&& rm -rf $(2) && mkdir -p $(2) && bench=$$(realpath $(FAST_BENCH)/bench) \
+# folder holding the cases, log folder, runs, grade
+grade_bench_runs = period=$$($(call core_period,$(4))) && [ -n "$$period" ] && runs="$(3)" \
+	&& rm -rf $(2) && mkdir -p $(2) && bench=$$(realpath $(BENCH_BINARY_$(4))) \
 	&& logs=$$(realpath $(2)) && cd $(1) && status=0 && start=$$(date +%s.%N) \
 	&& for run in $$runs; do \
 	     $$bench +test=$$run +period_ns=$$period > $$logs/$$run.log 2>&1; \
-	     printf "%-16s %s\n" $$run "$$(grep -m1 '^BENCH' $$logs/$$run.log)"; \
+	     printf "%-18s %s\n" $$run "$$(grep -m1 '^BENCH' $$logs/$$run.log)"; \
 	     grep -q "^BENCH PASS" $$logs/$$run.log || status=1; \
 	   done; \
 	echo "$$(echo $$runs | wc -w) $$(echo $$runs | awk '{ print NF == 1 ? "run" : "runs" }') at clk_core $$period ns in \
 	  $$(echo "$$(date +%s.%N) $$start" | awk '{ printf "%.1f", $$1 - $$2 }') s"; \
 	exit $$status
+
+BENCH_BINARY_standard := $(D10)/bench
+BENCH_BINARY_fast     := $(FAST_BENCH)/bench
+STANDARD_BENCH        := $(CHECKS)/bench-standard
+fast_bench_runs        = $(call grade_bench_runs,$(1),$(2),$(3),fast)
+
+cases-bench: $(D10)/bench
+	@[ -s tb/runs.txt ] || { echo "cases-bench: FAIL tb/runs.txt lists no run"; exit 1; }
+	@$(call grade_bench_runs,.,$(STANDARD_BENCH)/runs,$(FAST_BENCH_RUNS),standard)
+
+# The fast grade's reset_host at the standard period must fail the bench
+cases-bench-fault: $(D10)/bench
+	@rm -rf $(STANDARD_BENCH)/fault && mkdir -p $(STANDARD_BENCH)/fault/$(CASES_FOLDER_standard)
+	@cp -r $(CASES_FOLDER_fast)/reset_host $(STANDARD_BENCH)/fault/$(CASES_FOLDER_standard)/
+	$(call expect_failure,($(call grade_bench_runs,$(STANDARD_BENCH)/fault,$(STANDARD_BENCH)/fault/runs,reset_host,standard)),cases-bench)
 
 cases-fast-bench: $(FAST_BENCH)/bench
 	@[ -s tb/runs.txt ] || { echo "cases-fast-bench: FAIL tb/runs.txt lists no run"; exit 1; }

@@ -20,12 +20,12 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 .PHONY: start-states-rtl start-states-netlist
 
 checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation \
-        cases-cut units pin-order cases-fast-check cases-fast-cut cases-lags cases-fast-bench
+        cases-cut units pin-order cases-fast-check cases-fast-cut cases-lags cases-bench cases-fast-bench
 
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
               idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault \
               cases-cut-fault units-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
-              cases-fast-bench-fault leaf-slew-fault
+              cases-bench-fault cases-fast-bench-fault leaf-slew-fault
 
 # A fault target passes only when its check fails on the bad input
 define expect_failure

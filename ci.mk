@@ -9,7 +9,7 @@ SIGNOFF             := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG              := $(BUILD)/ci
 
 CI_STEPS := ci-signoff ci-signoff-fast ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-pin-order ci-spares-fault ci-hub-fault \
-            ci-start-states ci-start-states-fault ci-saturation ci-cases ci-units
+            ci-start-states ci-start-states-fault ci-saturation ci-cases ci-bench ci-units
 
 .PHONY: ci $(CI_STEPS)
 
@@ -129,6 +129,11 @@ ci-saturation:
 ci-cases:
 	$(MAKE) --no-print-directory cases-check cases-check-fault cases-cut cases-cut-fault \
 	  cases-fast-check cases-fast-check-fault cases-fast-cut cases-fast-cut-fault
+
+# Every run of tb/runs.txt in both grades, the four that sign-off's
+# bench has no room for included
+ci-bench:
+	$(MAKE) --no-print-directory cases-bench cases-bench-fault cases-fast-bench cases-fast-bench-fault
 
 ci-units:
 	$(MAKE) --no-print-directory units units-fault
