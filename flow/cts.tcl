@@ -124,12 +124,15 @@ detailed_placement
 # 3.506 ns at 40%, so the spread from the earliest gate to the latest
 # sink had to shrink below the gates (roots and first stages, below).
 # With that, 36% gave 1.256 and 3.416 ns (run 033, with the variants
-# at 38 and 40%). It stands at 36%, which holds the gates at 1.25 ns and
-# the sinks within 3.45 ns.
+# at 38 and 40%). Release 4.1's routing put 46 fF of coupling on the
+# middle net, against 13 fF in release 4.0, and at 36% the gates came at
+# 1.30 ns and the sinks at 3.49 ns. The middle stage stands at 31%, so
+# the weaker clkbuf_8 drives less of the trunk: 1.27 and 3.448 ns
+# (run 034, with the variant at 27%).
 set trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set trunk_stages  2
 set trunk_masters [list sky130_fd_sc_hd__clkbuf_8 $trunk_cell $trunk_cell]
-set trunk_shares  {0.0 0.36 1.0}
+set trunk_shares  {0.0 0.31 1.0}
 
 # The ungated flops hang on a root buffer of their own at the hub, so
 # that the trunk's last stage drives only the gates and that buffer.
@@ -357,8 +360,9 @@ proc plan_tree {driver name with_roots} {
     set items [buffer_groups [split_groups $items $root_levels] ${name}_root [pin_point [get_pins $driver]]]
     set roots [llength $items]
   } elseif {[llength $items] > $gate_fanout} {
-    set items [buffer_groups [list $items] ${name}_root [pin_point [get_pins $driver]]]
-    set roots 1
+    set root_levels [log2_ceil [expr {[llength $items] / double($branch_size)}]]
+    set items [buffer_groups [split_groups $items $root_levels] ${name}_root [pin_point [get_pins $driver]]]
+    set roots [llength $items]
   }
   pull_toward $driver $pull_share
 
@@ -368,9 +372,11 @@ proc plan_tree {driver name with_roots} {
 }
 
 # Below a local gate, leaves alone. A gate that would drive more than
-# four leaves or branches drives one buffer beside it instead, because
-# sdlclkp_4 took 1.1 ns to drive the twelve leaves of the capture sample
-# group. Every local gate hangs on its region's own net, beside the
+# four leaves or branches drives buffers beside it instead, one for
+# every eight of them, because sdlclkp_4 took 1.1 ns to drive the
+# twelve leaves of the capture sample group, and one buffer took 0.45 ns
+# to drive them over 199 fF, which set the insertion delay at 3.46 ns
+# (run 034). Every local gate hangs on its region's own net, beside the
 # roots, and its flops then see no more stages than the region's
 # others; the leaf balance pads them. Placed lower, the capture sample
 # and detector job groups set the insertion delay at 3.6 ns, and the
