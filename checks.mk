@@ -267,7 +267,7 @@ CASES_CHECK   := $(CHECKS)/cases
 
 # Runs with steps added at their end, listed with their reasons in the
 # cases' README
-CASES_EXTENDED := reset_host overrun missing_jammed
+CASES_EXTENDED := reset_host overrun missing_jammed config
 
 # Runs of the reset faults, which release 2.1 lacks. The bench's run
 # list is release 2.1's with these at its end.

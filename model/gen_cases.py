@@ -509,6 +509,29 @@ def config(grade):
     case.configure([(DECIM, 5)])
     case.transmit(1, 200, 0)
     case.wait_all()
+
+    # The modulator at d = 8, where a segment takes bits 6 and 7 of its
+    # count. An fe reset cuts the burst about seven segments in, and the
+    # case keeps only its first 2,048 samples, since the whole burst would
+    # not fit the testbench. After the cut the testbench goes on at the
+    # next multiple of setup.hex's burst length, which stays the d = 5
+    # burst's as in release 2.1 and lies past the kept samples.
+    case.send(telegram_upload(uplink))
+    case.configure([(DECIM, 8)])
+    case.wait_all()
+    first_sample = len(case.modem.tx_samples)
+    resume_length = case.tx_burst
+
+    def stop_slow_burst():
+        case.wait_radio()
+        case.wait_cycles(1500)
+        case.reset(RESET_FE, 0, 40)
+
+    case.transmit(1, 70, 0, stop_slow_burst, abort=(0, "fe"))
+    case.wait_all()
+    del case.modem.tx_samples[first_sample + 2048:]
+    case.tx_burst = resume_length
+    assert -(-(first_sample + 1) // resume_length) * resume_length >= first_sample + 2048
     return case
 
 
