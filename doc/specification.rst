@@ -649,15 +649,23 @@ between 0.061 ns late and 0.011 ns early (run 033). The clock stage
 therefore asks for at least 1.23 ns at the earliest gate and at most
 3.438 ns at the latest gate and far branch and at the latest sink; a
 clock stage that meets these meets the budgets on extracted wires, but
-release 4.0's clock stage misses them (1.215 and 3.477 ns), so the
-verdict is the extracted layout's. In release 4.0 the middle trunk
-stage stands at 36% of the trunk, where the extracted layout reads the
-earliest gate at 1.256 ns and the insertion delay at 3.416 ns (run
-033), and the last trunk stage and the ungated
+the clock stages of releases 4.0 and 4.1 miss them (1.215 and 3.477 ns,
+1.21 and 3.462 ns), so the verdict is the extracted layout's. In
+release 4.0 the middle trunk stage stood at 36% of the trunk, where the
+extracted layout read the earliest gate at 1.256 ns and the insertion
+delay at 3.416 ns (run 033). Release 4.1's routing put 46 fF of
+coupling on the middle trunk net, against 13 fF in release 4.0, and at
+36% its gates came at 1.30 ns and its insertion delay at 3.49 ns. The
+middle stage therefore stands at 31%, so that the weaker clkbuf_8
+drives less of the trunk, and the extracted layout reads 1.27 and
+3.448 ns (run 034). The last trunk stage and the ungated
 flops' root are fixed on the hub's centre line, because legalized
 beside the gates the last stage was pushed 58 um west, which took
 0.04 ns off the gates. A local gate below a region gate stands halfway
-between that gate and its loads.
+between that gate and its loads. A local gate with more than four
+leaves drives one buffer beside it for every eight leaves, so the
+capture sample group's twelve leaves hang on two, because a single one
+took 0.45 ns to drive them over 199 fF (run 034).
 
 Below each gate the regional
 tree is planned by the clock script rather than by the tree builder:
@@ -679,7 +687,8 @@ room, nearest first, which took the decoder's gate stage from 0.587 to
 region tree more than half of whose leaves would take a stage is left
 unpadded, so that its registers do not split into two groups a stage
 apart. The balance then gives the correlator region 1 stage and the
-transmit region 2 (run 033). The tree builder only
+transmit region 2 in release 4.0 (run 033), and each of them 2 in
+release 4.1 (run 034). The tree builder only
 builds the clk_fe and clk_host trees. The decoder's tree is the deepest,
 because its far branches reach the survivor macros' read registers by
 the north edge (about 1.25 mm from the gate in release 2.0), and it sets
@@ -700,6 +709,7 @@ Release  Run    Gate arrival     Latest gate  Insertion  Skew  Flops
 2.1      028    1.21 to 1.34     not given    3.46       0.41  92.0%
 3.0      030    1.27 to 1.40     3.42         3.49       0.33  92.0%
 4.0      033    1.26 to 1.39     3.34         3.416      0.45  92.0%
+4.1      034    1.27 to 1.40     3.37         3.448      0.44  92.0%
 =======  =====  ===============  ===========  =========  ====  ==========
 
 Release 2.0's clock-pin slew at the typical corner was at most 142 ps.
