@@ -20,11 +20,11 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 .PHONY: start-states-rtl start-states-netlist
 
 checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation \
-        cases-cut units pin-order cases-fast-check cases-fast-cut cases-lags cases-bench cases-fast-bench
+        cases-cut units mutants-equivalent pin-order cases-fast-check cases-fast-cut cases-lags cases-bench cases-fast-bench
 
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
               idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault \
-              cases-cut-fault units-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
+              cases-cut-fault units-fault mutants-equivalent-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
               cases-bench-fault cases-fast-bench-fault leaf-slew-fault
 
 # A fault target passes only when its check fails on the bad input
@@ -457,6 +457,48 @@ units-fault:
 	  grep -q "^radio_control: passed" $(UNITS)-fault/radio_control.log),units)
 	@grep -q "^radio_control: FAIL short reset .*where no retune is due" $(UNITS)-fault/radio_control.log
 	@grep -q "^radio_control: FAIL data and toggle before the edge .*without its retune" $(UNITS)-fault/radio_control.log
+
+# ==================================================================
+# mutants that sign-off leaves undecided
+# ==================================================================
+
+# Two survivors of sign-off's draw on release 4.1's RTL are equivalent
+# on every reachable state, and sign-off's prover leaves them undecided
+# (signoff/pending). Mutant 16 forces bit 2 of decim in the modulator's
+# compare for count bit 5 (7 < decim), and the modulator bench must
+# pass with it at every ratio from 2 to 10. Mutant 25 inverts bit 4 of
+# the multiplier's step count as it is read, and a twin with it must
+# give every done and product on the multiplier's cycle under random
+# operands and starts. These are simulations of the legal inputs, not
+# proofs.
+.PHONY: mutants-equivalent mutants-equivalent-fault
+MUTANTS := $(CHECKS)/mutants-equivalent
+
+# folder, modulator changes, multiplier changes
+mutant_benches = $(call unit_vectors,$(1)) \
+	&& sed -f $(2) rtl/gmsk_modulator.sv > $(1)/gmsk_modulator.sv \
+	&& ! cmp -s rtl/gmsk_modulator.sv $(1)/gmsk_modulator.sv \
+	&& sed -f $(3) rtl/detector_multiplier.sv > $(1)/detector_multiplier_twin.sv \
+	&& grep -q "module detector_multiplier_twin" $(1)/detector_multiplier_twin.sv \
+	&& status=0; \
+	timeout 100 $(SIMULATE) gmsk_modulator_tb --timescale 1ns/1ps rtl/sync_2ff.sv $(1)/gmsk_modulator.sv \
+	  tests/units/gmsk_modulator_tb.sv +vectors=$(1)/vectors > $(1)/gmsk_modulator.log 2>&1; \
+	grep "^gmsk_modulator:" $(1)/gmsk_modulator.log; grep -q "^gmsk_modulator: passed" $(1)/gmsk_modulator.log || status=1; \
+	timeout 100 $(SIMULATE) multiplier_twin_tb --timescale 1ns/1ps rtl/detector_multiplier.sv \
+	  $(1)/detector_multiplier_twin.sv tests/mutants/multiplier_twin_tb.sv > $(1)/multiplier_twin.log 2>&1; \
+	grep "^multiplier_twin:" $(1)/multiplier_twin.log | tail -1; grep -q "^multiplier_twin: passed" $(1)/multiplier_twin.log || status=1; \
+	exit $$status
+
+mutants-equivalent:
+	@$(call mutant_benches,$(MUTANTS),tests/mutants/modulator_16.sed,tests/mutants/multiplier_25.sed)
+
+# The same changes on count bit 6, and with the step's end count at 20,
+# are not equivalent and must fail both benches
+mutants-equivalent-fault:
+	$(call expect_failure,($(call mutant_benches,$(MUTANTS)-fault,tests/mutants/modulator_16_fault.sed,tests/mutants/multiplier_25.sed)),mutants-equivalent)
+	@grep -q "^gmsk_modulator: FAIL" $(MUTANTS)-fault/gmsk_modulator.log
+	$(call expect_failure,($(call mutant_benches,$(MUTANTS)-fault2,tests/mutants/modulator_16.sed,tests/mutants/multiplier_25_fault.sed)),mutants-equivalent)
+	@grep -q "^multiplier_twin: FAIL" $(MUTANTS)-fault2/multiplier_twin.log
 
 # ==================================================================
 # pin order

@@ -1,0 +1,1 @@
+s/count_mask\[k\] = (k + 2 < 32'(decim));/count_mask[k] = (k + 2 < 32'(k == 5 ? decim | 4'd4 : decim));/
