@@ -1,20 +1,20 @@
 name,figure,value
 fellhorn_mdm,bench_combine_word_cycles,4
 fellhorn_mdm,bench_search_cycles,76064
-fellhorn_mdm,cell_area_um2,612273
+fellhorn_mdm,cell_area_um2,626453
 fellhorn_mdm,core_area_um2,3.1169e+06
 fellhorn_mdm,die_area_um2,3.19426e+06
-fellhorn_mdm,excepted_endpoints,5924
+fellhorn_mdm,excepted_endpoints,6160
 fellhorn_mdm,exceptions,14
-fellhorn_mdm,hold_slack_ns,0.100084
+fellhorn_mdm,hold_slack_ns,0.082668
 fellhorn_mdm,max_delays_ns,10
 fellhorn_mdm,period_ns,12.82
-fellhorn_mdm,power_mw,45.8256
-fellhorn_mdm,reception_power_mw,15.8256
-fellhorn_mdm,setup_slack_ns,2.41379
-fellhorn_mdm,synth_cells,46393
-fellhorn_mdm,timed_endpoints,43811
-fellhorn_mdm,wire_length_um,2.57396e+06
+fellhorn_mdm,power_mw,45.8415
+fellhorn_mdm,reception_power_mw,15.8415
+fellhorn_mdm,setup_slack_ns,2.48837
+fellhorn_mdm,synth_cells,46428
+fellhorn_mdm,timed_endpoints,43800
+fellhorn_mdm,wire_length_um,2.56801e+06
 fellhorn_mdm_eco2,bench_combine_word_cycles,4
 fellhorn_mdm_eco2,bench_search_cycles,76064
 fellhorn_mdm_eco2,cell_area_um2,610105
@@ -33,17 +33,17 @@ fellhorn_mdm_eco2,timed_endpoints,43807
 fellhorn_mdm_eco2,wire_length_um,2.54807e+06
 fellhorn_mdm_fast,bench_combine_word_cycles,4
 fellhorn_mdm_fast,bench_search_cycles,76064
-fellhorn_mdm_fast,cell_area_um2,612273
+fellhorn_mdm_fast,cell_area_um2,626453
 fellhorn_mdm_fast,core_area_um2,3.1169e+06
 fellhorn_mdm_fast,die_area_um2,3.19426e+06
-fellhorn_mdm_fast,excepted_endpoints,5924
+fellhorn_mdm_fast,excepted_endpoints,6160
 fellhorn_mdm_fast,exceptions,14
-fellhorn_mdm_fast,hold_slack_ns,0.100084
+fellhorn_mdm_fast,hold_slack_ns,0.082668
 fellhorn_mdm_fast,max_delays_ns,10
 fellhorn_mdm_fast,period_ns,10.68
-fellhorn_mdm_fast,power_mw,48.2944
-fellhorn_mdm_fast,reception_power_mw,18.2944
-fellhorn_mdm_fast,setup_slack_ns,0.337789
-fellhorn_mdm_fast,synth_cells,46393
-fellhorn_mdm_fast,timed_endpoints,43811
-fellhorn_mdm_fast,wire_length_um,2.57396e+06
+fellhorn_mdm_fast,power_mw,48.3095
+fellhorn_mdm_fast,reception_power_mw,18.3095
+fellhorn_mdm_fast,setup_slack_ns,0.412371
+fellhorn_mdm_fast,synth_cells,46428
+fellhorn_mdm_fast,timed_endpoints,43800
+fellhorn_mdm_fast,wire_length_um,2.56801e+06
