@@ -20,11 +20,11 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,$(BUI
 .PHONY: start-states-rtl start-states-netlist
 
 checks: scan-check x-check start-states clock-report util-check idle-clocks sram-slew room-start cases-check saturation \
-        cases-cut units mutants-equivalent pin-order cases-fast-check cases-fast-cut cases-lags cases-bench cases-fast-bench
+        cases-cut units mutants-equivalent mutants-killed pin-order cases-fast-check cases-fast-cut cases-lags cases-bench cases-fast-bench
 
 checks-fault: scan-check-fault x-check-fault start-states-fault clock-report-fault util-check-fault util-target-fault \
               idle-clocks-fault sram-slew-fault room-start-fault cases-check-fault saturation-fault \
-              cases-cut-fault units-fault mutants-equivalent-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
+              cases-cut-fault units-fault mutants-equivalent-fault mutants-killed-fault pin-order-fault cases-fast-check-fault cases-fast-cut-fault cases-lags-fault \
               cases-bench-fault cases-fast-bench-fault leaf-slew-fault
 
 # A fault target passes only when its check fails on the bad input
@@ -267,7 +267,7 @@ CASES_CHECK   := $(CHECKS)/cases
 
 # Runs with steps added at their end, listed with their reasons in the
 # cases' README
-CASES_EXTENDED := reset_host overrun missing_jammed config
+CASES_EXTENDED := reset_host overrun missing_jammed config telegram_room
 
 # Runs of the reset faults, which release 2.1 lacks. The bench's run
 # list is release 2.1's with these at its end.
@@ -499,6 +499,64 @@ mutants-equivalent-fault:
 	@grep -q "^gmsk_modulator: FAIL" $(MUTANTS)-fault/gmsk_modulator.log
 	$(call expect_failure,($(call mutant_benches,$(MUTANTS)-fault2,tests/mutants/modulator_16.sed,tests/mutants/multiplier_25_fault.sed)),mutants-equivalent)
 	@grep -q "^multiplier_twin: FAIL" $(MUTANTS)-fault2/multiplier_twin.log
+
+# ==================================================================
+# mutants that the runs must kill
+# ==================================================================
+
+# Each file of tests/mutants named below holds a one-line fault of the
+# RTL. The fault goes into a copy of the RTL, the bench is built from
+# that copy, and the run named must fail with the message given. The inverted room test of a report writes a report
+# that fits alone but not beside the telegram's room, so telegram_room
+# drops the telegram that the room rule protects. Without the clear at
+# RX_START, combine_word_cycles keeps the previous reception's 4, and
+# missing_jammed's last reception, whose first burst never arrives,
+# reports it where no LLR word has been combined.
+.PHONY: mutants-killed mutants-killed-fault
+MUTANTS_KILLED := $(CHECKS)/mutants-killed
+KILLED_MUTANTS := builder_room combiner_clear
+
+MUTANT_UNIT_builder_room    := packet_builder
+MUTANT_RUN_builder_room     := telegram_room
+MUTANT_MESSAGE_builder_room := (TELEGRAM) was dropped although the room rule protects it
+
+MUTANT_UNIT_combiner_clear    := combiner
+MUTANT_RUN_combiner_clear     := missing_jammed
+MUTANT_MESSAGE_combiner_clear := (BURST_REPORT arg 0) word 7: expected 03680000 got 03680004
+
+# Release 4.1's cases, which lack the steps that kill these mutants
+MUTANTS_CASES_RELEASE := 997327c
+
+$(MUTANTS_KILLED)/%/bench: tests/mutants/%.sed $(RTL) tb/fellhorn_mdm_tb.sv $(BENCH_MODELS)
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl && cp $(RTL) $(@D)/rtl/
+	sed -f $< rtl/$(MUTANT_UNIT_$*).sv > $(@D)/rtl/$(MUTANT_UNIT_$*).sv
+	! cmp -s rtl/$(MUTANT_UNIT_$*).sv $(@D)/rtl/$(MUTANT_UNIT_$*).sv
+	verilator --binary --timing -j 2 --top-module fellhorn_mdm_tb --timescale 1ns/1ps -Wno-fatal -DCASES_FOLDER='"tests/cases"' \
+	  -Mdir $(@D)/obj -o ../bench tb/fellhorn_mdm_tb.sv $(addprefix $(@D)/,$(RTL)) $(BENCH_MODELS) > $(@D)/build.log 2>&1 \
+	  || (tail -20 $(@D)/build.log; exit 1)
+
+# mutant, folder holding the cases, log name. The simulator exits 0
+# after a failing bench too, so the bench's own line decides.
+mutant_killed = period=$$($(call core_period,standard)) && [ -n "$$period" ] \
+	&& bench=$$(realpath $(MUTANTS_KILLED)/$(1)/bench) && log=$$(realpath $(MUTANTS_KILLED)/$(1))/$(3).log \
+	&& (cd $(2) && $$bench +test=$(MUTANT_RUN_$(1)) +period_ns=$$period > $$log 2>&1); \
+	result=$$(grep -m1 "^BENCH" $$log); echo "$(1): $(MUTANT_RUN_$(1)) at clk_core $$period ns: $${result:-no BENCH line}"; \
+	case "$$result" in "BENCH FAIL"*"$(MUTANT_MESSAGE_$(1))"*) true;; *) false;; esac
+
+mutants-killed: $(foreach mutant,$(KILLED_MUTANTS),$(MUTANTS_KILLED)/$(mutant)/bench)
+	@status=0; \
+	$(foreach mutant,$(KILLED_MUTANTS),($(call mutant_killed,$(mutant),.,killed)) || status=1;) \
+	exit $$status
+
+# With release 4.1's cases each mutant passes its run, so the check
+# must fail
+mutants-killed-fault: $(foreach mutant,$(KILLED_MUTANTS),$(MUTANTS_KILLED)/$(mutant)/bench)
+	@rm -rf $(MUTANTS_KILLED)/release && mkdir -p $(MUTANTS_KILLED)/release
+	git archive $(MUTANTS_CASES_RELEASE) tests/cases | tar -x -C $(MUTANTS_KILLED)/release
+	$(call expect_failure,($(call mutant_killed,builder_room,$(MUTANTS_KILLED)/release,release)),mutants-killed)
+	$(call expect_failure,($(call mutant_killed,combiner_clear,$(MUTANTS_KILLED)/release,release)),mutants-killed)
+	@grep -q "^BENCH PASS" $(MUTANTS_KILLED)/builder_room/release.log
+	@grep -q "^BENCH PASS" $(MUTANTS_KILLED)/combiner_clear/release.log
 
 # ==================================================================
 # pin order

@@ -9,7 +9,7 @@ SIGNOFF             := signoff run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 CI_LOG              := $(BUILD)/ci
 
 CI_STEPS := ci-signoff ci-signoff-fast ci-flow ci-placed ci-equiv ci-early ci-floorplan ci-floorplan-fault ci-pin-order ci-spares-fault ci-hub-fault \
-            ci-start-states ci-start-states-fault ci-saturation ci-cases ci-bench ci-units
+            ci-start-states ci-start-states-fault ci-saturation ci-cases ci-bench ci-units ci-mutants
 
 .PHONY: ci $(CI_STEPS)
 
@@ -137,3 +137,7 @@ ci-bench:
 
 ci-units:
 	$(MAKE) --no-print-directory units units-fault
+
+# Runs that must fail on two one-line faults of the RTL
+ci-mutants:
+	$(MAKE) --no-print-directory mutants-killed mutants-killed-fault

@@ -1254,7 +1254,8 @@ same_word         bursts that repeat coded bits, back-to-back updates of one
                   LLR word, a sparse store whose decisions after the first
                   traceback rest on their own step's branch differences
 missing_jammed    a missing and a jammed burst in eight, erasure and
-                  tracker coasting
+                  tracker coasting, a reception whose first burst is
+                  missing, with combine_word_cycles 0 in its first report
 overrun           a 36-bin search with a 64-cycle gap, overrun flag and
                   erasure, later bursts still decode
 backpressure      egress tready low for ten bursts, then random, drop counts,
@@ -1262,7 +1263,8 @@ backpressure      egress tready low for ten bursts, then random, drop counts,
 telegram_room     from release 1.1 on: a register read answer and two events
                   that fit the stalled egress FIFO but not beside the
                   running telegram's room, dropped and counted, both
-                  telegrams kept
+                  telegrams kept, then a report that fits alone but not
+                  beside the room, dropped, and its telegram kept
 reset_core        core reset during a search, a register read and an upload,
                   the first packet after release
 reset_host        host reset in the middle of a report and an upload, the
@@ -1570,9 +1572,14 @@ The fold was checked against release 2.1 up to release 4.0. At 082e6fc
 reset rules of the Interface document, sections 2.3, 5.3 and 8, so the
 check is run at that commit and is not part of ``make checks``. ``make
 cases-check`` compares the cases of every run with release 2.1's. Every
-run equals release 2.1's, except that reset_host, overrun and
-missing_jammed are extended, and each of these three begins with exactly
-release 2.1's steps. ``make saturation`` proves on the RTL that a drop
+run equals release 2.1's, except that reset_host, overrun,
+missing_jammed, config and telegram_room are extended, and each of these
+five begins with exactly release 2.1's steps. ``make mutants-killed``
+puts each of two one-line faults of the RTL into a copy and requires
+the run that catches it to fail, telegram_room for a report's room test
+inverted in the packet builder and missing_jammed for the combiner's
+clear of combine_word_cycles at RX_START removed. With release 4.1's
+cases both faults pass every run. ``make saturation`` proves on the RTL that a drop
 at a saturated count sets IRQ_STATUS bit 3 (section 12.1). ``make
 cases-cut`` stops the case generator when a timed host reset misses the
 builder's REPORT, TELEGRAM or CONFIG state. ``make units`` compares the

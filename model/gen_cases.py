@@ -256,10 +256,14 @@ class Case:
         passes = (bins + 2) // 3
         return (passes * 3456 + 6000) * self.grade.core_ns
 
-    def receive(self, count, length, base, step, data, hooks=None, check=True, abort=None):
+    def receive(self, count, length, base, step, data, hooks=None, check=True, abort=None, exact_figures=False):
+        """One reception. exact_figures has each report's P6 compared whole
+        (the model's exact_figures)."""
         for word_index, word in enumerate(rx_start(count, length, base, step)):
             self.command(OP_WORD, word, 1 if word_index == 1 else 0)
+        self.modem.exact_figures = exact_figures
         result = self.modem.rx_start(rx_start(count, length, base, step)[1:], hooks=hooks, abort=abort)
+        self.modem.exact_figures = False
         if check and result and not result["aborted"]:
             if result["data"] != bytes(data):
                 raise SystemExit("%s: the model does not decode the telegram: %s against %s"
@@ -712,6 +716,18 @@ def missing_jammed(grade):
     case.wait_all()
     case.send(config_read([SEARCH_FIRST, SEARCH_COUNT, DETECT_THRESHOLD, JAM_THRESHOLD, LLR_SHIFT, TRACK_GAIN]))
     case.wait_all()
+
+    # A reception whose first burst never arrives, after two that combined
+    # LLR words, with P6 of its reports compared whole. No LLR word has
+    # been combined since its RX_START when the first report is written,
+    # so that report's combine_word_cycles is 0, and the second's is 4.
+    late = telegram(43, 1)
+    case.bursts(late, 2, bins=(20, 3), noise=500.0, special={0: {"present": False}})
+    result = case.receive(2, 1, 92, 9, late, exact_figures=True)
+    erased = [r["erased"] for r in result["results"]]
+    if erased != [1, 0]:
+        raise SystemExit("missing_jammed: the model erases bursts %s of the last reception, not burst 0 alone" % erased)
+    case.wait_all()
     return case
 
 
@@ -896,6 +912,29 @@ def telegram_room(grade):
     short = telegram(37, 1)
     case.bursts(short, 1, bins=(45, 3), noise=600.0)
     case.receive(1, 1, 19, 0, short)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 3)
+
+    # Answers of 17, 16 and 1 words leave 30 words free when the report of
+    # an 84-byte reception is picked. The report fits alone but not beside
+    # the telegram's 23 words, so it is dropped. A report written there
+    # would leave 22 words, and the telegram, which the room rule protects,
+    # would be dropped. The host stays stalled until the telegram is out.
+    case.command(OP_TREADY, 0, TREADY_LOW)
+    case.send(config_read(dump))
+    case.send(config_read(dump[:15]))
+    case.send(config_read([]))
+    third = telegram(41, 84)
+    case.bursts(third, 1, bins=(45, 3), noise=600.0)
+    case.receive(1, 84, 20, 0, third, check=False)
+    case.command(OP_WAIT_SEGMENTS, len(case.segment_extra))
+    case.wait_cycles(8000)
+    case.command(OP_TREADY, 0, TREADY_ALWAYS)
+    case.command(OP_WAIT_PACKETS, len(case.modem.packets) - 4)
+
+    # the next report carries the count of the report
+    last = telegram(42, 1)
+    case.bursts(last, 1, bins=(45, 3), noise=600.0)
+    case.receive(1, 1, 21, 0, last)
     return case
 
 

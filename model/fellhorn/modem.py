@@ -72,6 +72,12 @@ DETECT_CYCLES = {"first": 4651, "tracked": 4676, "jammed": 1091, "missing": 4}
 HANDOVER_CYCLES = 5
 REPORT_WORDS = 8
 
+# Cycles that the combiner spends on one LLR word, from the read request
+# to the write, both counted. A report gives the largest of them since
+# RX_START as combine_word_cycles, or 0 while no LLR word has been
+# combined.
+COMBINE_WORD_CYCLES = 4
+
 # Radio control events, in the order the testbench logs them within one cycle
 RETUNE = 0x01
 RX_ON = 0x02
@@ -153,6 +159,11 @@ class Modem:
         self.report_cycles = None
         self.telegram_length = None
         self.answer_registers = 0
+        # With exact_figures set, a report's P6 holds the search_cycles and
+        # combine_word_cycles that the design gives and is compared whole.
+        # It holds only where each search starts at its window's close.
+        # Otherwise P6 is left to the testbench's bounds.
+        self.exact_figures = False
         self.core_reset()
 
     # Resets
@@ -421,7 +432,12 @@ class Modem:
             bursts.append((result["erased"], result["llrs"]))
             if k in hooks:
                 hooks[k]()
-            self.emit_report(k, result)
+            figures = None
+            if self.exact_figures:
+                searched = 0 if job["overrun"] else search.search_cycles(first, bins, LANES)
+                combined = any(not erased for erased, _ in bursts)
+                figures = (searched << 14) | (COMBINE_WORD_CYCLES if combined else 0)
+            self.emit_report(k, result, figures)
             if (k, "after") in hooks:
                 hooks[(k, "after")]()
         self.radio.append((RX_OFF, 0))
@@ -448,7 +464,9 @@ class Modem:
         start = searched + detected + HANDOVER_CYCLES
         return start, start + REPORT_WORDS
 
-    def emit_report(self, k, result):
+    def emit_report(self, k, result, figures=None):
+        """The report of burst k. figures is the whole P6 word where the
+        model knows it, or None for a P6 held to bounds."""
         overrun = 1 if result["overrun"] else 0
         found = 0 if overrun else result["found"]
         jammed = 0 if overrun else result["jammed"]
@@ -459,8 +477,8 @@ class Modem:
         flag = (found << 31) | (jammed << 30) | (erased << 29) | (overrun << 28) | (result["channel"] << 16)
         flag |= min(self.dropped, 0xFFFF)
         self.dropped = 0
-        payload = [flag] + candidates + [(phase << 16) | (frequency & 0xFFFF), 0]
-        flags = [0, FLAG_REPORT_P0, 0, 0, 0, 0, 0, FLAG_FIGURES]
+        payload = [flag] + candidates + [(phase << 16) | (frequency & 0xFFFF), figures or 0]
+        flags = [0, FLAG_REPORT_P0, 0, 0, 0, 0, 0, FLAG_FIGURES if figures is None else 0]
         return self.emit(BURST_REPORT, k, payload, flags)
 
     # Transmit
