@@ -32,3 +32,4 @@ run,name,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032,release-4.0,signoff,2.55,0.00,0.09,,0,,release 4.0 in two grades on release 3.0's RTL outline and pins: synthesis at 12.82 ns and repair at 10.68 ns; clean clone make signoff --record on 1cd820d SIGNOFF PASS (28 passed) in each grade; columns at 12.82 ns and fast grade setup +0.473 ns; reception 15.879 and 18.363 mW; earliest gate 1.234 ns misses the 1.25 ns budget (clock report fails; pending clock_gate_arrival); insertion 3.446 ns; release runs SIGNOFF PASS (30 passed) in both grades
 033,release-4.0-clock,signoff,2.41,0.00,0.10,0,0,2076635,clock stage reworked below the gates on run 032's placement (roots sized down before the balance; balance stage at clkbuf_16; no leaf padding where more than half of a tree's leaves would take it): earliest gate 1.256 ns insertion 3.416 ns skew 0.45 ns; clean clone make signoff --record on deccf68 SIGNOFF PASS (28 passed) in each grade; columns at 12.82 ns and fast grade setup +0.338 ns; reception 15.826 and 18.294 mW; release runs on c6cf881 SIGNOFF PASS (30 passed) in both grades; CI passed on e75dc38 in 342 s
 034,release-4.1,signoff,2.49,0.00,0.08,0,0,2090815,release 4.1: four reset faults mended in the RTL (transmit ready synchronized on the ungated clock with burst_lost; core reset into clk_fe through a reset synchronizer and one radio toggle with the retune request bundled; capture drops a cut window; no retune after an abort) and four new runs; new layout with the trunk's middle stage at 31% and two roots below the capture sample gate: earliest gate 1.27 ns insertion 3.448 ns skew 0.44 ns; clean clone make signoff --record SIGNOFF OPEN in each grade (27 passed; mutants 25 of 30 open as a tool row); fast grade setup +0.412 ns; reception 15.842 and 18.310 mW
+035,fault-runs,signoff,2.49,0.00,0.08,0,0,2090815,telegram_room and missing_jammed extended in both grades so that two one-line faults of the RTL fail (report room test inverted in the packet builder; combine_word_cycles not cleared at RX_START); make mutants-killed; RTL and layout of release 4.1 (final DEF equal); clean clone make signoff --record on 42ac679 SIGNOFF OPEN in each grade (27 passed; mutants 25 of 30 open as a tool row); record unchanged
