@@ -112,6 +112,9 @@ of 3) and the record (18 of 18) compared, and only the mutant row open.
 its bars allow no open item. The sign-off lines are in
 runs/035-signoff.txt.
 
+``.ci/run`` in a fresh clone of d3ca136 with an empty HOME passed in
+554 s, with the new step ci-mutants (31 s).
+
 4. Open Items
 =============
 
